@@ -1,0 +1,393 @@
+WIGEON-MCC specification
+========================
+
+WIGEON-MCC is a four-axis servo controller on IHP SG13G2. A supervisory MCU
+loads its program and coefficient tables over SPI and then lets the chip run
+the current loops of four motors on its own. The processor is an RV32I
+pipeline whose floating-point instructions keep FP32 values in the integer
+registers (Zfinx). Beside it sit a pipelined FMA unit, a sine, cosine and
+arctangent unit and an iterative divider, which share one register file and
+one banked data memory. The core clock is 115 MHz (8.695 ns), which gives
+2,875 cycles per 40 kHz PWM period. The four-axis current loop must finish
+within 2,300 of them.
+
+The chip is implemented flat as one level, ``wigeon``. What is seen at the
+pins and registers is specified in the interface note; this note covers the
+structure, the timing plan and the derivation of the main sizes.
+
+Units
+-----
+
+=================  =========================================  =================================================
+unit               modules                                    job
+=================  =========================================  =================================================
+pipeline           ``wg_cpu`` and its stage modules           fetch, decode, ALU, branches, CSRs, load/store,
+                                                              hazard check, interrupts, WFI
+register file      ``wg_regfile``                             31 x 32 flops, three read and two write ports
+FP unit            ``wg_fma``                                 add, multiply, the four fused forms, compare,
+                                                              min/max, sign injection, class, convert
+trig unit          ``wg_trig``                                FSIN, FCOS, FATAN (custom-0)
+divider            ``wg_div``                                 FDIV.S and FSQRT.S, radix-4 digit recurrence
+bank arbiter       ``wg_bank_arb``                            load/store, ADC capture and host onto the banks
+motor I/O          ``wg_motor_io``, ``wg_pwm``, ``wg_qei``,   four PWM generators, four quadrature decoders,
+                   ``wg_adc``                                 trips, serial ADC master
+host port          ``wg_spi_target``, ``wg_host_port``        SPI target on its own clock, core-side port
+test               ``wg_tap``, ``wg_mbist``                   IEEE 1149.1 TAP, March C- BIST of all macros
+glue               ``wigeon``, ``wigeon_core``, wrappers      pads, clock and reset entry, clock gates,
+                                                              synchronizers
+=================  =========================================  =================================================
+
+SRAMs, clock gates, synchronizers and the test clock mux are used only
+through their wrappers (``wg_sram_*``, ``wg_clock_gate``, ``wg_sync``,
+``wg_reset_sync``, ``wg_clock_mux``).
+
+Pipeline
+--------
+
+The pipeline has seven stages. A result of any kind is written through the
+main port at the end of S4, so the main port has a single writer.
+
+=====  ==================================================================
+stage  work
+=====  ==================================================================
+F1     next-PC mux drives the program macros' address pins
+F2     macro access; each macro's output is captured in its own register
+D      select between the two capture registers, decode, register-file
+       read, forwarding, hazard check and stall
+E      ALU, branch compare and target, load/store address, first stage
+       of the FMA, issue to the trig unit and divider
+S2     FMA stage 2; load bank read
+S3     FMA stage 3; load data selected and aligned
+S4     FMA stage 4 and rounding; main write port
+=====  ==================================================================
+
+Every SRAM output is captured in a register placed at the macro's pins. The
+512x32 macro gives its data 6.4 ns after the clock at the slow corner, so no
+mux or long wire fits between the macro and that register.
+
+Forwarding and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+ALU and CSR results are computed in E and carried through S2, S3 and S4 to
+the main port. They are forwarded into D from the S2, S3 and S4 registers.
+Load data is aligned in S3 and forwarded from S4. FMA results are forwarded
+from the write-back value. An instruction in D that needs a result that is not
+yet in a forwarding register stalls.
+
+=============================  ===========================================
+producer                       first consumer that issues without a stall
+=============================  ===========================================
+ALU, CSR                       the next instruction
+load                           the third instruction after it
+FMA unit (all its operations)  the fourth instruction after it
+trig unit                      any instruction once the result is written
+divider                        any instruction once the result is written
+=============================  ===========================================
+
+The trig unit and the divider write through the second write port with a
+fixed latency, counted from the cycle in which the operation is in E:
+
+=========  =======================================  ==========================
+unit       write at the end of cycle                 limit in the plan
+=========  =======================================  ==========================
+main port  E + 3                                    (fixed)
+trig       E + 7                                    10 cycles after issue
+divider    E + 18                                   20 cycles after acceptance
+=========  =======================================  ==========================
+
+Special operands (zero, infinity, NaN, subnormal) take exactly the same
+latency. Because both latencies exceed the main port's, an older instruction's
+main-port write always lands before a younger trig or divide result to the
+same register.
+
+Hazard check
+~~~~~~~~~~~~
+
+The check runs in D in one cycle, and every term comes from registered state.
+
+* A 32-bit pending-write vector has a bit set when a trig or divide operation
+  leaves E and cleared when its result is written. The instruction in D stalls
+  while rs1, rs2, rs3 or rd hits a pending bit, or hits the rd of a trig or
+  divide operation in E. Comparing rd keeps a late result from landing on a
+  register that a younger instruction has written.
+* D stalls while a source matches the destination of a load or FMA operation
+  in E, S2 or S3 whose value cannot yet be forwarded.
+* FDIV.S and FSQRT.S stall in D while the divider is busy.
+* A trig operation stalls in D in the one cycle in which its write slot would
+  meet the divider's (the divider's count of cycles to its write equals the
+  trig latency).
+* A CSR access to fflags, frm or fcsr stalls while any FP operation is in E,
+  S2, S3, S4 or pending in the trig unit or divider.
+* An FP operation stalls in D while a write to frm or fcsr is in E, S2, S3 or
+  S4. Each FP operation takes its rounding mode (static or frm) in E.
+
+Holds and flushes
+~~~~~~~~~~~~~~~~~
+
+A hold (the arbiter's starvation request, or the host's halt) stops F1, F2, D
+and E. S2 to S4, the trig unit and the divider drain, so a load in its read
+cycle keeps its own data. Taken branches and jumps are resolved in E and
+flush F2 and D, a two-cycle penalty. When a host halt is released, fetch and
+decode are discarded and fetch restarts at the PC of the oldest discarded
+instruction, so the core runs what program memory holds at that moment.
+
+WFI and interrupts
+~~~~~~~~~~~~~~~~~~
+
+WFI stops fetch. The pipeline clocks are gated only once every instruction
+past E has written its result and the pending-write vector is empty. The core
+wakes when any enabled interrupt is pending (mip & mie), whether or not
+mstatus.MIE is set. An interrupt that becomes pending in the cycle in which
+WFI is decoded wakes the core at once; WFI then completes as a no-op.
+
+Instruction set
+---------------
+
+RV32I with Zicsr and Zfinx, machine mode only. All of the F extension is
+implemented on the integer registers, including subnormals, the five rounding
+modes, the dynamic mode and the accrued flags. FLW, FSW, FMV.X.W and FMV.W.X do
+not exist under Zfinx and are illegal. NaN results are the canonical NaN
+0x7FC00000.
+
+The trig instructions use the custom-0 opcode (0001011) in R form with rs2 =
+0 and funct7 = 0:
+
+=======  ======  ============================================================
+name     funct3  result
+=======  ======  ============================================================
+FSIN     000     sin(rs1), rs1 in radians
+FCOS     001     cos(rs1), rs1 in radians
+FATAN    010     atan(rs1) in radians for rs1 within -1.0 to +1.0
+=======  ======  ============================================================
+
+The trig algorithm, its table format and its accuracy are given in the trig
+unit section below. Unused funct3 values are illegal instructions.
+
+CSRs
+~~~~
+
+========  =========  ==========================================================
+address   name       contents
+========  =========  ==========================================================
+0x001     fflags     NV, DZ, OF, UF, NX
+0x002     frm        dynamic rounding mode
+0x003     fcsr       frm and fflags
+0x300     mstatus    MIE (bit 3), MPIE (bit 7), MPP reads 3
+0x301     misa       0x40000100 (RV32I)
+0x304     mie        MEIE (bit 11)
+0x305     mtvec      trap vector, direct mode, bits 1:0 read 0
+0x340     mscratch   scratch
+0x341     mepc       exception PC, bits 1:0 read 0
+0x342     mcause     trap cause
+0x343     mtval      reads 0
+0x344     mip        MEIP (bit 11), read-only
+0xB00     mcycle     cycle counter, low (also 0xC00 cycle)
+0xB80     mcycleh    cycle counter, high (also 0xC80 cycleh)
+0xB02     minstret   retired instructions, low (also 0xC02 instret)
+0xB82     minstreth  retired instructions, high (also 0xC82 instreth)
+0xF11-4   ids        mvendorid, marchid, mimpid, mhartid read 0
+========  =========  ==========================================================
+
+Traps go to mtvec with mcause 2 (illegal instruction), 3 (EBREAK), 11
+(ECALL), 4 and 6 (misaligned load and store) and 0 (misaligned jump target).
+The external interrupt has mcause 0x8000000B. MRET returns to mepc.
+
+Memories and memory map
+-----------------------
+
+==========================  =================================  ===========================
+instances                   macro                              use
+==========================  =================================  ===========================
+``u_imem0``, ``u_imem1``    RM_IHPSG13_1P_512x32_c2_bm_bist    program memory, 4 KB
+``u_dmem0`` to ``u_dmem3``  RM_IHPSG13_1P_256x32_c2_bm_bist    data memory, 4 KB
+``u_sintab``, ``u_atantab`` RM_IHPSG13_1P_256x48_c2_bm_bist    trig coefficient tables
+==========================  =================================  ===========================
+
+The number of data banks is the parameter ``NUM_BANKS`` (2, 4 or 8). Data
+memory holds NUM_BANKS x 1 KB, word-interleaved, so bank = word address mod
+NUM_BANKS. Program memory is selected by word address bit 9.
+
+The core sees a Harvard map. Fetches read program memory. Loads and stores
+reach data memory and the peripheral registers. An access anywhere else loads
+0 and stores nothing.
+
+=========================  ============================================
+core address               contents
+=========================  ============================================
+0x0000_0000 - 0x0000_0FFF  program memory (fetch only)
+0x1000_0000 - ...          data memory, NUM_BANKS KB
+0x2000_0000 - 0x2000_0FFF  peripheral registers (interface note)
+=========================  ============================================
+
+The program and table macros are written a whole word at a time, so their bit
+masks are tied high. The data banks' masks come from the four byte enables.
+Every macro's A_DLY is tied high. BIST drives the macros' own BIST ports, so no
+test mux sits on the functional pins.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Load/store has the banks first. ADC capture and the host use free bank
+cycles, the ADC ahead of the host. When a waiting ADC or host request has
+been refused for 8 cycles, the arbiter asks for a one-cycle pipeline hold. The
+request is registered one cycle ahead, so no arbitration result reaches the
+stall combinationally. Host and ADC requests are refused while MBIST runs.
+
+Clocks, resets and modes
+------------------------
+
+============  =============================  ===========  ==================================
+clock         source                         period       clocks
+============  =============================  ===========  ==================================
+``clk``       pad clk                        8.695 ns     core, motor I/O, arbiter, host
+                                             (40 ns in    port core side, BIST, and every
+                                             shift)       scan flop in shift
+``adc_sclk``  clk divided by 8, on pad       69.56 ns     reference of the ADC data inputs
+              adc_sclk
+``spi_sck``   pad spi_sck                    50 ns        SPI target shift logic
+``tck``       pad tck                        100 ns       TAP
+============  =============================  ===========  ==================================
+
+spi_sck and tck are asynchronous to clk. Every crossing between them uses
+``wg_sync`` (two flops) on a toggle or level, with the data held stable in
+registers of the sending side until the receiver has taken it.
+
+Resets
+~~~~~~
+
+=========  =========================  ===============  ====================================
+reset      clears                     minimum length   release
+=========  =========================  ===============  ====================================
+rst_n      core domain, SPI-side      16 clk periods   core: two-flop synchronizer;
+           request registers                           SPI side: two SCK edges
+spi_cs_n   SPI frame logic            4 clk periods    immediate (next SCK edge)
+(high)                                between frames
+trst_n     TAP                        2 tck periods    immediate
+=========  =========================  ===============  ====================================
+
+The core domain reset is also asserted while the TAP holds SCAN_MODE or MBIST.
+It is released through the reset synchronizer when those end. The SPI-side
+word, address and request toggle are cleared by that complete core reset (not
+by rst_n alone), so no stale or scanned request survives a test mode. What
+each port does during each reset is in the interface note.
+
+Modes
+~~~~~
+
+=======  ==========================================================================
+mode     conditions
+=======  ==========================================================================
+func     SCAN_MODE and MBIST off; clk at 8.695 ns
+shift    SCAN_MODE on and scan_en high; clk at 40 ns; SPI flops clocked from clk
+         through the test clock mux; every clock gate open by its test enable
+bist     MBIST on; the macros' A_BIST_EN high; BIST at 8.695 ns
+=======  ==========================================================================
+
+Pads
+----
+
+The die carries 75 pads: 59 signal pads, five VDD and five VSS core pads, and
+three IOVDD and IOVSS pairs, at most 19 to a side. Inputs use sg13g2_IOPadIn.
+Outputs use sg13g2_IOPadOut16mA for the 10 pF board load. spi_miso and tdo use
+sg13g2_IOPadTriOut16mA.
+
+=====  ======================================================================  ==========================
+side   signal pads, in order (west and east bottom to top, south and north     supply pads
+       left to right)
+=====  ======================================================================  ==========================
+west   scan_en, trst_n, tdo, tdi, tms, tck, adc_sdo[4:0], adc_cs_n, adc_sclk,  VDD, VSS
+       spi_miso, spi_mosi, spi_cs_n, spi_sck
+south  clk, rst_n, pwm_sync, irq, fault_n, drv_en, enc0_a, enc0_b, enc1_a,     2 x VDD, VSS, IOVDD, IOVSS
+       enc1_b, enc2_a, enc2_b, enc3_a, enc3_b
+east   pwm0_uh, pwm0_ul, pwm0_vh, pwm0_vl, pwm0_wh, pwm0_wl, pwm1 (same six),  VDD, VSS, IOVDD, IOVSS
+       trip0_n, trip1_n
+north  pwm2 (six), pwm3 (six), trip2_n, trip3_n                                VDD, 2 x VSS, IOVDD, IOVSS
+=====  ======================================================================  ==========================
+
+The exact pad sequence, with the supply pads between the signal groups, is
+set in the floorplan script. clk is the first pad of the south side, next to
+the south-west corner.
+
+Floorplan
+---------
+
+The core is square at 52% utilization of cells and macros. The macro area is
+2 x 79,720 + 4 x 49,490 + 2 x 70,850 = 499,100 um2. The final side follows
+from the frozen cell area; with about 600,000 um2 of placed cells the core is
+sqrt(1,099,100 / 0.52) = 1,454 um on a side. The die adds the core-to-pad gap
+(at least 60 um for the rings), the 180 um pad cells and 140 um for the bond
+pads and seal ring on each side, about 2,210 um. That leaves 1,570 um of pad
+row between the corner cells, and 19 pads of 80 um take 1,520 um.
+
+Macros are kept in R0 or MX, so that their Metal4 supply pins run upright
+under Metal5 straps, and every pin edge faces the logic that uses it.
+
+* The two tables sit along the north edge in its eastern part (R0, pins down),
+  with the trig unit below them.
+* The two program macros face each other at the east edge, middle height
+  (upper R0, lower MX), with the fetch capture registers in the channel and
+  decode to the west.
+* The four data banks form a face-to-face block against the south edge, east
+  of centre (lower pair MX, upper pair R0), with the bank capture registers
+  and the arbiter's output stage in the channel.
+* The register file, FMA, divider and load/store unit fill the centre. SPI,
+  host port, ADC master, TAP and BIST lie along the west edge. PWM 0 and 1 are
+  south-east and PWM 2 and 3 north-west, next to their pads, and the encoders
+  south-west.
+
+Channels between facing macros are at least 80 um.
+
+Clock tree
+----------
+
+A trunk of large buffers runs from the clock pad at the south-west corner to
+the centre of the die. Root-level clock gates (``wg_clock_gate``) for each unit
+and each macro sit at the root of that unit's subtree. Their enables come
+straight from a flop set one cycle ahead, so the short time between the
+trunk's arrival and the gate's edge holds only a local wire. The targets at the
+slow corner are 3.5 ns of insertion from the pad and 0.7 ns of skew over every
+sink, macro clock pins included. The macros are clocked with the flops, within
+0.1 ns. Leaf clusters have at most eight sinks, the kit's fanout limit.
+
+Power grid
+----------
+
+The core ring is on TopMetal1 and TopMetal2 and is fed from the ten core pads
+over TopMetal2. Standard-cell rails are Metal1. Straps are TopMetal1
+(vertical) and TopMetal2 (horizontal). Over the SRAMs, Metal5 straps cross the
+macros' Metal4 supply pins and join TopMetal1. TopMetal2 lines keep 5 um apart
+wherever one is wider than 5 um and they run side by side for over 50 um.
+
+The static IR drop limit is 2% of the supply at 1.25 times full-load power,
+which is 1.6% (17 mV at 1.08 V) at the full-load power that sign-off measures.
+
+Test
+----
+
+Every flop except the TAP's and the reset synchronizers' is on one of eight
+scan chains of about 550 flops, stitched by location. No chain ends on a
+synchronizer's first stage. In test mode the eight encoder inputs carry
+scan_in[7:0] and pwm0_uh, pwm0_vh, pwm1_uh, pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh
+and pwm3_vh carry scan_out[7:0]. Clock gates use the test-enable cell
+(sg13g2_slgcp_1), whose test enable is the SCAN_MODE bit. Asynchronous resets
+come from the rst_n pad directly while SCAN_MODE is on.
+
+MBIST runs March C- on all eight macros in parallel at speed, in about 5,200
+cycles, and reports done and a fail bit for each macro.
+
+Budgets
+-------
+
+* Timing is closed at slow 1.08 V 125 C with 5% OCV and 0.25 ns setup and
+  50 ps hold uncertainty, with hold also at the fast corner.
+* The 512x32 read path leaves about 1.3 ns after the derated access time
+  (6.4 x 1.05 = 6.7 ns) for wire, setup and uncertainty. The 256-word macros
+  leave about 2.5 ns.
+* Every core-clock output must be valid within 12 ns of the clock pad. Against
+  the 8.695 ns period that is an output delay of -3.305 ns. The six outputs of
+  an axis are matched within 1.5 ns. adc_cs_n is timed against the forwarded
+  adc_sclk.
+* Crossings and asynchronous inputs are bounded by one core period.
+* Idle standard-cell power is at most 15% of full load and one axis at most
+  45%. At least 90% of flops sit behind clock gates, and in idle each SRAM is
+  enabled in under 5% of cycles.
