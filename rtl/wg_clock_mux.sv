@@ -1,0 +1,16 @@
+// Test clock mux on a fixed kit cell so that the clock tree sees one known arc.
+module wg_clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  sg13g2_mux2_2 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk)
+  );
+
+endmodule
