@@ -1,0 +1,228 @@
+// SPI target of the host port, clocked by spi_sck.
+module wg_spi_target (
+  input  logic        sck,
+  input  logic        cs_n,
+  input  logic        core_rst_n,
+  input  logic        mosi,
+  output logic        miso,
+  output logic        miso_en,
+  output logic        req_toggle,
+  output logic        req_we,
+  output logic [15:0] req_addr,
+  output logic [31:0] req_wdata,
+  input  logic        ack_toggle,
+  input  logic [31:0] rsp_rdata,
+  input  logic [5:0]  status
+);
+
+  localparam logic [7:0] CMD_WRITE = 8'h02;
+  localparam logic [7:0] CMD_READ = 8'h03;
+
+  // RESETS
+
+  // The frame logic is held in reset while cs_n is high. The request hold
+  // registers are not, because cs_n can rise about 25 ns after the last bit,
+  // long before the core has taken the word. They are cleared by the complete
+  // core reset instead, released on SCK so the release is synchronous here.
+  logic frame_rst_n;
+  logic hold_rst_n;
+
+  assign frame_rst_n = ~cs_n;
+
+  wg_reset_sync u_hold_reset (
+    .clk        (sck),
+    .rst_n      (core_rst_n),
+    .rst_sync_n (hold_rst_n)
+  );
+
+  // CROSSINGS FROM CLK
+
+  // TEST and MBIST are high only while the core is held in reset, so the
+  // status levels are synchronized without a reset. READY has its own
+  // synchronizer on the hold reset, which drops it at once when a core reset
+  // begins.
+  logic [4:0] status_sync;   // {TEST, MBIST, FAULT, WFI, HALTED}
+  logic       ready_sync;
+  logic       ack_sync;
+  logic       ready;
+
+  wg_sync #(.WIDTH(5)) u_status_sync (
+    .clk   (sck),
+    .rst_n (1'b1),
+    .d     (status[4:0]),
+    .q     (status_sync)
+  );
+
+  wg_sync #(.WIDTH(1)) u_ready_sync (
+    .clk   (sck),
+    .rst_n (hold_rst_n),
+    .d     (status[5]),
+    .q     (ready_sync)
+  );
+
+  wg_sync #(.WIDTH(1)) u_ack_sync (
+    .clk   (sck),
+    .rst_n (hold_rst_n),
+    .d     (ack_toggle),
+    .q     (ack_sync)
+  );
+
+  assign ready = ready_sync;
+
+  // FRAME POSITION
+  logic [4:0]  bit_count;    // rising edges seen in the header, then within each 32-bit slot
+  logic        data_phase;
+  logic [30:0] shift;
+  logic [31:0] shift_in;
+  logic        command_end;
+  logic        status_end;
+  logic        header_end;
+  logic        word_end;
+  logic        read_load;
+
+  assign shift_in = {shift, mosi};
+  assign status_end = ~data_phase & (bit_count == 5'd6);
+  assign command_end = ~data_phase & (bit_count == 5'd7);
+  assign header_end = ~data_phase & (bit_count == 5'd23);
+  assign word_end = data_phase & (bit_count == 5'd31);
+
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      bit_count <= 5'd0;
+      data_phase <= 1'b0;
+    end else begin
+      if (header_end) begin
+        bit_count <= 5'd0;
+        data_phase <= 1'b1;
+      end else begin
+        bit_count <= bit_count + 5'd1;
+      end
+    end
+
+  // COMMAND AND ADDRESS
+  logic        cmd_write;
+  logic        cmd_read;
+  logic [15:0] word_addr;
+  logic [15:0] next_addr;
+  logic        frame_ready;  // READY at bit 8 and ever since
+
+  assign next_addr = word_addr + 16'd1;
+
+  // Read data words start 8 bits after the address, so a read slot is the
+  // write slot shifted by 8 edges.
+  assign read_load = data_phase & cmd_read & (bit_count == 5'd7);
+
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      cmd_write <= 1'b0;
+      cmd_read <= 1'b0;
+    end else if (command_end) begin
+      cmd_write <= shift_in[7:0] == CMD_WRITE;
+      cmd_read <= shift_in[7:0] == CMD_READ;
+    end
+
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      word_addr <= 16'd0;
+    end else if (header_end) begin
+      word_addr <= shift_in[15:0];
+    end else if ((word_end & cmd_write) | read_load) begin
+      word_addr <= next_addr;
+    end
+
+  // A core reset that strikes after the status byte keeps the rest of the
+  // frame not ready, even once READY has come back.
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      frame_ready <= 1'b0;
+    end else if (status_end | ~ready) begin
+      frame_ready <= status_end & ready;
+    end
+
+  // REQUESTS
+  logic outstanding;
+  logic can_issue;
+  logic issue_write;
+  logic issue_read;
+  logic read_issued;
+  logic read_valid;
+
+  assign outstanding = req_toggle ^ ack_sync;
+  assign can_issue = frame_ready & ready & ~outstanding;
+  assign issue_write = word_end & cmd_write & can_issue;
+  assign issue_read = cmd_read & (header_end | read_load) & can_issue;
+
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      read_issued <= 1'b0;
+    end else if (header_end | read_load) begin
+      read_issued <= issue_read;
+    end
+
+  always_ff @(posedge sck or negedge hold_rst_n)
+    if (!hold_rst_n) begin
+      req_toggle <= 1'b0;
+      req_we <= 1'b0;
+      req_addr <= 16'd0;
+    end else if (issue_write | issue_read) begin
+      req_toggle <= ~req_toggle;
+      req_we <= issue_write;
+      if (issue_write) begin
+        req_addr <= word_addr;
+      end else if (header_end) begin
+        req_addr <= shift_in[15:0];
+      end else begin
+        req_addr <= next_addr;
+      end
+    end
+
+  always_ff @(posedge sck or negedge hold_rst_n)
+    if (!hold_rst_n) begin
+      req_wdata <= 32'd0;
+    end else if (issue_write) begin
+      req_wdata <= shift_in;
+    end
+
+  // rsp_rdata is taken only once the acknowledge of this frame's own read
+  // request has come back through the synchronizer.
+  assign read_valid = read_issued & ~outstanding & frame_ready & ready;
+
+  // MISO
+  logic        miso_q;
+  logic        read_shifting;
+  logic [31:0] load_word;
+  logic        header_bit;
+
+  assign load_word = read_valid ? rsp_rdata : 32'd0;
+
+  always_comb begin
+    case (bit_count)
+      5'd0:    header_bit = 1'b1;
+      5'd1:    header_bit = status_sync[0];
+      5'd2:    header_bit = status_sync[1];
+      5'd3:    header_bit = status_sync[2];
+      5'd4:    header_bit = status_sync[3];
+      5'd5:    header_bit = status_sync[4];
+      5'd6:    header_bit = ready;
+      default: header_bit = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      shift <= 31'd0;
+      miso_q <= 1'b0;
+      read_shifting <= 1'b0;
+    end else if (read_load) begin
+      shift <= load_word[30:0];
+      miso_q <= load_word[31];
+      read_shifting <= 1'b1;
+    end else begin
+      shift <= shift_in[30:0];
+      miso_q <= data_phase ? (read_shifting & shift[30]) : header_bit;
+    end
+
+  assign miso = miso_q;
+  assign miso_en = ~cs_n;
+
+endmodule
