@@ -251,7 +251,7 @@ BYPASS       1111  1 bit         all other codes too
 SCAN_MODE and MBIST each hold the core domain in reset, force drv_en and the
 PWM outputs low, and release the core through the reset synchronizer when the
 instruction changes. MBIST takes about 5,200 cycles. Its status stays readable
-until the next MBIST or trst_n. While MBIST runs, host and ADC bank requests
+until the next MBIST or rst_n. While MBIST runs, host and ADC bank requests
 are refused, so host reads return 0 and host writes are dropped.
 
 Where requests meet

@@ -160,8 +160,8 @@ FCOS     001     cos(rs1), rs1 in radians
 FATAN    010     atan(rs1) in radians for rs1 within -1.0 to +1.0
 =======  ======  ============================================================
 
-The trig algorithm, its table format and its accuracy are given in the trig
-unit section below. Unused funct3 values are illegal instructions.
+The trig algorithm, its table format and its accuracy are given in the
+arithmetic units note, with the divider. Unused funct3 values are illegal instructions.
 
 CSRs
 ~~~~

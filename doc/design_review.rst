@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below came with a concrete failing case, and the plan was changed
+before the RTL was written, except where the last column says otherwise. A
+second reading of the plan later added the cases S1 to S6.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``fdiv.s a0, a1, a2`` then ``mv a0, zero``: the late quotient overwrites the younger
+       write. ``fsin t0`` then ``fcos t0``: the first result clears the single pending bit.
+     - serious
+     - the hazard check also compares rd with the pending-write vector and with a trig or
+       divide operation in E
+     - bench run trigdiv (both sequences), ISA run against the model
+   * - R2
+     - two FDIV.S in consecutive cycles: one is lost, its pending bit never clears and the
+       next reader deadlocks
+     - serious
+     - FDIV.S and FSQRT.S stall in decode while the divider is busy
+     - bench run trigdiv (back-to-back divide and square root), workload
+   * - R3
+     - ``frflags`` right after a divide by zero reads 0; ``fsflags zero`` after an FMA lets
+       the late NX survive
+     - serious
+     - a CSR access to fflags, frm or fcsr stalls while any FP operation is in flight; each
+       FP operation takes its rounding mode in E
+     - bench run fp (frflags and fsflags after each kind of FP operation)
+   * - R4
+     - a starvation hold freezes a load in its read cycle and the host's read takes the
+       bank, so the load returns the host's word
+     - serious
+     - a hold stops F1 to E only; S2 to S4 drain
+     - bench run host (host reads and writes hammering the bank a program loads from)
+   * - R5
+     - an FMA, a load and an ALU operation issued at c, c+2 and c+3 all want the main port
+       in one cycle
+     - minor
+     - every main-port result is written at the end of S4, in order, and forwarded before
+     - bench run fp (mixed-latency sequence)
+   * - R6
+     - spi_cs_n rises before the core has taken the last word and clears it; rst_n alone
+       replays the last request; the SPI side accepts frames during a core reset
+     - serious
+     - word, address and toggle are held in SPI-side registers that spi_cs_n does not clear;
+       a synchronized core-reset status makes the SPI side answer not-ready and drop writes
+     - bench run resets
+   * - R7
+     - after scan the reset synchronizer holds a scanned value; scanned flops drive both
+       switches of a half-bridge; a random TAP state at power-up selects MBIST
+     - serious
+     - the reset synchronizers are off the chains; SCAN_MODE and MBIST hold the core in
+       reset and force drv_en and the PWM outputs low; trst_n must be low at power-up
+     - bench run tap_bist, scan shift simulation
+   * - R8
+     - macros clocked 0.4 ns early take the skew to 0.75 ns against 0.7 ns
+     - serious
+     - macros are clocked with the flops within 0.1 ns; input hold is met by delay cells
+     - the project's skew script over every sink; hold in every mode and corner
+   * - R9
+     - 20 pads on the east side need 1,600 um of a 1,560 um row
+     - minor
+     - at most 19 pads a side; the fifth supply pair is split between south and north
+     - the floorplan check (pads per side)
+   * - R10
+     - adc_cs_n was timed against the clk pad, so its timing to adc_sclk was never checked
+     - minor
+     - adc_cs_n is timed against the forwarded adc_sclk
+     - sign-off's sdc and slack checks
+   * - R11
+     - FATAN of exactly 1.0 gives index 256, which wraps to segment 0 and returns 0
+     - minor
+     - 1.0 maps to the last segment with a fraction of one; inputs beyond 1, NaN and
+       infinity have defined results
+     - bench run trigdiv (plus and minus 1.0 and the ulps either side)
+   * - R12
+     - fetch and ADC capture keep A_MEN active while A_BIST_EN changes, and the core runs
+       meanwhile
+     - minor
+     - MBIST holds the core in reset and refuses host and ADC bank requests; A_BIST_EN
+       changes from a clk-domain flop with a quiet cycle either side
+     - bench run tap_bist, and an assertion on the quiet cycles in the BIST unit bench
+   * - R13
+     - TDO and MISO on plain output pads cannot release a shared line
+     - minor
+     - tri-state pads with the TAP's shift states and spi_cs_n as enables
+     - bench runs host and tap_bist (high impedance checks)
+   * - R14
+     - the size check allows twice the estimated cells
+     - not adopted
+     - the ceiling is the size check's margin; the 31,000 target is reached by NUM_BANKS at
+       the first synthesis and the outline is fixed at 52% at RTL freeze
+     - the cell count of each run record
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - after MBIST or SCAN_MODE the core-side toggle flops reset while the SPI-side toggle
+       keeps its value, so the host port replays a stale (or scanned) request
+     - serious
+     - the SPI-side word, address and toggle are cleared by the complete core reset,
+       including the holds from SCAN_MODE and MBIST
+     - bench run tap_bist (odd number of host writes, then MBIST, no request afterwards)
+   * - S2
+     - FDIV.S then WFI: the pipeline clock stops before the quotient is written, and the
+       first reader after wake-up stalls for ever
+     - serious
+     - WFI gates the clocks only once the pending-write vector is empty and every
+       instruction past E has written
+     - bench run trigdiv (divide then WFI, woken by the host)
+   * - S3
+     - an early divider result for special operands lands before an older ADDI's main-port
+       write to the same register, which then overwrites it
+     - serious
+     - trig and divide have fixed latencies (7 and 18) that exceed the main port's 3,
+       special operands included
+     - bench run trigdiv (ADDI then FDIV.S on the same register with special operands)
+   * - S4
+     - after a host halt the instruction held at the macro output is replaced by the host's
+       read, and a patched instruction is not seen
+     - serious
+     - on release of a halt, fetch and decode are discarded and fetch restarts at the PC of
+       the oldest discarded instruction
+     - bench run host (halt, patch the next instruction, resume)
+   * - S5
+     - ``csrrwi frm, 1`` then ``fadd.s`` with dynamic rounding uses the old mode
+     - minor
+     - an FP operation stalls in decode while a write to frm or fcsr is in E to S4
+     - bench run fp
+   * - S6
+     - rst_n in mid-traffic can change macro pins inside their hold window and corrupt
+       stored words, which RTL simulation keeps
+     - serious
+     - rst_n is specified to leave all memories undefined and the core halted; the host
+       reloads them before clearing HALT
+     - bench run resets (reload after every rst_n); gate-level runs start from random memory

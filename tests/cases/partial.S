@@ -1,0 +1,2 @@
+.equ AXES, 1
+.include "workload.S"
