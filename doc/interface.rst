@@ -17,7 +17,7 @@ spi_sck            in      SPI clock, up to 20 MHz, mode 0
 spi_cs_n           in      SPI select, active low; high resets the frame logic
 spi_mosi           in      SPI data in
 spi_miso           out     SPI data out, high impedance while spi_cs_n is high
-adc_sclk           out     ADC clock, clk / 8, free-running, 50% duty
+adc_sclk           out     ADC clock, clk / 8, 50% duty, runs except in reset
 adc_cs_n           out     ADC frame select, active low
 adc_sdo[4:0]       in      ADC data lanes 0 to 4
 tck, tms, tdi      in      IEEE 1149.1 test port
@@ -51,7 +51,7 @@ drv_en             low                          unaffected                   low
                                                                              leaves a test mode
 fault_n, irq       high, low                    unaffected                   unaffected
 adc_cs_n           high                         unaffected                   unaffected
-adc_sclk           runs                         unaffected                   unaffected
+adc_sclk           low                          unaffected                   unaffected
 spi_miso           high impedance while         high impedance               unaffected
                    spi_cs_n is high; status
                    READY = 0; writes dropped;

@@ -23,23 +23,26 @@ module wg_adc (
 
   // SERIAL CLOCK
 
-  // The divider has no reset, so adc_sclk keeps running through a core reset.
-  // The count is written with the wrap in the else branch, so a four-state
-  // RTL simulation leaves X after one cycle.
+  // The divider is held in reset with the core, so adc_sclk is low during a
+  // reset and every output is known once it ends.
   logic [2:0] phase;
   logic       sclk_q;
   logic       falling;      // adc_sclk falls at the end of this cycle
   logic       sample;       // one cycle before a falling edge
 
-  always_ff @(posedge clk)
-    if (phase != 3'd7) begin
-      phase <= phase + 3'd1;
-    end else begin
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
       phase <= 3'd0;
+    end else begin
+      phase <= phase + 3'd1;
     end
 
-  always_ff @(posedge clk)
-    sclk_q <= ~phase[2];
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sclk_q <= 1'b0;
+    end else begin
+      sclk_q <= ~phase[2];
+    end
 
   assign falling = phase == 3'd4;
   assign sample = phase == 3'd3;
