@@ -27,11 +27,14 @@ module wg_div (
   localparam logic [1:0] SPECIAL_INF  = 2'd2;
   localparam logic [1:0] SPECIAL_ZERO = 2'd3;
 
-  // write_in during each step, counted down from 17 in the cycle after E
-  localparam logic [4:0] STEP_NORMALIZE = 5'd17;
-  localparam logic [4:0] STEP_INIT      = 5'd16;
-  localparam logic [4:0] STEP_LAST_ITER = 5'd4;
-  localparam logic [4:0] STEP_DENORMAL  = 5'd3;
+  // write_in during each step, counted down from 17 in the cycle after E.
+  // The operands are only registered in E, because they arrive late through
+  // the pipeline's forwarding mux; classes and normalization follow in step 17.
+  localparam logic [4:0] STEP_CLASSIFY  = 5'd17;
+  localparam logic [4:0] STEP_NORMALIZE = 5'd16;
+  localparam logic [4:0] STEP_INIT      = 5'd15;
+  localparam logic [4:0] STEP_LAST_ITER = 5'd3;
+  localparam logic [4:0] STEP_DENORMAL  = 5'd2;
   localparam logic [4:0] STEP_ROUND     = 5'd1;
   localparam logic [4:0] IDLE           = 5'd31;
 
@@ -47,6 +50,8 @@ module wg_div (
   logic        divide_by_zero;
   logic        tiny;
   logic [4:0]  rd;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
 
   logic accept;
 
@@ -60,7 +65,7 @@ module wg_div (
       write_in <= IDLE;
     end else if (accept) begin
       busy     <= 1'b1;
-      write_in <= STEP_NORMALIZE;
+      write_in <= STEP_CLASSIFY;
     end else if (busy && write_in == 5'd0) begin
       busy     <= 1'b0;
       write_in <= IDLE;
@@ -86,17 +91,17 @@ module wg_div (
   logic        b_signalling;
   logic        quotient_sign;
 
-  assign a_biased      = in_a[30:23];
-  assign b_biased      = in_b[30:23];
-  assign a_zero        = (a_biased == 8'd0) & (in_a[22:0] == 23'd0);
-  assign b_zero        = (b_biased == 8'd0) & (in_b[22:0] == 23'd0);
-  assign a_inf         = (&a_biased) & (in_a[22:0] == 23'd0);
-  assign b_inf         = (&b_biased) & (in_b[22:0] == 23'd0);
-  assign a_nan         = (&a_biased) & (in_a[22:0] != 23'd0);
-  assign b_nan         = (&b_biased) & (in_b[22:0] != 23'd0);
-  assign a_signalling  = a_nan & ~in_a[22];
-  assign b_signalling  = b_nan & ~in_b[22];
-  assign quotient_sign = in_a[31] ^ in_b[31];
+  assign a_biased      = operand_a[30:23];
+  assign b_biased      = operand_b[30:23];
+  assign a_zero        = (a_biased == 8'd0) & (operand_a[22:0] == 23'd0);
+  assign b_zero        = (b_biased == 8'd0) & (operand_b[22:0] == 23'd0);
+  assign a_inf         = (&a_biased) & (operand_a[22:0] == 23'd0);
+  assign b_inf         = (&b_biased) & (operand_b[22:0] == 23'd0);
+  assign a_nan         = (&a_biased) & (operand_a[22:0] != 23'd0);
+  assign b_nan         = (&b_biased) & (operand_b[22:0] != 23'd0);
+  assign a_signalling  = a_nan & ~operand_a[22];
+  assign b_signalling  = b_nan & ~operand_b[22];
+  assign quotient_sign = operand_a[31] ^ operand_b[31];
 
   logic [1:0] load_special;
   logic       load_invalid;
@@ -107,12 +112,12 @@ module wg_div (
     load_special        = SPECIAL_NONE;
     load_invalid        = 1'b0;
     load_divide_by_zero = 1'b0;
-    load_sign           = in_sqrt ? in_a[31] : quotient_sign;
-    if (in_sqrt) begin
+    load_sign           = sqrt ? operand_a[31] : quotient_sign;
+    if (sqrt) begin
       if (a_nan) begin
         load_special = SPECIAL_NAN;
         load_invalid = a_signalling;
-      end else if (in_a[31] && !a_zero) begin
+      end else if (operand_a[31] && !a_zero) begin
         load_special = SPECIAL_NAN;
         load_invalid = 1'b1;
       end else if (a_inf) begin
@@ -138,7 +143,7 @@ module wg_div (
 
   // NORMALIZER
 
-  // One normalizer serves the dividend in E and the divisor in the next cycle.
+  // One normalizer serves the dividend in step 17 and the divisor in step 16.
   logic [23:0] normalize_in;
   logic [23:0] normalize_out;
   logic [23:0] shift16;
@@ -147,7 +152,7 @@ module wg_div (
   logic [23:0] shift2;
   logic [4:0]  leading;
 
-  assign normalize_in = accept ? {a_biased != 8'd0, in_a[22:0]} : divisor;
+  assign normalize_in = (write_in == STEP_CLASSIFY) ? {a_biased != 8'd0, operand_a[22:0]} : divisor;
 
   assign leading[4]    = (normalize_in[23:8] == 16'd0);
   assign shift16       = leading[4] ? {normalize_in[7:0], 16'd0} : normalize_in;
@@ -337,18 +342,21 @@ module wg_div (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      remainder      <= {2'd0, normalize_out};
-      divisor        <= {b_biased != 8'd0, in_b[22:0]};
-      exponent       <= in_sqrt ? a_exponent : a_exponent - b_biased_field + 10'd127;
-      sign           <= load_sign;
-      rm             <= in_rm;
-      sqrt           <= in_sqrt;
-      special        <= load_special;
-      invalid        <= load_invalid;
-      divide_by_zero <= load_divide_by_zero;
-      rd             <= in_rd;
+      operand_a <= in_a;
+      operand_b <= in_b;
+      rm        <= in_rm;
+      sqrt      <= in_sqrt;
+      rd        <= in_rd;
     end else if (busy) begin
-      if (write_in == STEP_NORMALIZE) begin
+      if (write_in == STEP_CLASSIFY) begin
+        remainder      <= {2'd0, normalize_out};
+        divisor        <= {b_biased != 8'd0, operand_b[22:0]};
+        exponent       <= sqrt ? a_exponent : a_exponent - b_biased_field + 10'd127;
+        sign           <= load_sign;
+        special        <= load_special;
+        invalid        <= load_invalid;
+        divide_by_zero <= load_divide_by_zero;
+      end else if (write_in == STEP_NORMALIZE) begin
         if (!sqrt) begin
           divisor  <= normalize_out;
           exponent <= exponent + {5'd0, leading};
