@@ -124,6 +124,12 @@ module wg_adc (
   assign adc_index = dest + {8'd0, lane};
   assign adc_wdata = {lane_word[15:0], lane_word[31:16]};
 
+  // MULTICYCLE TIMING
+  // The constraints take each lane seven clk cycles after a falling edge of
+  // adc_sclk, and let adc_cs_n change only where adc_sclk falls.
+  assert property (@(posedge clk) disable iff (!rst_n) $changed(adc_cs_n) |-> $fell(sclk_q));
+  assert property (@(posedge clk) disable iff (!rst_n) (state == FRAME) & sample |-> $past(falling, 7));
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frames <= 16'd0;
