@@ -199,13 +199,30 @@ Memories and memory map
 instances                   macro                              use
 ==========================  =================================  ===========================
 ``u_imem0``, ``u_imem1``    RM_IHPSG13_1P_512x32_c2_bm_bist    program memory, 4 KB
-``u_dmem0`` to ``u_dmem3``  RM_IHPSG13_1P_256x32_c2_bm_bist    data memory, 4 KB
+``g_dmem[k].u_dmem``        RM_IHPSG13_1P_256x32_c2_bm_bist    data memory, 2 KB in two banks
 ``u_sintab``, ``u_atantab`` RM_IHPSG13_1P_256x48_c2_bm_bist    trig coefficient tables
 ==========================  =================================  ===========================
 
-The number of data banks is the parameter ``NUM_BANKS`` (2, 4 or 8). Data
-memory holds NUM_BANKS x 1 KB, word-interleaved, so bank = word address mod
-NUM_BANKS. Program memory is selected by word address bit 9.
+The number of data banks is the parameter ``NUM_BANKS`` (2, 4 or 8), set to
+2. Data memory holds NUM_BANKS x 1 KB, word-interleaved, so bank = word
+address mod NUM_BANKS. Program memory is selected by word address bit 9.
+
+NUM_BANKS was chosen at the first synthesis of the whole chip, to bring the
+cell count nearest the planned 31,000. We count logic cells as every cell of
+the synthesized netlist except pads, macros, the buffers that ABC inserts and
+tie cells (run record r01):
+
+=========  ===========  =====  ============
+NUM_BANKS  logic cells  flops  clock gates
+=========  ===========  =====  ============
+2          38,435       4,210  151
+4          39,470       4,282  153
+8          40,788       4,422  157
+=========  ===========  =====  ============
+
+Every setting is above the estimate, so the smallest, 2, is the one nearest
+it. The FMA unit, trig unit and motor I/O came out larger than their
+estimates. The programs of the testbench need 512 data words at most.
 
 The core sees a Harvard map. Fetches read program memory. Loads and stores
 reach data memory and the peripheral registers. An access anywhere else loads
@@ -215,7 +232,7 @@ reach data memory and the peripheral registers. An access anywhere else loads
 core address               contents
 =========================  ============================================
 0x0000_0000 - 0x0000_0FFF  program memory (fetch only)
-0x1000_0000 - ...          data memory, NUM_BANKS KB
+0x1000_0000 - 0x1000_07FF  data memory, NUM_BANKS KB
 0x2000_0000 - 0x2000_0FFF  peripheral registers (interface note)
 =========================  ============================================
 
@@ -327,8 +344,8 @@ under Metal5 straps, and every pin edge faces the logic that uses it.
 * The two program macros face each other at the east edge, middle height
   (upper R0, lower MX), with the fetch capture registers in the channel and
   decode to the west.
-* The four data banks form a face-to-face block against the south edge, east
-  of centre (lower pair MX, upper pair R0), with the bank capture registers
+* The data banks form a face-to-face block against the south edge, east of
+  centre (lower macro MX, upper macro R0), with the bank capture registers
   and the arbiter's output stage in the channel.
 * The register file, FMA, divider and load/store unit fill the centre. SPI,
   host port, ADC master, TAP and BIST lie along the west edge. PWM 0 and 1 are

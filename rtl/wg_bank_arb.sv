@@ -1,6 +1,6 @@
 // Data-bank arbiter for load/store, ADC capture and host accesses.
 module wg_bank_arb #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 2
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

@@ -1,6 +1,6 @@
 // RV32I, Zicsr and Zfinx pipeline with its register file, FP units and clock gates.
 module wg_cpu #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Execute stage: ALU, branches, load/store request, traps and issue to the FP units.
 module wg_cpu_execute #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

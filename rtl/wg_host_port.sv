@@ -1,5 +1,5 @@
 // Core-clock side of the host port: request crossing and host address map.
-module wg_host_port #(parameter int NUM_BANKS = 4) (
+module wg_host_port #(parameter int NUM_BANKS = 2) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        req_toggle,

@@ -1,6 +1,6 @@
 // March C- memory BIST of every macro in parallel through the macros' BIST ports.
 module wg_mbist #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 2
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

@@ -1,6 +1,6 @@
 // WIGEON-MCC chip top with the pad ring around the core.
 module wigeon #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 2
 ) (
   input  wire        clk,
   input  wire        rst_n,

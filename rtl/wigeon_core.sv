@@ -1,6 +1,6 @@
 // Core side of the chip: pipeline, memories, motor I/O, host port and test logic.
 module wigeon_core #(
-  parameter int NUM_BANKS = 4
+  parameter int NUM_BANKS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
