@@ -1,0 +1,101 @@
+include flow/config.mk
+
+DESIGN_JSON ?= design.json
+export DESIGN_JSON
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+STAMP    := flow/stamp.sh
+B        := $(BUILD_DIR)
+
+# Settings that each stage reads, for its redo stamp
+SYNTH_VARS     := DESIGN_NAME NUM_BANKS SYNTH_LIB SYNTH_BLACKBOX_LIBS SYNTH_KEEP_NETS ABC_SCRIPT ABC_DELAY_PS \
+                  ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIEHI_CELL TIELO_CELL
+FLOORPLAN_VARS := NUM_BANKS TECH_LEF LEF_FILES SLOW_LIBS CORE_UTILIZATION PLACE_SITE PAD_GAP_MIN PAD_LENGTH PAD_WIDTH \
+                  PAD_SPACING_MIN BONDPAD_SIZE BONDPAD_CELL SEALRING_OFFSET IO_FILLER_CELLS MACRO_HALO MACRO_CHANNEL \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+SCAN_VARS      := SCAN_ENABLE_NET
+PDN_VARS       := SRAM_MACROS
+PLACE_VARS     := PLACE_DENSITY TNS_END_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+.PHONY: all synth floorplan place image vectors ci-flow check-flow check-floorplan signoff-early clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+$(B) $(LOG_DIR) $(REPORT_DIR):
+	mkdir -p $@
+
+# SYNTHESIS
+synth: $(B)/synth.v
+
+$(B)/synth.stamp: FORCE | $(B)
+	@$(STAMP) $@ "$(SYNTH_VARS)" $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+
+$(B)/synth.v: $(B)/synth.stamp | $(LOG_DIR) $(REPORT_DIR)
+	yosys -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
+	@grep -A3 'logic cells' $(REPORT_DIR)/synth_count.txt
+
+# FLOORPLAN, SCAN AND POWER GRID
+floorplan: $(B)/2_floorplan.odb
+
+$(B)/2_1_floorplan.stamp: $(B)/synth.v FORCE
+	@$(STAMP) $@ "$(FLOORPLAN_VARS)" $(B)/synth.v flow/common.tcl flow/floorplan.tcl
+
+$(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.stamp $(B)/synth.v
+	$(OPENROAD) flow/floorplan.tcl > $(LOG_DIR)/2_1_floorplan.log 2>&1 || { tail -30 $(LOG_DIR)/2_1_floorplan.log; exit 1; }
+
+$(B)/2_2_scan.stamp: $(B)/2_1_floorplan.odb FORCE
+	@$(STAMP) $@ "$(SCAN_VARS)" $(B)/2_1_floorplan.odb flow/common.tcl flow/scan.tcl $(wildcard constraints/*)
+
+$(B)/2_2_scan.odb: $(B)/2_2_scan.stamp $(B)/2_1_floorplan.odb
+	$(OPENROAD) flow/scan.tcl > $(LOG_DIR)/2_2_scan.log 2>&1 || { tail -30 $(LOG_DIR)/2_2_scan.log; exit 1; }
+
+$(B)/2_3_pdn.stamp: $(B)/2_2_scan.odb FORCE
+	@$(STAMP) $@ "$(PDN_VARS)" $(B)/2_2_scan.odb flow/common.tcl flow/pdn.tcl
+
+$(B)/2_floorplan.odb: $(B)/2_3_pdn.stamp $(B)/2_2_scan.odb
+	$(OPENROAD) flow/pdn.tcl > $(LOG_DIR)/2_3_pdn.log 2>&1 || { tail -30 $(LOG_DIR)/2_3_pdn.log; exit 1; }
+
+# PLACEMENT
+place: $(B)/3_place.odb
+
+$(B)/3_place.stamp: $(B)/2_floorplan.odb FORCE
+	@$(STAMP) $@ "$(PLACE_VARS)" $(B)/2_floorplan.odb flow/common.tcl flow/place.tcl $(wildcard constraints/*)
+
+$(B)/3_place.odb: $(B)/3_place.stamp $(B)/2_floorplan.odb
+	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -30 $(LOG_DIR)/3_place.log; exit 1; }
+	@cat $(REPORT_DIR)/place_summary.txt
+
+# CHECKS
+MODES := func shift bist
+
+check-flow: $(B)/3_place.odb
+	@status=0; for mode in $(MODES); do \
+	  MODE=$$mode $(OPENROAD) flow/checks.tcl > $(LOG_DIR)/checks_$$mode.log 2>&1 || status=1; \
+	  cat $(REPORT_DIR)/checks_$$mode.txt 2>/dev/null || { tail -5 $(LOG_DIR)/checks_$$mode.log; status=1; }; \
+	done; exit $$status
+
+check-floorplan: $(B)/3_place.odb
+	python3 scripts/check_floorplan.py
+
+ci-flow: synth floorplan place check-flow
+
+signoff-early: $(B)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(B)/3_place.odb
+
+# PICTURE
+image: doc/placement.png
+
+# save_image draws offscreen. pngquant (Debian package pngquant) brings the
+# picture under 300 KB.
+doc/placement.png: $(B)/3_place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DB=$(B)/3_place.odb $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+	pngquant --force --quality 40-80 --output $@ $(B)/placement.png
+
+# TEST VECTORS
+vectors:
+	python3 -m model.vectors tb/vectors
+
+clean-flow:
+	rm -rf $(B)

@@ -1,0 +1,62 @@
+source flow/common.tcl
+load_stage $build_dir/2_floorplan.odb
+read_sdc constraints/func.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc log_step {step} {
+  global started
+  puts [format "%-24s %6.1f min" $step [expr {([clock seconds] - $started) / 60.0}]]
+}
+set started [clock seconds]
+
+# GLOBAL PLACEMENT
+# Ports stay unbuffered: every port is a pad cell's core pin.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
+  -pad_left 1 -pad_right 1
+log_step "global placement"
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+log_step "repair_design"
+detailed_placement -max_displacement {500 500}
+log_step "detailed placement"
+
+# SETUP REPAIR
+# Slow corner only, with the SDC's uncertainty and derates. Hold waits for the
+# clock tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+log_step "repair_timing"
+detailed_placement -max_displacement {500 500}
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+log_step "legalized"
+
+# REPORTS
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $report_dir/place_setup_func.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/place_hold_func.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.rpt
+check_setup -verbose > $report_dir/place_check_setup.rpt
+
+set area 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr count
+  }
+}
+set summary [open $report_dir/place_summary.txt w]
+puts $summary [format "placed cells     %10d" $count]
+puts $summary [format "cell area        %10.0f um2" $area]
+puts $summary [format "func setup WNS   %10.3f ns" [sta::worst_slack -max]]
+puts $summary [format "func setup TNS   %10.3f ns" [sta::total_negative_slack -max]]
+close $summary
+
+write_db $build_dir/3_place.odb

@@ -1,0 +1,73 @@
+source flow/common.tcl
+load_stage $build_dir/2_1_floorplan.odb
+read_sdc constraints/func.sdc
+set block [ord::get_db_block]
+
+# KEPT OFF THE CHAINS
+# The TAP's flops and both stages of every reset synchronizer stay plain. A
+# reset synchronizer is found by its first stage, whose D is tied high.
+set kept {}
+foreach cell [all_registers -clock tck -cells] {
+  dict set kept [get_name $cell] tap
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+  foreach load [[[$inst findITerm L_HI] getNet] getITerms] {
+    if {[[$load getMTerm] getName] ne "D"} continue
+    set first [$load getInst]
+    dict set kept [$first getName] reset
+    foreach next [[[$first findITerm Q] getNet] getITerms] {
+      if {[[$next getMTerm] getName] eq "D"} {
+        dict set kept [[$next getInst] getName] reset
+      }
+    }
+  }
+}
+set kept_cells [get_cells [dict keys $kept]]
+puts "kept off the chains: [llength $kept_cells]"
+
+# SCAN FLOPS
+# scan_replace would crash once the power grid is built, so it runs here.
+set_dont_touch $kept_cells
+scan_replace
+unset_dont_touch $kept_cells
+
+# SCAN ENABLE AND DATA
+# The enable is the core side of the scan_en pad, or the net named in
+# SCAN_ENABLE_NET. Until the chains are stitched, each flop's scan input is
+# its own output, so no pin floats.
+if {[info exists ::env(SCAN_ENABLE_NET)] && $::env(SCAN_ENABLE_NET) ne ""} {
+  set enable [$block findNet $::env(SCAN_ENABLE_NET)]
+} else {
+  set enable "NULL"
+  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set enable [[[$iterm getInst] findITerm p2c] getNet]
+    }
+  }
+}
+if {$enable eq "NULL"} {
+  error "no scan enable net"
+}
+set scan_count 0
+set flop_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    [$inst findITerm SCE] connect $enable
+    [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
+    incr scan_count
+  }
+  if {[string match sg13g2_df* $master] || [string match sg13g2_sdf* $master]} {
+    incr flop_count
+  }
+}
+
+set summary [open $report_dir/scan.txt w]
+puts $summary "flops        $flop_count"
+puts $summary "scan flops   $scan_count"
+puts $summary "kept plain   [llength $kept_cells]"
+puts $summary "scan enable  [$enable getName]"
+close $summary
+
+write_db $build_dir/2_2_scan.odb

@@ -1,0 +1,106 @@
+yosys -import
+
+set out_dir $::env(BUILD_DIR)
+set report_dir $::env(REPORT_DIR)
+
+# LIBRARIES
+foreach lib [concat $::env(SYNTH_LIB) $::env(SYNTH_BLACKBOX_LIBS)] {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# SOURCES
+read_slang -D SYNTHESIS -G NUM_BANKS=$::env(NUM_BANKS) --top $::env(DESIGN_NAME) --ignore-assertions {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# Pad cells stay even where nothing reads them yet (scan_en before stitching).
+setattr -set keep 1 t:sg13g2_IOPad*
+
+# NAMES
+# The constraints name the TAP's mode registers by their output nets, so those
+# nets keep their RTL names when their aliases are merged.
+foreach name $::env(SYNTH_KEEP_NETS) {
+  if {[llength [split [string trim [tee -q -s result.string select -list w:$name]] "\n"]] != 1} {
+    error "no net $name to keep"
+  }
+  setattr -set keep 1 w:$name
+}
+
+# GENERIC SYNTHESIS
+synth -top $::env(DESIGN_NAME) -flatten -noabc \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+chformal -remove
+delete t:\$print
+opt -purge
+
+# CLOCK GATES
+# The inferred gates come out with SCE tied low. They are then tied to the test
+# enable of the RTL's own root gates, so that SCAN_MODE opens every gate in shift.
+clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+set inferred [split [string trim [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL) n:*.u_cell %d]] "\n"]
+set test_nets [split [string trim [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL) n:*.u_cell %i %x:+\[SCE\] w:* %i]] "\n"]
+if {[llength $test_nets] != 1} {
+  error "expected one test enable on the root clock gates, found: $test_nets"
+}
+set test_net [lindex [split [lindex $test_nets 0] /] end]
+foreach cell $inferred {
+  connect -port [string range $cell [string first / $cell]+1 end] SCE $test_net
+}
+puts "inferred clock gates: [llength $inferred], test enable: $test_net"
+
+# REGISTER NAMES
+splitnets
+yosys rename -wire t:\$_*DFF*
+
+# FLOPS
+set dont_use {}
+foreach cell $::env(DONT_USE_CELLS) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $::env(SYNTH_LIB) {*}$dont_use
+opt
+
+# LOGIC MAPPING
+setundef -zero
+set constr [open $out_dir/abc.constr w]
+puts $constr "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $constr "set_load $::env(ABC_LOAD_FF)"
+close $constr
+abc -script $::env(ABC_SCRIPT) -liberty $::env(SYNTH_LIB) {*}$dont_use \
+  -constr $out_dir/abc.constr -D $::env(ABC_DELAY_PS)
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
+insbuf -buf sg13g2_buf_1 A X
+opt_clean
+
+# REPORTS
+tee -o $report_dir/synth_check.txt check -mapped
+set liberty_args {}
+foreach lib [concat $::env(SYNTH_LIB) $::env(SYNTH_BLACKBOX_LIBS)] {
+  lappend liberty_args -liberty $lib
+}
+tee -o $report_dir/synth_stat.txt stat {*}$liberty_args
+
+proc count {args} {
+  return [llength [split [string trim [tee -q -s result.string select -list {*}$args]] "\n"]]
+}
+set total [count t:*]
+set pads [count t:sg13g2_IOPad* t:sg13g2_Corner %u]
+set macros [count t:RM_IHPSG13_*]
+set buffers [count t:sg13g2_buf_*]
+set ties [count t:sg13g2_tiehi t:sg13g2_tielo %u]
+set flops [count t:sg13g2_df* t:sg13g2_sdf* %u]
+set gates [count t:$::env(CLOCK_GATE_CELL)]
+set report [open $report_dir/synth_count.txt w]
+puts $report "cells       $total"
+puts $report "pads        $pads"
+puts $report "macros      $macros"
+puts $report "buffers     $buffers"
+puts $report "ties        $ties"
+puts $report "logic cells [expr {$total - $pads - $macros - $buffers - $ties}]"
+puts $report "flops       $flops"
+puts $report "clock gates $gates"
+close $report
+
+write_verilog -noattr -noexpr -nohex -nodec $out_dir/synth.v

@@ -1,0 +1,79 @@
+include = "signoff/wigeon.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/wigeon/synth.v"
+odb = "build/wigeon/6_final.odb"
+gds = "build/wigeon/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# CORNERS
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PADS
+[[timing.macro_pin]]
+name = ["u_pad_*/pad"]
+reason = "the output pads' Liberty caps the load at 0.7 to 2.6 pF, below the 10 pF board load that their tables cover"
+
+# ASYNCHRONOUS INPUTS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "an outside pin; asserted at once and released through wg_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in SCAN_MODE the pin drives every asynchronous reset directly, as the test plan requires"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["trip0_n", "trip1_n", "trip2_n", "trip3_n", "pwm_sync"]
+reason = "outside pins, each through a wg_sync pair"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["enc0_a", "enc0_b", "enc1_a", "enc1_b", "enc2_a", "enc2_b", "enc3_a", "enc3_b"]
+modes = ["func", "bist"]
+reason = "outside pins, each through a wg_sync pair and the two-cycle filter"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func", "bist"]
+reason = "scan_en changes only while the chip is idle under test, and switches the scan muxes alone"
