@@ -179,7 +179,9 @@ shadow duty. The high output follows the raw state and the low output its
 complement, each turning on only once its raw state has held for PWM_DEADTIME
 cycles, so the two outputs of a phase are never high together. The outputs of
 an axis are low while it is disabled, tripped, or drv_en is low, and in test
-modes. A trip that arrives during a duty update forces the outputs low; the
+modes. A trip input passes a two-flop synchronizer and the fault latch, so the
+outputs of its axis are low from the fifth clk edge after the pin falls (at
+most 43.5 ns). A trip that arrives during a duty update forces the outputs low; the
 new duty is loaded at the wrap as usual and takes effect once the trip is
 cleared. Each output is driven from a flop beside its pad and is valid at the
 pin within 12 ns of the clk edge.
@@ -250,7 +252,9 @@ BYPASS       1111  1 bit         all other codes too
 
 SCAN_MODE and MBIST each hold the core domain in reset, force drv_en and the
 PWM outputs low, and release the core through the reset synchronizer when the
-instruction changes. MBIST takes about 5,200 cycles. Its status stays readable
+instruction changes. In SCAN_MODE the SPI target is clocked from clk for scan,
+so it does not answer the host; the host sees TEST in the status byte only
+during MBIST. MBIST takes about 5,200 cycles. Its status stays readable
 until the next MBIST or rst_n. While MBIST runs, host and ADC bank requests
 are refused, so host reads return 0 and host writes are dropped.
 
@@ -269,7 +273,7 @@ trig and divide results due in one cycle     cannot happen: the trig operation w
 two trig or two divide results to one        written in issue order; a younger writer of the
 register                                     same register waits for the older result
 interrupt while WFI is entered               the core does not sleep
-trip during a PWM update                     outputs low at once; the update is kept
+trip during a PWM update                     outputs low by the fifth edge; the update is kept
 host and core write one peripheral           the host waits for a cycle with no core access,
 register                                     so the later write wins
 pending bit set and cleared in one cycle     stays set

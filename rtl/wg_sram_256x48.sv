@@ -57,4 +57,9 @@ module wg_sram_256x48 (
     q <= dout;
   end
 
+  // QUIET CYCLES
+  // The macro's datasheet wants no access on either port in the cycle on
+  // either side of a change of A_BIST_EN.
+  assert property (@(posedge clk) $changed(bist_en) |-> !(men | bist_men) && !$past(men | bist_men));
+
 endmodule

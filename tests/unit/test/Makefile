@@ -55,8 +55,7 @@ arb: $(foreach n,$(BANKS),$(BUILD)/arb$(n)/Vtb_wg_bank_arb)
 negative: $(BUILD)/tap/Vtb_wg_tap $(BUILD)/mbist4/Vtb_wg_mbist $(BUILD)/arb4/Vtb_wg_bank_arb
 	$(BUILD)/tap/Vtb_wg_tap +bad_idcode | tee $(BUILD)/tap/negative.log
 	grep -q "^FAIL" $(BUILD)/tap/negative.log
-	$(BUILD)/mbist4/Vtb_wg_mbist +disturb | tee $(BUILD)/mbist4/negative.log
-	grep -q "quiet-cycle violations" $(BUILD)/mbist4/negative.log
-	grep -q "^FAIL" $(BUILD)/mbist4/negative.log
+	-$(BUILD)/mbist4/Vtb_wg_mbist +disturb 2>&1 | tee $(BUILD)/mbist4/negative.log
+	grep -q "Assertion failed in tb_wg_mbist\|^FAIL" $(BUILD)/mbist4/negative.log
 	$(BUILD)/arb4/Vtb_wg_bank_arb +ignore_hold | tail -5 | tee $(BUILD)/arb4/negative.log
 	grep -q "^FAIL" $(BUILD)/arb4/negative.log
