@@ -68,7 +68,7 @@ def area_um2(master, unit):
 def settings():
     found = {}
     for line in open(CONFIG):
-        if match := re.match(r"export\s+(\w+)\s*:?=\s*(.*?)\s*$", line):
+        if match := re.match(r"export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line):
             found[match[1]] = match[2]
     return found
 
@@ -140,7 +140,8 @@ south = sorted(by_side["south"], key=lambda pad: pad.getBBox().xMin())
 check(bool(south) and pins_of.get(south[0].getName()) == "clk", "clk is the first pad of the south side")
 
 blocks = [inst for inst in insts if inst.getMaster().isBlock()]
-check(len(blocks) == 8, f"{len(blocks)} macros (8)")
+macro_count = 4 + int(settings()["NUM_BANKS"])
+check(len(blocks) == macro_count, f"{len(blocks)} macros ({macro_count})")
 for inst in blocks:
     box = inst.getBBox()
     halo = inst.getHalo()
