@@ -1,0 +1,41 @@
+`timescale 1ns/1ps
+
+// CLOCK CELLS
+module sg13g2_slgcp_1 (input wire CLK, input wire GATE, input wire SCE, output wire GCLK);
+  logic enable;
+  always_latch if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_mux2_2 (input wire A0, input wire A1, input wire S, output wire X);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_buf_1 (input wire A, output wire X);
+  assign X = A;
+endmodule
+
+// PADS
+module sg13g2_IOPadIn (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, input wire pad, output wire p2c);
+  assign p2c = pad;
+endmodule
+
+module sg13g2_IOPadOut16mA (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, output wire pad, input wire c2p);
+  assign pad = c2p;
+endmodule
+
+module sg13g2_IOPadTriOut16mA (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, output wire pad, input wire c2p, input wire c2p_en);
+  assign pad = c2p_en ? c2p : 1'bz;
+endmodule
+
+module sg13g2_IOPadVdd (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadVss (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadIOVdd (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
+
+module sg13g2_IOPadIOVss (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss);
+endmodule
