@@ -16,9 +16,25 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -pad_left 1 -pad_right 1
 log_step "global placement"
 
+# TIE CELLS
+# Synthesis leaves one cell for each constant, and every flop without a reset
+# has its reset pin on the tie-high net. Each load gets a tie cell beside it.
+foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
+  lassign $tie cell port
+  set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$port
+}
+log_step "tie fanout"
+
 # ELECTRICAL REPAIR
+# repair_design leaves a net under case analysis alone, and the TAP's mode
+# registers drive the test enable of every clock gate and the clock mux. The
+# case analysis is lifted while the design is repaired, then set again.
+set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
+unset_case_analysis $mode_registers
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $mode_registers
 log_step "repair_design"
 detailed_placement -max_displacement {500 500}
 log_step "detailed placement"
@@ -29,6 +45,14 @@ log_step "detailed placement"
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
 log_step "repair_timing"
+
+# Timing repair moves and resizes cells, which leaves a few macro inputs over
+# their 0.6 ns slew limit.
+unset_case_analysis $mode_registers
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $mode_registers
+log_step "second repair_design"
 detailed_placement -max_displacement {500 500}
 optimize_mirroring
 global_connect
