@@ -1,0 +1,23 @@
+Runs
+====
+
+Each row is one run of the flow. Timing is at the slow corner (1.08 V,
+125 C) in func, with 5% derates and 0.25 ns setup uncertainty, and with the
+parasitics of the stage reached. Hold, overflow and DRC counts come after the
+clock tree and routing, which no run has reached yet.
+
+=====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
+run    commit     stage       WNS (ns)     TNS (ns)  hold      overflow    DRC           cell area  decided
+=====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
+r01    ae29ed6    synthesis   -            -         -         -           -             -          NUM_BANKS = 2 (cell counts)
+r02    (a)        placement   -1.007       -33.995   -         -           -             660,287    divider operands registered
+r03    b168ec3    placement   +0.040       0         -         -           -             635,526    tie fan-out found
+r04    (b)        placement   +0.039       0         -         -           -             656,715    tie cells per load
+r05    6f99d6a    placement   +0.039       0         -         -           -             657,426    test-enable nets repaired
+=====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
+
+(a) The RTL as it stood before the pipeline was committed, with four data
+banks. (b) The RTL of a04d5c4 with the tie-cell step of 6f99d6a alone.
+
+Cell area is that of the placed standard cells in um2. Each run that decided
+something has a record under its name; r04 and r05 share one.
