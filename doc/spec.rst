@@ -328,13 +328,18 @@ the south-west corner.
 Floorplan
 ---------
 
-The core is square at 52% utilization of cells and macros. The macro area is
-2 x 79,720 + 4 x 49,490 + 2 x 70,850 = 499,100 um2. The final side follows
-from the frozen cell area; with about 600,000 um2 of placed cells the core is
-sqrt(1,099,100 / 0.52) = 1,454 um on a side. The die adds the core-to-pad gap
-(at least 60 um for the rings), the 180 um pad cells and 140 um for the bond
-pads and seal ring on each side, about 2,210 um. That leaves 1,570 um of pad
-row between the corner cells, and 19 pads of 80 um take 1,520 um.
+The core is square at 52% utilization of cells and macros. With two data
+banks the macro area is 2 x 79,720 + 2 x 49,490 + 2 x 70,850 = 400,117 um2.
+The floorplan script takes the synthesized cell area (525,258 um2 without the
+ABC buffers, run r03), so the core side is sqrt(925,375 / 0.52) = 1,334 um.
+The outline will be fixed at RTL freeze from the frozen design's areas.
+
+The die is set by the pad rows, not by the core. A side holds at most 19 pads
+of 80 um with a filler between neighbours, about 1,560 um, and adds two
+180 um corner cells and 70 um each for the bond pads and the seal ring, which
+gives 2,200 um. The core then sits 112 um inside the pad cells, room for the
+core ring (two 10 um TopMetal2 and TopMetal1 lines 5 um apart) and the
+routing from the pads.
 
 Macros are kept in R0 or MX, so that their Metal4 supply pins run upright
 under Metal5 straps, and every pin edge faces the logic that uses it.
@@ -369,10 +374,12 @@ sink, macro clock pins included. The macros are clocked with the flops, within
 Power grid
 ----------
 
-The core ring is on TopMetal1 and TopMetal2 and is fed from the ten core pads
-over TopMetal2. Standard-cell rails are Metal1. Straps are TopMetal1
-(vertical) and TopMetal2 (horizontal). Over the SRAMs, Metal5 straps cross the
-macros' Metal4 supply pins and join TopMetal1. TopMetal2 lines keep 5 um apart
+The core ring is on TopMetal1 and TopMetal2, 10 um wide with 5 um between the
+nets, and is joined to the ten core supply pads over TopMetal2. Standard-cell
+rails are Metal1. Straps of 2.2 um run on TopMetal1 and TopMetal2 at a
+75.6 um pitch and are joined to the rails by via stacks. Over the SRAMs,
+Metal5 straps of 2 um at a 20 um pitch cross the macros' Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!) and join TopMetal1. TopMetal2 lines keep 5 um apart
 wherever one is wider than 5 um and they run side by side for over 50 um.
 
 The static IR drop limit is 2% of the supply at 1.25 times full-load power,
