@@ -405,6 +405,7 @@ module wigeon_core #(
   logic        mailbox_event;
   logic [31:0] mailbox_out;
   logic [23:0] pwm_function;
+  logic        drv_en_function;
   logic        outputs_off;
 
   assign outputs_off = scan_mode | mbist_hold;
@@ -432,7 +433,7 @@ module wigeon_core #(
     .irq_core      (irq_core),
     .irq_pin       (irq),
     .fault_n       (fault_n),
-    .drv_en        (drv_en),
+    .drv_en        (drv_en_function),
     .outputs_off   (outputs_off),
     .pwm           (pwm_function),
     .trip_n        (trip_n),
@@ -463,9 +464,13 @@ module wigeon_core #(
     );
   end
 
+  // The output flops sit on the chains, so in SCAN_MODE the pins are forced
+  // low after them, which keeps both switches of a half-bridge off while the
+  // chains shift. Only the high sides of phases U and V carry scan data.
   always_comb begin
     pwm = pwm_function;
     if (scan_mode) begin
+      pwm     = '0;
       pwm[0]  = scan_out[0];
       pwm[2]  = scan_out[1];
       pwm[6]  = scan_out[2];
@@ -476,6 +481,8 @@ module wigeon_core #(
       pwm[20] = scan_out[7];
     end
   end
+
+  assign drv_en = drv_en_function & ~scan_mode;
 
   // HOST PORT
   logic        spi_clk;
@@ -495,7 +502,15 @@ module wigeon_core #(
     .clk    (spi_clk)
   );
 
-  assign host_status = {core_rst_n, scan_mode | mbist_hold, mbist_active, ~fault_n, sleeping, halted};
+  // Each status bit leaves the core clock from a flop of its own, so that every
+  // first synchronizer stage on the SPI side sees one clean signal.
+  always_ff @(posedge clk or negedge sys_rst_n) begin
+    if (!sys_rst_n) begin
+      host_status <= '0;
+    end else begin
+      host_status <= {core_rst_n, scan_mode | mbist_hold, mbist_active, ~fault_n, sleeping, halted};
+    end
+  end
 
   wg_spi_target u_spi_target (
     .sck        (spi_clk),
