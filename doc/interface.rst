@@ -23,7 +23,8 @@ adc_sdo[4:0]       in      ADC data lanes 0 to 4
 tck, tms, tdi      in      IEEE 1149.1 test port
 tdo                out     test data out, high impedance outside Shift-DR and
                            Shift-IR
-trst_n             in      TAP reset, active low; must be low at power-up
+trst_n             in      TAP reset, active low; must be low at power-up and
+                           change only while tck is low and stopped
 scan_en            in      scan shift enable (test mode only)
 pwm_sync           in      external PWM period sync, rising edge, asynchronous
 irq                out     interrupt to the host, active high

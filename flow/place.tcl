@@ -16,6 +16,12 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
   -pad_left 1 -pad_right 1
 log_step "global placement"
 
+# SCAN CHAINS
+# Stitched by location on the global placement, so that repair sees the scan
+# wires and loads.
+source flow/stitch.tcl
+log_step "scan chains"
+
 # TIE CELLS
 # Synthesis leaves one cell for each constant, and every flop without a reset
 # has its reset pin on the tie-high net. Each load gets a tie cell beside it.

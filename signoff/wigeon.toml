@@ -77,3 +77,35 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func", "bist"]
 reason = "scan_en changes only while the chip is idle under test, and switches the scan muxes alone"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.req_toggle", "u_core.ack_toggle", "u_core.mbist_start_toggle", "u_core.host_status"]
+reason = "the host request and acknowledge toggles, the TAP's BIST start toggle and the registered status levels, each from one flop into a wg_sync pair"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.core_rst_sync_n"]
+reason = "the complete core reset clears the SPI-side request registers at once and is released through a wg_reset_sync on the SPI clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.req_addr", "u_core.req_wdata", "u_core.req_we"]
+reason = "the SPI side holds address, data and direction until its request is acknowledged, and the core side takes them only in the cycle in which its synchronized request toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.atan_din", "u_core.host_dmem_wdata"]
+reason = "the core side's read-data register (merged by synthesis with equal write-data registers) is held until the next request, and the SPI side loads it only after the acknowledge toggle has passed its synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.mbist_status", "u_core.u_mbist.done", "u_core.mbist_active"]
+to = ["u_core.u_tap.dr_shift"]
+reason = "MBIST_STATUS is captured in Capture-DR; its bits change only while BIST runs, and the host reads them after done"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped"
