@@ -380,6 +380,10 @@ PROGRAMS = [
     ("wfi", drive_mailbox),
     ("hammer", drive_hammer),
     ("patch", drive_patch),
+    # Checked by the testbench itself, so only the program is written
+    ("bench_tiny", None),
+    ("bench_host", None),
+    ("bench_hazard", None),
 ]
 
 
@@ -416,12 +420,16 @@ def generate(outdir, banks, keep):
                 with open(os.path.join(workdir, name + ".lst"), "w") as stream:
                     stream.write(listing)
             used = check_fits(image, banks)
+            base = os.path.join(outdir, name)
+            if driver is None:
+                write_words(base + ".prog.hex", [len(image.program)] + image.program)
+                print("%-9s program %3d words, checked by the testbench" % (name, len(image.program)))
+                continue
             result = driver(image, banks)
             machine = result.machine
             status = machine.peripheral[iss.MAILBOX_OUT]
             if status >> 16 != DONE >> 16:
                 raise SystemExit("%s: MAILBOX_OUT 0x%08X, program did not finish" % (name, status))
-            base = os.path.join(outdir, name)
             write_words(base + ".prog.hex", [len(image.program)] + image.program)
             write_pairs(base + ".data.hex", image.data)
             write_pairs(base + ".expect.hex", result.expect)

@@ -183,13 +183,18 @@ module wigeon_tb;
 
   always @(posedge spi_cs_n) cs_high_since = $realtime;
 
+  // Inside a task a comparison with z is folded to a constant by the
+  // simulator, so the drive state of the tri-state pins is resolved here.
+  wire miso_active = (spi_miso !== 1'bz);
+  wire tdo_active = (tdo !== 1'bz);
+
   // MISO bit k is launched at rising edge k-1 and sampled just before edge k.
   task automatic spi_bits(input int count, input logic [31:0] out_bits, output logic [31:0] in_bits);
     in_bits = '0;
     for (int i = count - 1; i >= 0; i--) begin
       spi_mosi = out_bits[i];
       #(SCK_HALF - 1.0);
-      if (spi_miso === 1'bz)
+      if (!miso_active)
         check(1'b0, $sformatf("spi_miso floats while spi_cs_n is low (frame bit %0d)", sck_edges + 1));
       in_bits[i] = (spi_miso === 1'b1);
       #1.0 spi_sck = 1'b1;
@@ -333,8 +338,8 @@ module wigeon_tb;
     #(49.0);
     data_out = (tdo === 1'b1);
     if (tap_state == SHIFT_DR || tap_state == SHIFT_IR)
-      check(tdo !== 1'bz, "tdo floats in a shift state");
-    else if (tdo !== 1'bz) begin
+      check(tdo_active, "tdo floats in a shift state");
+    else if (tdo_active) begin
       tdo_driven++;
       if (tdo_driven <= 3)
         check(1'b0, $sformatf("tdo driven (%b) outside Shift-DR and Shift-IR (state %s)", tdo, tap_state.name()));
@@ -978,15 +983,15 @@ module wigeon_tb;
 
   task automatic test_hazard();
     logic [31:0] word;
-    logic [31:0] result [32];
+    logic [31:0] result [44];
     $display("hazard: late trig and divide writers, busy divider, fflags in flight, mixed latencies, FDIV before WFI, FATAN at 1.0");
     power_up();
     load_tables();
     load_program("bench_hazard");
     release_halt();
     wait_done(400.0, "hazard", word);
-    spi_read_burst(HA_DMEM + 16'd64, 29);
-    for (int i = 0; i < 29; i++) result[i] = spi_buffer[i];
+    spi_read_burst(HA_DMEM + 16'd64, 44);
+    for (int i = 0; i < 44; i++) result[i] = spi_buffer[i];
     check_eq(result[0], 32'd5, "R1 younger ALU write after FDIV.S, read at once");
     check_eq(result[1], 32'd5, "R1 younger ALU write after FDIV.S, read after the divide");
     check_eq(result[2], result[3], "R1 FSIN then FCOS to one register: reader takes the FCOS result");
@@ -1015,6 +1020,21 @@ module wigeon_tb;
     check(result[26] < 200, $sformatf("WFI woke at the PWM wrap (PWM_COUNT %0d after, %0d before)", result[26], result[25]));
     check(result[28] >= result[27] && result[28] - result[27] < 100,
           $sformatf("WFI with an interrupt pending must not sleep (PWM_COUNT %0d to %0d)", result[27], result[28]));
+    check_eq(result[29], 32'h00000800, "mip.MEIP with the wrap pending and enabled");
+    check_eq(result[30], 32'h00000000, "mip after IRQ_ENABLE is cleared");
+    check(result[32] == 32'd6 && result[31] > 0 && result[31] < 200,
+          $sformatf("mcycle carry: mcycleh %0d, mcycle %0d after writing 5 and -16", result[32], result[31]));
+    check(result[34] == 32'd10 && result[33] > 0 && result[33] < 16,
+          $sformatf("minstret carry: minstreth %0d, minstret %0d after writing 9 and -4", result[34], result[33]));
+    check_eq(result[35], 32'h8000000B, "mcause written and read back");
+    check_eq(result[36], 32'h7FC00000, "FMIN.S of two NaNs gives the canonical NaN");
+    check_eq(result[37], 32'd2, "traps taken by SRET and FMV.W.X");
+    check_eq(result[38], 32'd2, "mcause of an illegal SYSTEM or FMV encoding");
+    check_eq(result[39], 32'd0, "mvendorid, marchid, mimpid and mhartid read 0 without a trap");
+    check_eq(result[40], 32'h40000000, "FDIV.S result written to x2");
+    check_eq(result[43], 32'h00000124, "ALU result written to x2");
+    check(result[41] == result[42] && result[42] > 0 && result[42] < 20,
+          $sformatf("four ALU operations take %0d cycles behind a write to frm and %0d behind one to mscratch", result[41], result[42]));
   endtask
 
   task automatic test_host();
@@ -1674,6 +1694,25 @@ module wigeon_tb;
     check_eq(32'(value[15:0]), 32'h6018, "BYPASS delays TDI by one bit");
     tap_ir(IR_IDCODE, captured);
     expect_idcode("after an IR load");
+    begin
+      logic bit_out;
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      for (int i = 0; i < 32; i++) begin
+        tap_clock(i == 15 || i == 31, 1'b0, bit_out);
+        value[i] = bit_out;
+        if (i == 15) begin
+          tap_clock(1'b0, 1'b0, bit_out);
+          tap_clock(1'b0, 1'b0, bit_out);
+          tap_clock(1'b1, 1'b0, bit_out);
+          tap_clock(1'b0, 1'b0, bit_out);
+        end
+      end
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      check_eq(value[31:0], IDCODE_VALUE, "IDCODE shifted in two halves through Pause-DR");
+    end
     tap_ir(4'b0011, captured);
     tap_dr(9, 64'h155, value);
     check_eq(32'(value[8:0]), 32'h0AA, "unused code 0011 acts as BYPASS");
