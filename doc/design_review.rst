@@ -24,7 +24,7 @@ First review
      - serious
      - the hazard check also compares rd with the pending-write vector and with a trig or
        divide operation in E
-     - bench run trigdiv (both sequences), ISA run against the model
+     - bench runs hazard and trigdiv (both sequences), ISA run against the model
    * - R2
      - two FDIV.S in consecutive cycles: one is lost, its pending bit never clears and the
        next reader deadlocks
@@ -37,7 +37,7 @@ First review
      - serious
      - a CSR access to fflags, frm or fcsr stalls while any FP operation is in flight; each
        FP operation takes its rounding mode in E
-     - bench run fp (frflags and fsflags after each kind of FP operation)
+     - bench runs fp and hazard (frflags and fsflags after each kind of FP operation)
    * - R4
      - a starvation hold freezes a load in its read cycle and the host's read takes the
        bank, so the load returns the host's word
@@ -63,7 +63,7 @@ First review
      - serious
      - the reset synchronizers are off the chains; SCAN_MODE and MBIST hold the core in
        reset and force drv_en and the PWM outputs low; trst_n must be low at power-up
-     - bench run tap_bist, scan shift simulation
+     - bench run tap_bist, and the scan shift simulation (the other PWM outputs and drv_en low while the chains shift)
    * - R8
      - macros clocked 0.4 ns early take the skew to 0.75 ns against 0.7 ns
      - serious
@@ -84,14 +84,14 @@ First review
      - minor
      - 1.0 maps to the last segment with a fraction of one; inputs beyond 1, NaN and
        infinity have defined results
-     - bench run trigdiv (plus and minus 1.0 and the ulps either side)
+     - bench runs trigdiv and hazard (plus and minus 1.0 and the ulps either side)
    * - R12
      - fetch and ADC capture keep A_MEN active while A_BIST_EN changes, and the core runs
        meanwhile
      - minor
      - MBIST holds the core in reset and refuses host and ADC bank requests; A_BIST_EN
        changes from a clk-domain flop with a quiet cycle either side
-     - bench run tap_bist, and an assertion on the quiet cycles in the BIST unit bench
+     - bench run tap_bist, with an assertion on the quiet cycles in every SRAM wrapper
    * - R13
      - TDO and MISO on plain output pads cannot release a shared line
      - minor
@@ -129,7 +129,7 @@ Second review
      - serious
      - WFI gates the clocks only once the pending-write vector is empty and every
        instruction past E has written
-     - bench run trigdiv (divide then WFI, woken by the host)
+     - bench runs hazard and trigdiv (divide then WFI, woken by an interrupt)
    * - S3
      - an early divider result for special operands lands before an older ADDI's main-port
        write to the same register, which then overwrites it
@@ -148,7 +148,7 @@ Second review
      - ``csrrwi frm, 1`` then ``fadd.s`` with dynamic rounding uses the old mode
      - minor
      - an FP operation stalls in decode while a write to frm or fcsr is in E to S4
-     - bench run fp
+     - bench runs fp and hazard (cycle count behind a write to frm)
    * - S6
      - rst_n in mid-traffic can change macro pins inside their hold window and corrupt
        stored words, which RTL simulation keeps
