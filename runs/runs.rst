@@ -14,6 +14,7 @@ r02    (a)        placement   -1.007       -33.995   -         -           -    
 r03    b168ec3    placement   +0.040       0         -         -           -             635,526    tie fan-out found
 r04    (b)        placement   +0.039       0         -         -           -             656,715    tie cells per load
 r05    6f99d6a    placement   +0.039       0         -         -           -             657,426    test-enable nets repaired
+r06    5ed0a79    placement   -0.003       -0.003    -         -           -             660,846    chains stitched in placement
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
