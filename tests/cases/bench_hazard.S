@@ -219,8 +219,14 @@
     sw t4, 168(s0)
 
     # ALU RESULT TO x2
+    # The store reads x2 from the register file, past every forwarding stage.
     addi sp, zero, 0x123
     addi sp, sp, 1
+    addi t1, zero, 0
+    addi t1, zero, 0
+    addi t1, zero, 0
+    addi t1, zero, 0
+    addi t1, zero, 0
     sw sp, 172(s0)
 
     lui t0, DONE

@@ -30,7 +30,7 @@ named in the table; runs/ holds their records.
 | one-axis loop | (no limit) | 208 cycles | bench `test=partial` | measured on RTL |
 | testbench | every run passes | 11 of 11 runs pass, 17.5 s together | bench | met on RTL |
 | coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | `--only coverage` | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 16 of 20 | `--only mutants` | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `--only mutants` | met |
 | clock crossings | every crossing listed with its scheme | 15 of 15 items pass on the placed netlist | `--only crossings`, r06 | met at placement |
 | core clock, setup | 8.695 ns at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | WNS -0.003 ns in func and bist, +3.952 ns in shift, placement parasitics | r06 | within 5% of the period at placement; not routed |
 | cell count | about 31,000 | 39,476 logic cells with NUM_BANKS = 2 (pads, macros, ABC buffers, ties left out) | r01, r03 | above the estimate at every NUM_BANKS |
