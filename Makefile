@@ -30,7 +30,7 @@ $(B) $(LOG_DIR) $(REPORT_DIR):
 synth: $(B)/synth.v
 
 $(B)/synth.stamp: FORCE | $(B)
-	@$(STAMP) $@ "$(SYNTH_VARS)" $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl
+	@$(STAMP) $@ "$(SYNTH_VARS)" $(RTL_FILES) flow/synth.tcl
 
 $(B)/synth.v: $(B)/synth.stamp | $(LOG_DIR) $(REPORT_DIR)
 	yosys -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -20 $(LOG_DIR)/1_synth.log; exit 1; }
@@ -92,6 +92,24 @@ image: doc/placement.png
 doc/placement.png: $(B)/3_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen DB=$(B)/3_place.odb $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 	pngquant --force --quality 40-80 --output $@ $(B)/placement.png
+
+# PROJECT CHECKS
+# The targets that sign-off does not measure, each on the latest netlist or
+# database of the flow.
+.PHONY: checks reset-xcheck gated-share sram-idle scan-shift
+checks: reset-xcheck gated-share sram-idle scan-shift
+
+reset-xcheck: $(B)/synth.v
+	python3 scripts/reset_xcheck.py $(B)/synth.v
+
+gated-share: $(B)/synth.v
+	python3 scripts/clock_gate_share.py $(B)/synth.v
+
+sram-idle:
+	python3 scripts/sram_idle.py
+
+scan-shift: $(B)/3_place.odb
+	python3 scripts/scan_shift.py --odb $(B)/3_place.odb
 
 # TEST VECTORS
 vectors:
