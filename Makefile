@@ -117,3 +117,6 @@ vectors:
 
 clean-flow:
 	rm -rf $(B)
+
+# BACK END
+include flow/backend.mk

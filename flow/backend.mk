@@ -1,0 +1,64 @@
+# CLOCK TREE, ROUTING AND GDS
+export CTS_BUF_DISTANCE  := 150
+export HOLD_SLACK_MARGIN := 0.05
+export ROUTE_THREADS     := 8
+export FILL_CELLS        := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ANTENNA_CELL      := sg13g2_antennanp
+export RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_ACTIV_FILL    := 1
+export CLOCK_INSERTION_LIMIT := 3.5
+export CLOCK_SKEW_LIMIT      := 0.7
+export GDS_FILES         := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(IO_DIR)/gds/sg13g2_io.gds \
+                            $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                            $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TNS_END_PERCENT \
+              SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE CLOCK_GATE_CELL
+ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
+              ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RCX_RULES
+GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES GDS_ACTIV_FILL
+CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
+
+.PHONY: cts route gds clock-report
+
+# CLOCK TREE
+cts: $(B)/4_cts.odb
+
+$(B)/4_cts.stamp: $(B)/3_place.odb FORCE
+	@$(STAMP) $@ "$(CTS_VARS)" $(B)/3_place.odb flow/common.tcl flow/backend.tcl flow/cts.tcl $(wildcard constraints/*)
+
+$(B)/4_cts.odb: $(B)/4_cts.stamp $(B)/3_place.odb | $(LOG_DIR) $(REPORT_DIR)
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/4_cts.log 2>&1 || { tail -30 $(LOG_DIR)/4_cts.log; exit 1; }
+	@cat $(REPORT_DIR)/cts_summary.txt
+
+# ROUTING
+route: $(B)/6_final.odb
+
+$(B)/5_route.stamp: $(B)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(ROUTE_VARS)" $(B)/4_cts.odb flow/common.tcl flow/backend.tcl flow/route.tcl $(wildcard constraints/*)
+
+$(B)/6_final.odb: $(B)/5_route.stamp $(B)/4_cts.odb
+	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -30 $(LOG_DIR)/5_route.log; exit 1; }
+	@cat $(REPORT_DIR)/route_summary.txt
+
+# GDS
+gds: $(B)/6_final.gds
+
+$(B)/6_final_gds.stamp: $(B)/6_final.odb FORCE
+	@$(STAMP) $@ "$(GDS_VARS)" $(B)/6_final.odb flow/gds.py
+
+$(B)/6_final.gds: $(B)/6_final_gds.stamp $(B)/6_final.odb
+	$(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_gds.log; exit 1; }
+	@tail -4 $(LOG_DIR)/6_gds.log
+
+# CLOCK TREE REPORT
+# The routed database is measured once it exists, the tree's before that.
+CLOCK_DB := $(if $(wildcard $(B)/6_final.odb),$(B)/6_final.odb,$(B)/4_cts.odb)
+
+clock-report: $(REPORT_DIR)/clock_tree.txt
+
+$(B)/clock_tree.stamp: $(CLOCK_DB) FORCE
+	@$(STAMP) $@ "$(CLOCK_VARS)" $(CLOCK_DB) scripts/clock_tree_report.py $(wildcard constraints/*)
+
+$(REPORT_DIR)/clock_tree.txt: $(B)/clock_tree.stamp $(CLOCK_DB)
+	python3 scripts/clock_tree_report.py --db $(CLOCK_DB) --output $@
