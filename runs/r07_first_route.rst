@@ -1,0 +1,51 @@
+r07: first clock tree and route
+===============================
+
+The clock tree, routing and GDS stages (commit ``2f05454``) ran once on a
+copy of the placement of run r04, that is, on the RTL before the scan
+stitching and the SCAN_MODE output gating of r06. The run decided the tree's
+structure and showed that the chip routes.
+
+Clock tree. The macros' clock pins were taken off before the tree and hung
+on a buffer beside a leaf of their own registers' tree, which put them within
+0.015 to 0.035 ns of their flops. The stock tree balanced every sink of a net
+together, so the ungated flops ran about 2 ns ahead of the register file,
+which sits behind the pipeline's root gate and a second level of inferred
+gates; a balancing pass added about 1,700 buffers to align them.
+
+=======================================  ================  ================
+step                                     setup slow (ns)   hold slow (ns)
+=======================================  ================  ================
+tree only                                -1.049            -1.024
+after balancing                          -0.542            -1.024
+after repair (4_cts)                     +0.020            -0.743
+global route, after repair               -0.191            -0.611
+routed and extracted (6_final)           -0.146            -0.670
+=======================================  ================  ================
+
+Routing. Global route had no overflow (19% usage). Antenna repair left 4
+nets after global route and none after detailed route. Detailed route (8
+threads, 29 minutes) ended with no violation. The GDS was streamed with the
+seal ring and metal fill; the Activ and poly fill step was left out for time,
+so that GDS will fail the density rules.
+
+The clock report on the extracted database::
+
+    corner  insertion  skew (all sinks)  skew (flops and macros)  macro vs flops
+    slow    3.699      2.212             0.510                    +0.021
+    fast    1.619      0.923             0.160                    +0.015
+
+Misses, with their causes:
+
+* Insertion 3.70 ns against 3.5 ns: the pipeline's root gate and the
+  second-level gates make the register file's branch about 2 ns deep.
+* Skew over every sink, clock-gate pins included, 2.21 ns; over flops and
+  macros 0.51 ns, within 0.7 ns.
+* Every hold miss is the one path from the adc_cs_n flop to its pin, timed
+  against the forwarded adc_sclk: the balancing delayed the divider flop
+  (-0.670 ns at slow). With one corner loaded the fast-corner figure is
+  -0.057 ns; the -5.4 ns read with two corners loaded is the mixed-corner
+  effect on generated clocks.
+* Setup -0.146 ns after extraction, an a221oi_1 with a 1.8 ns slew on the
+  execute-stage operand path, and macro BIST inputs over their 0.6 ns slew
+  limit: no repair ran on the extracted routing.
