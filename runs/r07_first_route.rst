@@ -49,3 +49,52 @@ Misses, with their causes:
 * Setup -0.146 ns after extraction, an a221oi_1 with a 1.8 ns slew on the
   execute-stage operand path, and macro BIST inputs over their 0.6 ns slew
   limit: no repair ran on the extracted routing.
+
+Sign-off on this layout
+-----------------------
+
+``signoff run --only logic,timing,layout,decks`` ran on this routed database
+and GDS (a scratch copy of the configuration pointing at them). Because the
+layout predates the RTL changes of r06, equivalence to today's RTL and the
+crossings of today's status register could not pass on it; the other results
+stand for the flow.
+
+===========  ======  ==============================================================
+check        result  figure or cause
+===========  ======  ==============================================================
+placement    pass
+grid         pass    every supply pin on its net; each net fed from its pads
+antenna      pass
+parasitics   pass
+corners      pass
+clocks       pass    built tree, clock-pin slew and port-register spread in limits
+sdc          pass
+constrained  pass
+exceptions   pass    the ADC multicycle paths rest on the RTL's assertions
+macros       pass
+power        pass    15.5 mW in the workload window (slow corner)
+ir           pass    worst 0.14% on VDD, 0.12% on VSS (limit 1.6%)
+lvs          pass    24 of 24 items
+structure    pass
+slack        fail    setup -0.466 ns at slow (13 endpoints, u_fetch.d_bank to
+                     e_b_reg); adc_cs_n output hold -0.446 ns; shift hold -3.29 ns
+                     from enc0_a into its synchronizer (the scan-in pin); shift
+                     removal -0.120 ns from spi_cs_n
+electrical   fail    about 70 macro A_DOUT pins over their capacitance limit, BIST
+                     inputs up to 1.18 ns slew (limit 0.595 ns), five clock buffers
+                     with fan-out 9 to 16, spi_miso and tdo pads at 10.25 pF against
+                     their 10 pF tables
+routing      fail    59 port nets above Metal5: the bond-pad pins on TopMetal2
+equiv        fail    4,207 registers differ: scan was not yet listed as inserted
+crossings    fail    the status bits of that RTL had no register (fixed in r06)
+drc          -       not finished when the session ended
+rtl          -       not finished when the session ended
+===========  ======  ==============================================================
+
+The project's own checks on the same layout: PWM matching passed at every
+corner (worst spread 1.204 ns within an axis, latest pin 10.200 ns after the
+clk pad, slow), and the TopMetal2 spacing check found no violation among
+2,008 TopMetal2 shapes. The power ratios missed: one axis 75.8% and idle
+65.8% of full load (11.8 mW), against 45% and 15%. In idle 6.9 of 7.8 mW is
+clock power, 4.9 mW of it in the 1,690 delay buffers that the balancing pass
+put on the ungated branches, which keep toggling while the core sleeps.

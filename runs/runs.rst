@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Timing is at the slow corner (1.08 V,
 125 C) in func, with 5% derates and 0.25 ns setup uncertainty, and with the
 parasitics of the stage reached. Hold, overflow and DRC counts come after the
-clock tree and routing, which no run has reached yet.
+clock tree and routing; r07's figures are sign-off's on the extracted layout.
 
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 run    commit     stage       WNS (ns)     TNS (ns)  hold      overflow    DRC           cell area  decided
@@ -15,6 +15,7 @@ r03    b168ec3    placement   +0.040       0         -         -           -    
 r04    (b)        placement   +0.039       0         -         -           -             656,715    tie cells per load
 r05    6f99d6a    placement   +0.039       0         -         -           -             657,426    test-enable nets repaired
 r06    5ed0a79    placement   -0.003       -0.003    -         -           -             660,846    chains stitched in placement
+r07    2f05454    routed      -0.466       -2.265    -0.446    0           not finished  656,715    first route (r04 placement)
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data

@@ -17,34 +17,39 @@ west of them.
 
 ## Status
 
-The design is at the trial-netlist stage: the RTL is complete, all eleven
-runs of the testbench pass on it, and the flow reaches global placement with
-repair and stitched scan chains. Clock tree,
-routing, GDS and the full sign-off run have not been done, so nothing is
-signed off. The figures below come from commit `5ed0a79` and the runs
-named in the table; runs/ holds their records.
+The RTL is complete and all eleven testbench runs pass on it. The flow
+builds the chip from synthesis through placement with stitched scan chains
+(run r06, on the current RTL), and its clock-tree, routing and GDS stages
+have routed the chip once (run r07, on the placement of the RTL before r06).
+The design is not signed off: the current RTL has not been routed, and the
+routed layout of r07 misses setup, hold, electrical limits, clock insertion
+and the power ratios. Figures of r06 come from commit `5ed0a79`, those of
+r07 from commit `2f05454` with the r04 placement; runs/ holds their records.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period) | bench `test=workload` | met on RTL |
+| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period, at the pins) | bench `test=workload` | met on RTL |
 | one-axis loop | (no limit) | 208 cycles | bench `test=partial` | measured on RTL |
 | testbench | every run passes | 11 of 11 runs pass, 17.5 s together | bench | met on RTL |
 | coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | `--only coverage` | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `--only mutants` | met |
-| clock crossings | every crossing listed with its scheme | 15 of 15 items pass on the placed netlist | `--only crossings`, r06 | met at placement |
-| core clock, setup | 8.695 ns at slow 1.08 V 125 C, 5% OCV, 0.25 ns uncertainty | WNS -0.003 ns in func and bist, +3.952 ns in shift, placement parasitics | r06 | within 5% of the period at placement; not routed |
+| clock crossings | every crossing listed with its scheme | 15 of 15 items on the placed netlist | `--only crossings`, r06 | met at placement |
 | cell count | about 31,000 | 39,476 logic cells with NUM_BANKS = 2 (pads, macros, ABC buffers, ties left out) | r01, r03 | above the estimate at every NUM_BANKS |
 | core outline | square, 52% utilization | 1,334.4 x 1,334.3 um, 51.97% at the floorplan | r06 | met |
-| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | constrained; early sign-off passes sdc, constrained, exceptions | r06 | open until routed |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | no clock tree yet | - | open |
-| PWM matching | six outputs of an axis within 1.5 ns | no clock tree yet | - | open |
-| hold | 50 ps uncertainty, slow and fast | no clock tree yet | - | open |
-| idle and one-axis power | at most 15% and 45% of full load | not measured | - | open |
-| clock-gated flops | at least 90% | 93.6% (4,006 of 4,280 flops, synthesized netlist) | `scripts/clock_gate_share.py`, r06 | met on the netlist |
-| SRAM enables in idle | under 5% of cycles each | 0.104% at most (data bank 0), program macros and tables 0% | `scripts/sram_idle.py` on RTL | met on RTL |
-| static IR drop | at most 2% at 1.25 x full-load power | not measured | - | open |
-| scan | eight chains, stitched by location | 8 chains of 526 to 527 flops (98.4% of flops); shift simulation passes all chains | r06, `scripts/scan_shift.py` | met at placement |
-| GDS, DRC, LVS | seal ring and fill, no violation | not built | - | open |
+| setup, placed | within 5% of 8.695 ns at slow, 5% OCV, 0.25 ns uncertainty | WNS -0.003 ns (func, bist), +3.952 ns (shift) | r06 | met at placement |
+| setup, routed | 0 ns | -0.466 ns, 13 endpoints | r07 | open |
+| hold | 50 ps uncertainty, slow and fast | adc_cs_n -0.446 ns; shift scan-in -3.29 ns | r07 | open |
+| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | constrained; PWM pins at most 10.2 ns from the clk pad | r07 | open with hold |
+| PWM matching | six outputs of an axis within 1.5 ns | 1.204 ns worst (slow) | `scripts/pwm_matching.tcl`, r07 | met on r07 |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.699 ns; 2.212 ns over every sink, 0.510 ns over flops and macros | `scripts/clock_tree_report.py`, r07 | open |
+| idle and one-axis power | at most 15% and 45% of full load | 65.8% and 75.8% (11.8 mW full load) | `scripts/power_ratios.py`, r07 | open |
+| clock-gated flops | at least 90% | 93.6% (4,006 of 4,280 flops) | `scripts/clock_gate_share.py`, r06 | met on the netlist |
+| SRAM enables in idle | under 5% of cycles each | 0.104% at most (data bank 0) | `scripts/sram_idle.py` on RTL | met on RTL |
+| static IR drop | at most 1.6% at full-load power (2% at 1.25 times) | 0.14% (VDD), 0.12% (VSS) | sign-off ir, r07 | met on r07 |
+| scan | eight chains, stitched by location | 8 chains of 526 to 527 flops; shift simulation passes all | `scripts/scan_shift.py`, r06 | met at placement |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation | `scripts/tm2_spacing.py`, r07 | met on r07 |
+| LVS | no error | 24 of 24 items pass | sign-off lvs, r07 | met on r07 |
+| DRC | no marker, density on | not finished; the r07 GDS lacks Activ and poly fill | - | open |
 
 Open items and their figures are listed in `signoff/pending`.
 
