@@ -96,7 +96,7 @@ doc/placement.png: $(B)/3_place.odb flow/image.tcl
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each on the latest netlist or
 # database of the flow.
-.PHONY: checks reset-xcheck gated-share sram-idle scan-shift
+.PHONY: checks reset-xcheck gated-share sram-idle scan-shift pwm-matching tm2-spacing power-ratios
 checks: reset-xcheck gated-share sram-idle scan-shift
 
 reset-xcheck: $(B)/synth.v
@@ -110,6 +110,24 @@ sram-idle:
 
 scan-shift: $(B)/3_place.odb
 	python3 scripts/scan_shift.py --odb $(B)/3_place.odb
+
+pwm-matching: $(B)/6_final.odb
+	ODB=$(B)/6_final.odb $(OPENROAD) scripts/pwm_matching.tcl
+
+tm2-spacing: $(B)/6_final.gds
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(B)/6_final.gds
+
+power-ratios: $(B)/6_final.odb
+	$(PYTHON_EXE) scripts/power_ratios.py --odb $(B)/6_final.odb
+
+# SIGN-OFF
+# The whole chip from a clean build to GDS, then the sign-off command and
+# every project check; each miss is listed in signoff/pending.
+.PHONY: signoff
+signoff: gds clock-report
+	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	$(MAKE) -k checks pwm-matching tm2-spacing power-ratios || status=1; \
+	exit $$status
 
 # TEST VECTORS
 vectors:
