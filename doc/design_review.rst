@@ -156,3 +156,11 @@ Second review
      - rst_n is specified to leave all memories undefined and the core halted; the host
        reloads them before clearing HALT
      - bench run resets (reload after every rst_n); gate-level runs start from random memory
+   * - S7
+     - after an odd number of MBIST runs, trst_n clears the TAP's start toggle but not the
+       core side's copy, so the core side sees a change and starts a run that overwrites
+       every memory (found while integrating, not by the review)
+     - serious
+     - a run starts only on a toggle change seen while the synchronized MBIST level is
+       high; the toggle takes one flop more than the level, so a TAP reset never starts one
+     - no bench test yet; listed as open

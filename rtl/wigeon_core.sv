@@ -88,6 +88,7 @@ module wigeon_core #(
   // MEMORY BIST CONTROL
   logic       mbist_mode_sync;
   logic       mbist_toggle_sync;
+  logic       mbist_toggle_late;
   logic       mbist_toggle_seen;
   logic       mbist_start;
   logic       mbist_active;
@@ -101,13 +102,18 @@ module wigeon_core #(
 
   always_ff @(posedge clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
+      mbist_toggle_late <= 1'b0;
       mbist_toggle_seen <= 1'b0;
     end else begin
-      mbist_toggle_seen <= mbist_toggle_sync;
+      mbist_toggle_late <= mbist_toggle_sync;
+      mbist_toggle_seen <= mbist_toggle_late;
     end
   end
 
-  assign mbist_start = mbist_toggle_sync ^ mbist_toggle_seen;
+  // trst_n clears the toggle and the mode level together, and that must not
+  // start a run. The toggle takes one flop more than the level, so its change
+  // is never seen before the level it came with.
+  assign mbist_start = (mbist_toggle_late ^ mbist_toggle_seen) & mbist_mode_sync;
 
   assign mbist_hold = mbist_mode_sync | mbist_active;
 
