@@ -72,7 +72,7 @@ sdc          pass
 constrained  pass
 exceptions   pass    the ADC multicycle paths rest on the RTL's assertions
 macros       pass
-power        pass    15.5 mW in the workload window (slow corner)
+power        pass    17.0 mW in the workload window (slow corner)
 ir           pass    worst 0.14% on VDD, 0.12% on VSS (limit 1.6%)
 lvs          pass    24 of 24 items
 structure    pass
@@ -87,8 +87,9 @@ electrical   fail    about 70 macro A_DOUT pins over their capacitance limit, BI
 routing      fail    59 port nets above Metal5: the bond-pad pins on TopMetal2
 equiv        fail    4,207 registers differ: scan was not yet listed as inserted
 crossings    fail    the status bits of that RTL had no register (fixed in r06)
-drc          -       not finished when the session ended
-rtl          -       not finished when the session ended
+drc          fail    density rules only (Activ, GatPoly, Metal1 to Metal5); the GDS had
+                     no Activ and poly fill and too little metal fill
+rtl          fail    the layout predates the RTL of r06
 ===========  ======  ==============================================================
 
 The project's own checks on the same layout: PWM matching passed at every

@@ -38,7 +38,7 @@ r07 from commit `2f05454` with the r04 placement; runs/ holds their records.
 | core outline | square, 52% utilization | 1,334.4 x 1,334.3 um, 51.97% at the floorplan | r06 | met |
 | setup, placed | within 5% of 8.695 ns at slow, 5% OCV, 0.25 ns uncertainty | WNS -0.003 ns (func, bist), +3.952 ns (shift) | r06 | met at placement |
 | setup, routed | 0 ns | -0.466 ns, 13 endpoints | r07 | open |
-| hold | 50 ps uncertainty, slow and fast | adc_cs_n -0.446 ns; shift scan-in -3.29 ns | r07 | open |
+| hold | 50 ps uncertainty, slow and fast | -3.292 ns (shift, scan-in pin into its synchronizer); adc_cs_n -0.446 ns | r07 | open |
 | port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | constrained; PWM pins at most 10.2 ns from the clk pad | r07 | open with hold |
 | PWM matching | six outputs of an axis within 1.5 ns | 1.204 ns worst (slow) | `scripts/pwm_matching.tcl`, r07 | met on r07 |
 | clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.699 ns; 2.212 ns over every sink, 0.510 ns over flops and macros | `scripts/clock_tree_report.py`, r07 | open |
@@ -49,7 +49,7 @@ r07 from commit `2f05454` with the r04 placement; runs/ holds their records.
 | scan | eight chains, stitched by location | 8 chains of 526 to 527 flops; shift simulation passes all | `scripts/scan_shift.py`, r06 | met at placement |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation | `scripts/tm2_spacing.py`, r07 | met on r07 |
 | LVS | no error | 24 of 24 items pass | sign-off lvs, r07 | met on r07 |
-| DRC | no marker, density on | not finished; the r07 GDS lacks Activ and poly fill | - | open |
+| DRC | no marker, density on | density rules alone fail (no Activ and poly fill, too little metal fill); no other rule | sign-off drc, r07 | open |
 
 Open items and their figures are listed in `signoff/pending`.
 
