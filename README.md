@@ -19,7 +19,8 @@ west of them.
 
 The RTL is complete and all eleven testbench runs pass on it. The flow
 builds the chip from synthesis through placement with stitched scan chains
-(run r06, on the current RTL), and its clock-tree, routing and GDS stages
+(run r06; the RTL has since changed only in the MBIST start logic, by two
+flops), and its clock-tree, routing and GDS stages
 have routed the chip once (run r07, on the placement of the RTL before r06).
 The design is not signed off: the current RTL has not been routed, and the
 routed layout of r07 misses setup, hold, electrical limits, clock insertion
