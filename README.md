@@ -22,9 +22,11 @@ builds the chip from synthesis through placement with stitched scan chains
 (run r06; the RTL has since changed only in the MBIST start logic, by two
 flops), and its clock-tree, routing and GDS stages
 have routed the chip once (run r07, on the placement of the RTL before r06).
-The design is not signed off: the current RTL has not been routed, and the
-routed layout of r07 misses setup, hold, electrical limits, clock insertion
-and the power ratios. Figures of r06 come from commit `5ed0a79`, those of
+Run r08 routed the r06 placement (no overflow, no router violation or
+antenna; setup -0.392 ns after extraction), but its GDS and sign-off did not
+run. The design is not signed off: the routed layout of r07, which sign-off
+judged, misses setup, hold, electrical limits, density, clock insertion and
+the power ratios. Figures of r06 come from commit `5ed0a79`, those of
 r07 from commit `2f05454` with the r04 placement; runs/ holds their records.
 
 | target | specification | measured | run | state |
