@@ -10,48 +10,14 @@ import re
 import subprocess
 import sys
 
+from kit_models import delayed_models
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 STDCELL = os.path.join(KIT, "sg13g2_stdcell")
-LIBERTY = os.path.join(STDCELL, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
 IO_MODEL = os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v")
 HARNESS = os.path.join(ROOT, "tests", "xcheck", "reset_xcheck_tb.sv")
-
-
-def storage_cells(liberty):
-    text = open(liberty).read()
-    cells = set()
-    heads = list(re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M))
-    for number, head in enumerate(heads):
-        end = heads[number + 1].start() if number + 1 < len(heads) else len(text)
-        body = text[head.end():end]
-        if "clock_gating_integrated_cell" in body:
-            continue
-        if re.search(r"^\s*(ff|latch)\s*\(", body, re.M):
-            cells.add(head.group(1))
-    return cells
-
-
-def delayed_models(path, cells):
-    # Zero-delay flops behind clock buffers sample data that flops nearer the
-    # root have already updated in the same time step. Every storage cell of the
-    # kit model therefore gets a small delay on Q and Q_N, set by XCHECK_Q_DELAY.
-    text = open(os.path.join(STDCELL, "verilog", "sg13g2_stdcell.v")).read()
-    patched = 0
-
-    def patch(match):
-        nonlocal patched
-        if match.group(1) not in cells:
-            return match.group(0)
-        body, count = re.subn(r"\bbuf \((Q|Q_N), ", r"buf #(`XCHECK_Q_DELAY) (\1, ", match.group(0))
-        patched += count > 0
-        return body
-
-    text = re.sub(r"^module (\w+)\b.*?^endmodule", patch, text, flags=re.M | re.S)
-    with open(path, "w") as out:
-        out.write(text)
-    return patched
 
 
 def main():
@@ -66,9 +32,8 @@ def main():
     os.makedirs(args.work, exist_ok=True)
 
     # MODELS
-    cells = storage_cells(LIBERTY)
     models = os.path.join(args.work, "sg13g2_stdcell_qdelay.v")
-    patched = delayed_models(models, cells)
+    patched = delayed_models(models, "`XCHECK_Q_DELAY")
     if patched == 0:
         sys.exit("reset_xcheck: no storage cell of the kit model took the Q delay")
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", open(args.netlist).read(), re.M)))

@@ -8,10 +8,11 @@ import shutil
 import subprocess
 import sys
 
+from kit_models import delayed_models
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 STDCELL = os.path.join(KIT, "sg13g2_stdcell")
-LIBERTY = os.path.join(STDCELL, "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
 SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
 IO_MODEL = os.path.join(KIT, "sg13g2_io", "verilog", "sg13g2_io.v")
 HARNESS = os.path.join(ROOT, "tests", "scan", "scan_tb.sv")
@@ -99,47 +100,11 @@ def cut_chain(netlist, flop, work):
     return broken
 
 
-def storage_cells(liberty):
-    text = open(liberty).read()
-    cells = set()
-    heads = list(re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M))
-    for number, head in enumerate(heads):
-        end = heads[number + 1].start() if number + 1 < len(heads) else len(text)
-        body = text[head.end():end]
-        if "clock_gating_integrated_cell" in body:
-            continue
-        if re.search(r"^\s*(ff|latch)\s*\(", body, re.M):
-            cells.add(head.group(1))
-    return cells
-
-
-def delayed_models(path, q_delay):
-    # With zero delays, a flop behind more clock buffers than its neighbour can
-    # sample its scan input after the neighbour has already changed, and the
-    # chain skips a bit. A small delay on the Q of every storage cell avoids that.
-    cells = storage_cells(LIBERTY)
-    text = open(os.path.join(STDCELL, "verilog", "sg13g2_stdcell.v")).read()
-    patched = 0
-
-    def patch(match):
-        nonlocal patched
-        if match.group(1) not in cells:
-            return match.group(0)
-        body, count = re.subn(r"\bbuf \((Q|Q_N), ", rf"buf #({q_delay}) (\1, ", match.group(0))
-        patched += count > 0
-        return body
-
-    text = re.sub(r"^module (\w+)\b.*?^endmodule", patch, text, flags=re.M | re.S)
-    if patched == 0:
-        sys.exit("scan_shift: no storage cell of the kit model took the Q delay")
-    with open(path, "w") as out:
-        out.write(text)
-
-
 def simulate(netlist, chains, work, q_delay):
     # COMPILE
     models = os.path.join(work, "sg13g2_stdcell_qdelay.v")
-    delayed_models(models, q_delay)
+    if delayed_models(models, q_delay) == 0:
+        sys.exit("scan_shift: no storage cell of the kit model took the Q delay")
     macros = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", open(netlist).read(), re.M)))
     sram = [os.path.join(SRAM_MODELS, f"{macro}.v") for macro in macros]
     sram.append(os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
