@@ -240,16 +240,16 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that loads
 IDCODE in Test-Logic-Reset. Boundary scan (SAMPLE/PRELOAD, EXTEST) is not
 implemented.
 
-===========  ====  ============  ===============================================
-instruction  code  data reg.     effect
-===========  ====  ============  ===============================================
-IDCODE       0001  32 bits       reads 0x0A570001
-SCAN_MODE    0100  1 bit bypass  test mode on while this instruction is current
-MBIST        0101  1 bit bypass  runs March C- once on every macro on Update-IR
-MBIST_STATUS 0110  16 bits       bit 0 done, 1 busy, 2 - 15 fail of imem0,
-                                 imem1, sintab, atantab, dmem0, dmem1, ...
-BYPASS       1111  1 bit         all other codes too
-===========  ====  ============  ===============================================
+============  ====  ============  ==============================================
+instruction   code  data reg.     effect
+============  ====  ============  ==============================================
+IDCODE        0001  32 bits       reads 0x0A570001
+SCAN_MODE     0100  1 bit bypass  test mode on while this instruction is current
+MBIST         0101  1 bit bypass  runs March C- once on every macro on Update-IR
+MBIST_STATUS  0110  16 bits       bit 0 done, 1 busy, 2 - 15 fail of imem0,
+                                  imem1, sintab, atantab, dmem0, dmem1, ...
+BYPASS        1111  1 bit         all other codes too
+============  ====  ============  ==============================================
 
 SCAN_MODE and MBIST each hold the core domain in reset, force drv_en and the
 PWM outputs low, and release the core through the reset synchronizer when the

@@ -195,13 +195,13 @@ The external interrupt has mcause 0x8000000B. MRET returns to mepc.
 Memories and memory map
 -----------------------
 
-==========================  =================================  ===========================
-instances                   macro                              use
-==========================  =================================  ===========================
-``u_imem0``, ``u_imem1``    RM_IHPSG13_1P_512x32_c2_bm_bist    program memory, 4 KB
-``g_dmem[k].u_dmem``        RM_IHPSG13_1P_256x32_c2_bm_bist    data memory, 2 KB in two banks
-``u_sintab``, ``u_atantab`` RM_IHPSG13_1P_256x48_c2_bm_bist    trig coefficient tables
-==========================  =================================  ===========================
+===========================  =================================  ==============================
+instances                    macro                              use
+===========================  =================================  ==============================
+``u_imem0``, ``u_imem1``     RM_IHPSG13_1P_512x32_c2_bm_bist    program memory, 4 KB
+``g_dmem[k].u_dmem``         RM_IHPSG13_1P_256x32_c2_bm_bist    data memory, 2 KB in two banks
+``u_sintab``, ``u_atantab``  RM_IHPSG13_1P_256x48_c2_bm_bist    trig coefficient tables
+===========================  =================================  ==============================
 
 The number of data banks is the parameter ``NUM_BANKS`` (2, 4 or 8), set to
 2. Data memory holds NUM_BANKS x 1 KB, word-interleaved, so bank = word
@@ -328,11 +328,19 @@ the south-west corner.
 Floorplan
 ---------
 
-The core is square at 52% utilization of cells and macros. With two data
-banks the macro area is 2 x 79,720 + 2 x 49,490 + 2 x 70,850 = 400,117 um2.
-The floorplan script takes the synthesized cell area (525,258 um2 without the
-ABC buffers, run r03), so the core side is sqrt(925,375 / 0.52) = 1,334 um.
-The outline will be fixed at RTL freeze from the frozen design's areas.
+The core is square at 52% utilization of cells and macros, and its outline
+is fixed at RTL freeze from the frozen design's areas (run r09):
+
+=================================================  ======================
+synthesized cell area, ABC buffers left out        529,369 um2
+macro area (2 x 79,720 + 2 x 49,490 + 2 x 70,850)  400,117 um2
+core side, sqrt(929,486 / 0.52)                    1,337 um
+core on the site and row grid                      1,338.24 x 1,338.12 um
+utilization                                        51.91%
+=================================================  ======================
+
+Scan, the clock tree and repair then bring the placed cell area to about
+660,000 um2.
 
 The die is set by the pad rows, not by the core. A side holds at most 19 pads
 of 80 um with a filler between neighbours, about 1,560 um, and adds two
@@ -362,14 +370,28 @@ Channels between facing macros are at least 80 um.
 Clock tree
 ----------
 
-A trunk of large buffers runs from the clock pad at the south-west corner to
-the centre of the die. Root-level clock gates (``wg_clock_gate``) for each unit
-and each macro sit at the root of that unit's subtree. Their enables come
-straight from a flop set one cycle ahead, so the short time between the
-trunk's arrival and the gate's edge holds only a local wire. The targets at the
-slow corner are 3.5 ns of insertion from the pad and 0.7 ns of skew over every
-sink, macro clock pins included. The macros are clocked with the flops, within
-0.1 ns. Leaf clusters have at most eight sinks, the kit's fanout limit.
+The clock pad at the south-west corner drives three buffers beside it. The
+first carries the root-level clock gates (``wg_clock_gate``) of the CPU units
+and of each macro, the second every other core-clock sink (ungated flops and
+the enable gates of always-running logic), and the third the clk input of the
+test clock mux in front of the SPI flops. Each gate's output gets a tree of its
+own, so the gates sit at the top of the tree and not at its leaves. Their
+enables come straight from a flop set one cycle ahead, so the short time
+between the trunk's arrival and the gate's edge holds only a local wire.
+
+Sinks behind two levels of gating (the register file) arrive last. Every other
+branch is delayed to meet them by a chain of buffers, first one chain at the
+root of each tree, as long as the least that any of its sinks needs, and then
+short tapped chains on the leaf nets for the rest. The shared root chains keep
+the always-running delay buffers few, which the idle power needs. The test
+clock mux's input is delayed by the same rule, so that the SPI flops meet the
+others in shift.
+
+The targets at the slow corner are 3.5 ns of insertion from the pad and 0.7 ns
+of skew over every sink (flop and macro clock pins), in every mode. Clock gates
+are nodes of the tree, not sinks, and their pins are reported apart. The
+macros are clocked with the flops, within 0.1 ns. Leaf clusters have at most
+eight sinks, the kit's fanout limit.
 
 Power grid
 ----------

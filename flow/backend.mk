@@ -5,7 +5,7 @@ export ROUTE_THREADS     := 8
 export FILL_CELLS        := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ANTENNA_CELL      := sg13g2_antennanp
 export RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
-export GDS_ACTIV_FILL    := 1
+export GDS_ACTIV_FILL    := 0
 export CLOCK_INSERTION_LIMIT := 3.5
 export CLOCK_SKEW_LIMIT      := 0.7
 export GDS_FILES         := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(IO_DIR)/gds/sg13g2_io.gds \
@@ -15,11 +15,12 @@ export GDS_FILES         := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(IO_DIR)/gds/
 CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TNS_END_PERCENT \
               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE CLOCK_GATE_CELL
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
-              ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RCX_RULES
+              ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+ECO_VARS   := $(ROUTE_VARS) RCX_RULES
 GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES GDS_ACTIV_FILL
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 
-.PHONY: cts route gds clock-report
+.PHONY: cts route eco gds clock-report
 
 # CLOCK TREE
 cts: $(B)/4_cts.odb
@@ -32,14 +33,26 @@ $(B)/4_cts.odb: $(B)/4_cts.stamp $(B)/3_place.odb | $(LOG_DIR) $(REPORT_DIR)
 	@cat $(REPORT_DIR)/cts_summary.txt
 
 # ROUTING
-route: $(B)/6_final.odb
+route: $(B)/5_route.odb
 
 $(B)/5_route.stamp: $(B)/4_cts.odb FORCE
 	@$(STAMP) $@ "$(ROUTE_VARS)" $(B)/4_cts.odb flow/common.tcl flow/backend.tcl flow/route.tcl $(wildcard constraints/*)
 
-$(B)/6_final.odb: $(B)/5_route.stamp $(B)/4_cts.odb
+$(B)/5_route.odb: $(B)/5_route.stamp $(B)/4_cts.odb
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -30 $(LOG_DIR)/5_route.log; exit 1; }
 	@cat $(REPORT_DIR)/route_summary.txt
+
+# ECO
+# Repair on the extracted routing in every mode and corner, then the router
+# connects what changed.
+eco: $(B)/6_final.odb
+
+$(B)/6_eco.stamp: $(B)/5_route.odb FORCE
+	@$(STAMP) $@ "$(ECO_VARS)" $(B)/5_route.odb flow/common.tcl flow/backend.tcl flow/eco.tcl $(wildcard constraints/*)
+
+$(B)/6_final.odb: $(B)/6_eco.stamp $(B)/5_route.odb
+	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1 || { tail -30 $(LOG_DIR)/6_eco.log; exit 1; }
+	@cat $(REPORT_DIR)/eco_summary.txt
 
 # GDS
 gds: $(B)/6_final.gds

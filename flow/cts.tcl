@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/backend.tcl
 load_corners $build_dir/3_place.odb
 read_sdc constraints/func.sdc
+flow_exceptions
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -24,23 +25,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# CLOCK TREE
-# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters are
-# eight sinks at most and long branches get a buffer every CTS_BUF_DISTANCE.
-# Gates are clustered as plain sinks, and the balancing below delays the short
-# branches.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none \
-  -dont_use_dummy_load -no_insertion_delay
-log_step "clock tree"
-
 # A buffer between net and the given loads of it, at the given location.
-proc insert_stage {net loads master name x y} {
+proc insert_stage {net loads master name x y {type CLOCK}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
+  $output setSigType $type
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $output
@@ -62,12 +52,69 @@ proc net_loads {net} {
   return $loads
 }
 
-# TRUNK
-# The pad cannot drive the long wire to the tree's root, so a large buffer
-# takes it over at the pad.
+# TRUNK SPLIT
+# The unit and macro gates of the RTL (wg_clock_gate) are the root-level gates.
+# They get a net of their own from the pad, so that their subtrees start at
+# the top of the tree instead of at its leaves, and the rest of the core clock
+# (ungated flops and the enable gates of ungated logic) gets another. Both
+# buffers sit at the pad and drive the long wires into the core.
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
-lassign [$pad_pin getAvgXY] found x y
-insert_stage [$pad_pin getNet] [net_loads [$pad_pin getNet]] sg13g2_buf_16 clkbuf_pad $x [expr {$y + [dbu 20]}]
+set pad_net [$pad_pin getNet]
+lassign [$pad_pin getAvgXY] found pad_x pad_y
+set root_gates {}
+set scan_sinks {}
+set free_sinks {}
+foreach iterm [net_loads $pad_net] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(CLOCK_GATE_CELL) && [string match *.u_cell [$inst getName]]} {
+    lappend root_gates $iterm
+  } elseif {[string match sg13g2_mux2_* $master]} {
+    lappend scan_sinks $iterm
+  } else {
+    lappend free_sinks $iterm
+  }
+}
+set root_net [[[insert_stage $pad_net $root_gates sg13g2_buf_16 clkbuf_root $pad_x [expr {$pad_y + [dbu 20]}]] findITerm X] getNet]
+set free_net [[[insert_stage $pad_net $free_sinks sg13g2_buf_16 clkbuf_free $pad_x [expr {$pad_y + [dbu 30]}]] findITerm X] getNet]
+set scan_net [[[insert_stage $pad_net $scan_sinks sg13g2_buf_8 clkbuf_scan $pad_x [expr {$pad_y + [dbu 40]}]] findITerm X] getNet]
+puts "root-level gates: [llength $root_gates], test clock mux inputs: [llength $scan_sinks], other core clock sinks: [llength $free_sinks]"
+
+# Every net of the clock network that drives sinks, below the given nets.
+proc clock_nets {nets} {
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$master eq $::env(CLOCK_GATE_CELL)} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_mux2_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters are
+# eight sinks at most and long branches get a buffer every CTS_BUF_DISTANCE.
+# The tree builder is given every net below the split, so that it keeps the
+# split and builds one tree for each gate's output. Gates are clustered as
+# plain sinks, and the balancing below delays the short branches.
+set tck_net [[[$block findInst u_pad_tck] findITerm p2c] getNet]
+set tree_nets [clock_nets [list $root_net $free_net $scan_net $tck_net]]
+puts "clock nets given to the tree builder: [llength $tree_nets]"
+clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
+  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none \
+  -dont_use_dummy_load -no_insertion_delay
+log_step "clock tree"
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside the leaf buffer nearest its clock
@@ -138,6 +185,7 @@ log_step "macro clock buffers"
 # The port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+flow_exceptions
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lappend summary {*}[slack_lines "tree"]
@@ -148,13 +196,13 @@ report_clock_skew -setup -digits 3 > $report_dir/cts_skew_before_repair.rpt
 # at the root lead the flops behind two levels of gating (the register file)
 # by about 2 ns. The short branches are delayed by buffer chains until their
 # latest flop meets the latest in the design.
-proc late_arrival {pin} {
+proc late_arrival {pin {clock clk}} {
   set latest ""
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {[regexp {^\S+ \S+ \S+ clk [v^] \(clock prop\)} [$path tag]]} {
+    if {[regexp "^\\S+ \\S+ \\S+ $clock \[v^\] \\(clock prop\\)" [$path tag]]} {
       set time [$path arrival]
       if {$latest eq "" || $time > $latest} {
         set latest $time
@@ -165,13 +213,29 @@ proc late_arrival {pin} {
   return $latest
 }
 
-proc latest_sink {iterm} {
+proc latest_sink {iterm {clock clk}} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock] || [string match sg13g2_*df* $name]} {
-    set arrival [late_arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]
+    set arrival [late_arrival [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] $clock]
     return [expr {$arrival eq "" ? -1.0 : $arrival}]
+  }
+
+  # The test clock mux passes clk only in shift, so its SPI flops are found
+  # through the spi_sck input: their delay behind the mux is added to the
+  # arrival at its clk input.
+  if {[string match sg13g2_mux2_* $name] && $clock eq "clk"} {
+    set clock_input [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set other [expr {[[$iterm getMTerm] getName] eq "A1" ? "A0" : "A1"}]
+    set spi_input [sta::find_pin [$inst getName]/$other]
+    set here [late_arrival $clock_input clk]
+    set there [late_arrival $spi_input spi_sck]
+    set behind [latest_on_net [[$inst findITerm X] getNet] spi_sck]
+    if {$here eq "" || $there eq "" || $behind < 0} {
+      return -1.0
+    }
+    return [expr {$here + $behind - $there}]
   }
   if {[string match sg13g2_buf_* $name]} {
     set output [$inst findITerm X]
@@ -180,17 +244,17 @@ proc latest_sink {iterm} {
   } else {
     return -1.0
   }
-  return [latest_on_net [$output getNet]]
+  return [latest_on_net [$output getNet] $clock]
 }
 
 proc is_buffer {iterm} {
   return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
 }
 
-proc latest_on_net {net} {
+proc latest_on_net {net {clock clk}} {
   set latest -1.0
   foreach iterm [net_loads $net] {
-    set latest [expr {max($latest, [latest_sink $iterm])}]
+    set latest [expr {max($latest, [latest_sink $iterm $clock])}]
   }
   return $latest
 }
@@ -213,29 +277,87 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-# A tapped chain of buffers on each leaf net of the trees below roots. Every
-# early sink hangs on the stage that brings its latest flop nearest target.
+# Buffers needed in front of each sink below each leaf net of root's tree, as
+# a list of leaf nets, each with its sinks and their stage counts.
+proc leaf_needs {root target stage_delay} {
+  set leaves {}
+  foreach leaf [tree_leaves $root] {
+    lassign $leaf net sinks
+    set needs {}
+    foreach iterm $sinks {
+      set latest [latest_sink $iterm]
+      if {$latest >= 0} {
+        lappend needs [list $iterm [expr {max(0, int(($target - $latest) / $stage_delay + 0.5))}]]
+      }
+    }
+    lappend leaves [list $net $needs]
+  }
+  return $leaves
+}
+
+# A chain of buffers at the root of each tree below roots, as long as the
+# least that any of its sinks needs, then a tapped chain on each leaf net for
+# the rest, measured again. Every early sink hangs on the stage that brings
+# its latest flop nearest target. The shared root chains keep the number of
+# always-running delay buffers small.
 proc balance {roots target stage_delay} {
   global chain_count
   sta::worst_slack_cmd max
   set gates {}
-  set chains {}
+  set root_chains 0
   foreach root $roots {
+    set least ""
+    foreach leaf [leaf_needs $root $target $stage_delay] {
+      lassign $leaf net needs
+      foreach need $needs {
+        set stages [lindex $need 1]
+        set least [expr {$least eq "" ? $stages : min($least, $stages)}]
+      }
+    }
     foreach leaf [tree_leaves $root] {
-      lassign $leaf net sinks
-      set needs {}
-      foreach iterm $sinks {
-        set latest [latest_sink $iterm]
+      foreach iterm [lindex $leaf 1] {
         if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
           lappend gates [[[$iterm getInst] findITerm GCLK] getNet]
         }
-        set stages [expr {$latest < 0 ? 0 : int(($target - $latest) / $stage_delay + 0.5)}]
-        if {$stages > 0} {
-          lappend needs [list $iterm $stages]
+      }
+    }
+    if {$least eq "" || $least == 0} {
+      continue
+    }
+    set x 0
+    set y 0
+    set loads [net_loads $root]
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set top $root
+    for {set stage 1} {$stage <= $least} {incr stage} {
+      set buffer [insert_stage $top [net_loads $top] sg13g2_buf_4 clkbuf_delay_[incr chain_count] $x $y]
+      set top [[$buffer findITerm X] getNet]
+    }
+    incr root_chains
+  }
+  if {$root_chains} {
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+  }
+
+  set chains {}
+  foreach root $roots {
+    foreach leaf [leaf_needs $root $target $stage_delay] {
+      lassign $leaf net needs
+      set rest {}
+      foreach need $needs {
+        if {[lindex $need 1] > 0} {
+          lappend rest $need
         }
       }
-      if {[llength $needs]} {
-        lappend chains [list $net $needs]
+      if {[llength $rest]} {
+        lappend chains [list $net $rest]
       }
     }
   }
@@ -257,19 +379,19 @@ proc balance {roots target stage_delay} {
   }
   detailed_placement -max_displacement {500 500}
   estimate_parasitics -placement
-  puts [format "balanced %d trees: %d chains, %d buffers in all" [llength $roots] [llength $chains] $chain_count]
-  return $gates
+  puts [format "balanced %d trees: %d root chains, %d leaf chains, %d buffers in all" \
+    [llength $roots] $root_chains [llength $chains] $chain_count]
+  return [lsort -unique $gates]
 }
 
-# The trunk's tree is balanced first, then the trees below each level of
-# gates, and then every tree once more for what the legalizer moved.
+# The trees below the split are balanced first, then the trees below each
+# level of gates, and then every tree once more for what the legalizer moved.
 set chain_count 0
 set stage_delay 0.12e-9
-set trunk [[[$block findInst clkbuf_pad] findITerm X] getNet]
 sta::worst_slack_cmd max
-set target [latest_on_net $trunk]
+set target [latest_on_net $pad_net]
 puts [format "latest flop %.3f ns" [expr {$target * 1e9}]]
-set roots [list $trunk]
+set roots [list $root_net $free_net $scan_net]
 set all_roots {}
 while {[llength $roots]} {
   lappend all_roots {*}$roots
@@ -279,6 +401,21 @@ balance $all_roots $target $stage_delay
 puts "balancing buffers: $chain_count"
 lappend summary {*}[slack_lines "balanced"]
 log_step "clock balancing"
+
+# ADC CHIP SELECT
+# adc_cs_n changes on the clk edge on which the forwarded adc_sclk falls, and
+# the clock's flop and pad are the slower ones, so the select would change
+# inside the ADC's hold window. Two delay cells in front of its pad add about
+# a nanosecond at the slow corner, against eight clk cycles of setup.
+set pad_input [[$block findInst u_pad_adc_cs_n] findITerm c2p]
+set net [$pad_input getNet]
+lassign [[[$net getFirstOutput] getInst] getLocation] x y
+foreach stage {1 2} {
+  set cell [insert_stage $net [list $pad_input] sg13g2_dlygate4sd3_1 adc_cs_delay_$stage $x $y SIGNAL]
+  set net [[$cell findITerm X] getNet]
+}
+detailed_placement -max_displacement {500 500}
+estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)

@@ -4,6 +4,7 @@ load_corners $build_dir/4_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
+flow_exceptions
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -73,59 +74,9 @@ log_step "antenna repair"
 write_db $build_dir/5_1_grt.odb
 
 # DETAILED ROUTE
-set_thread_count $::env(ROUTE_THREADS)
-set route_args [list -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/route_maze.log \
-  -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-log_step "detailed route"
-
-# Long nets that the router detoured can break the antenna rule again.
-set antennas [check_antennas -report_file $report_dir/route_antennas_drt.rpt]
-if {$antennas} {
-  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
-  detailed_route {*}$route_args
-  set antennas [check_antennas -report_file $report_dir/route_antennas_final.rpt]
-  log_step "antenna reroute"
-}
-lappend summary [format "antenna nets after detailed route %d" $antennas]
-
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set file [open $report_dir/route_drc.rpt]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $file
-}
-lappend summary [format "router violations %d" $violations]
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-log_step "fill"
+lappend summary {*}[route_and_fill route]
 
 write_db $build_dir/5_route.odb
-write_def $build_dir/6_final.def
-write_db $build_dir/6_final.odb
-
-# EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $build_dir/6_final.spef
-foreach corner $::corners {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
-lappend summary {*}[slack_lines "extracted"]
-foreach corner $::corners {
-  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $report_dir/route_setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $report_dir/route_hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/route_electrical.rpt
-log_step "extraction"
 
 set file [open $report_dir/route_summary.txt w]
 puts $file [join $summary "\n"]

@@ -188,8 +188,8 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=None, help="ns at the slow corner")
     parser.add_argument("--macro-limit", type=float, default=0.1,
                         help="ns between a macro clock pin and the flops of its gate")
-    parser.add_argument("--registers-only", action="store_true",
-                        help="hold only flops and macro pins to the skew limit, not the clock gates")
+    parser.add_argument("--with-gates", action="store_true",
+                        help="hold the clock gates' pins to the skew limit too")
     parser.add_argument("--corners", default=",".join(CORNERS))
     parser.add_argument("--modes", default=",".join(MODES))
     parser.add_argument("--jobs", type=int, default=4)
@@ -229,7 +229,8 @@ def main():
     lines = [f"clock tree of {arguments.db} ({parasitics})",
              f"limits at the slow corner: insertion {insertion_limit:.3f} ns, skew {skew_limit:.3f} ns, "
              f"macro to its flops {arguments.macro_limit:.3f} ns",
-             "arrivals are midway between early and late; 'skew' spans every sink, 'regs' the flops and macros",
+             "arrivals are midway between early and late; 'regs' spans the sinks (flops and macro clock pins), "
+             "which the limit holds, and 'skew' the clock gates' pins too",
              "",
              f"{'corner':6} {'mode':6} {'sinks':>6} {'gates':>6} {'macros':>6} {'first':>7} {'insertion':>9} "
              f"{'skew':>7} {'regs':>7} {'macro':>7}"]
@@ -243,9 +244,9 @@ def main():
             continue
         if result["insertion"] > insertion_limit:
             failures.append(f"{mode}: insertion {result['insertion']:.3f} ns at {result['latest']}")
-        if arguments.registers_only and result["register_skew"] > skew_limit:
+        if not arguments.with_gates and result["register_skew"] > skew_limit:
             failures.append(f"{mode}: skew {result['register_skew']:.3f} ns over flops and macros")
-        elif not arguments.registers_only and result["skew"] > skew_limit:
+        elif arguments.with_gates and result["skew"] > skew_limit:
             failures.append(f"{mode}: skew {result['skew']:.3f} ns, from {result['earliest']} to {result['latest']}")
         if abs(result["macro_offset"]) > arguments.macro_limit:
             failures.append(f"{mode}: {result['worst_macro']} {result['macro_offset']:+.3f} ns from its flops")

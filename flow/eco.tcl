@@ -1,0 +1,167 @@
+source flow/common.tcl
+source flow/backend.tcl
+
+# MODES AND CORNERS
+# Every mode is loaded with its own SDC, and each mode and corner is a scene,
+# so that the repairs see func, shift and bist at once.
+read_db $build_dir/5_route.odb
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIBS) {
+    read_liberty $lib
+  }
+}
+set ::clock_tree_built 1
+set modes {func shift bist}
+foreach mode $modes {
+  read_sdc -mode $mode constraints/$mode.sdc
+}
+set ::corners {}
+foreach mode $modes {
+  foreach corner {slow fast} {
+    define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS)
+    lappend ::corners ${mode}_$corner
+  }
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+flow_exceptions
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set started [clock seconds]
+set summary {}
+
+proc extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
+}
+
+# Placement and connections of every instance, to find what the repairs touch.
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# EXTRACTED TIMING
+extract 5_route
+lappend summary {*}[slack_lines "routed"]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
+log_step "extraction"
+
+# REPAIR
+# Electrical limits first, with the test-mode registers free in func as in
+# placement, then setup and hold in every scene: the shift scenes bring the
+# scan inputs and the SPI select against the tree's latency.
+remove_fillers
+set cells_before [snapshot]
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+global_route -start_incremental
+
+set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
+unset_case_analysis $mode_registers
+repair_design
+set_case_analysis 0 $mode_registers
+log_step "repair_design"
+
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+lappend summary {*}[slack_lines "repaired"]
+log_step "timing repair"
+
+# LEGALIZE
+# Cells that the repairs left alone are locked, so that only new and resized
+# cells move.
+set unchanged {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend unchanged $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net whose pins changed or moved are removed, so that the
+# router connects them again.
+set cells_after [snapshot]
+set moved {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
+    dict set moved $name 1
+  }
+}
+set rewired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+}
+lappend summary [format "cells changed %d, nets rewired %d" [dict size $moved] $rewired]
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+log_step "legalized"
+
+# DETAILED ROUTE
+lappend summary {*}[route_and_fill eco]
+
+write_def $build_dir/6_final.def
+write_db $build_dir/6_final.odb
+
+# REPORTS
+extract 6_final
+lappend summary {*}[slack_lines "final"]
+foreach corner $::corners {
+  report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $report_dir/final_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $report_dir/final_hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+log_step "extraction"
+
+set file [open $report_dir/eco_summary.txt w]
+puts $file [join $summary "\n"]
+close $file
+puts [join $summary "\n"]
