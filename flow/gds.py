@@ -73,9 +73,9 @@ subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts_dir
 print(f"seal ring {x1 - x0:.1f} x {y1 - y0:.1f} um at ({x0:.1f}, {y0:.1f})")
 
 # FILL
-# The kit's metal fill. Its Activ and poly step brings Activ and GatPoly up to
-# their density minimums (to about 43% and 15% of the die) but ran for over 90
-# minutes and 13 GB on this die, so it runs only with GDS_ACTIV_FILL=1.
+# Only the kit's Activ and poly fill brings Activ and GatPoly up to their
+# density minimums here (to about 43% and 15% of the die), and it takes half an
+# hour and 13 GB. GDS_ACTIV_FILL=0 leaves it out for a quick look.
 activ = [] if os.environ.get("GDS_ACTIV_FILL", "1") == "1" else ["-rd", "no_activ"]
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts_dir, "filler.py"),
                 "-rd", f"output_file={out_file}", *activ, sealed_file],
