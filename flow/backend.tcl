@@ -52,6 +52,7 @@ proc route_and_fill {name} {
   set antennas [check_antennas -report_file $report_dir/${name}_antennas_drt.rpt]
   if {$antennas} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+    drop_macro_wires
     detailed_route {*}$route_args
     set antennas [check_antennas -report_file $report_dir/${name}_antennas_final.rpt]
     log_step "antenna reroute"
@@ -75,4 +76,43 @@ proc route_and_fill {name} {
   check_placement -verbose
   log_step "fill"
   return $summary
+}
+
+# Ends an incremental global route and fails on any congestion left, with
+# the count of congested regions in the report.
+proc end_incremental_route {report} {
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {![file exists $report]} {
+    return
+  }
+  set regions 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr regions
+    }
+  }
+  close $file
+  write_db $::build_dir/incremental_route-failed.odb
+  error "incremental global route left [expr {max($regions, 1)}] congested regions, see $report"
+}
+
+# The router cannot read back its own off-grid joins to macro pins
+# (DRT-1010), so the macros' nets lose their wires before it runs again.
+proc drop_macro_wires {} {
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+        break
+      }
+    }
+  }
+  return $dropped
 }

@@ -279,13 +279,13 @@ proc tree_leaves {net} {
 
 # Buffers needed in front of each sink below each leaf net of root's tree, as
 # a list of leaf nets, each with its sinks and their stage counts.
-proc leaf_needs {root target stage_delay} {
+proc leaf_needs {root target stage_delay {clock clk}} {
   set leaves {}
   foreach leaf [tree_leaves $root] {
     lassign $leaf net sinks
     set needs {}
     foreach iterm $sinks {
-      set latest [latest_sink $iterm]
+      set latest [latest_sink $iterm $clock]
       if {$latest >= 0} {
         lappend needs [list $iterm [expr {max(0, int(($target - $latest) / $stage_delay + 0.5))}]]
       }
@@ -300,14 +300,14 @@ proc leaf_needs {root target stage_delay} {
 # the rest, measured again. Every early sink hangs on the stage that brings
 # its latest flop nearest target. The shared root chains keep the number of
 # always-running delay buffers small.
-proc balance {roots target stage_delay} {
+proc balance {roots target stage_delay {clock clk}} {
   global chain_count
   sta::worst_slack_cmd max
   set gates {}
   set root_chains 0
   foreach root $roots {
     set least ""
-    foreach leaf [leaf_needs $root $target $stage_delay] {
+    foreach leaf [leaf_needs $root $target $stage_delay $clock] {
       lassign $leaf net needs
       foreach need $needs {
         set stages [lindex $need 1]
@@ -348,7 +348,7 @@ proc balance {roots target stage_delay} {
 
   set chains {}
   foreach root $roots {
-    foreach leaf [leaf_needs $root $target $stage_delay] {
+    foreach leaf [leaf_needs $root $target $stage_delay $clock] {
       lassign $leaf net needs
       set rest {}
       foreach need $needs {
@@ -384,10 +384,71 @@ proc balance {roots target stage_delay} {
   return [lsort -unique $gates]
 }
 
-# The trees below the split are balanced first, then the trees below each
-# level of gates, and then every tree once more for what the legalizer moved.
+# A sink that a tapped chain left later than target by over half a stage
+# moves one stage up its chain.
+proc trim {target stage_delay} {
+  sta::worst_slack_cmd max
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      set pins [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+    } elseif {[string match sg13g2_*df* $name] || $name eq $::env(CLOCK_GATE_CELL)} {
+      set pins [list [$inst findITerm CLK]]
+    } else {
+      continue
+    }
+    foreach iterm $pins {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match clkbuf_delay_* [$driver getName]]} {
+        continue
+      }
+      if {[latest_sink $iterm] > $target + $stage_delay / 2} {
+        $iterm disconnect
+        $iterm connect [[$driver findITerm A] getNet]
+        incr moved
+      }
+    }
+  }
+
+  # Chain ends left without a load
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {[string match clkbuf_delay_* [$inst getName]] && ![llength [net_loads [[$inst findITerm X] getNet]]]} {
+        set output [[$inst findITerm X] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+    }
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  return $moved
+}
+
+# The SPI tree is balanced first within itself, for shift, where its flops
+# take clk through the test clock mux. Then the trees below the split, then
+# the trees below each level of gates, and then every tree once more for what
+# the legalizer moved.
 set chain_count 0
 set stage_delay 0.12e-9
+sta::worst_slack_cmd max
+set spi_net [[[$block findInst u_core.u_spi_clock_mux.u_cell] findITerm X] getNet]
+set spi_target [latest_on_net $spi_net spi_sck]
+set roots [list $spi_net]
+while {[llength $roots]} {
+  set roots [balance $roots $spi_target $stage_delay spi_sck]
+}
+
 sta::worst_slack_cmd max
 set target [latest_on_net $pad_net]
 puts [format "latest flop %.3f ns" [expr {$target * 1e9}]]
@@ -398,7 +459,20 @@ while {[llength $roots]} {
   set roots [balance $roots $target $stage_delay]
 }
 balance $all_roots $target $stage_delay
-puts "balancing buffers: $chain_count"
+for {set round 1} {$round <= 5} {incr round} {
+  set moved [trim $target $stage_delay]
+  puts "round $round: $moved sinks moved up their chains"
+  if {!$moved} {
+    break
+  }
+}
+set delay_buffers 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_delay_* [$inst getName]]} {
+    incr delay_buffers
+  }
+}
+puts "balancing buffers: $delay_buffers"
 lappend summary {*}[slack_lines "balanced"]
 log_step "clock balancing"
 

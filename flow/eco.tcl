@@ -112,7 +112,7 @@ foreach inst $unchanged {
 check_placement -verbose
 
 # The wires of every net whose pins changed or moved are removed, so that the
-# router connects them again.
+# router connects them again, and those of the macros' nets.
 set cells_after [snapshot]
 set moved {}
 dict for {name cell} $cells_after {
@@ -140,8 +140,9 @@ foreach net [$block getNets] {
     incr rewired
   }
 }
+incr rewired [drop_macro_wires]
 lappend summary [format "cells changed %d, nets rewired %d" [dict size $moved] $rewired]
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"
 
 # DETAILED ROUTE

@@ -55,7 +55,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
   detailed_placement
-  global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+  end_incremental_route $report_dir/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   lappend summary {*}[slack_lines "grt fixed"]
   log_step "global route repair"
