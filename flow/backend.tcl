@@ -98,16 +98,17 @@ proc end_incremental_route {report} {
   error "incremental global route left [expr {max($regions, 1)}] congested regions, see $report"
 }
 
-# The router cannot read back its own off-grid joins to macro pins
-# (DRT-1010), so the macros' nets lose their wires before it runs again.
+# The router cannot read back its own off-grid joins to the pins of macros
+# and I/O cells (DRT-1010), so their nets lose their wires before it runs
+# again. Port nets, from the I/O cells to the bond pads, are left alone.
 proc drop_macro_wires {} {
   set dropped 0
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
+      if {![string match CORE* [[[$iterm getInst] getMaster] getType]]} {
         odb::dbWire_destroy [$net getWire]
         incr dropped
         break

@@ -112,7 +112,7 @@ foreach inst $unchanged {
 check_placement -verbose
 
 # The wires of every net whose pins changed or moved are removed, so that the
-# router connects them again, and those of the macros' nets.
+# router connects them again, and those of the macros' and I/O cells' nets.
 set cells_after [snapshot]
 set moved {}
 dict for {name cell} $cells_after {
