@@ -42,24 +42,13 @@ proc extract {name} {
   read_spef $::build_dir/$name.spef
 }
 
-# Placement and connections of every instance, to find what the repairs touch.
+# Master and placement of every instance, to find what the repairs touch.
 proc snapshot {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $cells
-}
-
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
 }
 
 # EXTRACTED TIMING
@@ -74,10 +63,6 @@ log_step "extraction"
 # scan inputs and the SPI select against the tree's latency.
 remove_fillers
 set cells_before [snapshot]
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
 global_route -start_incremental
 
 set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
@@ -111,37 +96,26 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# The wires of every net whose pins changed or moved are removed, so that the
-# router connects them again, and those of the macros' and I/O cells' nets.
+# Every signal wire is removed and the router starts again from the global
+# route. Routed wires left in place were read back as hundreds of thousands
+# of violations on this router, while a full detailed route converges in
+# about half an hour. The port nets, from the I/O cells to the bond pads,
+# keep their wires.
 set cells_after [snapshot]
-set moved {}
+set changed 0
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    dict set moved $name 1
+    incr changed
   }
 }
 set rewired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $moved [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-incr rewired [drop_macro_wires]
-lappend summary [format "cells changed %d, nets rewired %d" [dict size $moved] $rewired]
+lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
 end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"
 

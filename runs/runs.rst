@@ -17,6 +17,7 @@ r05    6f99d6a    placement   +0.039       0         -         -           -    
 r06    5ed0a79    placement   -0.003       -0.003    -         -           -             660,846    chains stitched in placement
 r07    2f05454    routed      -0.466       -2.265    -3.292    0           density only  759,050    first route (r04 placement)
 r08    2f05454    routed      -0.392       -         -0.613    0           -             -          route of the r06 placement
+r09    8fe4fe2    clock tree  -0.025       -         -0.833    -           -             657,067    clean make signoff, stopped
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
