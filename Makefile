@@ -84,14 +84,18 @@ ci-flow: synth floorplan place check-flow
 signoff-early: $(B)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(B)/3_place.odb
 
-# PICTURE
-image: doc/placement.png
+# PICTURES
+image: doc/placement.png doc/layout.png
 
 # save_image draws offscreen. pngquant (Debian package pngquant) brings the
 # picture under 300 KB.
 doc/placement.png: $(B)/3_place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen DB=$(B)/3_place.odb $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE=placement DB=$< $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 	pngquant --force --quality 40-80 --output $@ $(B)/placement.png
+
+doc/layout.png: $(B)/6_final.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE=layout DB=$< $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
+	pngquant --force --quality 40-80 --output $@ $(B)/layout.png
 
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each on the latest netlist or
