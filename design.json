@@ -65,7 +65,8 @@
       "+test=host",
       "+test=resets +seed=7",
       "+test=motor",
-      "+test=tap_bist"
+      "+test=tap_bist",
+      "+test=tap_reset_mbist"
     ]
   },
   "spec": "doc/spec.rst",

@@ -163,4 +163,5 @@ Second review
      - serious
      - a run starts only on a toggle change seen while the synchronized MBIST level is
        high; the toggle takes one flop more than the level, so a TAP reset never starts one
-     - no bench test yet; listed as open
+     - bench run tap_reset_mbist (trst_n and TMS resets after one MBIST run, with
+       MBIST current and after it)

@@ -1816,6 +1816,134 @@ module wigeon_tb;
     expect_idcode("after the tests");
   endtask
 
+  // MBIST AND TAP RESET
+  // Both data banks, both program macros and both tables, each at its ends
+  localparam int KEEP_WORDS = 16;
+  localparam logic [15:0] KEEP_ADDRESS [KEEP_WORDS] = '{
+    HA_DMEM, HA_DMEM + 16'h001, HA_DMEM + 16'h1FE, HA_DMEM + 16'h1FF,
+    HA_PROG, HA_PROG + 16'h1FF, HA_PROG + 16'h200, HA_PROG + 16'h3FF,
+    HA_SIN, HA_SIN + 16'h001, HA_SIN + 16'h1FE, HA_SIN + 16'h1FF,
+    HA_ATAN, HA_ATAN + 16'h001, HA_ATAN + 16'h1FE, HA_ATAN + 16'h1FF
+  };
+
+  // Neither all zeros nor all ones, and new in every step
+  function automatic logic [31:0] keep_word(int step, int i);
+    logic [31:0] word;
+    word = 32'h6B2D4E00 ^ {8'(step), 8'(i), 16'(i * 'h0F1F)};
+    if (KEEP_ADDRESS[i] >= HA_SIN && KEEP_ADDRESS[i][0]) word[31:16] = 16'd0;
+    return word;
+  endfunction
+
+  task automatic keep_write(input int step, input string what);
+    for (int i = 0; i < KEEP_WORDS; i++)
+      host_write(KEEP_ADDRESS[i], keep_word(step, i));
+    for (int i = 0; i < KEEP_WORDS; i++)
+      expect_read(KEEP_ADDRESS[i], keep_word(step, i), {"pattern written before the ", what});
+  endtask
+
+  task automatic keep_check(input int step, input string what);
+    for (int i = 0; i < KEEP_WORDS; i++)
+      expect_read(KEEP_ADDRESS[i], keep_word(step, i), {"pattern kept over the ", what});
+  endtask
+
+  // Leaves MBIST_STATUS as the current instruction.
+  task automatic expect_mbist_status(input logic [15:0] expected, input string what);
+    logic [3:0] captured;
+    logic [63:0] value;
+    tap_ir(IR_MBIST_STATUS, captured);
+    tap_dr(16, 64'd0, value);
+    check_eq(32'(value[15:0]), 32'(expected), {"MBIST_STATUS ", what});
+  endtask
+
+  // Returns when the status byte no longer shows MBIST busy; the instruction stays MBIST.
+  task automatic run_mbist(input string what);
+    logic [3:0] captured;
+    logic [7:0] status;
+    realtime busy_start;
+    sclk_watch = 1'b0;
+    tap_ir(IR_MBIST, captured);
+    busy_start = $realtime;
+    spi_status(status);
+    spi_status(status);
+    check(status[ST_MBIST] && status[ST_TEST] && !status[ST_READY], $sformatf("status %02h at the start of MBIST %s", status, what));
+    do spi_status(status);
+    while (status[ST_MBIST] && $realtime - busy_start < 100000.0);
+    check(!status[ST_MBIST], {"MBIST ends ", what});
+    check_range(longint'(($realtime - busy_start) / period_ns), 4000, 7000, {"MBIST busy cycles ", what});
+  endtask
+
+  // One MBIST, so the TAP's start toggle is set, then one TAP reset that clears it.
+  task automatic tap_reset_step(input int step, input bit by_pin, input bit in_mbist);
+    string what;
+    realtime reset_time;
+    logic [7:0] status;
+    int stray = 0;
+    what = by_pin ? string'("trst_n reset") : string'("TMS reset");
+    what = {what, in_mbist ? string'(" with MBIST current") : string'(" after leaving MBIST")};
+    run_mbist({"before the ", what});
+
+    // Leave test mode, then load the pattern
+    if (!in_mbist) begin
+      expect_mbist_status(16'h0001, {"done before the ", what});
+      wait_ready(20.0, "leaving MBIST");
+      expect_reset_state({"leaving MBIST before the ", what});
+      sclk_watch = 1'b1;
+      keep_write(step, what);
+    end
+
+    // TAP reset
+    reset_time = $realtime;
+    if (by_pin) begin
+      #(10.0) trst_n = 1'b0;
+      #(200.0) trst_n = 1'b1;
+      tap_state = TLR;
+      tap_idle(1);
+    end else
+      tap_reset();
+    expect_idcode({"after the ", what});
+    expect_mbist_status(16'h0001, {"done, not busy, just after the ", what});
+
+    // The reset left test mode, so the pattern goes in now
+    if (in_mbist) begin
+      wait_ready(20.0, what);
+      expect_reset_state(what);
+      sclk_watch = 1'b1;
+      keep_write(step, what);
+    end
+
+    // Watch for longer than one run
+    do begin
+      spi_status(status);
+      if (status[ST_MBIST] || status[ST_TEST] || !status[ST_READY]) begin
+        stray++;
+        if (stray <= 3)
+          check(1'b0, $sformatf("status %02h %0d cycles after the %s", status, longint'(($realtime - reset_time) / period_ns), what));
+      end
+    end while ($realtime - reset_time < 8000 * period_ns);
+    check(stray == 0, $sformatf("%0d status bytes with MBIST, TEST or not READY after the %s", stray, what));
+
+    // Nothing ran
+    expect_mbist_status(16'h0001, {"still done, not busy, 8000 cycles after the ", what});
+    keep_check(step, what);
+    expect_read(HA_CTRL, 32'd1, {"HALT after the ", what});
+  endtask
+
+  task automatic test_tap_reset_mbist();
+    $display("tap_reset_mbist: a TAP reset after an odd number of MBIST runs starts no run");
+    power_up();
+    tap_reset();
+    expect_idcode("after power-up");
+
+    // trst_n, then TMS; out of test mode, then with MBIST current
+    for (int step = 1; step <= 4; step++)
+      tap_reset_step(step, step % 2 == 1, step > 2);
+
+    // Normal operation
+    run_tiny("run after the TAP resets");
+    tap_reset();
+    expect_idcode("after the tests");
+  endtask
+
   // RUN
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1833,6 +1961,7 @@ module wigeon_tb;
       "resets":   test_resets();
       "motor":    test_motor();
       "tap_bist": test_tap_bist();
+      "tap_reset_mbist": test_tap_reset_mbist();
       default:    check(1'b0, {"unknown test ", test_name});
     endcase
     finish_run();
