@@ -10,10 +10,18 @@ foreach corner {slow fast} {
     read_liberty $lib
   }
 }
+
+# Constraint commands apply to the mode whose SDC was read last (set_mode
+# does not change that here), so each mode's clock and exception settings
+# follow its own read_sdc, and func is read last for the case analysis below.
 set ::clock_tree_built 1
-set modes {func shift bist}
+set modes {shift bist func}
 foreach mode $modes {
   read_sdc -mode $mode constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  if {$mode ne "shift"} {
+    flow_exceptions
+  }
 }
 set ::corners {}
 foreach mode $modes {
@@ -21,11 +29,7 @@ foreach mode $modes {
     define_scene ${mode}_$corner -mode $mode -liberty $::env([string toupper $corner]_LIBS)
     lappend ::corners ${mode}_$corner
   }
-  set_mode $mode
-  set_propagated_clock [all_clocks]
 }
-set_mode func
-flow_exceptions
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
