@@ -5,7 +5,6 @@ export ROUTE_THREADS     := 8
 export FILL_CELLS        := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ANTENNA_CELL      := sg13g2_antennanp
 export RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
-export GDS_ACTIV_FILL    := 1
 export CLOCK_INSERTION_LIMIT := 3.5
 export CLOCK_SKEW_LIMIT      := 0.7
 export GDS_FILES         := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(IO_DIR)/gds/sg13g2_io.gds \
@@ -17,7 +16,7 @@ CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_L
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
               ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ECO_VARS   := $(ROUTE_VARS) RCX_RULES
-GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES GDS_ACTIV_FILL
+GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 
 .PHONY: cts route eco gds clock-report
@@ -58,7 +57,7 @@ $(B)/6_final.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 gds: $(B)/6_final.gds
 
 $(B)/6_final_gds.stamp: $(B)/6_final.odb FORCE
-	@$(STAMP) $@ "$(GDS_VARS)" $(B)/6_final.odb flow/gds.py
+	@$(STAMP) $@ "$(GDS_VARS)" $(B)/6_final.odb flow/gds.py flow/fill.py
 
 $(B)/6_final.gds: $(B)/6_final_gds.stamp $(B)/6_final.odb
 	$(PYTHON_EXE) flow/gds.py > $(LOG_DIR)/6_gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_gds.log; exit 1; }

@@ -73,13 +73,11 @@ subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts_dir
 print(f"seal ring {x1 - x0:.1f} x {y1 - y0:.1f} um at ({x0:.1f}, {y0:.1f})")
 
 # FILL
-# Only the kit's Activ and poly fill brings Activ and GatPoly up to their
-# density minimums here (to about 43% and 15% of the die), and it takes half an
-# hour and 13 GB. GDS_ACTIV_FILL=0 leaves it out for a quick look.
-activ = [] if os.environ.get("GDS_ACTIV_FILL", "1") == "1" else ["-rd", "no_activ"]
-subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts_dir, "filler.py"),
-                "-rd", f"output_file={out_file}", *activ, sealed_file],
-               env=environment, check=True)
+# Fill of every density-checked layer in the top cell (flow/fill.py). The
+# kit's filler.py falls short on Metal1, Metal2 and Metal5 here, and its
+# Activ and poly step takes half an hour.
+subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "fill.py"),
+                sealed_file, out_file], check=True)
 
 check = db.Layout()
 check.read(out_file)
