@@ -39,7 +39,7 @@ proc flow_exceptions {} {
 
 # Detailed route, antenna repair, a count of the router's violations and the
 # fill cells. Long nets that the router detoured can break the antenna rule
-# again, so they are repaired and routed once more.
+# again, so they are repaired and routed again, up to three times.
 proc route_and_fill {name} {
   global report_dir build_dir
   set summary {}
@@ -50,12 +50,12 @@ proc route_and_fill {name} {
   log_step "detailed route"
 
   set antennas [check_antennas -report_file $report_dir/${name}_antennas_drt.rpt]
-  if {$antennas} {
+  for {set round 1} {$antennas && $round <= 3} {incr round} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
     drop_macro_wires
     detailed_route {*}$route_args
     set antennas [check_antennas -report_file $report_dir/${name}_antennas_final.rpt]
-    log_step "antenna reroute"
+    log_step "antenna reroute $round"
   }
   lappend summary [format "antenna nets after detailed route %d" $antennas]
 

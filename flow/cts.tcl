@@ -118,7 +118,8 @@ log_step "clock tree"
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside the leaf buffer nearest its clock
-# pin, fed from the same net, so it sees the leaf level's arrival.
+# pin, preferring one whose input net has room under the fanout limit, fed
+# from that net, so it sees the leaf level's arrival.
 proc leaf_buffers {net} {
   set leaves {}
   set driven 0
@@ -152,12 +153,18 @@ dict for {net_name iterms} $macro_pins {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set nearest ""
   set best 1e30
-  foreach leaf [lsort -unique [leaf_buffers $net]] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
+  foreach room {1 0} {
+    foreach leaf [lsort -unique [leaf_buffers $net]] {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      set loads [llength [net_loads [[$leaf findITerm A] getNet]]]
+      if {$distance < $best && (!$room || $loads < 8)} {
+        set best $distance
+        set nearest $leaf
+      }
+    }
+    if {$nearest ne ""} {
+      break
     }
   }
   set macro_name [[[lindex $iterms 0] getInst] getName]
@@ -385,7 +392,8 @@ proc balance {roots target stage_delay {clock clk}} {
 }
 
 # A sink that a tapped chain left later than target by over half a stage
-# moves one stage up its chain.
+# moves one stage up its chain, where that stage has room under the fanout
+# limit.
 proc trim {target stage_delay} {
   sta::worst_slack_cmd max
   set moved 0
@@ -408,9 +416,10 @@ proc trim {target stage_delay} {
       if {![string match clkbuf_delay_* [$driver getName]]} {
         continue
       }
-      if {[latest_sink $iterm] > $target + $stage_delay / 2} {
+      set upper [[$driver findITerm A] getNet]
+      if {[llength [net_loads $upper]] < 8 && [latest_sink $iterm] > $target + $stage_delay / 2} {
         $iterm disconnect
-        $iterm connect [[$driver findITerm A] getNet]
+        $iterm connect $upper
         incr moved
       }
     }
@@ -473,6 +482,33 @@ foreach inst [$block getInsts] {
   }
 }
 puts "balancing buffers: $delay_buffers"
+
+# FANOUT
+# Where the macro buffers or the trimming left a clock net over the fanout
+# limit, its loads are shared out over new buffers of eight loads each, so
+# that every load of the net gains the same stage.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} [net_loads $net]]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  lassign [[[$net getFirstOutput] getInst] getLocation] x y
+  set size [expr {int(ceil(double([llength $loads]) / ceil([llength $loads] / 8.0)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    insert_stage $net [lrange $loads $first [expr {$first + $size - 1}]] sg13g2_buf_8 clkbuf_split_[incr split] $x $y
+  }
+}
+if {$split} {
+  detailed_placement -max_displacement {500 500}
+  estimate_parasitics -placement
+}
+puts "clock nets split for fanout: $split buffers"
 lappend summary {*}[slack_lines "balanced"]
 log_step "clock balancing"
 
