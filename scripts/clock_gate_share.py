@@ -98,7 +98,7 @@ def main():
     parser.add_argument("--top", help="top module (default: found by yosys)")
     parser.add_argument("--min-share", type=float, default=0.90)
     parser.add_argument("--depth", type=int, default=2, help="hierarchy levels in the group names")
-    parser.add_argument("--work", default="/var/cache/wigeon-build/checks/clock_gate")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "clock_gate"))
     args = parser.parse_args()
 
     if not os.path.isfile(args.netlist):

@@ -330,7 +330,7 @@ def main():
                         "else a placement estimate)")
     parser.add_argument("--idle-pct", type=float, default=15.0, help="limit on idle against full load")
     parser.add_argument("--axis-pct", type=float, default=45.0, help="limit on one axis against full load")
-    parser.add_argument("--work", default="/var/cache/wigeon-build/pv/power")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "pv", "power"))
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)

@@ -23,7 +23,7 @@ HARNESS = os.path.join(ROOT, "tests", "xcheck", "reset_xcheck_tb.sv")
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", nargs="?", default=os.path.join(ROOT, "build/wigeon/synth.v"))
-    parser.add_argument("--work", default="/var/cache/wigeon-build/checks/xcheck")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "xcheck"))
     parser.add_argument("--q-delay", default="0.1", help="flop clock-to-Q in ns (default 0.1)")
     args = parser.parse_args()
 

@@ -131,7 +131,7 @@ def main():
     parser.add_argument("--stitch", action="store_true",
                         help="stitch a copy of the database with flow/stitch.tcl first")
     parser.add_argument("--report", help="chain report (default: the one next to the database)")
-    parser.add_argument("--work", default="/var/cache/wigeon-build/scan/shift")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "scan", "shift"))
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="tie low the scan input of the last flop of CHAIN, to see the check fail")
     parser.add_argument("--q-delay", default="0.1", help="flop clock-to-Q in ns (default 0.1)")

@@ -161,7 +161,7 @@ def main():
     parser.add_argument("--max-pct", type=float, default=5.0, help="limit on each macro's A_MEN duty")
     parser.add_argument("--judge", default="idle", help="bench run held to the limit")
     parser.add_argument("--compare", default="workload", help="bench run printed for comparison, or none")
-    parser.add_argument("--work", default="/var/cache/wigeon-build/checks/power")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "power"))
     parser.add_argument("--rebuild", action="store_true")
     args = parser.parse_args()
 
