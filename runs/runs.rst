@@ -4,7 +4,7 @@ Runs
 Each row is one run of the flow. Timing is at the slow corner (1.08 V,
 125 C) in func, with 5% derates and 0.25 ns setup uncertainty, and with the
 parasitics of the stage reached. Hold, overflow and DRC counts come after the
-clock tree and routing; r07's figures are sign-off's on the extracted layout.
+clock tree and routing; r07's and r10's figures are sign-off's on the extracted layout.
 
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 run    commit     stage       WNS (ns)     TNS (ns)  hold      overflow    DRC           cell area  decided
@@ -18,6 +18,7 @@ r06    5ed0a79    placement   -0.003       -0.003    -         -           -    
 r07    2f05454    routed      -0.466       -2.265    -3.292    0           density only  759,050    first route (r04 placement)
 r08    2f05454    routed      -0.392       -         -0.613    0           -             -          route of the r06 placement
 r09    8fe4fe2    clock tree  -0.025       -         -0.833    -           -             657,067    clean make signoff, stopped
+r10    721729c    routed      -0.338       -1.948    +0.035    0           see record    -          clean make signoff, verdict
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data

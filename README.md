@@ -8,51 +8,63 @@ unit, a sine, cosine and arctangent unit and a radix-4 divider, with two
 program macros, two data banks and two coefficient tables, inside a ring of
 75 pads. It is implemented flat as one level, `wigeon`.
 
-![Placed design](doc/placement.png)
+![Routed layout](doc/layout.png)
 
-The picture shows the placed design of run r06: the coefficient tables along
+The picture shows the routed chip of run r10: the coefficient tables along
 the north edge, the program macros facing each other at the east edge, the
-two data banks face to face in the south-east corner, and the logic to the
-west of them.
+two data banks face to face in the south-east corner, the logic to the west
+of them, and the pad ring with its bond pads.
 
 ## Status
 
-The RTL is complete and all eleven testbench runs pass on it. The flow
-builds the chip from synthesis through placement with stitched scan chains
-(run r06; the RTL has since changed only in the MBIST start logic, by two
-flops), and its clock-tree, routing and GDS stages
-have routed the chip once (run r07, on the placement of the RTL before r06).
-Run r08 routed the r06 placement (no overflow, no router violation or
-antenna; setup -0.392 ns after extraction), but its GDS and sign-off did not
-run. The design is not signed off: the routed layout of r07, which sign-off
-judged, misses setup, hold, electrical limits, density, clock insertion and
-the power ratios. Figures of r06 come from commit `5ed0a79`, those of
-r07 from commit `2f05454` with the r04 placement; runs/ holds their records.
+The RTL is frozen at commit `209917f`: `rtl/` has not changed since, and
+the core outline is derived from its areas in the specification (Floorplan).
+Later RTL changes need a reason from a report, a review or a failing test.
+All twelve testbench runs pass on it.
+
+Run r10 built the chip with `make signoff` from a clean checkout (commits
+`bb8faaa` to `721729c`, see its record) through routing, the ECO stage and a
+filled, sealed GDS, and ran sign-off in func, shift and bist at every corner
+and the project's checks. The design is not signed off. Closed on that
+layout: placement, hold in every mode and corner, LVS, density and the kit's
+rules (the extra rules were still running when this was written), grid, IR,
+power, crossings, equivalence, clock insertion and skew, PWM matching and
+TopMetal2 spacing. Open: setup (-0.338 ns), slew and capacitance on the MBIST
+address nets and the tri-state pads, six clock drivers over fan-out 8, four
+antenna nets, clock-pin slew at four pins, a gate-level failure of bench run
+tap_bist, the RTL comparison of the final netlist, and the power ratios. The
+flow changes after r10 (`32615a8` on) address the fan-out and antenna items
+and have not run through a full build. Figures below come from r10 unless
+the table names another run; runs/ holds the records.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period, at the pins) | bench `test=workload` | met on RTL |
-| one-axis loop | (no limit) | 208 cycles | bench `test=partial` | measured on RTL |
-| testbench | every run passes | 11 of 11 runs pass, 17.5 s together | bench | met on RTL |
-| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | `--only coverage` | met |
+| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period, at the pins) | bench `test=workload` | met on RTL and final netlist |
+| one-axis loop | (no limit) | 208 cycles | bench `test=partial` | measured |
+| testbench | every run passes | 12 of 12 runs pass on RTL; 11 of 12 on the final netlist (tap_bist fails) | bench, gatesim, r10 | open at gate level |
+| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | `--only coverage`, in CI | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 | `--only mutants` | met |
-| clock crossings | every crossing listed with its scheme | 15 of 15 items on the placed netlist | `--only crossings`, r06 | met at placement |
-| cell count | about 31,000 | 39,476 logic cells with NUM_BANKS = 2 (pads, macros, ABC buffers, ties left out) | r01, r03 | above the estimate at every NUM_BANKS |
-| core outline | square, 52% utilization | 1,334.4 x 1,334.3 um, 51.97% at the floorplan | r06 | met |
-| setup, placed | within 5% of 8.695 ns at slow, 5% OCV, 0.25 ns uncertainty | WNS -0.003 ns (func, bist), +3.952 ns (shift) | r06 | met at placement |
-| setup, routed | 0 ns | -0.466 ns, 13 endpoints | r07 | open |
-| hold | 50 ps uncertainty, slow and fast | -3.292 ns (shift, scan-in pin into its synchronizer); adc_cs_n -0.446 ns | r07 | open |
-| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | constrained; PWM pins at most 10.2 ns from the clk pad | r07 | open with hold |
-| PWM matching | six outputs of an axis within 1.5 ns | 1.204 ns worst (slow) | `scripts/pwm_matching.tcl`, r07 | met on r07 |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | 3.699 ns; 2.212 ns over every sink, 0.510 ns over flops and macros | `scripts/clock_tree_report.py`, r07 | open |
-| idle and one-axis power | at most 15% and 45% of full load | 65.8% and 75.8% (11.8 mW full load) | `scripts/power_ratios.py`, r07 | open |
-| clock-gated flops | at least 90% | 93.6% (4,006 of 4,280 flops) | `scripts/clock_gate_share.py`, r06 | met on the netlist |
-| SRAM enables in idle | under 5% of cycles each | 0.104% at most (data bank 0) | `scripts/sram_idle.py` on RTL | met on RTL |
-| static IR drop | at most 1.6% at full-load power (2% at 1.25 times) | 0.14% (VDD), 0.12% (VSS) | sign-off ir, r07 | met on r07 |
-| scan | eight chains, stitched by location | 8 chains of 526 to 527 flops; shift simulation passes all | `scripts/scan_shift.py`, r06 | met at placement |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation | `scripts/tm2_spacing.py`, r07 | met on r07 |
-| LVS | no error | 24 of 24 items pass | sign-off lvs, r07 | met on r07 |
-| DRC | no marker, density on | density rules alone fail (no Activ and poly fill, too little metal fill); no other rule | sign-off drc, r07 | open |
+| clock crossings | every crossing listed with its scheme | 15 of 15 items | sign-off crossings, r10 | met |
+| equivalence | synthesis netlist equals the RTL | 6 of 6 items | sign-off equiv, r10 | met |
+| cell count | about 31,000 | 39,360 logic cells with NUM_BANKS = 2 (pads, macros, ABC buffers, ties left out) | r09 | above the estimate at every NUM_BANKS |
+| core outline | square, 52% utilization | 1,338.24 x 1,338.12 um, 51.91% (529,369 um2 of cells, 400,117 um2 of macros) | r09, r10 | met |
+| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | -0.338 ns in func and bist, 17 endpoints (fetch bank select to the execute operands); shift +4.3 ns | sign-off slack, r10 | open |
+| hold | 50 ps uncertainty, slow and fast | met in every mode and corner | sign-off slack, r10 | met |
+| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | constrained and met; PWM pins at most 9.76 ns from the clk pad (slow) | sign-off, `scripts/pwm_matching.tcl`, r10 | met |
+| PWM matching | six outputs of an axis within 1.5 ns | 1.399 ns worst (axis 2, both edges, slow); met at typical and fast | `scripts/pwm_matching.tcl`, r10 | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns | 2.995 ns and 0.405 ns over flops and macro pins (func, slow); shift 3.060 and 0.470 ns; macros within 0.024 ns of their flops | `scripts/clock_tree_report.py`, r10 | met |
+| clock-pin slew | 150 ps at typical | 163 ps at 4 of 4,281 pins | sign-off clocks, r10 | open |
+| electrical | Liberty and SDC slew, capacitance, fan-out | MBIST address slew up to 3.26 ns; tri-state pads 10.25 pF against 10 pF tables; six clock drivers at fan-out 9 to 16 | sign-off electrical, r10 | open |
+| idle and one-axis power | at most 15% and 45% of full load | 65.8% and 75.8% | `scripts/power_ratios.py`, r07 | open |
+| clock-gated flops | at least 90% | 93.58% (4,006 of 4,281 flops) | `scripts/clock_gate_share.py`, r10 | met |
+| SRAM enables in idle | under 5% of cycles each | 0.104% at most (data bank 0) | `scripts/sram_idle.py`, r10 | met |
+| static IR drop | at most 2% per rail at 1.25 times full-load power | within the limit | sign-off ir, r10 | met |
+| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py`, r10 | met |
+| scan | eight chains, stitched by location | 8 chains; shift simulation through every chain with no mismatch | `scripts/scan_shift.py`, r10 | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,033 shapes | `scripts/tm2_spacing.py`, r10 | met |
+| antennas | ratio at most 200 | 4 nets over (up to 378) | sign-off antenna, r10 | open |
+| LVS | no error | 24 of 24 items | sign-off lvs, r10 | met |
+| DRC | no marker, density on | density, front-end, wells and back-end decks clean (Pad.fR at the bond pads noted and not counted) | sign-off drc, r10 | see the record |
 
 Open items and their figures are listed in `signoff/pending`.
 
