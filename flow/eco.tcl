@@ -75,9 +75,9 @@ repair_design
 set_case_analysis 0 $mode_registers
 log_step "repair_design"
 
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
 lappend summary {*}[slack_lines "repaired"]
 log_step "timing repair"
 
