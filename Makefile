@@ -126,10 +126,11 @@ power-ratios: $(B)/6_final.odb
 
 # SIGN-OFF
 # The whole chip from a clean build to GDS, then the sign-off command and
-# every project check; each miss is listed in signoff/pending.
+# every project check; each miss is listed in signoff/pending. The run's main
+# figures are recorded in runs/signoff.csv, which is committed with the run.
 .PHONY: signoff
 signoff: gds clock-report
-	signoff run $(SIGNOFF_CONFIG) -j 8; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record; status=$$?; \
 	$(MAKE) -k checks pwm-matching tm2-spacing power-ratios || status=1; \
 	exit $$status
 

@@ -87,6 +87,8 @@ rtl          open    3,144 of 4,063 registers and 172 macro inputs differ, with
                      189 and 188 registers unmatched by name
 routing      open    the 59 port nets on TopMetal2 (the 'tool:' row); no
                      overflow, no router violation
+drc          pass    no marker, extra rules and density included (fails only
+                     on its stale pending row)
 equiv        pass    6 of 6 items (fails only on its stale pending row)
 crossings    pass    15 of 15 items (fails only on its stale pending row)
 lvs          pass    24 of 24 items
@@ -97,10 +99,12 @@ coverage     pass    99.55% of lines, 99.35% of branches
 mutants      pass    26 of 30, 17 of 20 in control logic
 ===========  ======  ============================================================
 
-The DRC's density, front-end, wells and back-end decks found nothing but the
-Pad.fR markers where the kit's bond pads meet its I/O cells, which sign-off
-notes and does not count; the extra rules were still running when this
-record was written.
+The DRC found nothing but 893 Pad.fR markers where the kit's bond pads meet
+its I/O cells, inside black boxes, which sign-off notes and does not count.
+The verdict was SIGNOFF FAIL: 19 checks passed; equiv, crossings and drc
+failed only on their stale pending rows; antenna and clocks failed; gatesim,
+rtl, routing (the 'tool:' row), slack, electrical and record stayed open.
+The run was not made with --record, so runs/signoff.csv has no row.
 
 The project's checks, on the same build: reset X check, clock-gated share
 (93.58%), SRAM enables in idle (0.104% at most), scan shift through all

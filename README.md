@@ -26,13 +26,13 @@ Run r10 built the chip with `make signoff` from a clean checkout (commits
 `bb8faaa` to `721729c`, see its record) through routing, the ECO stage and a
 filled, sealed GDS, and ran sign-off in func, shift and bist at every corner
 and the project's checks. The design is not signed off. Closed on that
-layout: placement, hold in every mode and corner, LVS, density and the kit's
-rules (the extra rules were still running when this was written), grid, IR,
-power, crossings, equivalence, clock insertion and skew, PWM matching and
-TopMetal2 spacing. Open: setup (-0.338 ns), slew and capacitance on the MBIST
+layout: placement, hold in every mode and corner, DRC with density and the
+kit's extra rules, LVS, grid, IR, power, crossings, equivalence, clock
+insertion and skew, PWM matching and TopMetal2 spacing. Open: setup (-0.338 ns), slew and capacitance on the MBIST
 address nets and the tri-state pads, six clock drivers over fan-out 8, four
 antenna nets, clock-pin slew at four pins, a gate-level failure of bench run
-tap_bist, the RTL comparison of the final netlist, and the power ratios. The
+tap_bist, the RTL comparison of the final netlist, the power ratios, and
+the record of the run's figures (r10 ran without --record). The
 flow changes after r10 (`32615a8` on) address the fan-out and antenna items
 and have not run through a full build. Figures below come from r10 unless
 the table names another run; runs/ holds the records.
@@ -64,7 +64,7 @@ the table names another run; runs/ holds the records.
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,033 shapes | `scripts/tm2_spacing.py`, r10 | met |
 | antennas | ratio at most 200 | 4 nets over (up to 378) | sign-off antenna, r10 | open |
 | LVS | no error | 24 of 24 items | sign-off lvs, r10 | met |
-| DRC | no marker, density on | density, front-end, wells and back-end decks clean (Pad.fR at the bond pads noted and not counted) | sign-off drc, r10 | see the record |
+| DRC | no marker, density on | no marker, extra rules included (893 Pad.fR markers where the kit's bond pads meet its I/O cells, inside black boxes, are not counted) | sign-off drc, r10 | met |
 
 Open items and their figures are listed in `signoff/pending`.
 
