@@ -112,8 +112,8 @@ gated-share: $(B)/synth.v
 sram-idle:
 	python3 scripts/sram_idle.py
 
-scan-shift: $(B)/3_place.odb
-	python3 scripts/scan_shift.py --odb $(B)/3_place.odb
+scan-shift: $(B)/6_final.odb
+	python3 scripts/scan_shift.py --odb $(B)/6_final.odb
 
 pwm-matching: $(B)/6_final.odb
 	ODB=$(B)/6_final.odb $(OPENROAD) scripts/pwm_matching.tcl
