@@ -63,11 +63,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# INFERRED CLOCK GATES
+# Synthesis's enable gates open on the scan enable, so that they pass every
+# edge in shift and follow their enables in capture and in SCAN_MODE with
+# scan_en low, as the RTL's enable registers do. The RTL's own root gates
+# keep SCAN_MODE as their test enable.
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL) && ![string match *.u_cell [$inst getName]]} {
+    set test_input [$inst findITerm SCE]
+    $test_input disconnect
+    $test_input connect $enable
+    incr gate_count
+  }
+}
+
 set summary [open $report_dir/scan.txt w]
 puts $summary "flops        $flop_count"
 puts $summary "scan flops   $scan_count"
 puts $summary "kept plain   [llength $kept_cells]"
 puts $summary "scan enable  [$enable getName]"
+puts $summary "gates on it  $gate_count"
 close $summary
 
 write_db $build_dir/2_2_scan.odb

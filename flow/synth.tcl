@@ -35,7 +35,8 @@ opt -purge
 
 # CLOCK GATES
 # The inferred gates come out with SCE tied low. They are then tied to the test
-# enable of the RTL's own root gates, so that SCAN_MODE opens every gate in shift.
+# enable of the RTL's own root gates, and the scan stage moves them to the
+# scan enable.
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 set inferred [split [string trim [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL) n:*.u_cell %d]] "\n"]
 set test_nets [split [string trim [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL) n:*.u_cell %i %x:+\[SCE\] w:* %i]] "\n"]
