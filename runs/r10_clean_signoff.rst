@@ -108,9 +108,26 @@ The run was not made with --record, so runs/signoff.csv has no row.
 
 The project's checks, on the same build: reset X check, clock-gated share
 (93.58%), SRAM enables in idle (0.104% at most), scan shift through all
-eight chains, PWM matching (1.399 ns worst spread, latest pin 9.76 ns after
-the clk pad), TopMetal2 spacing (no violation among 2,033 shapes) and the
-clock report all pass. The power ratios had not finished.
+eight chains (on the placed netlist as make ran it, and in a separate run on
+the final netlist), PWM matching (1.399 ns worst spread, latest pin 9.76 ns
+after the clk pad), TopMetal2 spacing (no violation among 2,033 shapes) and
+the clock report all pass. make signoff ended with status 2 after 1 hour 54
+minutes from the resumed ECO stage, as the verdict fails. Its power-ratio
+step was stopped, because a second run of the same checks, started by hand
+on the same build to save time, shared its work folder (a fixed cache path,
+since moved under the checkout's build folder); the hand-started one was
+stopped too once the two had overwritten each other's gate-level build, so
+the power ratios were not measured on r10.
+
+Two of the open items were followed up on copies of this database:
+
+* RTL comparison: synthesis's clock gates had SCAN_MODE as their test
+  enable, so in SCAN_MODE with scan_en low they clocked every enable register
+  that the RTL holds. With the 141 inferred gates moved to scan_en, the
+  comparison found 70 registers differing instead of 3,144, and no macro
+  input instead of 172 (``f1e5637`` makes that change in the flow).
+* tap_bist at gate level fails the same way with that change. adc_cs_n
+  toggles while SCAN_MODE is current, where the core reset follows rst_n.
 
 Causes and next steps
 ---------------------

@@ -60,7 +60,7 @@ the table names another run; runs/ holds the records.
 | SRAM enables in idle | under 5% of cycles each | 0.104% at most (data bank 0) | `scripts/sram_idle.py`, r10 | met |
 | static IR drop | at most 2% per rail at 1.25 times full-load power | within the limit | sign-off ir, r10 | met |
 | reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py`, r10 | met |
-| scan | eight chains, stitched by location | 8 chains; shift simulation through every chain with no mismatch | `scripts/scan_shift.py`, r10 | met |
+| scan | eight chains, stitched by location | 8 chains of 526 to 527 flops; shift simulation through every chain of the final netlist with no mismatch | `scripts/scan_shift.py`, r10 | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,033 shapes | `scripts/tm2_spacing.py`, r10 | met |
 | antennas | ratio at most 200 | 4 nets over (up to 378) | sign-off antenna, r10 | open |
 | LVS | no error | 24 of 24 items | sign-off lvs, r10 | met |
