@@ -28,14 +28,17 @@ filled, sealed GDS, and ran sign-off in func, shift and bist at every corner
 and the project's checks. The design is not signed off. Closed on that
 layout: placement, hold in every mode and corner, DRC with density and the
 kit's extra rules, LVS, grid, IR, power, crossings, equivalence, clock
-insertion and skew, PWM matching and TopMetal2 spacing. Open: setup (-0.338 ns), slew and capacitance on the MBIST
-address nets and the tri-state pads, six clock drivers over fan-out 8, four
-antenna nets, clock-pin slew at four pins, a gate-level failure of bench run
-tap_bist, the RTL comparison of the final netlist, the power ratios, and
-the record of the run's figures (r10 ran without --record). The
-flow changes after r10 (`32615a8` on) address the fan-out and antenna items
-and have not run through a full build. Figures below come from r10 unless
-the table names another run; runs/ holds the records.
+insertion and skew, PWM matching and TopMetal2 spacing. Open: setup
+(-0.338 ns), slew and capacitance on the MBIST address nets and the
+tri-state pads, six clock drivers over fan-out 8, four antenna nets,
+clock-pin slew at four pins, a gate-level failure of bench run tap_bist,
+the RTL comparison of the final netlist, the power ratios and per-workload
+IR figures, and the record of the run's figures (r10 ran without --record).
+The flow changes after r10 (`32615a8` to `f1e5637`: clock fan-out, repeated
+antenna repair, the ECO's setup margin, the inferred clock gates' test
+enable, the scan shift on the final netlist) address several of these and
+have not run through a full build. Figures below come from r10 unless the
+table names another run; runs/ holds the records.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
