@@ -64,6 +64,7 @@ name = ["spi_mosi", "spi_cs_n", "spi_miso"]
 modes = ["func", "shift", "bist"]
 input_ns = [0.0, 22.0]
 output_ns = [0.0, 20.0]
+load_ff = 8000
 
 [[timing.port]]
 name = ["adc_sdo*"]
@@ -75,6 +76,7 @@ name = ["tdi", "tms", "tdo"]
 modes = ["func", "shift", "bist"]
 input_ns = [0.0, 40.0]
 output_ns = [0.0, 40.0]
+load_ff = 8000
 
 [[timing.port]]
 name = ["*"]
@@ -102,3 +104,12 @@ density = true
 [[goal]]
 figure = "bench_loop_cycles"
 max = 2300
+
+[[goal]]
+figure = "die_area_um2"
+max = 4840000
+
+[[goal]]
+figure = "core_area_um2"
+min = 1780000
+max = 1791000
