@@ -10,7 +10,7 @@ B        := $(BUILD_DIR)
 
 # Settings that each stage reads, for its redo stamp
 SYNTH_VARS     := DESIGN_NAME NUM_BANKS SYNTH_LIB SYNTH_BLACKBOX_LIBS SYNTH_KEEP_NETS ABC_SCRIPT ABC_DELAY_PS \
-                  ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS TIEHI_CELL TIELO_CELL
+                  ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS SYNTH_TEST_ENABLE_NET TIEHI_CELL TIELO_CELL
 FLOORPLAN_VARS := NUM_BANKS TECH_LEF LEF_FILES SLOW_LIBS CORE_UTILIZATION PLACE_SITE PAD_GAP_MIN PAD_LENGTH PAD_WIDTH \
                   PAD_SPACING_MIN BONDPAD_SIZE BONDPAD_CELL SEALRING_OFFSET IO_FILLER_CELLS MACRO_HALO MACRO_CHANNEL \
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -135,12 +135,16 @@ workload-ir: $(B)/6_final.odb
 # figures are recorded in runs/signoff.csv, which is committed with the run.
 # The clock report runs in a make of its own, which picks the routed database
 # once it exists (a clean build measured the tree's placement estimate), and a
-# miss there leaves sign-off and the checks to run.
+# miss there leaves sign-off and the checks to run. Sign-off (8 threads) and
+# the project checks (4) run side by side.
 .PHONY: signoff
 signoff: gds
-	$(MAKE) clock-report; status=$$?; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
+	@status=0; \
+	$(MAKE) clock-report || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) -k checks pwm-matching tm2-spacing power-ratios workload-ir || status=1; \
+	wait $$run || status=1; \
+	cat $(LOG_DIR)/signoff_run.log; \
 	exit $$status
 
 # TEST VECTORS

@@ -34,20 +34,18 @@ delete t:\$print
 opt -purge
 
 # CLOCK GATES
-# The inferred gates come out with SCE tied low. They are then tied to the test
-# enable of the RTL's own root gates, and the scan stage moves them to the
-# scan enable.
+# The inferred gates come out with SCE tied low and are tied to the core side
+# of the scan_en pad, so that they pass every edge in shift and follow their
+# enables in capture. The RTL's own root gates keep SCAN_MODE.
 clockgate -pos $::env(CLOCK_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 set inferred [split [string trim [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL) n:*.u_cell %d]] "\n"]
-set test_nets [split [string trim [tee -q -s result.string select -list t:$::env(CLOCK_GATE_CELL) n:*.u_cell %i %x:+\[SCE\] w:* %i]] "\n"]
-if {[llength $test_nets] != 1} {
-  error "expected one test enable on the root clock gates, found: $test_nets"
+if {[llength [split [string trim [tee -q -s result.string select -list w:$::env(SYNTH_TEST_ENABLE_NET)]] "\n"]] != 1} {
+  error "no net $::env(SYNTH_TEST_ENABLE_NET) for the inferred gates' test enable"
 }
-set test_net [lindex [split [lindex $test_nets 0] /] end]
 foreach cell $inferred {
-  connect -port [string range $cell [string first / $cell]+1 end] SCE $test_net
+  connect -port [string range $cell [string first / $cell]+1 end] SCE $::env(SYNTH_TEST_ENABLE_NET)
 }
-puts "inferred clock gates: [llength $inferred], test enable: $test_net"
+puts "inferred clock gates: [llength $inferred], test enable: $::env(SYNTH_TEST_ENABLE_NET)"
 
 # REGISTER NAMES
 splitnets
