@@ -59,8 +59,385 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# GEOMETRY
+set tech [[ord::get_db] getTech]
+set clearance [dbu 5.0]
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+
+proc overlaps {a b {margin 0}} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 - $margin < $bx1 && $bx0 < $ax1 + $margin && $ay0 - $margin < $by1 && $by0 < $ay1 + $margin}
+}
+
+proc box_of {object} {
+  list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
+}
+
+proc intersection {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  list [expr {max($ax0, $bx0)}] [expr {max($ay0, $by0)}] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}]
+}
+
+# A box from its range across a strap and its span along it
+proc oriented {upright across span} {
+  lassign $across a0 a1
+  lassign $span s0 s1
+  expr {$upright ? [list $a0 $s0 $a1 $s1] : [list $s0 $a0 $s1 $a1]}
+}
+
+# Layer, box and shape type of each wire, and of each via once for each of
+# its two metals, of a supply net. The strap extensions are kept in a FIXED
+# special wire of their own, so they are told from pdngen's ROUTED straps.
+proc net_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set box [box_of $wire]
+      set added [expr {[$swire getWireType] eq "FIXED"}]
+      if {![$wire isVia]} {
+        lappend shapes [list [[$wire getTechLayer] getName] $box [$wire getWireShapeType] $added]
+      } elseif {[$wire getBlockVia] ne "NULL"} {
+        set params [[$wire getBlockVia] getViaParams]
+        lappend shapes [list [[$params getBottomLayer] getName] $box VIA $added]
+        lappend shapes [list [[$params getTopLayer] getName] $box VIA $added]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc pin_boxes {iterm} {
+  set inst [$iterm getInst]
+  lassign [$inst getOrigin] origin_x origin_y
+  set orient [$inst getOrient]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set xs {}
+      set ys {}
+      foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        switch $orient {
+          R0    {set point [list $x $y]}
+          R90   {set point [list [expr {-$y}] $x]}
+          R180  {set point [list [expr {-$x}] [expr {-$y}]]}
+          R270  {set point [list $y [expr {-$x}]]}
+          MY    {set point [list [expr {-$x}] $y]}
+          MX    {set point [list $x [expr {-$y}]]}
+          MYR90 {set point [list [expr {-$y}] [expr {-$x}]]}
+          MXR90 {set point [list $y $x]}
+        }
+        lappend xs [expr {[lindex $point 0] + $origin_x}]
+        lappend ys [expr {[lindex $point 1] + $origin_y}]
+      }
+      lappend boxes [list [[$box getTechLayer] getName] [list [tcl::mathfunc::min {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]]
+    }
+  }
+  return $boxes
+}
+
+# A TopVia2 array that fills the box, cuts kept 1 um inside its edges.
+proc add_via {swire box} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  lassign $box x0 y0 x1 y1
+  set cut [dbu 0.9]
+  set pitch [dbu 1.96]
+  set width [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
+  set columns [expr {($width - [dbu 2.0] - $cut) / $pitch + 1}]
+  set rows [expr {($height - [dbu 2.0] - $cut) / $pitch + 1}]
+  if {$columns < 1 || $rows < 1} {
+    error "no room for a via in $box"
+  }
+  set name pad_strap_via_${width}_${height}
+  set via [$block findVia $name]
+  if {$via eq "NULL"} {
+    set via [odb::dbVia_create $block $name]
+    $via setViaGenerateRule [$tech findViaGenerateRule viaTop2Array]
+    set params [$via getViaParams]
+    $params setBottomLayer [$tech findLayer TopMetal1]
+    $params setCutLayer [$tech findLayer TopVia2]
+    $params setTopLayer [$tech findLayer TopMetal2]
+    $params setXCutSize $cut
+    $params setYCutSize $cut
+    $params setXCutSpacing [expr {$pitch - $cut}]
+    $params setYCutSpacing [expr {$pitch - $cut}]
+    $params setNumCutCols $columns
+    $params setNumCutRows $rows
+    set enclosure_x [expr {($width - $columns * $pitch + $pitch - $cut) / 2}]
+    set enclosure_y [expr {($height - $rows * $pitch + $pitch - $cut) / 2}]
+    $params setXBottomEnclosure $enclosure_x
+    $params setYBottomEnclosure $enclosure_y
+    $params setXTopEnclosure $enclosure_x
+    $params setYTopEnclosure $enclosure_y
+    $via setViaParams $params
+  }
+  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+}
+
+# PAD STRAPS
+# A pad strap is a TopMetal2 stripe that leaves the core ring's outline. It
+# lands when it reaches a ring shape of its own net, directly or over its own
+# extension and vias, and sits on a supply rail of its own net in a pad.
+set ring_outline {}
+foreach net_name {VDD VSS} {
+  foreach shape [net_shapes [$block findNet $net_name]] {
+    lassign $shape layer box type
+    if {$type ne "RING"} continue
+    if {$ring_outline eq ""} {
+      set ring_outline $box
+    }
+    lassign $ring_outline x0 y0 x1 y1
+    lassign $box bx0 by0 bx1 by1
+    set ring_outline [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+  }
+}
+
+proc strap_landing {net} {
+  global ring_outline core_box
+  lassign $ring_outline rx0 ry0 rx1 ry1
+  set shapes [net_shapes $net]
+  set rings {}
+  set straps {}
+  set outside {}
+  foreach shape $shapes {
+    lassign $shape layer box type added
+    lassign $box x0 y0 x1 y1
+    if {$type eq "RING"} {
+      lappend rings $shape
+    } elseif {!$added && $layer eq "TopMetal2" && $type eq "STRIPE" && ($y0 < $ry0 || $y1 > $ry1 || $x0 < $rx0 || $x1 > $rx1)} {
+      set side [expr {$y0 < $ry0 ? "south" : $y1 > $ry1 ? "north" : $x0 < $rx0 ? "west" : "east"}]
+      lappend straps [list $box $side]
+    } elseif {![overlaps $box $core_box]} {
+      lappend outside $shape
+    }
+  }
+  set rails {}
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      lappend rails {*}[pin_boxes $iterm]
+    }
+  }
+
+  set result {}
+  foreach strap $straps {
+    lassign $strap box side
+    set reached [list [list TopMetal2 $box]]
+    set queue $reached
+    set on_ring 0
+    while {[llength $queue] && !$on_ring} {
+      set queue [lassign $queue current]
+      lassign $current layer current_box
+      foreach ring $rings {
+        if {[lindex $ring 0] eq $layer && [overlaps [lindex $ring 1] $current_box]} {
+          set on_ring 1
+        }
+      }
+      foreach shape $outside {
+        lassign $shape shape_layer shape_box type
+        set node [list $shape_layer $shape_box]
+        if {$shape_layer ne $layer || ![overlaps $shape_box $current_box] || $node in $reached} continue
+        lappend reached $node
+        lappend queue $node
+        if {$type eq "VIA"} {
+          set twin [list [expr {$layer eq "TopMetal1" ? "TopMetal2" : "TopMetal1"}] $shape_box]
+          lappend reached $twin
+          lappend queue $twin
+        }
+      }
+    }
+    set on_pad 0
+    foreach rail $rails {
+      lassign $rail layer rail_box
+      if {![overlaps $rail_box $box]} continue
+      if {$layer eq "TopMetal2"} {
+        set on_pad 1
+      }
+      foreach shape $outside {
+        lassign $shape shape_layer shape_box type
+        if {$type eq "VIA" && $shape_layer eq $layer && [overlaps $shape_box $rail_box] && [overlaps $shape_box $box]} {
+          set on_pad 1
+        }
+      }
+    }
+    lappend result [list $box $side $on_ring $on_pad]
+  }
+  return $result
+}
+
+proc report_landing {label} {
+  set block [ord::get_db_block]
+  set faults {}
+  foreach net_name {VDD VSS} {
+    set landing [strap_landing [$block findNet $net_name]]
+    set ring_count 0
+    set pad_count 0
+    foreach strap $landing {
+      lassign $strap box side on_ring on_pad
+      incr ring_count $on_ring
+      incr pad_count $on_pad
+      if {!($on_ring && $on_pad)} {
+        lappend faults "$net_name $side [lmap coordinate $box {microns $coordinate}]"
+      }
+    }
+    puts "$label $net_name straps: [llength $landing], on the core ring $ring_count, on a pad rail $pad_count"
+  }
+  if {[llength $faults]} {
+    puts "$label straps not landed: [llength $faults], [join [lrange $faults 0 4] {; }]"
+  }
+  return [llength $faults]
+}
+
+# STRAP EXTENSIONS
+# On the north and south edges the ring's long sides are on TopMetal2, as
+# are the pad straps, and pdngen ends each strap 5 um before the outer (VDD)
+# ring. None lands there, and a VSS strap could not cross the VDD ring on
+# that layer anyway. Two straps at the west corners also stop short. Each
+# short strap is carried on to its ring on TopMetal2 where that keeps 5 um
+# from the other net, else under the rings on TopMetal1 with a via at
+# either end.
+report_landing before
+set overlap [dbu 10.0]
+foreach {net_name other_name} {VDD VSS VSS VDD} {
+  set net [$block findNet $net_name]
+  set swire [odb::dbSWire_create $net FIXED]
+  set rings {}
+  foreach shape [net_shapes $net] {
+    if {[lindex $shape 2] eq "RING"} {
+      lappend rings $shape
+    }
+  }
+  foreach strap [strap_landing $net] {
+    lassign $strap box side on_ring on_pad
+    if {$on_ring} continue
+    lassign $box x0 y0 x1 y1
+    set upright [expr {$side in {south north}}]
+    lassign [expr {$upright ? [list $x0 $x1] : [list $y0 $y1]}] across_min across_max
+    set end [dict get [dict create south $y1 north $y0 west $x1 east $x0] $side]
+
+    # nearest ring shape across the strap's path
+    set target {}
+    set distance {}
+    foreach ring $rings {
+      lassign [lindex $ring 1] rx0 ry0 rx1 ry1
+      lassign [expr {$upright ? [list $rx0 $rx1 $ry0 $ry1] : [list $ry0 $ry1 $rx0 $rx1]}] ring_min ring_max near far
+      if {$ring_min > $across_min || $ring_max < $across_max} continue
+      set gap [expr {$side in {south west} ? $near - $end : $end - $far}]
+      if {$gap >= 0 && ($distance eq "" || $gap < $distance)} {
+        set target $ring
+        set distance $gap
+      }
+    }
+    if {$target eq ""} {
+      error "no $net_name ring shape in the path of the $side strap $box"
+    }
+    lassign $target ring_layer ring_box
+    lassign $ring_box rx0 ry0 rx1 ry1
+    switch $side {
+      south {set span [list [expr {$end - $overlap}] $ry1]}
+      north {set span [list $ry0 [expr {$end + $overlap}]]}
+      west  {set span [list [expr {$end - $overlap}] $rx1]}
+      east  {set span [list $rx0 [expr {$end + $overlap}]]}
+    }
+
+    # TopMetal2 first
+    set extension [oriented $upright [list $across_min $across_max] $span]
+    set blocked {}
+    foreach shape [net_shapes [$block findNet $other_name]] {
+      if {[lindex $shape 0] eq "TopMetal2" && [overlaps [lindex $shape 1] $extension $clearance]} {
+        lappend blocked $shape
+      }
+    }
+    if {![llength $blocked]} {
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$extension STRIPE
+      if {$ring_layer eq "TopMetal1"} {
+        add_via $swire [intersection $extension $ring_box]
+      }
+      continue
+    }
+
+    # TopMetal1 bridge
+    # The bridge keeps 5 um from the other net's TopMetal1 stripes, which
+    # pass under both rings, so it may sit up to 20 um to one side of its
+    # strap, joined to it by a TopMetal2 stub below the rings.
+    set search [dbu 20.0]
+    set free [list [list [expr {$across_min - $search}] [expr {$across_max + $search}]]]
+    set reach [oriented $upright [lindex $free 0] $span]
+    foreach shape [net_shapes [$block findNet $other_name]] {
+      lassign $shape layer other_box
+      if {$layer ne "TopMetal1" || ![overlaps $other_box $reach $clearance]} continue
+      lassign $other_box ox0 oy0 ox1 oy1
+      lassign [expr {$upright ? [list $ox0 $ox1] : [list $oy0 $oy1]}] block_min block_max
+      set block_min [expr {$block_min - $clearance}]
+      set block_max [expr {$block_max + $clearance}]
+      set pieces {}
+      foreach piece $free {
+        lassign $piece p0 p1
+        if {$block_min > $p0} {
+          lappend pieces [list $p0 [expr {min($p1, $block_min)}]]
+        }
+        if {$block_max < $p1} {
+          lappend pieces [list [expr {max($p0, $block_max)}] $p1]
+        }
+      }
+      set free {}
+      foreach piece $pieces {
+        if {[lindex $piece 1] > [lindex $piece 0]} {
+          lappend free $piece
+        }
+      }
+    }
+    set strap_width [expr {$across_max - $across_min}]
+    set best {}
+    foreach piece $free {
+      lassign $piece p0 p1
+      set width [expr {min($strap_width, $p1 - $p0)}]
+      if {$width < [dbu 4.0]} continue
+      set b0 [expr {max($p0, min($across_min, $p1 - $width))}]
+      set b1 [expr {$b0 + $width}]
+      set offset [expr {max(0, $b0 - $across_max, $across_min - $b1)}]
+      if {$best eq "" || $offset < [lindex $best 0] || ($offset == [lindex $best 0] && $width > [lindex $best 1])} {
+        set best [list $offset $width [list $b0 $b1]]
+      }
+    }
+    if {$best eq ""} {
+      error "no room for a TopMetal1 bridge from the $net_name $side strap $box"
+    }
+    set across [lindex $best 2]
+    switch $side {
+      south {set foot [list [expr {$end - $overlap}] $end]}
+      north {set foot [list $end [expr {$end + $overlap}]]}
+      west  {set foot [list [expr {$end - $overlap}] $end]}
+      east  {set foot [list $end [expr {$end + $overlap}]]}
+    }
+    if {[lindex $across 0] < $across_min || [lindex $across 1] > $across_max} {
+      set stub [oriented $upright [list [expr {min([lindex $across 0], $across_min)}] \
+        [expr {max([lindex $across 1], $across_max)}]] $foot]
+      foreach shape [net_shapes [$block findNet $other_name]] {
+        if {[lindex $shape 0] eq "TopMetal2" && [overlaps [lindex $shape 1] $stub $clearance]} {
+          error "no room for a TopMetal2 stub from the $net_name $side strap $box"
+        }
+      }
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$stub STRIPE
+    }
+    set bridge [oriented $upright $across $span]
+    odb::dbSBox_create $swire [$tech findLayer TopMetal1] {*}$bridge STRIPE
+    add_via $swire [oriented $upright $across $foot]
+    if {$ring_layer eq "TopMetal2"} {
+      add_via $swire [intersection $bridge $ring_box]
+    }
+  }
+}
+
 # CHECKS
 set failed 0
+if {[report_landing after]} {
+  set failed 1
+}
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $report_dir/grid_$net.rpt} message]} {
     puts "grid $net: $message"
