@@ -433,18 +433,67 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
   }
 }
 
+# I/O SUPPLY PINS
+# IOVDD and IOVSS have no grid, so pdngen gives them no block pins. Each gets
+# a TopMetal2 pin over the bond pads of its three supply pads, drawn 3 um into
+# the pad cell's pin that the bond pad abuts so that the two overlap. Both
+# are metal already, so the pin adds none.
+set top_metal [$tech findLayer TopMetal2]
+foreach {supply master_name pin_name type} {IOVDD sg13g2_IOPadIOVdd iovdd POWER IOVSS sg13g2_IOPadIOVss iovss GROUND} {
+  set net [$block findNet $supply]
+  set bterm [odb::dbBTerm_create $net $supply]
+  $bterm setIoType INOUT
+  $bterm setSigType $type
+  $bterm setSpecial
+  set bpin [odb::dbBPin_create $bterm]
+  $bpin setPlacementStatus FIRM
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    set pad_box [box_of [$inst getBBox]]
+    set pin_box {}
+    foreach iterm [$net getITerms] {
+      set bond [$iterm getInst]
+      if {[[$bond getMaster] getType] ne "COVER"} continue
+      set bond_box [box_of [$bond getBBox]]
+      if {![overlaps $bond_box $pad_box 1]} continue
+      set pin_box $bond_box
+      foreach shape [pin_boxes [$inst findITerm $pin_name]] {
+        lassign $shape layer box
+        if {$layer eq "TopMetal2" && [overlaps $box $bond_box 1]} {
+          lassign $pin_box x0 y0 x1 y1
+          lassign $box bx0 by0 bx1 by1
+          set pin_box [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+        }
+      }
+    }
+    if {$pin_box eq ""} {
+      error "no bond pad on [$inst getName]"
+    }
+    odb::dbBox_create $bpin $top_metal {*}$pin_box
+    puts "$supply pin at [$inst getName]: [lmap coordinate $pin_box {microns $coordinate}]"
+  }
+}
+
 # CHECKS
 set failed 0
 if {[report_landing after]} {
   set failed 1
 }
-foreach net {VDD VSS} {
+foreach net {VDD VSS IOVDD IOVSS} {
+  set pins 0
+  foreach bterm [[$block findNet $net] getBTerms] {
+    incr pins [llength [$bterm getBPins]]
+  }
+  if {!$pins} {
+    puts "grid $net: no block pin"
+    set failed 1
+  }
   if {[catch {check_power_grid -net $net -error_file $report_dir/grid_$net.rpt} message]} {
     puts "grid $net: $message"
     set failed 1
   }
 }
-foreach {master pin supply} {sg13g2_IOPadVdd vdd VDD sg13g2_IOPadVss vss VSS} {
+foreach {master pin supply} {sg13g2_IOPadVdd vdd VDD sg13g2_IOPadVss vss VSS sg13g2_IOPadIOVdd iovdd IOVDD sg13g2_IOPadIOVss iovss IOVSS} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master && [[[$inst findITerm $pin] getNet] getName] ne $supply} {
       puts "supply pad [$inst getName] is not on $supply"
