@@ -139,6 +139,29 @@ proc pin_boxes {iterm} {
   return $boxes
 }
 
+# A new shape that comes within 5 um of a shape of its own net is widened to
+# touch it, to avoid a narrow gap between the two. The widened shape must
+# still clear the other net.
+proc close_gaps {box layer upright net other} {
+  global clearance
+  lassign [expr {$upright ? [list 0 2] : [list 1 3]}] low high
+  foreach shape [net_shapes $net] {
+    lassign $shape shape_layer shape_box
+    if {$shape_layer ne $layer || [overlaps $shape_box $box] || ![overlaps $shape_box $box $clearance]} continue
+    if {[lindex $shape_box $low] >= [lindex $box $high]} {
+      lset box $high [lindex $shape_box $low]
+    } elseif {[lindex $shape_box $high] <= [lindex $box $low]} {
+      lset box $low [lindex $shape_box $high]
+    }
+  }
+  foreach shape [net_shapes $other] {
+    if {[lindex $shape 0] eq $layer && [overlaps [lindex $shape 1] $box $clearance]} {
+      error "no room for $layer at [lmap coordinate $box {microns $coordinate}]"
+    }
+  }
+  return $box
+}
+
 # A TopVia2 array that fills the box, cuts kept 1 um inside its edges.
 proc add_via {swire box} {
   set block [ord::get_db_block]
@@ -353,6 +376,7 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
       }
     }
     if {![llength $blocked]} {
+      set extension [close_gaps $extension TopMetal2 $upright $net [$block findNet $other_name]]
       odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$extension STRIPE
       if {$ring_layer eq "TopMetal1"} {
         add_via $swire [intersection $extension $ring_box]
@@ -422,9 +446,10 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
           error "no room for a TopMetal2 stub from the $net_name $side strap $box"
         }
       }
+      set stub [close_gaps $stub TopMetal2 $upright $net [$block findNet $other_name]]
       odb::dbSBox_create $swire [$tech findLayer TopMetal2] {*}$stub STRIPE
     }
-    set bridge [oriented $upright $across $span]
+    set bridge [close_gaps [oriented $upright $across $span] TopMetal1 $upright $net [$block findNet $other_name]]
     odb::dbSBox_create $swire [$tech findLayer TopMetal1] {*}$bridge STRIPE
     add_via $swire [oriented $upright $across $foot]
     if {$ring_layer eq "TopMetal2"} {
