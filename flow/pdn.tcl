@@ -62,8 +62,6 @@ pdngen
 # GEOMETRY
 set tech [[ord::get_db] getTech]
 set clearance [dbu 5.0]
-set core [$block getCoreArea]
-set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 
 proc overlaps {a b {margin 0}} {
   lassign $a ax0 ay0 ax1 ay1
@@ -73,6 +71,14 @@ proc overlaps {a b {margin 0}} {
 
 proc box_of {object} {
   list [$object xMin] [$object yMin] [$object xMax] [$object yMax]
+}
+
+set core_box [box_of [$block getCoreArea]]
+
+proc bounding {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]
 }
 
 proc intersection {a b} {
@@ -214,9 +220,7 @@ foreach net_name {VDD VSS} {
     if {$ring_outline eq ""} {
       set ring_outline $box
     }
-    lassign $ring_outline x0 y0 x1 y1
-    lassign $box bx0 by0 bx1 by1
-    set ring_outline [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+    set ring_outline [bounding $ring_outline $box]
   }
 }
 
@@ -485,9 +489,7 @@ foreach {supply master_name pin_name type} {IOVDD sg13g2_IOPadIOVdd iovdd POWER 
       foreach shape [pin_boxes [$inst findITerm $pin_name]] {
         lassign $shape layer box
         if {$layer eq "TopMetal2" && [overlaps $box $bond_box 1]} {
-          lassign $pin_box x0 y0 x1 y1
-          lassign $box bx0 by0 bx1 by1
-          set pin_box [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+          set pin_box [bounding $pin_box $box]
         }
       }
     }
