@@ -127,7 +127,7 @@ power-ratios: $(B)/6_final.odb
 # The instance tables are those that power-ratios leaves in build/pv/power.
 workload-ir: $(B)/6_final.odb
 	$(PYTHON_EXE) scripts/workload_ir.py --odb $(B)/6_final.odb \
-	  --power $(foreach test,workload partial idle,$(test)=build/pv/power/instances_$(test).tsv)
+	  --power $(foreach workload,fullload partial idle,$(workload)=build/pv/power/instances_$(workload).tsv)
 
 # SIGN-OFF
 # The whole chip from a clean build to GDS, then the sign-off command and

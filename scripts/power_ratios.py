@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Standard-cell power of the idle and one-axis workloads against full load, from gate-level activity."""
+"""Power of the full-load, one-axis and idle workloads from gate-level activity, with the ratios to full load."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -15,7 +16,9 @@ SRAM_MODELS = os.path.join(KIT, "sg13g2_sram", "verilog")
 HARNESS = os.path.join(ROOT, "tests", "power")
 PERIOD_NS = 8.695
 THREADS = 4
-TESTS = ("workload", "partial", "idle")
+# Each workload is a window of one bench run.
+WORKLOADS = (("fullload", "workload"), ("partial", "partial"), ("idle", "idle"))
+LABELS = {"fullload": "full load", "partial": "one axis", "idle": "idle"}
 
 
 def make_variable(name):
@@ -91,6 +94,10 @@ def liberty_cells(path):
                 match = attribute.match(line)
                 if match:
                     group[match.group(1)] = match.group(2).strip()
+            elif cell is not None and len(stack) == 2:
+                match = attribute.match(line)
+                if match:
+                    cell[match.group(1)] = match.group(2).strip()
             for _ in range(line.count("}") - line.count("{")):
                 if stack:
                     stack.pop()
@@ -199,22 +206,28 @@ def build(work, name, files, extra):
     return binary
 
 
-def simulate(binary, test, log, dump=None, start_ns=None):
+def simulate(binary, test, name, log, dump=None, start_ns=None):
     command = [binary, f"+test={test}", f"+period_ns={PERIOD_NS}"]
     if dump:
         command += [f"+dump={dump}", f"+dump_start_ns={start_ns}"]
     run(command, log)
-    return bench_result(test, log)
+    return bench_result(test, name, log)
 
 
-def bench_result(test, log):
+def bench_result(test, name, log):
+    if not os.path.isfile(log):
+        fail(f"no log {log}")
     text = open(log).read()
     window = []
     for edge in ("start", "end"):
-        match = re.search(rf"^FIGURE {test}_{edge}_ns (\d+)", text, re.M)
-        if not match:
-            fail(f"run {test} printed no FIGURE {test}_{edge}_ns, see {log}")
-        window.append(int(match.group(1)))
+        figures = re.findall(rf"^FIGURE {name}_{edge}_ns (\d+)\s*$", text, re.M)
+        if not figures:
+            fail(f"run {test} printed no FIGURE {name}_{edge}_ns, see {log}")
+        if len(figures) > 1:
+            fail(f"run {test} printed FIGURE {name}_{edge}_ns {len(figures)} times, see {log}")
+        window.append(int(figures[0]))
+    if window[1] <= window[0]:
+        fail(f"run {test}: window {name} ends at {window[1]} ns, not after its start at {window[0]} ns, see {log}")
     if any("BENCH FAIL" in line for line in text.splitlines()):
         verdict = "bench failed"
     elif "BENCH PASS" in text:
@@ -298,7 +311,7 @@ foreach inst [get_cells *] {{
 }}
 puts "CELLS $counted"
 puts "POWER [join $sums]"
-set table [open {work}/instances_{test}.tsv w]
+set table [open {work}/instances_{name}.tsv w]
 foreach inst [get_cells *] {{
   set ref [get_property $inst ref_name]
   if {{[dict exists $standard $ref]}} {{
@@ -310,28 +323,128 @@ report_power
 """
 
 
-def measure(test, odb, vcd, spef, scope, work):
-    script = os.path.join(work, f"power_{test}.tcl")
+def measure(name, odb, vcd, spef, scope, work):
+    script = os.path.join(work, f"power_{name}.tcl")
     with open(script, "w") as out:
         out.write(POWER_TCL.format(odb=os.path.abspath(odb), libs=make_variable("SLOW_LIBS"), spef=spef or "",
-                                   scope=scope, vcd=vcd, work=work, test=test))
-    log = os.path.join(work, f"power_{test}.log")
+                                   scope=scope, vcd=vcd, work=work, name=name))
+    log = os.path.join(work, f"power_{name}.log")
     environment = dict(os.environ, PLATFORM_DIR=make_variable("PLATFORM_DIR"), TECH_LEF=make_variable("TECH_LEF"))
     if run(["openroad", "-no_splash", "-no_init", "-threads", str(THREADS), "-exit", script], log, env=environment):
-        fail(f"power run {test} failed, see {log}")
+        fail(f"power run {name} failed, see {log}")
+    return read_power_log(name, log)
+
+
+def read_power_log(name, log):
+    if not os.path.isfile(log):
+        fail(f"no log {log}")
     text = open(log).read()
     power = re.search(r"^POWER (\S+) (\S+) (\S+) (\S+)", text, re.M)
-    if not power:
-        fail(f"power run {test} printed no figure, see {log}")
+    parasitics = re.search(r"^PARASITICS (.*)$", text, re.M)
+    cells = re.search(r"^CELLS (\d+)", text, re.M)
+    if not power or not parasitics or not cells:
+        fail(f"power run {name} printed no figure, see {log}")
     annotated = re.search(r"Annotated (\d+) pin activities", text)
     missing = re.search(r"^unannotated\s+(\d+)", text, re.M)
     if not annotated or not missing or int(annotated.group(1)) < 10 * int(missing.group(1)):
-        fail(f"power run {test}: the dump annotated too few pins, see {log}")
-    parasitics = re.search(r"^PARASITICS (.*)$", text, re.M).group(1)
-    cells = int(re.search(r"^CELLS (\d+)", text, re.M).group(1))
+        fail(f"power run {name}: the dump annotated too few pins, see {log}")
+
+    # report_power groups
+    groups = {}
+    for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
+        match = re.search(rf"^{group}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s", text, re.M)
+        if not match:
+            fail(f"power run {name}: report_power gave no {group} line, see {log}")
+        groups[group] = [float(value) for value in match.groups()]
+
     internal, switching, leakage, total = (float(value) for value in power.groups())
     return {"internal": internal, "switching": switching, "leakage": leakage, "total": total,
-            "annotated": int(annotated.group(1)) if annotated else 0, "parasitics": parasitics, "cells": cells}
+            "annotated": int(annotated.group(1)), "parasitics": parasitics.group(1), "cells": int(cells.group(1)),
+            "groups": groups}
+
+
+# GROUPS
+def cell_kinds(cells):
+    """Clock gates and state-holding cells among the Liberty's cells."""
+    gates = {name for name, cell in cells.items() if "clock_gating_integrated_cell" in cell}
+    flops = {name for name, cell in cells.items() if (cell["ff"] or cell["latch"]) and name not in gates}
+    return gates, flops
+
+
+def split(table, gates, flops):
+    """Dynamic power of each group of standard cells and their leakage, in watts, from an instance table."""
+    if not os.path.isfile(table):
+        fail(f"no instance table {table}")
+    sums = dict.fromkeys(GROUPS, 0.0)
+    for number, line in enumerate(open(table), 1):
+        fields = line.rstrip("\n").split("\t")
+        try:
+            internal, switching, leakage, total = (float(value) for value in fields[2:])
+        except ValueError:
+            fail(f"{table} line {number}: not instance, cell and four power figures")
+        name, ref = fields[0].lstrip("\\"), fields[1]
+        # The tree's buffers are found by the names that the clock tree step gives them.
+        if name.startswith("clkbuf_delay_"):
+            group = "delay"
+        elif name.startswith("clkbuf_"):
+            group = "tree"
+        elif ref in gates:
+            group = "gates"
+        elif ref in flops:
+            group = "flops"
+        else:
+            group = "logic"
+        sums[group] += internal + switching
+        sums["leakage"] += leakage
+    return sums
+
+
+GROUPS = ("tree", "delay", "gates", "flops", "logic", "leakage")
+ROWS = (("tree", "clock tree buffers"), ("delay", "clock tree delay buffers"), ("gates", "clock gates"),
+        ("flops", "flops"), ("logic", "logic"), ("leakage", "standard-cell leakage"),
+        ("standard", "standard cells"), ("sram_dynamic", "SRAMs"), ("sram_leakage", "SRAM leakage"),
+        ("macro", "macros"), ("pad", "pads"), ("total", "total"))
+
+
+def summary_rows(result, sums):
+    """The lines of the summary in watts, checked against report_power's groups."""
+    groups = result["groups"]
+    rows = dict(sums)
+    rows["standard"] = sum(sums.values())
+    rows["sram_dynamic"] = groups["Macro"][0] + groups["Macro"][1]
+    rows["sram_leakage"] = groups["Macro"][2]
+    rows["macro"] = groups["Macro"][3]
+    rows["pad"] = groups["Pad"][3]
+    rows["total"] = groups["Total"][3]
+    misses = []
+    standard = sum(groups[group][3] for group in ("Sequential", "Combinational", "Clock"))
+    clock = sums["tree"] + sums["delay"] + sums["gates"]
+    checks = (("standard cells", rows["standard"], standard), ("standard cells", rows["standard"], result["total"]),
+              ("clock network", clock, groups["Clock"][0] + groups["Clock"][1]),
+              ("total", rows["standard"] + rows["macro"] + rows["pad"], rows["total"]))
+    # report_power prints three figures, so 2% is allowed.
+    for label, ours, reported in checks:
+        if abs(ours - reported) > 0.02 * reported:
+            misses.append(f"{label}: {ours * 1e3:.3f} mW summed here, {reported * 1e3:.3f} mW reported")
+    return rows, misses
+
+
+def write_summary(results, work):
+    names = [name for name, _ in WORKLOADS]
+    full = results["fullload"]["rows"]["standard"]
+    lines = [f"{'mW':28s}" + "".join(f"{LABELS[name]:>11s}" for name in names)]
+    for key, label in ROWS:
+        lines.append(f"{label:28s}" + "".join(f"{results[name]['rows'][key] * 1e3:11.3f}" for name in names))
+    lines.append(f"{'standard cells, % of full':28s}"
+                 + "".join(f"{100 * results[name]['rows']['standard'] / full:11.2f}" for name in names))
+    with open(os.path.join(work, "summary.txt"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+    with open(os.path.join(work, "summary.csv"), "w", newline="") as out:
+        writer = csv.writer(out)
+        writer.writerow(["group"] + [LABELS[name] + " mW" for name in names])
+        for key, label in ROWS:
+            writer.writerow([label] + [f"{results[name]['rows'][key] * 1e3:.3f}" for name in names])
+    return lines
 
 
 def main():
@@ -343,10 +456,26 @@ def main():
     parser.add_argument("--idle-pct", type=float, default=15.0, help="limit on idle against full load")
     parser.add_argument("--axis-pct", type=float, default=45.0, help="limit on one axis against full load")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "pv", "power"))
+    parser.add_argument("--report-only", action="store_true",
+                        help="report from the logs and instance tables already in the work folder")
     args = parser.parse_args()
 
     os.makedirs(args.work, exist_ok=True)
+    gates, flops = cell_kinds(liberty_cells(STDCELL_LIB))
+    if not gates or not flops:
+        fail(f"no clock gate or no flop found in {STDCELL_LIB}")
     odb = args.odb or os.path.join(ROOT, "build", "wigeon", "6_final.odb")
+    if args.report_only:
+        results = {}
+        for name, test in WORKLOADS:
+            window, _ = bench_result(test, name, os.path.join(args.work, f"{test}_rtl.log"))
+            gate_window, verdict = bench_result(test, name, os.path.join(args.work, f"{test}_gate.log"))
+            if gate_window != window:
+                fail(f"run {test}: gate-level window {gate_window} differs from the RTL's {window}")
+            results[name] = read_power_log(name, os.path.join(args.work, f"power_{name}.log"))
+            results[name].update(window=window, verdict=verdict)
+        return report(results, gates, flops, odb, args)
+
     if not os.path.isfile(odb):
         fail(f"{odb} not found; name a 4_cts.odb or 3_place.odb with --odb")
     spef = args.spef
@@ -369,44 +498,61 @@ def main():
 
     # ACTIVITY
     results = {}
-    for test in TESTS:
-        window, rtl_verdict = simulate(rtl, test, os.path.join(args.work, f"{test}_rtl.log"))
-        vcd = os.path.join(args.work, f"{test}.vcd")
+    for name, test in WORKLOADS:
+        window, rtl_verdict = simulate(rtl, test, name, os.path.join(args.work, f"{test}_rtl.log"))
+        vcd = os.path.join(args.work, f"{name}.vcd")
         log = os.path.join(args.work, f"{test}_gate.log")
         if os.path.isfile(vcd) and os.path.getmtime(vcd) > os.path.getmtime(gate):
-            gate_window, verdict = bench_result(test, log)
+            gate_window, verdict = bench_result(test, name, log)
         else:
-            raw = os.path.join(args.work, f"{test}_raw.vcd")
-            gate_window, verdict = simulate(gate, test, log, raw, window[0])
+            raw = os.path.join(args.work, f"{name}_raw.vcd")
+            gate_window, verdict = simulate(gate, test, name, log, raw, window[0])
             cut_dump(raw, vcd, window[1])
         if gate_window != window:
             fail(f"run {test}: gate-level window {gate_window} differs from the RTL's {window}")
-        print(f"run {test}: window {window[0]} to {window[1]} ns, RTL {rtl_verdict}, gate level {verdict}", flush=True)
-        results[test] = measure(test, odb, vcd, spef, "power_top/bench/dut", args.work)
-        results[test]["verdict"] = verdict
+        print(f"{LABELS[name]}: run {test}, window {window[0]} to {window[1]} ns, RTL {rtl_verdict}, "
+              f"gate level {verdict}", flush=True)
+        results[name] = measure(name, odb, vcd, spef, "power_top/bench/dut", args.work)
+        results[name].update(window=window, verdict=verdict)
+    return report(results, gates, flops, odb, args)
+
+
+def report(results, gates, flops, odb, args):
+    misses = []
+    for name, _ in WORKLOADS:
+        sums = split(os.path.join(args.work, f"instances_{name}.tsv"), gates, flops)
+        results[name]["rows"], differences = summary_rows(results[name], sums)
+        misses += [f"{LABELS[name]}: {difference}" for difference in differences]
+
+    # RUNS
+    print(f"power at slow_1p08V_125C, {os.path.basename(odb)}, {results['fullload']['parasitics']}, "
+          f"gate-level activity")
+    print(f"{'workload':10s} {'run':9s} {'window ns':>19s} {'cells':>6s} {'pins':>7s} {'internal mW':>12s} "
+          f"{'switching mW':>13s} {'leakage mW':>11s} {'total mW':>9s}")
+    for name, test in WORKLOADS:
+        result = results[name]
+        window = f"{result['window'][0]}-{result['window'][1]}"
+        print(f"{LABELS[name]:10s} {test:9s} {window:>19s} {result['cells']:6d} {result['annotated']:7d} "
+              f"{result['internal'] * 1e3:12.3f} {result['switching'] * 1e3:13.3f} {result['leakage'] * 1e3:11.3f} "
+              f"{result['total'] * 1e3:9.3f}")
+    print()
+    for line in write_summary(results, args.work):
+        print(line)
+    print(f"summary written to {os.path.join(args.work, 'summary.txt')} and summary.csv")
+    print()
 
     # RATIOS
-    full = results["workload"]["total"]
-    print(f"standard-cell power at slow_1p08V_125C, {os.path.basename(odb)}, {results['workload']['parasitics']}, "
-          f"gate-level activity")
-    print(f"{'run':10s} {'cells':>6s} {'pins':>7s} {'internal mW':>12s} {'switching mW':>13s} "
-          f"{'leakage mW':>11s} {'total mW':>9s} {'of full %':>9s}")
-    for test in TESTS:
-        result = results[test]
-        print(f"{test:10s} {result['cells']:6d} {result['annotated']:7d} {result['internal'] * 1e3:12.3f} "
-              f"{result['switching'] * 1e3:13.3f} {result['leakage'] * 1e3:11.3f} {result['total'] * 1e3:9.3f} "
-              f"{100 * result['total'] / full:9.2f}")
+    full = results["fullload"]["total"]
     axis = 100 * results["partial"]["total"] / full
     idle = 100 * results["idle"]["total"] / full
-    misses = []
     if axis > args.axis_pct:
         misses.append(f"one axis {axis:.2f}% of full load, over {args.axis_pct:g}%")
     if idle > args.idle_pct:
         misses.append(f"idle {idle:.2f}% of full load, over {args.idle_pct:g}%")
-    for test in TESTS:
-        if results[test]["verdict"] != "bench passed":
-            misses.append(f"run {test}: {results[test]['verdict']}")
-    print(f"full load {full * 1e3:.3f} mW, one axis / full {axis:.2f}% (limit {args.axis_pct:g}%), "
+    for name, test in WORKLOADS:
+        if results[name]["verdict"] != "bench passed":
+            misses.append(f"run {test}: {results[name]['verdict']}")
+    print(f"standard cells: full load {full * 1e3:.3f} mW, one axis / full {axis:.2f}% (limit {args.axis_pct:g}%), "
           f"idle / full {idle:.2f}% (limit {args.idle_pct:g}%)")
     for miss in misses:
         print(f"FAIL {miss}")

@@ -8,8 +8,8 @@ import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-WORKLOADS = ("workload", "partial", "idle")
-LABELS = {"workload": "full load", "partial": "one axis", "idle": "idle"}
+WORKLOADS = ("fullload", "partial", "idle")
+LABELS = {"fullload": "full load", "partial": "one axis", "idle": "idle"}
 RAILS = {"VDD": ("sg13g2_IOPadVdd", "vdd"), "VSS": ("sg13g2_IOPadVss", "vss")}
 PADS_PER_RAIL = 5
 SUPPLY_V = 1.08
@@ -518,7 +518,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", default=os.path.join(ROOT, "build", "wigeon", "6_final.odb"))
     parser.add_argument("--power", nargs="+", required=True, metavar="WORKLOAD=PATH",
-                        help="instance power table of each workload (workload, partial, idle)")
+                        help="instance power table of each workload (fullload, partial, idle)")
     parser.add_argument("--scale", type=float, default=1.25, help="full-load factor that the limit applies to")
     parser.add_argument("--limit-pct", type=float, default=2.0, help="worst drop limit, %% of the supply")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for the openroad run")
@@ -529,7 +529,7 @@ def main():
     for item in args.power:
         workload, _, path = item.partition("=")
         if workload not in WORKLOADS or not path:
-            fail(f"--power {item}: give workload=PATH, partial=PATH and idle=PATH")
+            fail(f"--power {item}: give fullload=PATH, partial=PATH and idle=PATH")
         tables[workload] = path
     absent = [workload for workload in WORKLOADS if workload not in tables]
     if absent:
@@ -540,11 +540,11 @@ def main():
 
     # CASES
     powers = {workload: read_table(tables[workload]) for workload in WORKLOADS}
-    scaled = f"workload_x{args.scale:g}"
+    scaled = f"fullload_x{args.scale:g}"
     LABELS[scaled] = f"full load x{args.scale:g}"
     cases = []
     totals = {}
-    for case, workload, scale in [(workload, workload, 1.0) for workload in WORKLOADS] + [(scaled, "workload", args.scale)]:
+    for case, workload, scale in [(workload, workload, 1.0) for workload in WORKLOADS] + [(scaled, "fullload", args.scale)]:
         path = os.path.join(args.work, f"power_{case}.txt")
         write_case(path, powers[workload], scale)
         cases.append((case, path))
@@ -600,10 +600,10 @@ def main():
             misses.append(f"{case}: {unlisted} standard cells have no table row (e.g. {matches['UNLISTED' + case]})")
         if matched == 0 or unknown or unlisted:
             unfit.add(case)
-    print("instances with power: " + ", ".join(f"{case} {matches[case][0]}" for case, _ in cases))
+    print("instances with power: " + ", ".join(f"{LABELS[case]} {matches[case][0]}" for case, _ in cases))
 
     # DROP
-    print(f"{'workload':16s} {'rail':4s} {'power mW':>9s} {'worst drop mV':>14s} {'drop %':>7s}")
+    table = [f"{'workload':16s} {'rail':4s} {'power mW':>9s} {'worst drop mV':>14s} {'drop %':>7s}"]
     worst_pct = {}
     for case, _ in cases:
         for net in RAILS:
@@ -618,7 +618,10 @@ def main():
                 misses.append(f"{case} {net}: the grid carries {power * 1e3:.3f} mW, the table {totals[case] * 1e3:.3f} mW")
             percent = 100 * drop / SUPPLY_V
             worst_pct[(case, net)] = percent
-            print(f"{LABELS[case]:16s} {net:4s} {totals[case] * 1e3:9.3f} {drop * 1e3:14.3f} {percent:7.3f}")
+            table.append(f"{LABELS[case]:16s} {net:4s} {totals[case] * 1e3:9.3f} {drop * 1e3:14.3f} {percent:7.3f}")
+    print("\n".join(table))
+    with open(os.path.join(args.work, "summary.txt"), "w") as out:
+        out.write("\n".join(table) + "\n")
     for code, lines in warnings.items():
         more = f" and {len(lines) - 1} more" if len(lines) > 1 else ""
         misses.append(f"openroad: {lines[0]}{more}")
@@ -631,7 +634,7 @@ def main():
         percent = worst_pct.get((scaled, net))
         if percent is None:
             continue
-        full = worst_pct.get(("workload", net))
+        full = worst_pct.get(("fullload", net))
         if full and abs(percent / full - args.scale) > 0.02 * args.scale:
             misses.append(f"{net}: the drop grew {percent / full:.3f} times for {args.scale:g} times the power")
         verdict = "met" if percent <= args.limit_pct else "missed"

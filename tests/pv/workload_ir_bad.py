@@ -8,7 +8,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SCRIPT = os.path.join(ROOT, "scripts", "workload_ir.py")
-WATTS = {"workload": 1.0e-6, "partial": 0.8e-6, "idle": 0.5e-6}
+WATTS = {"fullload": 1.0e-6, "partial": 0.8e-6, "idle": 0.5e-6}
 
 LIST_TCL = """read_db {odb}
 set channel [open {path} w]
@@ -97,13 +97,13 @@ def main():
     # BAD INPUTS
     # Twenty times the flat load puts the scaled case far over the limit.
     heavy = os.path.join(args.out, "heavy.tsv")
-    scaled(good["workload"], heavy, 20.0)
+    scaled(good["fullload"], heavy, 20.0)
     stranger = os.path.join(args.out, "renamed.tsv")
-    renamed(good["workload"], stranger)
+    renamed(good["fullload"], stranger)
     cases = [
-        ("heavy", args.odb, dict(good, workload=heavy), "over 2%"),
-        ("renamed", args.odb, dict(good, workload=stranger), "no table row matches"),
-        ("missing", args.odb, dict(good, workload=os.path.join(args.out, "missing.tsv")), "not found"),
+        ("heavy", args.odb, dict(good, fullload=heavy), "over 2%"),
+        ("renamed", args.odb, dict(good, fullload=stranger), "no table row matches"),
+        ("missing", args.odb, dict(good, fullload=os.path.join(args.out, "missing.tsv")), "not found"),
         ("without_pad", without_pad(args.odb, args.out), good, "4 supply pads found"),
         ("unjoined", args.unjoined_odb, unjoined, "PDNSim reports unconnected"),
     ]
