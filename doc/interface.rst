@@ -61,7 +61,7 @@ tdo                unaffected                   unaffected                   hig
 =================  ===========================  ===========================  ===========================
 
 The core leaves reset 3 cycles after rst_n rises, with HALT set and the PC at
-0. rst_n leaves the contents of all eight memories undefined, because the
+0. rst_n leaves the contents of all six memories undefined, because the
 macros' pins can change inside their hold window when the reset strikes. The
 host must reload program memory and the tables after any rst_n before it
 clears HALT. The SPI side treats a frame that spans a core reset as not

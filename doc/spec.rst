@@ -207,10 +207,9 @@ The number of data banks is the parameter ``NUM_BANKS`` (2, 4 or 8), set to
 2. Data memory holds NUM_BANKS x 1 KB, word-interleaved, so bank = word
 address mod NUM_BANKS. Program memory is selected by word address bit 9.
 
-NUM_BANKS was chosen at the first synthesis of the whole chip, to bring the
-cell count nearest the planned 31,000. We count logic cells as every cell of
-the synthesized netlist except pads, macros, the buffers that ABC inserts and
-tie cells (run record r01):
+NUM_BANKS was chosen at the first synthesis of the whole chip (run record
+r01). We count logic cells as every cell of the synthesized netlist except
+pads, macros, the buffers that ABC inserts and tie cells:
 
 =========  ===========  =====  ============
 NUM_BANKS  logic cells  flops  clock gates
@@ -220,9 +219,13 @@ NUM_BANKS  logic cells  flops  clock gates
 8          40,788       4,422  157
 =========  ===========  =====  ============
 
-Every setting is above the estimate, so the smallest, 2, is the one nearest
-it. The FMA unit, trig unit and motor I/O came out larger than their
-estimates. The programs of the testbench need 512 data words at most.
+Every setting came out above the early estimate of about 31,000 logic cells,
+so NUM_BANKS was set to the smallest, 2. The estimate was low because the FMA
+unit, trig unit and motor I/O came out larger than planned. The design was
+neither padded nor cut to meet it. The planned size is therefore the one
+measured at NUM_BANKS = 2 on the frozen design, 39,360 logic cells with 4,281
+flops and 151 clock gates (run r09). The programs of the testbench need 512
+data words at most.
 
 The core sees a Harvard map. Fetches read program memory. Loads and stores
 reach data memory and the peripheral registers. An access anywhere else loads
@@ -424,8 +427,9 @@ SCAN_MODE with scan_en low they follow their enables as the RTL's enable
 registers do. Asynchronous resets come from the rst_n pad directly while
 SCAN_MODE is on.
 
-MBIST runs March C- on all eight macros in parallel at speed, in about 5,200
-cycles, and reports done and a fail bit for each macro.
+MBIST runs March C- on all NUM_BANKS + 4 macros (six at NUM_BANKS = 2) in
+parallel at speed, in about 5,200 cycles, and reports done and a fail bit for
+each macro.
 
 Budgets
 -------
@@ -443,3 +447,50 @@ Budgets
 * Idle standard-cell power is at most 15% of full load and one axis at most
   45%. At least 90% of flops sit behind clock gates, and in idle each SRAM is
   enabled in under 5% of cycles.
+
+Power
+~~~~~
+
+Power is measured on the final netlist at the slow corner (slow_1p08V_125C)
+with the routed parasitics and the activity of a gate-level simulation of the
+bench. Each workload is a window of one bench run:
+
+==========  ================================  ==================================================
+workload    bench run and window              activity
+==========  ================================  ==================================================
+full load   ``workload``, fullload window     the four-axis loop back to back, each pass starting
+                                              as soon as the last ends on the latest ADC frame,
+                                              no WFI, PWM and capture on all four axes
+one axis    ``partial``, partial window       one axis enabled, its loop once per PWM period
+idle        ``idle``, idle window             WFI, with PWM and capture running on all four axes
+==========  ================================  ==================================================
+
+The ratio limits above apply to standard-cell power. Macro and pad power are
+reported beside it but do not enter the ratios. The static IR drop of each
+workload, and of 1.25 times full load, is found from the same instance power
+with the grid fed at the ten core pads.
+
+The figures of run r12 follow, in mW. In r12 full load was the loop run once
+per PWM period (the workload window of the same bench run), not back to back,
+so these ratios are to that lighter load. Dynamic power is split by group and
+all standard-cell leakage is one line. The delay buffers are the tree's
+balancing chains.
+
+===========================  =========  ========  =====
+r12, slow corner             full load  one axis  idle
+===========================  =========  ========  =====
+clock tree buffers           2.296      1.538     1.222
+clock tree delay buffers     1.766      1.554     1.459
+clock gates                  0.146      0.122     0.112
+flops                        1.919      1.141     0.820
+logic                        1.285      0.415     0.064
+standard-cell leakage        0.049      0.049     0.049
+standard cells               7.461      4.820     3.727
+SRAMs, with leakage          0.072      0.012     0.006
+pads                         1.590      1.530     1.600
+total                        9.130      6.370     5.330
+standard cells, % of full    100        64.60     49.95
+===========================  =========  ========  =====
+
+Both ratios miss their limits in r12. The clock network alone is 2.79 mW of
+idle's 3.73 mW, and the PWM, capture and ADC flops run in every workload.
