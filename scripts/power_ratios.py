@@ -491,6 +491,15 @@ def main():
     top = os.path.join(HARNESS, "power_top.sv")
     rtl = build(args.work, "rtl", [os.path.join(HARNESS, "cells.v")] + sram
                 + [os.path.join(ROOT, path) for path in design["files"]] + bench + [top], [])
+
+    # WINDOWS
+    # The RTL runs go first, so that a missing window figure stops the script
+    # before the long gate-level build.
+    windows = {}
+    for name, test in WORKLOADS:
+        windows[name] = simulate(rtl, test, name, os.path.join(args.work, f"{test}_rtl.log"))
+
+    # GATE-LEVEL BUILD
     # Verilator leaves names with a leading underscore (_90798_) out of the
     # trace unless told, and most of the netlist's cells are named so.
     gate = build(args.work, "gate", [os.path.join(HARNESS, "gate_trace.vlt"), os.path.join(HARNESS, "cells.v"),
@@ -499,7 +508,7 @@ def main():
     # ACTIVITY
     results = {}
     for name, test in WORKLOADS:
-        window, rtl_verdict = simulate(rtl, test, name, os.path.join(args.work, f"{test}_rtl.log"))
+        window, rtl_verdict = windows[name]
         vcd = os.path.join(args.work, f"{name}.vcd")
         log = os.path.join(args.work, f"{test}_gate.log")
         if os.path.isfile(vcd) and os.path.getmtime(vcd) > os.path.getmtime(gate):
