@@ -51,12 +51,12 @@ Board loads
 Timing at the pins is signed off with these loads on the board side of each
 pad:
 
-=======================================  =========
-outputs                                  load
-=======================================  =========
-PWM outputs and every other output       10 pF
-spi_miso and tdo                         8 pF
-=======================================  =========
+=============================================  =========
+outputs                                        load
+=============================================  =========
+PWM outputs and all others but spi_miso, tdo   10 pF
+spi_miso and tdo                               8 pF
+=============================================  =========
 
 The requirements give 10 pF for the PWM outputs only. The kit's tri-state
 pads are characterized up to 10 pF at the pin, their own 0.25 pF included, so

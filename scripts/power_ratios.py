@@ -444,6 +444,8 @@ def write_summary(results, work):
         writer.writerow(["group"] + [LABELS[name] + " mW" for name in names])
         for key, label in ROWS:
             writer.writerow([label] + [f"{results[name]['rows'][key] * 1e3:.3f}" for name in names])
+        writer.writerow(["standard cells, % of full"]
+                        + [f"{100 * results[name]['rows']['standard'] / full:.2f}" for name in names])
     return lines
 
 
