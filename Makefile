@@ -152,3 +152,11 @@ clean-flow:
 
 # BACK END
 include flow/backend.mk
+
+# HANDOFF
+# Every call writes the integrator's views afresh into build/handoff from the
+# final database and GDS, and reads each one back. The flow is not started,
+# so run gds first.
+.PHONY: handoff
+handoff:
+	HANDOFF_DIR=build/handoff flow/handoff.sh

@@ -1,0 +1,65 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set design $::env(DESIGN_NAME)
+set handoff_dir [file normalize $::env(HANDOFF_DIR)]
+set readback_dir $handoff_dir/readback
+
+# NETLIST AND PARASITICS
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty $lib
+}
+read_verilog $handoff_dir/$design.v
+link_design $design
+read_spef $handoff_dir/${design}_$corner.spef
+
+# The bond pad nets, between each port and its pad cell, are not extracted.
+# Any other driver without parasitics means that SPEF and netlist disagree.
+sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> count listed partial]} {
+  error "no summary from report_parasitic_annotation"
+}
+set stray {}
+foreach driver $listed {
+  if {![llength [get_ports -quiet $driver]] && ![string match */pad $driver]} {
+    lappend stray $driver
+  }
+}
+puts "unannotated drivers: $count, on pad nets [expr {$count - [llength $stray]}]; partially annotated: $partial"
+if {[llength $stray] || $partial} {
+  error "drivers without parasitics in ${design}_$corner.spef: [lrange $stray 0 9]"
+}
+
+# CONSTRAINTS
+# The copied SDC sources its helpers by a relative path, so it is read from
+# inside the handoff folder. For the comparison with a timing view, the
+# board driver and the OCV derates are left out, as write_timing_model
+# leaves them out of the view.
+set compare [expr {[info exists ::env(COMPARE)] && $::env(COMPARE)}]
+if {$compare} {
+  proc set_driving_cell {args} {}
+}
+set ::clock_tree_built 1
+cd $handoff_dir
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+if {$compare} {
+  unset_timing_derate
+}
+if {[sta::endpoint_count] == 0} {
+  error "no timing endpoints in $mode at $corner"
+}
+
+# PORT ARRIVALS
+# The latest arrival at each output that clk launches.
+if {$compare} {
+  set file [open $readback_dir/ports_$corner.txt w]
+  foreach port [get_ports {pwm?_* drv_en fault_n irq}] {
+    set path [find_timing_paths -to $port -path_delay max]
+    set arrival [get_property [lindex [get_property $path points] end] arrival]
+    puts $file "[get_full_name $port] $arrival"
+  }
+  close $file
+}
+puts [format "%s %s%s: %d endpoints, %d setup and %d hold violations, worst setup slack %.3f ns" \
+  $mode $corner [expr {$compare ? " without board driver and derates" : ""}] [sta::endpoint_count] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
