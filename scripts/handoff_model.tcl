@@ -10,10 +10,12 @@ read_liberty $handoff_dir/${design}_$corner.lib
 puts "[llength [get_lib_pins ${design}_$corner/$design/*]] pins in ${design}_$corner/$design"
 
 set netlist [open $handoff_dir/$design.v]
+set names {}
 set declarations {}
 set connections {}
 while {[gets $netlist line] >= 0} {
   if {[regexp {^\s*(input|output|inout)\s+(\[[0-9:]+\]\s+)?(\w+);} $line -> direction range name]} {
+    lappend names $name
     lappend declarations "  $direction $range$name;"
     lappend connections ".$name\($name\)"
   } elseif {[regexp {^\s*(wire|assign|endmodule)\M} $line]} {
@@ -21,7 +23,6 @@ while {[gets $netlist line] >= 0} {
   }
 }
 close $netlist
-set names [lmap connection $connections {regsub {^\.(\w+)\(.*} $connection {\1}}]
 set wrapper [open $readback_dir/${design}_model_$corner.v w]
 puts $wrapper "module ${design}_model ([join $names {, }]);"
 puts $wrapper [join $declarations "\n"]
