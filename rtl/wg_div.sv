@@ -45,6 +45,9 @@ module wg_div (
   logic        sign;
   logic [2:0]  rm;
   logic        sqrt;
+  // Synthesis would recode special as a one-hot state machine, whose bits the
+  // comparison of the netlist with the RTL cannot pair, so it is kept binary.
+  (* fsm_encoding = "none" *)
   logic [1:0]  special;
   logic        invalid;
   logic        divide_by_zero;
