@@ -370,22 +370,41 @@ Channels between facing macros are at least 80 um.
 Clock tree
 ----------
 
-The clock pad at the south-west corner drives three buffers beside it. The
-first carries the root-level clock gates (``wg_clock_gate``) of the CPU units
-and of each macro, the second every other core-clock sink (ungated flops and
-the enable gates of always-running logic), and the third the clk input of the
-test clock mux in front of the SPI flops. Each gate's output gets a tree of its
-own, so the gates sit at the top of the tree and not at its leaves. Their
-enables come straight from a flop set one cycle ahead, so the short time
-between the trunk's arrival and the gate's edge holds only a local wire.
+The clock pad at the south-west corner drives buffers beside it. The first
+carries every clock gate of the core clock and the second the clk input of the
+test clock mux in front of the SPI flops. A third is added only for core-clock
+sinks that are not gates, and the design has none. Every core-clock flop and
+macro is exactly one gate below the pad. The gates are of three kinds:
 
-Sinks behind two levels of gating (the register file) arrive last. Every other
-branch is delayed to meet them by a chain of buffers, first one chain at the
-root of each tree, as long as the least that any of its sinks needs, and then
-short tapped chains on the leaf nets for the rest. The shared root chains keep
-the always-running delay buffers few, which the idle power needs. The test
-clock mux's input is delayed by the same rule, so that the SPI flops meet the
-others in shift.
+* the unit and macro gates of the RTL (``wg_clock_gate``),
+* the free-running gate ``u_cg_free``, whose enable is tied high, in front of
+  the logic that runs in idle (motor I/O, timers, interrupt, arbiter, host port
+  core side, BIST and the reset synchronizers),
+* the enable gates that synthesis infers.
+
+An enable gate inferred below a unit or macro gate is moved up beside it, with
+that gate's enable and test enable folded into its own
+(GATE = (root GATE | root SCE) & inferred GATE). With scan_en low it passes
+exactly the clock pulses of the two gates it replaces, in SCAN_MODE as well.
+Each gate's output gets a tree of its own, so the gates sit at the top of the
+tree and not at its leaves. Their enables come straight from a flop set one
+cycle ahead, so the short time between the trunk's arrival and the gate's edge
+holds only a local wire.
+
+A gate with few flops has a shallower tree than one with hundreds, and its
+branch is delayed to meet the latest flop by a chain of buffers behind the
+gate. Each tree first gets one chain at its root, as long as the least that
+any of its sinks needs, and then short tapped chains on the leaf nets for the
+rest. No chain is placed in front of a gate, so a closed gate stops its chains
+too. The test clock mux's input is delayed by the same rule, so that the SPI
+flops meet the others in shift.
+
+The single level of gating is a change made after the RTL freeze, because of
+the idle power of run r12. There the register file and most enable registers
+sat behind two levels of gating, and every other branch, including that of the
+always-running logic, was delayed to meet them. Of 3.727 mW of idle
+standard-cell power, those delay chains drew 1.461 mW, more than the clock
+tree itself (1.235 mW).
 
 The targets at the slow corner are 3.5 ns of insertion from the pad and 0.7 ns
 of skew over every sink (flop and macro clock pins), in every mode. Clock gates

@@ -53,11 +53,12 @@ proc net_loads {net} {
 }
 
 # TRUNK SPLIT
-# The unit and macro gates of the RTL (wg_clock_gate) are the root-level gates.
-# They get a net of their own from the pad, so that their subtrees start at
-# the top of the tree instead of at its leaves, and the rest of the core clock
-# (ungated flops and the enable gates of ungated logic) gets another. Both
-# buffers sit at the pad and drive the long wires into the core.
+# Every clock gate hangs on the clock root: the unit, macro and free-running
+# gates of the RTL (wg_clock_gate) and the enable gates that synthesis folded
+# up beside them. They get a net of their own from the pad, so that their
+# subtrees start at the top of the tree instead of at its leaves. Any other
+# core clock sink gets another, and the test clock mux a third. The buffers
+# sit at the pad and drive the long wires into the core.
 set pad_pin [[$block findInst u_pad_clk] findITerm p2c]
 set pad_net [$pad_pin getNet]
 lassign [$pad_pin getAvgXY] found pad_x pad_y
@@ -65,9 +66,8 @@ set root_gates {}
 set scan_sinks {}
 set free_sinks {}
 foreach iterm [net_loads $pad_net] {
-  set inst [$iterm getInst]
-  set master [[$inst getMaster] getName]
-  if {$master eq $::env(CLOCK_GATE_CELL) && [string match *.u_cell [$inst getName]]} {
+  set master [[[$iterm getInst] getMaster] getName]
+  if {$master eq $::env(CLOCK_GATE_CELL)} {
     lappend root_gates $iterm
   } elseif {[string match sg13g2_mux2_* $master]} {
     lappend scan_sinks $iterm
@@ -76,8 +76,12 @@ foreach iterm [net_loads $pad_net] {
   }
 }
 set root_net [[[insert_stage $pad_net $root_gates sg13g2_buf_16 clkbuf_root $pad_x [expr {$pad_y + [dbu 20]}]] findITerm X] getNet]
-set free_net [[[insert_stage $pad_net $free_sinks sg13g2_buf_16 clkbuf_free $pad_x [expr {$pad_y + [dbu 30]}]] findITerm X] getNet]
 set scan_net [[[insert_stage $pad_net $scan_sinks sg13g2_buf_8 clkbuf_scan $pad_x [expr {$pad_y + [dbu 40]}]] findITerm X] getNet]
+set trunk_nets [list $root_net $scan_net]
+if {[llength $free_sinks]} {
+  set free_net [[[insert_stage $pad_net $free_sinks sg13g2_buf_16 clkbuf_free $pad_x [expr {$pad_y + [dbu 30]}]] findITerm X] getNet]
+  lappend trunk_nets $free_net
+}
 puts "root-level gates: [llength $root_gates], test clock mux inputs: [llength $scan_sinks], other core clock sinks: [llength $free_sinks]"
 
 # Every net of the clock network that drives sinks, below the given nets.
@@ -109,7 +113,7 @@ proc clock_nets {nets} {
 # split and builds one tree for each gate's output. Gates are clustered as
 # plain sinks, and the balancing below delays the short branches.
 set tck_net [[[$block findInst u_pad_tck] findITerm p2c] getNet]
-set tree_nets [clock_nets [list $root_net $free_net $scan_net $tck_net]]
+set tree_nets [clock_nets [concat $trunk_nets [list $tck_net]]]
 puts "clock nets given to the tree builder: [llength $tree_nets]"
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
@@ -201,10 +205,10 @@ lappend summary {*}[slack_lines "tree"]
 report_clock_skew -setup -digits 3 > $report_dir/cts_skew_before_repair.rpt
 
 # CLOCK BALANCING
-# Every sink of a tree arrives together, so ungated flops and the small gates
-# at the root lead the flops behind two levels of gating (the register file)
-# by about 2 ns. The short branches are delayed by buffer chains until their
-# latest flop meets the latest in the design.
+# Every flop is one gate below the root, but a gate with few flops has a
+# shallower tree than one with hundreds. The short branches are delayed by
+# buffer chains behind their gates until their latest flop meets the latest
+# in the design.
 proc late_arrival {pin {clock clk}} {
   set latest ""
   set vertex [lindex [$pin vertices] 0]
@@ -287,13 +291,19 @@ proc tree_leaves {net} {
 }
 
 # Buffers needed in front of each sink below each leaf net of root's tree, as
-# a list of leaf nets, each with its sinks and their stage counts.
+# a list of leaf nets, each with its sinks and their stage counts. A clock gate
+# needs none. Its branch is delayed behind it instead, where the chain stops
+# with the gate, because a chain in front of a gate runs in idle.
 proc leaf_needs {root target stage_delay {clock clk}} {
   set leaves {}
   foreach leaf [tree_leaves $root] {
     lassign $leaf net sinks
     set needs {}
     foreach iterm $sinks {
+      if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+        lappend needs [list $iterm 0]
+        continue
+      }
       set latest [latest_sink $iterm $clock]
       if {$latest >= 0} {
         lappend needs [list $iterm [expr {max(0, int(($target - $latest) / $stage_delay + 0.5))}]]
@@ -463,7 +473,7 @@ while {[llength $roots]} {
 sta::worst_slack_cmd max
 set target [latest_on_net $pad_net]
 puts [format "latest flop %.3f ns" [expr {$target * 1e9}]]
-set roots [list $root_net $free_net $scan_net]
+set roots $trunk_nets
 set all_roots {}
 while {[llength $roots]} {
   lappend all_roots {*}$roots

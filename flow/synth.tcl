@@ -49,6 +49,78 @@ foreach cell $inferred {
 }
 puts "inferred clock gates: [llength $inferred], test enable: $test_net"
 
+# GATE FOLDING
+# A gate inferred below a root gate is moved up onto the root gate's clock,
+# with the root gate's enable folded into its own, so that no flop is behind
+# two gates. Two levels made the tree delay every other branch to meet the
+# deepest, and those delay chains drew more power in idle than the whole tree.
+# The root gate's test enable is folded in too, so that with scan_en low the
+# folded gate passes exactly the pulses of the pair in SCAN_MODE as well.
+proc names {args} {
+  set found {}
+  foreach line [split [string trim [tee -q -s result.string select -list {*}$args]] "\n"] {
+    if {$line ne ""} {
+      lappend found [string range $line [string first / $line]+1 end]
+    }
+  }
+  return $found
+}
+
+proc pattern {name} {
+  return [string map {\[ \\\[ \] \\\] * \\* ? \\?} $name]
+}
+
+proc pin_net {cell port} {
+  return [names c:[pattern $cell] %x:+\[$port\] w:* %i]
+}
+
+set gate_cell $::env(CLOCK_GATE_CELL)
+set fold_map $out_dir/gate_fold.v
+set map [open $fold_map w]
+puts $map "module wg_folded_gate (input CLK, input GATE, input SCE, input ROOT_GATE, input ROOT_SCE, output GCLK);"
+puts $map "  $gate_cell _TECHMAP_REPLACE_ (.CLK(CLK), .GATE(GATE & (ROOT_GATE | ROOT_SCE)), .SCE(SCE), .GCLK(GCLK));"
+puts $map "endmodule"
+close $map
+
+set folded 0
+set moved 0
+foreach root [names t:$gate_cell n:*.u_cell %i] {
+  set root_clock [pin_net $root GCLK]
+  if {[llength $root_clock] != 1} {
+    error "root gate $root drives [llength $root_clock] nets"
+  }
+  set below [names w:[pattern $root_clock] %x:+\[CLK\] t:$gate_cell %i n:*.u_cell %d]
+  if {![llength $below]} {
+    continue
+  }
+  set clock [pin_net $root CLK]
+  set enable [pin_net $root GATE]
+  set test_enable [pin_net $root SCE]
+  if {[llength $clock] != 1 || [llength $test_enable] != 1 || [llength $enable] > 1} {
+    error "root gate $root: clock '$clock', enable '$enable', test enable '$test_enable'"
+  }
+
+  # A root gate with no net on GATE is tied high and needs no fold. Only the
+  # free-running gate is built that way.
+  if {![llength $enable] && ![string match *.u_cg_free.u_cell $root]} {
+    error "root gate $root has a constant enable"
+  }
+  foreach gate $below {
+    connect -port $gate CLK $clock
+    if {[llength $enable]} {
+      chtype -set wg_folded_gate c:[pattern $gate]
+      connect -port $gate ROOT_GATE $enable
+      connect -port $gate ROOT_SCE $test_enable
+      incr folded
+    } else {
+      incr moved
+    }
+  }
+}
+techmap -map $fold_map t:wg_folded_gate
+simplemap
+puts "gates folded into their root gates: $folded, moved up from the free-running gate: $moved"
+
 # REGISTER NAMES
 splitnets
 yosys rename -wire t:\$_*DFF*

@@ -3,6 +3,7 @@ module wg_cpu #(
   parameter int NUM_BANKS = 2
 ) (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        test_enable,
 
@@ -279,7 +280,7 @@ module wg_cpu #(
 
   // The pipeline clock gate and the interrupt input stay on the free clock,
   // so that an interrupt can open the gate again.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_q       <= 1'b0;
       pipe_enable <= 1'b1;

@@ -177,7 +177,7 @@ module wigeon #(
   wigeon_core #(
     .NUM_BANKS (NUM_BANKS)
   ) u_core (
-    .clk         (core_clk),
+    .root_clk    (core_clk),
     .rst_n       (core_rst_n),
     .spi_sck     (core_spi_sck),
     .spi_cs_n    (core_spi_cs_n),

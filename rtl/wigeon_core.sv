@@ -2,7 +2,7 @@
 module wigeon_core #(
   parameter int NUM_BANKS = 2
 ) (
-  input  logic        clk,
+  input  logic        root_clk,
   input  logic        rst_n,
   input  logic        spi_sck,
   input  logic        spi_cs_n,
@@ -55,6 +55,19 @@ module wigeon_core #(
   logic test_enable;
 
   assign test_enable = scan_mode;
+
+  // FREE-RUNNING CLOCK
+  // The logic that runs in idle takes clk through a gate whose enable is tied
+  // high. It is then one gate below root_clk like every other flop, so the
+  // clock tree needs no delay chain in front of any gate.
+  logic clk;
+
+  wg_clock_gate u_cg_free (
+    .clk         (root_clk),
+    .enable      (1'b1),
+    .test_enable (test_enable),
+    .gclk        (clk)
+  );
 
   // RESETS
   // The system reset serves the BIST sequencer and its controls. The core
@@ -193,7 +206,8 @@ module wigeon_core #(
   logic [47:0] atan_q;
 
   wg_cpu #(.NUM_BANKS(NUM_BANKS)) u_cpu (
-    .clk               (clk),
+    .clk               (root_clk),
+    .free_clk          (clk),
     .rst_n             (core_rst_n),
     .test_enable       (test_enable),
     .imem_clk_en       (imem_clk_en),
@@ -254,7 +268,7 @@ module wigeon_core #(
   // The BIST slots run 0 imem0, 1 imem1, 2 sintab, 3 atantab, then the banks.
   // BIST keeps the macro clocks running through its own enable.
   wg_sram_512x32 u_imem0 (
-    .clk         (clk),
+    .clk         (root_clk),
     .clk_en      (imem_clk_en | bist_en[0]),
     .test_enable (test_enable),
     .men         (imem0_men),
@@ -270,7 +284,7 @@ module wigeon_core #(
   );
 
   wg_sram_512x32 u_imem1 (
-    .clk         (clk),
+    .clk         (root_clk),
     .clk_en      (imem_clk_en | bist_en[1]),
     .test_enable (test_enable),
     .men         (imem1_men),
@@ -290,7 +304,7 @@ module wigeon_core #(
 
   // COEFFICIENT TABLES
   wg_sram_256x48 u_sintab (
-    .clk         (clk),
+    .clk         (root_clk),
     .clk_en      (sin_clk_en | bist_en[2]),
     .test_enable (test_enable),
     .men         (sin_men),
@@ -306,7 +320,7 @@ module wigeon_core #(
   );
 
   wg_sram_256x48 u_atantab (
-    .clk         (clk),
+    .clk         (root_clk),
     .clk_en      (atan_clk_en | bist_en[3]),
     .test_enable (test_enable),
     .men         (atan_men),
@@ -380,7 +394,7 @@ module wigeon_core #(
     localparam int SLOT = bank + 4;
 
     wg_sram_256x32 u_dmem (
-      .clk         (clk),
+      .clk         (root_clk),
       .clk_en      (bank_clk_en[bank] | bist_en[SLOT]),
       .test_enable (test_enable),
       .men         (bank_men[bank]),
@@ -508,7 +522,7 @@ module wigeon_core #(
   // SPI flops take clk in SCAN_MODE, so every chain shifts on one clock.
   wg_clock_mux u_spi_clock_mux (
     .clk0   (spi_sck),
-    .clk1   (clk),
+    .clk1   (root_clk),
     .select (scan_mode),
     .clk    (spi_clk)
   );
