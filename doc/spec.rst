@@ -288,6 +288,19 @@ word, address and request toggle are cleared by that complete core reset (not
 by rst_n alone), so no stale or scanned request survives a test mode. What
 each port does during each reset is in the interface note.
 
+The pins that a test mode holds inactive (adc_cs_n high, drv_en and the PWM
+outputs low) are gated by the output of the core reset synchronizer, not by
+SCAN_MODE. This is a post-freeze change, made because gate-level simulation
+showed adc_cs_n low for less than one clk cycle where SCAN_MODE ended.
+SCAN_MODE falls before the core reset reaches the output flops, which can
+still hold scanned values, or power-up values when trst_n clears a SCAN_MODE
+bit that came up set (rst_n does not clear the TAP). The synchronizer output
+stays low through SCAN_MODE, MBIST and reset and for two clk cycles after
+them, and the core reset sets the output flops within that time, so the pins
+keep their level when a mode ends. The testbench's ADC model took that pulse
+at power-up for a frame, and every later frame was then checked against the
+samples of the one after it.
+
 Modes
 ~~~~~
 

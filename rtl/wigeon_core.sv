@@ -471,13 +471,14 @@ module wigeon_core #(
     );
   end
 
-  // The output flops sit on the chains, so in SCAN_MODE the pins are forced
-  // low after them, which keeps both switches of a half-bridge off while the
-  // chains shift. Only the high sides of phases U and V carry scan data.
+  // The output flops sit on the chains, so the pins are held inactive while
+  // they shift, which keeps both switches of a half-bridge off. The hold is
+  // core_rst_sync_n and not SCAN_MODE, because SCAN_MODE falls before the core
+  // reset has set the output flops and the pins would pass scanned values for
+  // a moment. Only the high sides of phases U and V carry scan data.
   always_comb begin
-    pwm = pwm_function;
+    pwm = pwm_function & {24{core_rst_sync_n}};
     if (scan_mode) begin
-      pwm     = '0;
       pwm[0]  = scan_out[0];
       pwm[2]  = scan_out[1];
       pwm[6]  = scan_out[2];
@@ -489,11 +490,8 @@ module wigeon_core #(
     end
   end
 
-  assign drv_en = drv_en_function & ~scan_mode;
-
-  // The ADC's flops are on the chains too, so adc_cs_n is held high in
-  // SCAN_MODE, as in reset, and the ADC sees no frame while they shift.
-  assign adc_cs_n = adc_cs_n_function | scan_mode;
+  assign drv_en = drv_en_function & core_rst_sync_n;
+  assign adc_cs_n = adc_cs_n_function | ~core_rst_sync_n;
 
   // HOST PORT
   logic        spi_clk;
