@@ -291,15 +291,16 @@ each port does during each reset is in the interface note.
 The pins that a test mode holds inactive (adc_cs_n high, drv_en and the PWM
 outputs low) are gated by the output of the core reset synchronizer, not by
 SCAN_MODE. This is a post-freeze change, made because gate-level simulation
-showed adc_cs_n low for less than one clk cycle where SCAN_MODE ended.
-SCAN_MODE falls before the core reset reaches the output flops, which can
-still hold scanned values, or power-up values when trst_n clears a SCAN_MODE
-bit that came up set (rst_n does not clear the TAP). The synchronizer output
-stays low through SCAN_MODE, MBIST and reset and for two clk cycles after
-them, and the core reset sets the output flops within that time, so the pins
-keep their level when a mode ends. The testbench's ADC model took that pulse
-at power-up for a frame, and every later frame was then checked against the
-samples of the one after it.
+of the scanned netlist showed adc_cs_n low for less than one clk cycle where
+SCAN_MODE ended. SCAN_MODE falls before the core reset reaches the output
+flops, which still hold scanned values at that moment. The synchronizer
+output stays low through SCAN_MODE, MBIST and reset and for two clk cycles
+after them, and the core reset sets the output flops within that time, so
+the pins keep their level when a mode ends.
+
+Until rst_n is first asserted, the pins show the power-up state of their
+flops, which the chip cannot define. A testbench must ignore the pins (an
+adc_cs_n fall counted as a frame, for example) until then.
 
 Modes
 ~~~~~
