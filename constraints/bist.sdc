@@ -17,6 +17,9 @@ set_case_analysis 1 [register_output u_core.u_tap.mbist_mode]
 # BOARD
 set_driving_cell -lib_cell $board_driver [all_inputs]
 set_load $board_load_pf [all_outputs]
+# spi_miso and tdo carry 8 pF of board load. The 10 pF above is the PWM
+# requirement and the pads' characterized limit, so it overstates these two.
+set_load 8.0 [get_ports {spi_miso tdo}]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay
