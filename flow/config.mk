@@ -49,7 +49,11 @@ export TIEHI_CELL      := sg13g2_tiehi L_HI
 export TIELO_CELL      := sg13g2_tielo L_LO
 
 # FLOORPLAN
-export CORE_UTILIZATION := 0.52
+# Frozen outline: 354 rows of 3.78 um and 2788 sites of 0.48 um, in a die
+# set by the pad rows.
+export CORE_WIDTH       := 1338.24
+export CORE_HEIGHT      := 1338.12
+export DIE_SIZE         := 2200
 export PLACE_SITE       := CoreSite
 export PAD_GAP_MIN      := 60
 export PAD_LENGTH       := 180
@@ -61,6 +65,7 @@ export BONDPAD_CELL     := bondpad_70x70
 export IO_FILLER_CELLS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 export MACRO_HALO       := 40
 export MACRO_CHANNEL    := 80
+export CAPTURE_ROWS     := 4
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 
@@ -69,6 +74,9 @@ export SCAN_ENABLE_NET_PORT := scan_en
 
 # PLACEMENT
 export PLACE_DENSITY     := 0.55
+export CAPTURE_BUFFER_CELL := sg13g2_buf_4
+export CAPTURE_HPWL_LIMIT  := 60
+export CAPTURE_CAP_LIMIT   := 40
 export SETUP_UNCERTAINTY := 0.25
 export HOLD_UNCERTAINTY  := 0.05
 export OCV_DERATE        := 0.05

@@ -26,7 +26,7 @@ if {[llength $hooks]} {
 }
 puts "after removal: [llength [get_cells -filter "ref_name =~ sg13g2_buf_*"]]"
 
-# CORE SIZE
+# CELL AREA
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -47,12 +47,19 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-set side [expr {sqrt(($cell_area + $macro_area) / $::env(CORE_UTILIZATION))}]
-set row_count [expr {round($side / $row_height)}]
-set core_height [expr {$row_count * $row_height}]
-set core_width [expr {round($core_height / $site_width) * $site_width}]
+# OUTLINE
+# Core and die are frozen figures. Deriving them from the netlist would move
+# the outline with every change to the cell area after the freeze.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set die $::env(DIE_SIZE)
+foreach {size pitch} [list $core_width $site_width $core_height $row_height] {
+  set steps [expr {$size / $pitch}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "core side $size um is not a whole number of $pitch um steps"
+  }
+}
 
-# DIE SIZE
 # The pad row must hold the longest side's pads with a filler gap between any
 # two of them, because some supply pads break the kit's rules when they abut.
 set pad_rows {
@@ -83,10 +90,14 @@ dict for {side_name names} $pad_rows {
 set pad_length $::env(PAD_LENGTH)
 set pad_width $::env(PAD_WIDTH)
 set io_offset [expr {$::env(BONDPAD_SIZE) + $::env(SEALRING_OFFSET)}]
+set row_length [expr {$die - 2 * ($io_offset + $pad_length)}]
 set row_needed [expr {$most_pads * $pad_width + ($most_pads + 1) * $::env(PAD_SPACING_MIN)}]
-set row_length [expr {int(ceil(max($core_width, $core_height) + 2 * $::env(PAD_GAP_MIN)))}]
-set row_length [expr {max($row_length, $row_needed)}]
-set die [expr {$row_length + 2 * ($io_offset + $pad_length)}]
+if {$row_length < $row_needed} {
+  error "pad row of $row_length um holds no $most_pads pads ($row_needed um)"
+}
+if {$row_length < max($core_width, $core_height) + 2 * $::env(PAD_GAP_MIN)} {
+  error "core leaves less than $::env(PAD_GAP_MIN) um to the pads"
+}
 
 # The core's corner sits on the track grid of Metal1 to Metal5 (0.48 by 0.42)
 # and on whole rows.
@@ -273,5 +284,49 @@ foreach inst [$block getInsts] {
   }
 }
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# CAPTURE ROWS
+# A channel between facing macros lies almost wholly in their halos, so it
+# has no rows left. Rows are put back in its middle for the capture registers of
+# the two macros' data outputs. The placement step trims them to those
+# registers, so that no other cell lands there.
+set capture_rows $::env(CAPTURE_ROWS)
+set row_orients {}
+foreach row [$block getRows] {
+  dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set channel_count 0
+foreach lower [$block getInsts] {
+  if {![[$lower getMaster] isBlock]} continue
+  foreach upper [$block getInsts] {
+    if {![[$upper getMaster] isBlock]} continue
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set gap [microns [expr {[$high yMin] - [$low yMax]}]]
+    if {$gap <= 0 || $gap >= 2 * $halo + $capture_rows * $row_height} continue
+    set left [expr {max([$low xMin], [$high xMin])}]
+    set right [expr {min([$low xMax], [$high xMax])}]
+    if {$right <= $left} continue
+    set first_row [expr {int(ceil(([microns [$low yMax]] - $core_lly) / $row_height - 1e-6))}]
+    set last_row [expr {int(floor(([microns [$high yMin]] - $core_lly) / $row_height + 1e-6)) - 1}]
+    set free [expr {$last_row - $first_row + 1}]
+    if {$free < $capture_rows} {
+      error "channel above [$lower getName] holds $free rows, not $capture_rows"
+    }
+    set first_row [expr {$first_row + ($free - $capture_rows) / 2}]
+    set sites [expr {($right - $left) / [$site getWidth]}]
+    for {set index 0} {$index < $capture_rows} {incr index} {
+      set y [dbu [expr {$core_lly + ($first_row + $index) * $row_height}]]
+      if {![dict exists $row_orients $y]} {
+        error "no core row at [microns $y] um to take the orientation from"
+      }
+      odb::dbRow_create $block CAPTURE_ROW_${channel_count}_$index $site $left $y \
+        [dict get $row_orients $y] HORIZONTAL $sites [$site getWidth]
+    }
+    puts [format "capture rows %d to %d between %s and %s" $first_row [expr {$first_row + $capture_rows - 1}] \
+      [$lower getName] [$upper getName]]
+    incr channel_count
+  }
+}
 
 write_db $build_dir/2_1_floorplan.odb

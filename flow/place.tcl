@@ -10,6 +10,236 @@ proc log_step {step} {
 }
 set started [clock seconds]
 
+# HELD REGISTERS
+# Cells placed here are FIRM, which the global and detailed placers keep.
+# Their locations are checked again once the design is legalized.
+set block [ord::get_db_block]
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+set held {}
+set registers {}
+foreach cell [all_registers -cells] {
+  dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+
+proc hold_at {inst x y orient} {
+  global held
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+  dict set held [$inst getName] [list [dbu $x] [dbu $y]]
+}
+
+proc overlaps_held {x0 y0 x1 y1} {
+  global held block
+  dict for {name location} $held {
+    set box [[$block findInst $name] getBBox]
+    if {$x0 < [microns [$box xMax]] && [microns [$box xMin]] < $x1 && $y0 < [microns [$box yMax]] && [microns [$box yMin]] < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# SRAM CAPTURE REGISTERS
+# Each A_DOUT pin drives its capture register, which is placed under the pin in
+# one of the two rows nearest the pin edge, alternately in pin order. A pin
+# that drives anything else gets a buffer there instead.
+set capture_buffer [[ord::get_db] findMaster $::env(CAPTURE_BUFFER_CELL)]
+set capture {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set box [$macro getBBox]
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list [microns $x] [microns $y] $iterm]
+  }
+  if {![llength $pins]} continue
+  set pins [lsort -real -index 0 $pins]
+  set pin_y [lindex $pins 0 1]
+  set below [expr {abs($pin_y - [microns [$box yMin]]) < abs($pin_y - [microns [$box yMax]])}]
+
+  set levels {}
+  set span_left [lindex $pins 0 0]
+  set span_right [lindex $pins end 0]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y0 [microns [$row_box yMin]]
+    set y1 [microns [$row_box yMax]]
+    if {$below ? $y1 > [microns [$box yMin]] : $y0 < [microns [$box yMax]]} continue
+    set x0 [microns [$row_box xMin]]
+    set x1 [microns [$row_box xMax]]
+    if {$x0 > $span_left || $x1 < $span_right} continue
+    dict set levels [expr {abs($y0 - $pin_y)}] [list $x0 $x1 $y0 [$row getOrient]]
+  }
+  set nearest [lsort -real [dict keys $levels]]
+  if {[llength $nearest] < 2} {
+    error "no two rows across the pins of [$macro getName]"
+  }
+  set rows [list [dict get $levels [lindex $nearest 0]] [dict get $levels [lindex $nearest 1]]]
+
+  set slots {}
+  set index 0
+  foreach pin $pins {
+    lassign $pin x y iterm
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $iterm} {
+        lappend loads $load
+      }
+    }
+    if {[llength $loads] == 1 && [dict exists $registers [[[lindex $loads 0] getInst] getName]]} {
+      set cell [[lindex $loads 0] getInst]
+    } else {
+      set name [$net getName]_capture
+      set cell [odb::dbInst_create $block $capture_buffer $name]
+      set output [odb::dbNet_create $block $name]
+      foreach load $loads {
+        $load disconnect
+        $load connect $output
+      }
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $output
+      puts "buffer $name on [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    dict lappend slots [expr {$index % 2}] [list $x $cell $iterm]
+    incr index
+  }
+
+  # Left to right from each pin, then back from the row's end if the last
+  # cells run over it.
+  dict for {level members} $slots {
+    lassign [lindex $rows $level] x0 x1 y orient
+    set placed {}
+    set next $x0
+    foreach member $members {
+      lassign $member x cell iterm
+      set width [microns [[$cell getMaster] getWidth]]
+      set left [expr {max($next, $x - $width / 2.0)}]
+      set left [expr {$x0 + ceil(($left - $x0) / $site_width - 1e-6) * $site_width}]
+      lappend placed [list $left $width $cell $iterm]
+      set next [expr {$left + $width}]
+    }
+    set limit $x1
+    foreach member [lreverse $placed] {
+      lassign $member left width cell iterm
+      set left [expr {min($left, $limit - $width)}]
+      set left [expr {$x0 + floor(($left - $x0) / $site_width + 1e-6) * $site_width}]
+      if {$left < $x0} {
+        error "the capture cells of [$macro getName] do not fit in their row"
+      }
+      hold_at $cell $left $y $orient
+      lappend capture [list [$macro getName] [[$iterm getMTerm] getName] [$cell getName]]
+      set limit $left
+    }
+  }
+}
+puts "capture cells held: [llength $capture]"
+
+# Rows inside a halo are cut back to the capture cells on them.
+set trimmed 0
+foreach row [$block getRows] {
+  if {![string match CAPTURE_ROW_* [$row getName]]} continue
+  set row_box [$row getBBox]
+  set site [$row getSite]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] != [$row_box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
+    if {![[$inst getMaster] isCore]} continue
+    odb::dbRow_create $block [$row getName]_[incr trimmed] $site [$box xMin] [$box yMin] [$row getOrient] \
+      HORIZONTAL [expr {([$box xMax] - [$box xMin]) / [$site getWidth]}] [$site getWidth]
+  }
+  odb::dbRow_destroy $row
+}
+
+# PWM OUTPUT REGISTERS
+# Each axis's output registers stand in one row, next to its pads, so that the
+# tree gives them one leaf and their clock-to-pad delays match.
+set tap_registers {}
+foreach cell [all_registers -clock tck -cells] {
+  dict set tap_registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+proc source_registers {net depth} {
+  global registers tap_registers
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[dict exists $registers [$inst getName]]} {
+      if {![dict exists $tap_registers [$inst getName]]} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[source_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set pwm {}
+foreach axis {0 1 2 3} {
+  set flops {}
+  set pad_x 0.0
+  set pad_y 0.0
+  foreach phase {uh ul vh vl wh wl} {
+    set pad NULL
+    foreach iterm [[[$block findBTerm pwm${axis}_$phase] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set pad [$iterm getInst]
+      }
+    }
+    set pad_box [$pad getBBox]
+    set pad_x [expr {$pad_x + [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]] / 6.0}]
+    set pad_y [expr {$pad_y + [microns [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]] / 6.0}]
+    foreach iterm [$pad getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend flops {*}[source_registers [$iterm getNet] 3]
+      }
+    }
+  }
+  set flops [lsort -unique $flops]
+  if {[llength $flops] < 6 || [llength $flops] > 8} {
+    error "pwm$axis: [llength $flops] output registers, not 6 to 8"
+  }
+
+  set length 0.0
+  foreach flop $flops {
+    set length [expr {$length + [microns [[$flop getMaster] getWidth]]}]
+  }
+  set core [$block getCoreArea]
+  set target_x [expr {min(max($pad_x, [microns [$core xMin]]), [microns [$core xMax]])}]
+  set target_y [expr {min(max($pad_y, [microns [$core yMin]]), [microns [$core yMax]])}]
+  set best ""
+  foreach row [$block getRows] {
+    if {[string match CAPTURE_ROW_* [$row getName]]} continue
+    set row_box [$row getBBox]
+    set x0 [microns [$row_box xMin]]
+    set x1 [microns [$row_box xMax]]
+    if {$x1 - $x0 < $length} continue
+    set left [expr {min(max($target_x - $length / 2.0, $x0), $x1 - $length)}]
+    set left [expr {$x0 + floor(($left - $x0) / $site_width) * $site_width}]
+    set y0 [microns [$row_box yMin]]
+    set y1 [microns [$row_box yMax]]
+    if {[overlaps_held $left $y0 [expr {$left + $length}] $y1]} continue
+    set distance [expr {abs($left + $length / 2.0 - $target_x) + abs(($y0 + $y1) / 2.0 - $target_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $left $y0 [$row getOrient]]
+    }
+  }
+  lassign $best distance x y orient
+  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+    hold_at $flop $x $y $orient
+    lappend pwm [list $axis [$flop getName] $x $y]
+    set x [expr {$x + [microns [[$flop getMaster] getWidth]]}]
+  }
+}
+
 # GLOBAL PLACEMENT
 # Ports stay unbuffered: every port is a pad cell's core pin.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
@@ -36,6 +266,10 @@ log_step "tie fanout"
 # repair_design leaves a net under case analysis alone, and the TAP's mode
 # registers drive the test enable of every clock gate and the clock mux. The
 # case analysis is lifted while the design is repaired, then set again.
+# Repair must not resize a held cell, because its row may have no room for it.
+dict for {name location} $held {
+  [$block findInst $name] setDoNotTouch 1
+}
 set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
 unset_case_analysis $mode_registers
 estimate_parasitics -placement
@@ -61,6 +295,9 @@ set_case_analysis 0 $mode_registers
 log_step "second repair_design"
 detailed_placement -max_displacement {500 500}
 optimize_mirroring
+dict for {name location} $held {
+  [$block findInst $name] setDoNotTouch 0
+}
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
@@ -88,5 +325,56 @@ puts $summary [format "cell area        %10.0f um2" $area]
 puts $summary [format "func setup WNS   %10.3f ns" [sta::worst_slack -max]]
 puts $summary [format "func setup TNS   %10.3f ns" [sta::total_negative_slack -max]]
 close $summary
+
+# HELD CELLS AND SRAM OUTPUTS
+# Every A_DOUT net must stay short enough for the macro's 64 fF limit at the
+# slow corner, with margin for routing.
+set hpwl_limit $::env(CAPTURE_HPWL_LIMIT)
+set cap_limit $::env(CAPTURE_CAP_LIMIT)
+set failed {}
+dict for {name location} $held {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location || [$inst getPlacementStatus] ne "FIRM"} {
+    lappend failed "$name moved or released"
+  }
+}
+set report [open $report_dir/place_held.txt w]
+puts $report [format "%-44s %-34s %8s %8s" "A_DOUT net" "capture cell" "HPWL um" "cap fF"]
+foreach entry $capture {
+  lassign $entry macro_name pin_name cell_name
+  set net [[[$block findInst $macro_name] findITerm $pin_name] getNet]
+  set net_name [$net getName]
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set x0 [expr {min($x0, [microns $x])}]
+    set y0 [expr {min($y0, [microns $y])}]
+    set x1 [expr {max($x1, [microns $x])}]
+    set y1 [expr {max($y1, [microns $y])}]
+  }
+  set hpwl [expr {$x1 - $x0 + $y1 - $y0}]
+  sta::with_output_to_variable text [list report_net -digits 5 $net_name]
+  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> cap]} {
+    error "no capacitance for $net_name"
+  }
+  set cap [expr {$cap * 1000.0}]
+  puts $report [format "%-44s %-34s %8.1f %8.1f" $net_name $cell_name $hpwl $cap]
+  if {$hpwl > $hpwl_limit || $cap > $cap_limit} {
+    lappend failed [format "%s: %.1f um, %.1f fF" $net_name $hpwl $cap]
+  }
+}
+puts $report ""
+puts $report [format "%-5s %-36s %9s %9s" axis "output register" "x um" "y um"]
+foreach entry $pwm {
+  puts $report [format "%-5s %-36s %9.2f %9.2f" {*}$entry]
+}
+close $report
+if {[llength $failed]} {
+  write_db $build_dir/3_place-failed.odb
+  error "held cells: [llength $failed] failed, [lrange $failed 0 9]"
+}
 
 write_db $build_dir/3_place.odb

@@ -18,8 +18,13 @@ FLOORPLAN = sys.argv[1] if len(sys.argv) > 1 else "build/wigeon/2_1_floorplan.od
 PLACED = sys.argv[2] if len(sys.argv) > 2 else "build/wigeon/3_place.odb"
 CONFIG = "flow/config.mk"
 
-UTILIZATION_PCT = 52.0
-UTILIZATION_TOLERANCE = 1.0
+CORE_UM = (1338.24, 1338.12)
+CORE_AREA_UM2 = (1_780_000, 1_791_000)
+DIE_AREA_MAX_UM2 = 4_840_000
+TRACK_GRID_UM = (0.48, 0.42)
+UTILIZATION_MAX_PCT = 60.0
+CAPTURE_HPWL_UM = 60.0
+LEAF_DIAMETER_UM = 150.0
 CHANNEL_UM = 80.0
 HALO_UM = 40.0
 MAX_PADS_PER_SIDE = 19
@@ -88,8 +93,8 @@ def separation_um(one, other, unit):
 
 print(f"settings ({CONFIG})")
 config = settings()
-check(abs(float(config.get("CORE_UTILIZATION", "0")) * 100 - UTILIZATION_PCT) < 1e-6,
-      f"CORE_UTILIZATION = {config.get('CORE_UTILIZATION')} (target {UTILIZATION_PCT / 100:g})")
+check((float(config.get("CORE_WIDTH", "0")), float(config.get("CORE_HEIGHT", "0"))) == CORE_UM,
+      f"CORE_WIDTH x CORE_HEIGHT = {config.get('CORE_WIDTH')} x {config.get('CORE_HEIGHT')} um (frozen {CORE_UM[0]} x {CORE_UM[1]})")
 check(float(config.get("MACRO_CHANNEL", "0")) >= CHANNEL_UM, f"MACRO_CHANNEL = {config.get('MACRO_CHANNEL')} um (at least {CHANNEL_UM:g})")
 check(float(config.get("MACRO_HALO", "0")) >= HALO_UM, f"MACRO_HALO = {config.get('MACRO_HALO')} um (at least {HALO_UM:g})")
 check(config.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, f"MAX_ROUTING_LAYER = {config.get('MAX_ROUTING_LAYER')} (at most {TOP_SIGNAL_LAYER})")
@@ -105,7 +110,14 @@ macros = sum(area_um2(inst.getMaster(), unit) for inst in block.getInsts() if in
 utilization = 100.0 * (cells + macros) / (width * height)
 print(f"  core {width:.2f} x {height:.2f} um, die {(die.xMax() - die.xMin()) / unit:.2f} um, "
       f"cells {cells:.0f} um2, macros {macros:.0f} um2")
-check(abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE, f"utilization {utilization:.2f}% (52 +- 1)")
+die_area = (die.xMax() - die.xMin()) / unit * (die.yMax() - die.yMin()) / unit
+check(abs(width - CORE_UM[0]) < 1e-6 and abs(height - CORE_UM[1]) < 1e-6, f"core {width:.2f} x {height:.2f} um (frozen {CORE_UM[0]} x {CORE_UM[1]})")
+check(CORE_AREA_UM2[0] <= width * height <= CORE_AREA_UM2[1], f"core area {width * height:,.0f} um2 ({CORE_AREA_UM2[0]:,} to {CORE_AREA_UM2[1]:,})")
+check(die_area <= DIE_AREA_MAX_UM2, f"die area {die_area:,.0f} um2 (at most {DIE_AREA_MAX_UM2:,})")
+on_grid = all(abs(value / unit / pitch - round(value / unit / pitch)) < 1e-6
+              for value, pitch in ((core.xMin(), TRACK_GRID_UM[0]), (core.yMin(), TRACK_GRID_UM[1])))
+check(on_grid, f"core corner ({core.xMin() / unit:.2f}, {core.yMin() / unit:.2f}) on the {TRACK_GRID_UM[0]} x {TRACK_GRID_UM[1]} um track grid")
+check(utilization <= UTILIZATION_MAX_PCT, f"utilization {utilization:.2f}% (at most {UTILIZATION_MAX_PCT:g})")
 check(abs(width - height) <= row_height + 1e-6, f"square core: sides differ by {abs(width - height):.2f} um (at most a row, {row_height:.2f})")
 
 # PLACED DESIGN
@@ -183,10 +195,67 @@ check(len(banks) in (2, 4, 8) and [inst.getOrient() for inst in banks] == ["MX"]
       and banks[0].getBBox().yMin() - core.yMin() < unit and all(centre(inst)[0] > mid * 0.6 for inst in banks),
       "data banks against the south edge, east of centre, lower MX, upper R0")
 
+# SRAM capture cells
+capture = set()
+for macro in blocks:
+    for iterm in macro.getITerms():
+        net = iterm.getNet()
+        if not iterm.getMTerm().getName().startswith("A_DOUT") or net is None:
+            continue
+        loads = [other for other in net.getITerms() if other.getInst().getName() != macro.getName()]
+        points = [other.getAvgXY()[1:] for other in net.getITerms()]
+        xs, ys = [x for x, _ in points], [y for _, y in points]
+        hpwl = (max(xs) - min(xs) + max(ys) - min(ys)) / unit
+        held = all(load.getInst().getPlacementStatus() == "FIRM" for load in loads)
+        check(bool(loads) and held and hpwl <= CAPTURE_HPWL_UM,
+              f"{net.getName()}: {len(loads)} load{'s' * (len(loads) != 1)}, {'held' if held else 'not held'}, half-perimeter {hpwl:.1f} um (at most {CAPTURE_HPWL_UM:g})")
+        capture.update(load.getInst().getName() for load in loads)
+
+
+def driver_of(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None) if net else None
+
+
+def source_registers(net, depth):
+    driver = driver_of(net)
+    if driver is None:
+        return set()
+    inst = driver.getInst()
+    if re.match(r"sg13g2_s?df", inst.getMaster().getName()):
+        return set() if ".u_tap." in inst.getName() else {inst}
+    if depth == 0:
+        return set()
+    step = 0 if re.match(r"sg13g2_buf_", inst.getMaster().getName()) else 1
+    found = set()
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and iterm.getNet():
+            found |= source_registers(iterm.getNet(), depth - step)
+    return found
+
+
+# PWM output registers
+for axis in range(4):
+    flops = set()
+    for phase in ("uh", "ul", "vh", "vl", "wh", "wl"):
+        for iterm in block.findBTerm(f"pwm{axis}_{phase}").getNet().getITerms():
+            if iterm.getInst().getMaster().isPad():
+                for pin in iterm.getInst().getITerms():
+                    if pin.isInputSignal() and pin.getNet() and pin.getNet().getSigType() == "SIGNAL":
+                        flops |= source_registers(pin.getNet(), 3)
+    # Scan chain ends reach the pads through the test mux and are not held.
+    held = sorted((flop for flop in flops if flop.getPlacementStatus() == "FIRM"), key=lambda flop: flop.getName())
+    boxes = [flop.getBBox() for flop in held]
+    diameter = math.hypot(max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes),
+                          max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)) / unit if boxes else math.inf
+    for flop in held:
+        print(f"  pwm{axis} {flop.getName():36s} ({flop.getBBox().xMin() / unit:8.2f}, {flop.getBBox().yMin() / unit:8.2f})")
+    check(len(held) == 6 and diameter <= LEAF_DIAMETER_UM,
+          f"pwm{axis}: {len(held)} held output registers of {len(flops)} in the fan-in, across {diameter:.1f} um (at most {LEAF_DIAMETER_UM:g})")
+
 keep_out = [(inst.getBBox(), HALO_UM * unit) for inst in blocks]
 crowded = 0
 for inst in insts:
-    if not inst.getMaster().isCore():
+    if not inst.getMaster().isCore() or inst.getName() in capture:
         continue
     box = inst.getBBox()
     for macro, halo in keep_out:
@@ -194,7 +263,7 @@ for inst in insts:
                 and box.yMax() > macro.yMin() - halo and box.yMin() < macro.yMax() + halo):
             crowded += 1
             break
-check(crowded == 0, f"{crowded} cells inside a macro's halo")
+check(crowded == 0, f"{crowded} cells other than capture cells inside a macro's halo")
 
 flops = [inst.getMaster().getName() for inst in insts if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
 scan = sum(name.startswith("sg13g2_sdf") for name in flops)
