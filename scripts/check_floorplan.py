@@ -242,8 +242,10 @@ for axis in range(4):
                 for pin in iterm.getInst().getITerms():
                     if pin.isInputSignal() and pin.getNet() and pin.getNet().getSigType() == "SIGNAL":
                         flops |= source_registers(pin.getNet(), 3)
-    # Scan chain ends reach the pads through the test mux and are not held.
-    held = sorted((flop for flop in flops if flop.getPlacementStatus() == "FIRM"), key=lambda flop: flop.getName())
+    # Scan chain ends also reach the pads, through the test mux. They are not
+    # held, unless they are SRAM capture registers.
+    held = sorted((flop for flop in flops if flop.getPlacementStatus() == "FIRM" and flop.getName() not in capture),
+                  key=lambda flop: flop.getName())
     boxes = [flop.getBBox() for flop in held]
     diameter = math.hypot(max(b.xMax() for b in boxes) - min(b.xMin() for b in boxes),
                           max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)) / unit if boxes else math.inf
