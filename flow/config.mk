@@ -77,6 +77,7 @@ export PLACE_DENSITY     := 0.55
 export CAPTURE_BUFFER_CELL := sg13g2_buf_4
 export CAPTURE_HPWL_LIMIT  := 60
 export CAPTURE_CAP_LIMIT   := 40
+export PAD_BUFFER_CELL     := sg13g2_buf_4
 export SETUP_UNCERTAINTY := 0.25
 export HOLD_UNCERTAINTY  := 0.05
 export OCV_DERATE        := 0.05

@@ -182,9 +182,11 @@ proc source_registers {net depth} {
   return [lsort -unique $found]
 }
 
+set pad_buffer [[ord::get_db] findMaster $::env(PAD_BUFFER_CELL)]
 set pwm {}
 foreach axis {0 1 2 3} {
   set flops {}
+  set drivers {}
   set pad_x 0.0
   set pad_y 0.0
   foreach phase {uh ul vh vl wh wl} {
@@ -202,6 +204,20 @@ foreach axis {0 1 2 3} {
         lappend flops {*}[source_registers [$iterm getNet] 3]
       }
     }
+
+    # The output gates are weak and differ by phase (mux or NOR), and a gate
+    # that drives the pad wire itself adds up to 0.6 ns of rise. Each pad input
+    # gets the same buffer, held beside the registers.
+    set input [$pad findITerm c2p]
+    set name [$pad getName]_drive
+    set driver [odb::dbInst_create $block $pad_buffer $name]
+    set output [odb::dbNet_create $block $name]
+    set gate_net [$input getNet]
+    $input disconnect
+    $input connect $output
+    [$driver findITerm A] connect $gate_net
+    [$driver findITerm X] connect $output
+    lappend drivers $driver
   }
   set flops [lsort -unique $flops]
   if {[llength $flops] < 6 || [llength $flops] > 8} {
@@ -209,7 +225,7 @@ foreach axis {0 1 2 3} {
   }
 
   set length 0.0
-  foreach flop $flops {
+  foreach flop [concat $flops $drivers] {
     set length [expr {$length + [microns [[$flop getMaster] getWidth]]}]
   }
   set core [$block getCoreArea]
@@ -233,7 +249,7 @@ foreach axis {0 1 2 3} {
     }
   }
   lassign $best distance x y orient
-  foreach flop [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] {
+  foreach flop [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] $drivers] {
     hold_at $flop $x $y $orient
     lappend pwm [list $axis [$flop getName] $x $y]
     set x [expr {$x + [microns [[$flop getMaster] getWidth]]}]
