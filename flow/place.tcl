@@ -29,6 +29,26 @@ proc hold_at {inst x y orient} {
   dict set held [$inst getName] [list [dbu $x] [dbu $y]]
 }
 
+# Later repairs may upsize a held register in place, so each one is given the
+# width of the widest drive strength of its cell.
+set widest {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    set stem [regsub {_[0-9]+$} [$master getName] ""]
+    set width [microns [$master getWidth]]
+    if {![dict exists $widest $stem] || [dict get $widest $stem] < $width} {
+      dict set widest $stem $width
+    }
+  }
+}
+proc room_of {inst} {
+  global widest
+  if {[$inst isDoNotTouch]} {
+    return [microns [[$inst getMaster] getWidth]]
+  }
+  return [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]]
+}
+
 proc overlaps_held {x0 y0 x1 y1} {
   global held block
   dict for {name location} $held {
@@ -116,7 +136,7 @@ foreach macro [$block getInsts] {
     set next $x0
     foreach member $members {
       lassign $member x cell iterm
-      set width [microns [[$cell getMaster] getWidth]]
+      set width [room_of $cell]
       set left [expr {max($next, $x - $width / 2.0)}]
       set left [expr {$x0 + ceil(($left - $x0) / $site_width - 1e-6) * $site_width}]
       lappend placed [list $left $width $cell $iterm]
@@ -149,7 +169,7 @@ foreach row [$block getRows] {
     if {[$box yMin] != [$row_box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
     if {![[$inst getMaster] isCore]} continue
     odb::dbRow_create $block [$row getName]_[incr trimmed] $site [$box xMin] [$box yMin] [$row getOrient] \
-      HORIZONTAL [expr {([$box xMax] - [$box xMin]) / [$site getWidth]}] [$site getWidth]
+      HORIZONTAL [expr {round([room_of $inst] / $site_width)}] [$site getWidth]
   }
   odb::dbRow_destroy $row
 }
@@ -207,7 +227,7 @@ foreach axis {0 1 2 3} {
 
     # The output gates are weak and differ by phase (mux or NOR), and a gate
     # that drives the pad wire itself adds up to 0.6 ns of rise. Each pad input
-    # gets the same buffer, held beside the registers.
+    # gets the same buffer, held beside the registers and kept from repair.
     set input [$pad findITerm c2p]
     set name [$pad getName]_drive
     set driver [odb::dbInst_create $block $pad_buffer $name]
@@ -217,6 +237,7 @@ foreach axis {0 1 2 3} {
     $input connect $output
     [$driver findITerm A] connect $gate_net
     [$driver findITerm X] connect $output
+    $driver setDoNotTouch 1
     lappend drivers $driver
   }
   set flops [lsort -unique $flops]
@@ -226,7 +247,7 @@ foreach axis {0 1 2 3} {
 
   set length 0.0
   foreach flop [concat $flops $drivers] {
-    set length [expr {$length + [microns [[$flop getMaster] getWidth]]}]
+    set length [expr {$length + [room_of $flop]}]
   }
   set core [$block getCoreArea]
   set target_x [expr {min(max($pad_x, [microns [$core xMin]]), [microns [$core xMax]])}]
@@ -252,7 +273,7 @@ foreach axis {0 1 2 3} {
   foreach flop [concat [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $flops] $drivers] {
     hold_at $flop $x $y $orient
     lappend pwm [list $axis [$flop getName] $x $y]
-    set x [expr {$x + [microns [[$flop getMaster] getWidth]]}]
+    set x [expr {$x + [room_of $flop]}]
   }
 }
 
@@ -283,8 +304,13 @@ log_step "tie fanout"
 # registers drive the test enable of every clock gate and the clock mux. The
 # case analysis is lifted while the design is repaired, then set again.
 # Repair must not resize a held cell, because its row may have no room for it.
+set released {}
 dict for {name location} $held {
-  [$block findInst $name] setDoNotTouch 1
+  set inst [$block findInst $name]
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend released $inst
+  }
 }
 set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
 unset_case_analysis $mode_registers
@@ -311,8 +337,8 @@ set_case_analysis 0 $mode_registers
 log_step "second repair_design"
 detailed_placement -max_displacement {500 500}
 optimize_mirroring
-dict for {name location} $held {
-  [$block findInst $name] setDoNotTouch 0
+foreach inst $released {
+  $inst setDoNotTouch 0
 }
 global_connect
 check_placement -verbose
