@@ -41,9 +41,10 @@ foreach lib [[ord::get_db] getLibs] {
     }
   }
 }
+set fixed_size {}
 proc room_of {inst} {
-  global widest
-  if {[$inst isDoNotTouch]} {
+  global widest fixed_size
+  if {[dict exists $fixed_size [$inst getName]]} {
     return [microns [[$inst getMaster] getWidth]]
   }
   return [dict get $widest [regsub {_[0-9]+$} [[$inst getMaster] getName] ""]]
@@ -237,7 +238,7 @@ foreach axis {0 1 2 3} {
     $input connect $output
     [$driver findITerm A] connect $gate_net
     [$driver findITerm X] connect $output
-    $driver setDoNotTouch 1
+    dict set fixed_size $name 1
     lappend drivers $driver
   }
   set flops [lsort -unique $flops]
@@ -275,6 +276,13 @@ foreach axis {0 1 2 3} {
     lappend pwm [list $axis [$flop getName] $x $y]
     set x [expr {$x + [room_of $flop]}]
   }
+}
+
+# The pad buffers get their supply pins before dont_touch, which
+# global_connect respects.
+global_connect
+dict for {name value} $fixed_size {
+  [$block findInst $name] setDoNotTouch 1
 }
 
 # GLOBAL PLACEMENT
