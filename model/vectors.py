@@ -310,6 +310,7 @@ def drive_workload(image, banks):
     periods = image.data[image.index("params")][1]
     axes = image.data[image.index("params") + 1][1]
     frames, positions = workload_stimulus(periods, seed=4)
+    passes = image.data[image.index("params") + 21][1]
     machine.run()
     duties = []
     for period in range(periods):
@@ -320,11 +321,21 @@ def drive_workload(image, banks):
         for axis in range(4):
             for phase in range(3):
                 duties.append(machine.peripheral[iss.duty_offset(axis, phase)])
+
+    # The testbench repeats the last frame through the full-load passes, so
+    # their results do not depend on which frame each pass happens to read.
+    if passes:
+        machine.adc_frame(frames[-1])
+        machine.run()
+        for axis in range(4):
+            for phase in range(3):
+                duties.append(machine.peripheral[iss.duty_offset(axis, phase)])
     duty_registers = [iss.duty_offset(axis, phase) for axis in range(axes) for phase in range(3)]
     files = {
         "adc": [word for frame in frames for word in frame],
         "enc": [p for frame in positions for p in frame],
         "duty": duties,
+        "full": [passes],
     }
     cycles = loop_cycles(machine)
     note = "estimated loop cycles %s" % cycles

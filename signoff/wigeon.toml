@@ -7,6 +7,11 @@ synth = "build/wigeon/synth.v"
 odb = "build/wigeon/6_final.odb"
 gds = "build/wigeon/6_final.gds"
 
+[power]
+workload = "test=workload"
+from_ns = "fullload_start_ns"
+to_ns = "fullload_end_ns"
+
 # MODES
 [[mode]]
 name = "func"

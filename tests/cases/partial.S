@@ -1,2 +1,3 @@
 .equ AXES, 1
+.equ FULL_PASSES, 0
 .include "workload.S"

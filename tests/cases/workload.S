@@ -3,6 +3,9 @@
 .ifndef AXES
 .equ AXES, 4
 .endif
+.ifndef FULL_PASSES
+.equ FULL_PASSES, 8
+.endif
 
 # PARAMETER BLOCK OFFSETS
 .equ P_PERIODS,     0
@@ -26,6 +29,7 @@
 .equ P_PERIOD_F,    72
 .equ P_ONE,         76
 .equ P_HALF_PERIOD, 80
+.equ P_FULL_PASSES, 84
 
 # AXIS STATE OFFSETS
 .equ A_ID_REF,      0
@@ -62,12 +66,36 @@
     li t0, 1
     sw t0, ADC_CTRL(s0)
 
-# WAIT FOR ADC FRAME
+# ONCE PER PWM PERIOD
 period:
     wfi
     lw t0, IRQ_PENDING(s0)
     andi t0, t0, IRQ_ADC
     beqz t0, period
+    jal s8, pass
+    addi s2, s2, 1
+    blt s2, s3, period
+
+# FULL LOAD
+    # The first pass starts on a fresh frame, so that the once-per-period
+    # phase ends at a PWM wrap. The rest run back to back on whatever frame
+    # the ADC last wrote.
+    lw s3, P_FULL_PASSES(s5)
+    beqz s3, done
+wait_full:
+    wfi
+    lw t0, IRQ_PENDING(s0)
+    andi t0, t0, IRQ_ADC
+    beqz t0, wait_full
+full:
+    jal s8, pass
+    addi s3, s3, -1
+    bnez s3, full
+done:
+    finish
+
+# ONE PASS OVER THE AXES
+pass:
     li t0, 1
     sw t0, HOST_IRQ(s0)
 
@@ -218,7 +246,7 @@ axis:
     add s1, s1, a5
     bnez s4, axis
 
-# END OF PERIOD
+# END OF PASS
     sw zero, HOST_IRQ(s0)
     li t0, IRQ_ADC
     sw t0, IRQ_PENDING(s0)
@@ -229,10 +257,10 @@ axis:
     slli t1, t1, 2
     add t0, t0, t1
     add s6, s6, t0
-    addi s2, s2, 1
-    blt s2, s3, period
-
-    finish
+    la t0, ring_end
+    bltu s6, t0, 1f
+    la s6, ring
+1:  jr s8
 
 .data
 params:
@@ -257,6 +285,7 @@ params:
     .float 2874.0               # PWM_PERIOD
     .float 1.0
     .float 1437.0               # half of PWM_PERIOD
+    .word FULL_PASSES           # back-to-back passes after the periods
 axes:
     .float 0.0, 2.0, 0.0, 0.0
     .float 0.5, -1.5, 0.25, -0.25
@@ -268,3 +297,4 @@ adc_words:
     .space 20
 ring:
     .space 12 * 4 * 8
+ring_end:
