@@ -427,7 +427,56 @@ SCAN_MODE is on.
 MBIST runs March C- on all eight macros in parallel at speed, in about 5,200
 cycles, and reports done and a fail bit for each macro.
 
-Budgets
+Verification
+------------
+
+The testbench drives the pins only. Its runs are named by their test
+plusarg. Power is measured over three windows, each printed by its run as a
+pair of FIGURE lines.
+
+=========  ===============  ====================================================
+workload   run, window      activity
+=========  ===============  ====================================================
+full load  workload,        four-axis loop back to back on the latest ADC frame,
+           fullload         no WFI, PWM and ADC capture on all four axes
+partial    partial,         one axis enabled, its loop once per PWM period
+           partial
+idle       idle, idle       WFI with PWM and ADC capture on all four axes
+=========  ===============  ====================================================
+
+The workload run first serves the loop once per PWM period, which gives
+loop_cycles (at most 2,300) and the pulse checks, and then runs eight passes
+back to back, about 48 us. The testbench holds the last ADC frame through
+those passes, so the model predicts their results exactly.
+
+Every run also watches the control outputs (pwm*, adc_cs_n, adc_sclk, drv_en,
+irq, fault_n and the spi_miso enable). A change away from a rising clk edge,
+other than at a TCK, rst_n or trst_n edge, fails, and so does a level shorter
+than one clk period. The tap_bist run enters and leaves SCAN_MODE and MBIST,
+and applies rst_n, with every one of those outputs active.
+
+=============================  ===============================================
+reset test                     run and step
+=============================  ===============================================
+rst_n alone, mid-traffic       resets: rst_n during a write frame
+trst_n alone, mid-traffic      resets: trst_n in Shift-DR
+spi_cs_n alone, mid-traffic    resets: spi_cs_n in mid-word, in a read frame
+access right after rst_n       resets: write frame starting as rst_n rises
+access right after trst_n      resets: IDCODE scan after one TCK in Idle
+access right after spi_cs_n    resets: frames at the 4-cycle gap
+minimum length, alone          resets: rst_n 16 cycles, trst_n 200 ns,
+                               spi_cs_n 4 cycles
+minimum length, together       resets: all three with a frame and a shift open
+random start                   resets: random levels on every input after
+                               power-up; gate-level runs start from random
+                               flop and memory contents
+each cycle of a crossing       resets: rst_n and spi_cs_n in each of 14 clk
+                               cycles after a word's last SCK edge
+=============================  ===============================================
+
+trst_n is not swept over the cycles of the TAP's MBIST start crossing.
+tap_reset_mbist covers a TAP reset after an MBIST run only.
+
 -------
 
 * Timing is closed at slow 1.08 V 125 C with 5% OCV and 0.25 ns setup and

@@ -123,6 +123,7 @@ module wigeon_tb;
   task automatic finish_run();
     check(tdo_driven == 0, $sformatf("tdo driven outside a shift state in %0d TCK periods", tdo_driven));
     check(sclk_bad == 0, $sformatf("adc_sclk errors: %0d", sclk_bad));
+    check(glitches == 0, $sformatf("glitches on the control outputs: %0d", glitches));
     if (failures == 0 && checks == 0) begin
       failures = 1;
       $display("BENCH FAIL %s: no check was made", test_name);
@@ -417,13 +418,17 @@ module wigeon_tb;
     return {4'hB, 4'(lane), 8'(frame), 4'hA, 4'(lane), 8'(frame * 3 + 1)};
   endfunction
 
+  bit adc_hold = 1'b0;                      // repeat the last vector frame after the vectors
+
   function automatic logic [31:0] adc_word(int frame, int lane);
     if (frame < adc_vector_frames)
       return adc_vector[5 * frame + lane][31:0];
+    if (adc_hold && adc_vector_frames > 0)
+      return adc_vector[5 * (adc_vector_frames - 1) + lane][31:0];
     return adc_pattern(frame, lane);
   endfunction
 
-  always @(adc_frames or adc_vector_frames)
+  always @(adc_frames or adc_vector_frames or adc_hold)
     for (int n = 0; n < 5; n++)
       adc_frame[32*n +: 32] = adc_word(adc_frames, n);
 
@@ -497,7 +502,7 @@ module wigeon_tb;
 
   always @(posedge adc_cs_n) begin
     cs_rise_cycle = cycle;
-    if (rst_n && cs_fall_cycle != 0)
+    if (rst_n && sclk_watch && cs_fall_cycle != 0)
       check(cycle - cs_fall_cycle == 256, $sformatf("adc_cs_n low for %0d clk cycles (32 adc_sclk periods wanted)", cycle - cs_fall_cycle));
   end
 
@@ -516,6 +521,68 @@ module wigeon_tb;
       check(spi_miso === 1'bz, "spi_miso driven while spi_cs_n is high");
     if (!trst_n)
       check(tdo === 1'bz, "tdo driven while trst_n is low");
+  end
+
+  // GLITCH MONITOR
+  // Every control output changes only at a rising clk edge, except where a
+  // TAP edge or an edge of rst_n or trst_n switches the mode, and no level
+  // lasts less than one clk period. A level cut short by rst_n falling is
+  // left alone because the pin reset acts at once by design. The MISO
+  // enable follows spi_cs_n, so only its pulse width is judged.
+  localparam int CONTROL_PINS = 30;
+  wire [CONTROL_PINS-1:0] control_pins = {miso_active, fault_n, irq, drv_en, adc_sclk, adc_cs_n, pwm};
+  logic [CONTROL_PINS-1:0] control_last;
+  realtime control_since [CONTROL_PINS];
+  bit      glitch_watch = 1'b0;
+  int      glitches = 0;
+  realtime clk_rise_ns = -1.0;
+  realtime mode_edge_ns = -1.0;
+  realtime rst_fall_ns = -1.0;
+
+  function automatic string control_name(int pin);
+    case (pin)
+      24: return "adc_cs_n";
+      25: return "adc_sclk";
+      26: return "drv_en";
+      27: return "irq";
+      28: return "fault_n";
+      29: return "spi_miso enable";
+      default: return $sformatf("pwm%0d pin %0d", pin / 6, pin % 6);
+    endcase
+  endfunction
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+  always @(tck or trst_n or rst_n) mode_edge_ns = $realtime;
+  always @(negedge rst_n) rst_fall_ns = $realtime;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    #(1.0);
+    control_last = control_pins;
+    for (int pin = 0; pin < CONTROL_PINS; pin++) control_since[pin] = $realtime;
+    glitch_watch = 1'b1;
+  end
+
+  always @(control_pins) begin
+    if (glitch_watch) begin
+      for (int pin = 0; pin < CONTROL_PINS; pin++) begin
+        if (control_pins[pin] !== control_last[pin]) begin
+          bit aligned;
+          bit short_level;
+          aligned = $realtime - clk_rise_ns < 0.001 || $realtime - mode_edge_ns < 0.001;
+          short_level = $realtime - control_since[pin] < period_ns - 0.01 && $realtime - rst_fall_ns >= 0.001;
+          if (!$isunknown(control_last[pin]) && ((pin < 29 && !aligned) || short_level)) begin
+            glitches++;
+            if (glitches <= 5)
+              check(1'b0, $sformatf("glitch on %s: %b to %b after %0.3f ns, %0.3f ns from the last clk edge",
+                                    control_name(pin), control_last[pin], control_pins[pin],
+                                    $realtime - control_since[pin], $realtime - clk_rise_ns));
+          end
+          control_since[pin] = $realtime;
+        end
+      end
+      control_last = control_pins;
+    end
   end
 
   // PWM MONITOR
@@ -758,6 +825,30 @@ module wigeon_tb;
 
   realtime frame_time [MAX_FRAMES];
 
+  // Full-load passes, one irq pulse each
+  localparam int MAX_PASSES = 64;
+  bit      full_watch = 1'b0;
+  int      passes_seen = 0;
+  longint  pass_rise [MAX_PASSES];
+  longint  pass_fall [MAX_PASSES];
+  realtime full_start_ns = 0.0;
+  realtime full_end_ns = 0.0;
+
+  always @(posedge irq) begin
+    if (full_watch && passes_seen < MAX_PASSES) begin
+      if (passes_seen == 0) full_start_ns = $realtime;
+      pass_rise[passes_seen] = cycle;
+    end
+  end
+
+  always @(negedge irq) begin
+    if (full_watch && passes_seen < MAX_PASSES) begin
+      pass_fall[passes_seen] = cycle;
+      full_end_ns = $realtime;
+      passes_seen++;
+    end
+  end
+
   // Counted here, because the ADC model counts in the same time step.
   always @(negedge adc_cs_n) begin
     if (frames_seen < MAX_FRAMES) begin
@@ -828,6 +919,49 @@ module wigeon_tb;
     end
   endtask
 
+  // Back-to-back passes after the last period. The first starts on the next
+  // frame, the others at most a few instructions after the one before.
+  task automatic check_full_load(input string name, input int frame, input int passes);
+    int pulses_before [4];
+    int pulses_after [4];
+    int frames_before;
+    int longest;
+    int widest_gap;
+    realtime limit;
+
+    frames_before = frames_seen;
+    for (int axis = 0; axis < 4; axis++) begin
+      pulses_before[axis] = 0;
+      for (int pin = 6 * axis; pin < 6 * axis + 6; pin++) pulses_before[axis] += pulse_count[pin];
+    end
+    limit = $realtime + passes * 2300.0 * period_ns + 30000.0;
+    while (passes_seen < passes && $realtime < limit) #(1000.0);
+    full_watch = 1'b0;
+    check(passes_seen == passes, $sformatf("%s: %0d of %0d full-load passes", name, passes_seen, passes));
+    if (passes_seen != passes) return;
+
+    for (int axis = 0; axis < 4; axis++) begin
+      pulses_after[axis] = 0;
+      for (int pin = 6 * axis; pin < 6 * axis + 6; pin++) pulses_after[axis] += pulse_count[pin];
+      check(pulses_after[axis] - pulses_before[axis] >= 6,
+            $sformatf("%s axis %0d: %0d PWM pulses in the full-load window", name, axis, pulses_after[axis] - pulses_before[axis]));
+    end
+    check(frames_seen > frames_before, $sformatf("%s: no ADC frame in the full-load window", name));
+    check_range(pass_rise[0] - frame_start[frame], 256, 320, $sformatf("%s first full-load pass start, cycles after adc_cs_n falls", name));
+
+    longest = 0;
+    widest_gap = 0;
+    for (int p = 0; p < passes; p++) begin
+      if (pass_fall[p] - pass_rise[p] > longest) longest = int'(pass_fall[p] - pass_rise[p]);
+      if (p > 0 && pass_rise[p] - pass_fall[p - 1] > widest_gap) widest_gap = int'(pass_rise[p] - pass_fall[p - 1]);
+    end
+    check_range(longest, 300, 2300, $sformatf("%s longest full-load pass", name));
+    check_range(widest_gap, 1, 40, $sformatf("%s widest gap between full-load passes", name));
+    $display("%s: %0d full-load passes, longest %0d cycles, gaps up to %0d cycles", name, passes, longest, widest_gap);
+    $display("FIGURE fullload_start_ns %0d", longint'(full_start_ns));
+    $display("FIGURE fullload_end_ns %0d", longint'(full_end_ns));
+  endtask
+
   task automatic run_loop(input string name, input int axes);
     logic [31:0] word;
     logic [31:0] duty [12];
@@ -840,17 +974,26 @@ module wigeon_tb;
     int compared;
     realtime start_ns;
     realtime end_ns;
+    int passes;
+    int records;
+    logic [31:0] pass_count [1];
 
     read_vectors(name);
     frames = adc_vector_frames;
     check(frames >= 3, $sformatf("%s has %0d ADC frames", name, frames));
-    watchdog_ns = $realtime + 3.0e6 + frames * 30.0e3;
+    pass_count[0] = 32'd0;
+    if (vector_exists(vector_file(name, "full")))
+      $readmemh(vector_file(name, "full"), pass_count);
+    passes = int'(pass_count[0]);
+    check(passes >= 0 && passes < MAX_PASSES, $sformatf("%s asks for %0d full-load passes", name, passes));
+    watchdog_ns = $realtime + 3.0e6 + frames * 30.0e3 + passes * 10.0e3;
     load_tables();
     load_program(name);
     load_data(name);
     enc_target(0, target);
     enc_move(target, 6);
     pwm_clear();
+    adc_hold = passes > 0;
     loop_watch = 1'b1;
     release_halt();
 
@@ -860,8 +1003,11 @@ module wigeon_tb;
       enc_target(k + 1, target);
       enc_move(target, 5);
     end
-    wait (frames_seen > frames);
     loop_watch = 1'b0;
+    passes_seen = 0;
+    full_watch = passes > 0;
+    wait (frames_seen > frames);
+    if (passes > 0) check_full_load(name, frames, passes);
     wait_done(100.0, name, word);
     check_expect(name);
 
@@ -883,9 +1029,10 @@ module wigeon_tb;
     if (vector_exists(vector_file(name, "duty"))) begin
       for (int i = 0; i < 12 * MAX_FRAMES; i++) duties[i] = 32'd0;
       $readmemh(vector_file(name, "duty"), duties);
+      records = passes > 0 ? frames + 1 : frames;
       spi_read_burst(periph(DUTY_BASE), 16'h3C / 4 + 1);
       for (int phase = 0; phase < 12; phase++)
-        check_eq(spi_buffer[4 * (phase / 3) + phase % 3], duties[12 * (frames - 1) + phase],
+        check_eq(spi_buffer[4 * (phase / 3) + phase % 3], duties[12 * (records - 1) + phase],
                  $sformatf("%s last duty register %0d", name, phase));
       compared = 0;
       for (int k = 1; k < frames; k++) begin
@@ -1384,6 +1531,17 @@ module wigeon_tb;
     expect_idcode("after trst_n in Shift-DR");
     expect_read(HA_DMEM + 16'd130, 32'h33333333, "host port across trst_n");
 
+    // Sweep spi_cs_n over the clk cycles after the last SCK edge of a word
+    for (int delay = 0; delay < 14; delay++) begin
+      spi_select();
+      spi_header(8'h02, HA_MBIN);
+      spi_bits(32, 32'hC5C50000 + 32'(delay), unused);
+      repeat (delay) @(posedge clk);
+      #(random_ns(0.5, 8.0)) spi_cs_n = 1'b1;
+      spi_mosi = 1'b0;
+      expect_read(HA_MBIN, 32'hC5C50000 + 32'(delay), $sformatf("word with spi_cs_n %0d cycles after its last SCK edge", delay));
+    end
+
     // Sweep rst_n over the clk cycles after the 32nd SCK edge of a word
     for (int parity = 0; parity < 2; parity++)
       for (int delay = 0; delay < 14; delay++) begin
@@ -1674,6 +1832,26 @@ module wigeon_tb;
     check(irq === 1'b0, "irq clears with HOST_IRQ");
   endtask
 
+  // Every control output active before a mode change. The short PWM period
+  // keeps adc_cs_n low for 256 of every 300 cycles, so a mode change is
+  // likely to land inside a frame.
+  task automatic outputs_busy(input string what);
+    int duty [3];
+    int frames_before;
+    duty = '{100, 150, 200};
+    host_write(periph(PWM_PERIOD), 32'd299);
+    for (int axis = 0; axis < 4; axis++) set_duties(axis, duty);
+    host_write(periph(ADC_DEST), 32'd400);
+    host_write(periph(DRV_CTRL), 32'd1);
+    host_write(periph(PWM_CTRL), 32'hF);
+    host_write(periph(ADC_CTRL), 32'h1);
+    host_write(periph(HOST_IRQ), 32'h1);
+    frames_before = adc_frames;
+    #(6000.0);
+    check(drv_en === 1'b1 && irq === 1'b1 && adc_frames > frames_before,
+          $sformatf("drv_en %b, irq %b, %0d ADC frames before %s", drv_en, irq, adc_frames - frames_before, what));
+  endtask
+
   task automatic test_tap_bist();
     logic [31:0] word;
     logic [63:0] value;
@@ -1681,7 +1859,6 @@ module wigeon_tb;
     logic [7:0] status;
     realtime busy_start;
     realtime busy_end;
-    int duty [3];
     $display("tap_bist: IDCODE, BYPASS, IR capture, SCAN_MODE, MBIST, no stale host request after a test mode");
     power_up();
 
@@ -1719,15 +1896,11 @@ module wigeon_tb;
 
     // Drive the pins, then enter SCAN_MODE
     load_program("bench_tiny");
-    host_write(periph(PWM_PERIOD), 32'd299);
-    duty = '{100, 150, 200};
-    for (int axis = 0; axis < 4; axis++) set_duties(axis, duty);
-    host_write(periph(DRV_CTRL), 32'd1);
-    host_write(periph(PWM_CTRL), 32'hF);
+    outputs_busy("SCAN_MODE with scan shift");
     host_write(HA_MBIN, 32'h1);
     release_halt();
     #(5000.0);
-    check(drv_en === 1'b1 && pulse_count[1] > 0, "PWM running before SCAN_MODE");
+    check(drv_en === 1'b1 && pulse_count[1] > 0 && adc_frames > 0, "PWM and ADC frames running before SCAN_MODE");
     sclk_watch = 1'b0;
     tap_ir(IR_SCAN_MODE, captured);
     wait_cycles(4);
@@ -1753,6 +1926,7 @@ module wigeon_tb;
     run_tiny("run after SCAN_MODE");
 
     // SCAN_MODE left by trst_n
+    outputs_busy("SCAN_MODE left by trst_n");
     sclk_watch = 1'b0;
     tap_ir(IR_SCAN_MODE, captured);
     wait_cycles(10);
@@ -1770,7 +1944,8 @@ module wigeon_tb;
       load_program("bench_tiny");
       if (parity != 0) host_write(HA_MBIN, 32'h3);
       release_halt();
-      #(3000.0);
+      outputs_busy("MBIST");
+      sclk_watch = 1'b0;
       tap_ir(IR_MBIST, captured);
       busy_start = $realtime;
       spi_status(status);
@@ -1803,13 +1978,25 @@ module wigeon_tb;
       load_program("bench_tiny");
       if (parity != 0) host_write(HA_MBIN, 32'h3);
       release_halt();
-      #(3000.0);
+      outputs_busy("SCAN_MODE");
+      sclk_watch = 1'b0;
       tap_ir(IR_SCAN_MODE, captured);
-      wait_cycles(20);
+      wait_cycles(20 + 37 * parity);
       tap_ir(IR_IDCODE, captured);
       wait_ready(20.0, "SCAN_MODE");
       expect_reset_state($sformatf("SCAN_MODE, request parity %0d", parity));
     end
+
+    // rst_n with every output active
+    // The adc_sclk checks restart here, as after a reset, because the test
+    // modes above stopped the divider.
+    outputs_busy("rst_n");
+    reset_cycle = cycle;
+    sclk_watch = 1'b1;
+    core_reset(16);
+    wait_ready(20.0, "rst_n with the outputs active");
+    expect_reset_state("rst_n with the outputs active");
+    check(pwm === 24'd0 && drv_en === 1'b0 && irq === 1'b0 && adc_cs_n === 1'b1, "outputs idle after rst_n");
     run_tiny("run after MBIST and SCAN_MODE");
     tap_reset();
     tap_dr(16, 64'd0, value);
