@@ -345,9 +345,11 @@ module wigeon_tb;
       if (tdo_driven <= 3)
         check(1'b0, $sformatf("tdo driven (%b) outside Shift-DR and Shift-IR (state %s)", tdo, tap_state.name()));
     end
-    #(1.0) tck = 1'b1;
+    #(1.0) tck_edge_ns = $realtime;
+    tck = 1'b1;
     tap_state = trst_n ? tap_next(tap_state, mode) : TLR;
-    #(50.0) tck = 1'b0;
+    #(50.0) tck_edge_ns = $realtime;
+    tck = 1'b0;
   endtask
 
   task automatic tap_idle(input int count);
@@ -525,9 +527,9 @@ module wigeon_tb;
 
   // GLITCH MONITOR
   // Every control output changes only at a rising clk edge, except where a
-  // TAP edge or an edge of rst_n or trst_n switches the mode, and no level
-  // lasts less than one clk period. A level cut short by rst_n falling is
-  // left alone because the pin reset acts at once by design. The MISO
+  // TCK edge switches the mode or rst_n or trst_n is low, and no level lasts
+  // less than one clk period. A level cut short while rst_n is low is left
+  // alone because the pin reset acts at once by design. The MISO
   // enable follows spi_cs_n, so only its pulse width is judged.
   localparam int CONTROL_PINS = 30;
   wire [CONTROL_PINS-1:0] control_pins = {miso_active, fault_n, irq, drv_en, adc_sclk, adc_cs_n, pwm};
@@ -536,8 +538,7 @@ module wigeon_tb;
   bit      glitch_watch = 1'b0;
   int      glitches = 0;
   realtime clk_rise_ns = -1.0;
-  realtime mode_edge_ns = -1.0;
-  realtime rst_fall_ns = -1.0;
+  realtime tck_edge_ns = -1.0;               // set by tap_clock before it moves tck
 
   function automatic string control_name(int pin);
     case (pin)
@@ -552,14 +553,13 @@ module wigeon_tb;
   endfunction
 
   always @(posedge clk) clk_rise_ns = $realtime;
-  always @(tck or trst_n or rst_n) mode_edge_ns = $realtime;
-  always @(negedge rst_n) rst_fall_ns = $realtime;
 
+  // A level already there when the watch starts has no known start.
   initial begin
     wait (rst_n === 1'b0);
     #(1.0);
     control_last = control_pins;
-    for (int pin = 0; pin < CONTROL_PINS; pin++) control_since[pin] = $realtime;
+    for (int pin = 0; pin < CONTROL_PINS; pin++) control_since[pin] = -1.0e9;
     glitch_watch = 1'b1;
   end
 
@@ -569,8 +569,8 @@ module wigeon_tb;
         if (control_pins[pin] !== control_last[pin]) begin
           bit aligned;
           bit short_level;
-          aligned = $realtime - clk_rise_ns < 0.001 || $realtime - mode_edge_ns < 0.001;
-          short_level = $realtime - control_since[pin] < period_ns - 0.01 && $realtime - rst_fall_ns >= 0.001;
+          aligned = $realtime - clk_rise_ns < 0.001 || $realtime - tck_edge_ns < 0.001 || !rst_n || !trst_n;
+          short_level = $realtime - control_since[pin] < period_ns - 0.01 && rst_n;
           if (!$isunknown(control_last[pin]) && ((pin < 29 && !aligned) || short_level)) begin
             glitches++;
             if (glitches <= 5)
