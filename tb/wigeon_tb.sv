@@ -530,7 +530,7 @@ module wigeon_tb;
   // TCK edge switches the mode or rst_n or trst_n is low, and no level lasts
   // less than one clk period. A level cut short while rst_n is low is left
   // alone because the pin reset acts at once by design. The MISO
-  // enable follows spi_cs_n, so only its pulse width is judged.
+  // enable follows spi_cs_n, so it fails only when it parts from that pin.
   localparam int CONTROL_PINS = 30;
   wire [CONTROL_PINS-1:0] control_pins = {miso_active, fault_n, irq, drv_en, adc_sclk, adc_cs_n, pwm};
   logic [CONTROL_PINS-1:0] control_last;
@@ -571,6 +571,7 @@ module wigeon_tb;
           bit short_level;
           aligned = $realtime - clk_rise_ns < 0.001 || $realtime - tck_edge_ns < 0.001 || !rst_n || !trst_n;
           short_level = $realtime - control_since[pin] < period_ns - 0.01 && rst_n;
+          if (pin == 29) short_level = short_level && control_pins[pin] !== !spi_cs_n;
           if (!$isunknown(control_last[pin]) && ((pin < 29 && !aligned) || short_level)) begin
             glitches++;
             if (glitches <= 5)
