@@ -46,7 +46,28 @@ proc route_and_fill {name} {
   set_thread_count $::env(ROUTE_THREADS)
   set route_args [list -output_drc $report_dir/${name}_drc.rpt -output_maze $build_dir/${name}_maze.log \
     -drc_report_iter_step 5 -verbose 1]
-  detailed_route {*}$route_args
+  # An incremental route can stop with DRT-1231 on a pin without an access
+  # point on a net that kept its wires. That net's wires are then removed and
+  # the route is run once more.
+  if {[catch {detailed_route {*}$route_args} message]} {
+    set dropped 0
+    foreach {match inst_name term_name} [regexp -all -inline {(\S+)/([^/\s()]+) \(} $message] {
+      set inst [[ord::get_db_block] findInst $inst_name]
+      if {$inst eq "NULL" || [set iterm [$inst findITerm $term_name]] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+    if {![string match *DRT-1231* $message] || !$dropped} {
+      error $message
+    }
+    puts "rerouting $dropped nets without access points"
+    detailed_route {*}$route_args
+  }
   log_step "detailed route"
 
   set antennas [check_antennas -report_file $report_dir/${name}_antennas_drt.rpt]
