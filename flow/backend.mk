@@ -1,10 +1,15 @@
 # CLOCK TREE, ROUTING AND GDS
 export CTS_BUF_DISTANCE  := 150
 export HOLD_SLACK_MARGIN := 0.05
-# The ECO reroutes every signal net after its repairs, which cost r10 about
-# 0.05 ns of setup against the repaired view, and new nets are only
-# estimated until then.
+# New nets in the ECO are only estimated until the router has them. The hold
+# margin is twice the route stage's because adc_sdo[0] lost 0.2 ns of hold in
+# shift at fast between r12's repair and its extraction.
 export ECO_SETUP_MARGIN  := 0.15
+export ECO_HOLD_MARGIN   := 0.1
+export ECO_HOLD_CELL     := sg13g2_dlygate4sd3_1
+# Macro inputs are buffered above this slew, against their 0.595 ns limit at
+# slow, so that the routed nets keep some margin.
+export ECO_MACRO_SLEW    := 0.5
 # Sign-off's capacitance scale at the slow and fast corners (the kit's RC
 # spread, about 11% from nominal); the ECO extracts with it.
 export SLOW_C_FACTOR     := 1.12
@@ -24,7 +29,8 @@ CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_L
               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE CLOCK_GATE_CELL
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
               ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
-ECO_VARS   := $(ROUTE_VARS) RCX_RULES ECO_SETUP_MARGIN SLOW_C_FACTOR FAST_C_FACTOR
+ECO_VARS   := $(ROUTE_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW \
+              SLOW_C_FACTOR FAST_C_FACTOR
 GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS SLOW_C_FACTOR TYP_C_FACTOR FAST_C_FACTOR RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 

@@ -77,36 +77,143 @@ proc extract {name} {
 
 # Macro inputs at the end of a long wire kept their slew misses through
 # repair_design in r10 (A_REN of imem0, 283 um from its driver, 0.80 ns at
-# slow), so each macro input still over its limit gets a buffer beside it.
+# slow), and the reroute added up to 0.01 ns in r12. Every macro input above
+# ECO_MACRO_SLEW gets a buffer beside the macro, one for each net.
 proc buffer_macro_inputs {} {
-  set macros {}
+  set target $::env(ECO_MACRO_SLEW)
+  set groups {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      dict set macros [string map {\\ ""} [$inst getName]] $inst
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || [get_property $pin slew_max] <= $target} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match macro_input_* [[$driver getInst] getName]]} {
+        continue
+      }
+      dict lappend groups [list [$net getName] [$inst getName]] $iterm
     }
   }
-  set report $::report_dir/eco_macro_slew.rpt
-  report_check_types -max_slew -violators > $report
-  set file [open $report]
-  set found {}
-  while {[gets $file line] >= 0} {
-    if {[regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name pin] && [dict exists $macros $name]} {
-      lappend found [list $name $pin]
-    }
-  }
-  close $file
+
+  set report [open $::report_dir/eco_macro_slew.rpt w]
   set count 0
-  foreach item [lsort -unique $found] {
-    lassign $item name pin
-    set inst [dict get $macros $name]
+  dict for {key iterms} $groups {
+    set inst [[lindex $iterms 0] getInst]
     set box [$inst getBBox]
-    lassign [[$inst findITerm $pin] getAvgXY] located x y
+    set pins {}
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      puts $report [format "%-50s %6.3f ns" $name [get_property $pin slew_max]]
+      lappend pins $pin
+      lassign [$iterm getAvgXY] located pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
     set offset [dbu 4]
     set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta::find_pin [$inst getName]/$pin] \
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
       -location [list [microns $x] [microns $y]] -buffer_name macro_input_[incr count]
   }
-  puts "macro inputs buffered for slew: $count"
+  close $report
+  puts "macro input nets buffered for slew: $count"
+}
+
+# Paths from an input port to an output port in any mode, and the nets and
+# hold cells on them.
+proc port_paths {} {
+  return [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max \
+            -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint]
+}
+
+proc port_path_nets {} {
+  set nets {}
+  foreach path [port_paths] {
+    foreach point [get_property $path points] {
+      set net [get_nets -quiet -of_objects [get_property $point pin]]
+      if {$net ne "" && ![llength [get_ports -quiet -of_objects $net]]} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+proc port_path_hold_cells {} {
+  set cells {}
+  foreach path [port_paths] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[string match hold* $name]} {
+          dict set cells $name 1
+        }
+      }
+    }
+  }
+  return [dict keys $cells]
+}
+
+# Hold cells on a port path, and those added since the snapshot that sit on a
+# net which also feeds a path with negative setup slack.
+proc misplaced_hold_cells {cells_before} {
+  set found {}
+  foreach name [port_path_hold_cells] {
+    lappend found [list $name [get_full_name [get_nets -of_objects [get_pins $name/A]]] port]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] || ![string match hold* $name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $name/A]]
+    set worst 1e9
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set worst [expr {min($worst, [get_property $load slack_max])}]
+    }
+    if {$worst < 0} {
+      lappend found [list $name [get_full_name $net] $worst]
+    }
+  }
+  return $found
+}
+
+# Endpoints that still miss hold get delay cells on their own input pin.
+proc delay_endpoints {margin rounds} {
+  set count 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    # Path ends go stale at the next timing query, so the pins are taken first.
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+      set pin [get_property $path endpoint]
+      dict set pins [get_full_name $pin] $pin
+    }
+    set added 0
+    foreach pin [dict values $pins] {
+      if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.0} {
+        continue
+      }
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin -buffer_name hold_branch_[incr count]
+      incr added
+    }
+    if {!$added} {
+      break
+    }
+  }
+  return $count
 }
 
 # Master and placement of every instance, to find what the repairs touch.
@@ -116,6 +223,17 @@ proc snapshot {} {
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
   return $cells
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
 # EXTRACTED TIMING
@@ -130,6 +248,17 @@ log_step "extraction"
 # scan inputs and the SPI select against the tree's latency.
 remove_fillers
 set cells_before [snapshot]
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# Hold cells that earlier stages put on a port path come out first, because
+# removing a buffer during the incremental global route stops it (GRT-0703).
+set old_cells [port_path_hold_cells]
+if {[llength $old_cells]} {
+  remove_buffers {*}$old_cells
+}
 global_route -start_incremental
 
 # Nets that the repairs make or change are estimated from placement, while
@@ -151,7 +280,47 @@ buffer_macro_inputs
 log_step "repair_design"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+log_step "setup repair"
+
+# HOLD REPAIR
+# Delay cells on a shared input net also slow every port path behind it. In
+# r12 three of them on spi_cs_n, ahead of the inverter that drives the MISO
+# pad's enable, missed output setup by 0.32 ns in func, because the shift
+# mode that asked for them does not time that path. Port-path nets are
+# therefore dont_touch during hold repair, and endpoints behind them get
+# their cells on their own branch.
+set protected [port_path_nets]
+set_dont_touch $protected
+set hold_before [snapshot]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+unset_dont_touch $protected
+set branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 1]
+set_dont_touch $protected
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+unset_dont_touch $protected
+incr branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 2]
+
+# Misplaced cells are taken out again, and their endpoints get delay cells
+# on their own pins instead.
+set misplaced [misplaced_hold_cells $hold_before]
+if {[llength $misplaced]} {
+  puts "hold cells on setup-critical or port-path nets, replaced by branch cells:"
+  set names {}
+  foreach item $misplaced {
+    puts "  $item"
+    lappend names [lindex $item 0]
+  }
+  remove_buffers {*}$names
+  incr branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 3]
+  set misplaced [misplaced_hold_cells $hold_before]
+}
+lappend summary [format "hold cells taken off port paths %d, port-path nets kept from hold repair %d, branch delay cells %d, misplaced hold cells %d" \
+  [llength $old_cells] [llength $protected] $branch_cells [llength $misplaced]]
+if {[llength $misplaced]} {
+  error "hold cells still on setup-critical or port-path nets: $misplaced"
+}
+log_step "hold repair"
+
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
 lappend summary {*}[slack_lines "repaired"]
 log_step "timing repair"
@@ -175,25 +344,38 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Every signal wire is removed and the router starts again from the global
-# route. Routed wires left in place were read back as hundreds of thousands
-# of violations on this router, while a full detailed route converges in
-# about half an hour. The port nets, from the I/O cells to the bond pads,
-# keep their wires.
+# Only the nets that the repairs made or changed lose their wires: new nets,
+# nets whose pins changed, and every net on a moved or resized cell. The
+# router cannot read back its own off-grid joins to macro and I/O-cell pins
+# (DRT-1010), so those nets are routed again too. Every other wire, the clock
+# tree included, is kept.
 set cells_after [snapshot]
-set changed 0
+set moved {}
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    incr changed
+    dict set moved $name 1
   }
 }
+set changed [dict size $moved]
 set rewired 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$touched} {
+      break
+    }
+    set touched [dict exists $moved [[$iterm getInst] getName]]
+  }
+  if {$touched} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
+incr rewired [drop_macro_wires]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
 end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"
