@@ -131,21 +131,34 @@ proc buffer_macro_inputs {} {
   puts "macro input nets buffered for slew: $count"
 }
 
-# Paths from an input port to an output port in any mode, and the nets and
-# hold cells on them.
-proc port_paths {} {
-  return [find_timing_paths -from [all_inputs] -to [all_outputs] -path_delay max \
-            -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint]
+# Pins on paths from an input port to an output port in any mode, and the
+# nets and hold cells on them. The pins are read from a report, because path
+# ends from find_timing_paths went stale between queries here.
+proc port_path_pins {} {
+  set report $::report_dir/eco_port_paths.rpt
+  report_checks -from [all_inputs] -to [all_outputs] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint > $report
+  set file [open $report]
+  set names {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {\s[v^]\s(\S+/\S+)\s\(} $line -> name]} {
+      dict set names $name 1
+    }
+  }
+  close $file
+  set pins {}
+  foreach name [dict keys $names] {
+    lappend pins {*}[get_pins -quiet $name]
+  }
+  return $pins
 }
 
 proc port_path_nets {} {
   set nets {}
-  foreach path [port_paths] {
-    foreach point [get_property $path points] {
-      set net [get_nets -quiet -of_objects [get_property $point pin]]
-      if {$net ne "" && ![llength [get_ports -quiet -of_objects $net]]} {
-        dict set nets [get_full_name $net] $net
-      }
+  foreach pin [port_path_pins] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && ![llength [get_ports -quiet -of_objects $net]]} {
+      dict set nets [get_full_name $net] $net
     }
   }
   return [dict values $nets]
@@ -153,14 +166,11 @@ proc port_path_nets {} {
 
 proc port_path_hold_cells {} {
   set cells {}
-  foreach path [port_paths] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {![get_property $pin is_port]} {
-        set name [get_full_name [get_cells -of_objects $pin]]
-        if {[string match hold* $name]} {
-          dict set cells $name 1
-        }
+  foreach pin [port_path_pins] {
+    if {![get_property $pin is_port]} {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[string match hold* $name]} {
+        dict set cells $name 1
       }
     }
   }
