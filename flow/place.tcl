@@ -203,6 +203,32 @@ proc source_registers {net depth} {
   return [lsort -unique $found]
 }
 
+proc pwm_pad {axis phase} {
+  foreach iterm [[[[ord::get_db_block] findBTerm pwm${axis}_$phase] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      return [$iterm getInst]
+    }
+  }
+  error "no pad on pwm${axis}_$phase"
+}
+
+# A register that reaches the pads of more than one axis (the core reset that
+# holds every PWM pin low) belongs to no axis group.
+set axes_of {}
+foreach axis {0 1 2 3} {
+  foreach phase {uh ul vh vl wh wl} {
+    foreach flop [source_registers [[[pwm_pad $axis $phase] findITerm c2p] getNet] 3] {
+      dict lappend axes_of [$flop getName] $axis
+    }
+  }
+}
+set shared {}
+dict for {name axes} $axes_of {
+  if {[llength [lsort -unique $axes]] > 1} {
+    dict set shared $name 1
+  }
+}
+
 set pad_buffer [[ord::get_db] findMaster $::env(PAD_BUFFER_CELL)]
 set pwm {}
 foreach axis {0 1 2 3} {
@@ -211,12 +237,7 @@ foreach axis {0 1 2 3} {
   set pad_x 0.0
   set pad_y 0.0
   foreach phase {uh ul vh vl wh wl} {
-    set pad NULL
-    foreach iterm [[[$block findBTerm pwm${axis}_$phase] getNet] getITerms] {
-      if {[[[$iterm getInst] getMaster] isPad]} {
-        set pad [$iterm getInst]
-      }
-    }
+    set pad [pwm_pad $axis $phase]
     set pad_box [$pad getBBox]
     set pad_x [expr {$pad_x + [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]] / 6.0}]
     set pad_y [expr {$pad_y + [microns [expr {([$pad_box yMin] + [$pad_box yMax]) / 2}]] / 6.0}]
@@ -241,7 +262,13 @@ foreach axis {0 1 2 3} {
     dict set fixed_size $name 1
     lappend drivers $driver
   }
-  set flops [lsort -unique $flops]
+  set own {}
+  foreach flop [lsort -unique $flops] {
+    if {![dict exists $shared [$flop getName]]} {
+      lappend own $flop
+    }
+  }
+  set flops $own
   if {[llength $flops] < 6 || [llength $flops] > 8} {
     error "pwm$axis: [llength $flops] output registers, not 6 to 8"
   }
