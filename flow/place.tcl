@@ -338,15 +338,8 @@ log_step "tie fanout"
 # repair_design leaves a net under case analysis alone, and the TAP's mode
 # registers drive the test enable of every clock gate and the clock mux. The
 # case analysis is lifted while the design is repaired, then set again.
-# Repair must not resize a held cell, because its row may have no room for it.
-set released {}
-dict for {name location} $held {
-  set inst [$block findInst $name]
-  if {![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend released $inst
-  }
-}
+# Held cells stay open to repair: each has room for its widest drive, and a
+# dont_touch load stops repair_design on a scan net that reaches it (RSZ-3006).
 set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
 unset_case_analysis $mode_registers
 estimate_parasitics -placement
@@ -372,9 +365,6 @@ set_case_analysis 0 $mode_registers
 log_step "second repair_design"
 detailed_placement -max_displacement {500 500}
 optimize_mirroring
-foreach inst $released {
-  $inst setDoNotTouch 0
-}
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,6 +3,7 @@ module wg_adc (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,        // ignored while busy
+  input  logic        quiet,        // the core reset follows in one cycle
   input  logic [10:0] dest,
   output logic        adc_sclk,
   output logic        adc_cs_n,
@@ -41,7 +42,7 @@ module wg_adc (
     if (!rst_n) begin
       sclk_q <= 1'b0;
     end else begin
-      sclk_q <= ~phase[2];
+      sclk_q <= ~phase[2] & ~quiet;
     end
 
   assign falling = phase == 3'd4;
@@ -66,7 +67,7 @@ module wg_adc (
     end else begin
       case (state)
         IDLE:    if (start) state <= ARMED;
-        ARMED:   if (falling) state <= FRAME;
+        ARMED:   if (falling & ~quiet) state <= FRAME;
         FRAME:   if (frame_end) state <= WRITE;
         default: if (done) state <= IDLE;
       endcase
@@ -75,7 +76,7 @@ module wg_adc (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       adc_cs_n <= 1'b1;
-    end else if ((state == ARMED & falling) | frame_end) begin
+    end else if ((state == ARMED & falling & ~quiet) | frame_end) begin
       adc_cs_n <= frame_end;
     end
 

@@ -24,6 +24,7 @@ module wg_motor_io (
   output logic        fault_n,
   output logic        drv_en,
   input  logic        outputs_off,
+  input  logic        adc_quiet,     // no new frame or serial clock edge
   output logic [23:0] pwm,
   input  logic [3:0]  trip_n,
   input  logic [3:0]  enc_a,
@@ -284,6 +285,7 @@ module wg_motor_io (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (adc_start),
+    .quiet     (adc_quiet),
     .dest      (adc_dest),
     .adc_sclk  (adc_sclk),
     .adc_cs_n  (adc_cs_n),

@@ -88,7 +88,18 @@ module wigeon_core #(
 
   assign sys_rst_n = scan_mode ? rst_n : sys_rst_sync_n;
 
-  assign core_rst_request_n = rst_n & ~scan_mode & ~mbist_hold;
+  // MBIST takes the core reset one cycle after it holds the outputs, so that
+  // no output flop is reset in the cycle it changes (a runt on the pin).
+  logic mbist_hold_late;
+
+  always_ff @(posedge clk or negedge sys_rst_n)
+    if (!sys_rst_n) begin
+      mbist_hold_late <= 1'b0;
+    end else begin
+      mbist_hold_late <= mbist_hold;
+    end
+
+  assign core_rst_request_n = rst_n & ~scan_mode & ~mbist_hold_late;
 
   wg_reset_sync u_core_rst_sync (
     .clk        (clk),
@@ -456,6 +467,7 @@ module wigeon_core #(
     .fault_n       (fault_n),
     .drv_en        (drv_en_function),
     .outputs_off   (outputs_off),
+    .adc_quiet     (mbist_hold),
     .pwm           (pwm_function),
     .trip_n        (trip_n),
     .enc_a         (enc_a),

@@ -2,6 +2,7 @@
 module wg_tb_adc (
   input  logic         sclk,
   input  logic         cs_n,
+  input  logic         armed,       // the chip's first reset has been applied
   input  logic [159:0] frame,       // lane N in bits 32N+31:32N as {B, A}
   input  int           launch_ps,   // launch delay after the falling edge
   output logic [4:0]   sdo,
@@ -27,6 +28,7 @@ module wg_tb_adc (
     short_frames = 0;
     forever begin
       @(negedge cs_n);
+      if (!armed) continue;
       words = frame;
       frames++;
       for (int b = 0; b < 32; b++) begin

@@ -153,6 +153,7 @@ module wigeon_tb;
   // RANDOM TIMING
   int  seed = 1;
   int  frames_seen = 0;                      // adc_cs_n falls since power-up
+  bit  reset_applied = 1'b0;                 // rst_n has been driven low once
   bit  jitter = 1'b0;
 
   function automatic real random_ns(real low, real high);
@@ -409,6 +410,7 @@ module wigeon_tb;
   wg_tb_adc u_adc (
     .sclk         (adc_sclk),
     .cs_n         (adc_cs_n),
+    .armed        (reset_applied),
     .frame        (adc_frame),
     .launch_ps    (adc_launch_ps),
     .sdo          (adc_sdo),
@@ -750,6 +752,7 @@ module wigeon_tb;
     #1;
     rst_n = 1'b0;
     trst_n = 1'b0;
+    reset_applied = 1'b1;
     tap_state = TLR;
     repeat (30) @(posedge clk);
     #1 trst_n = 1'b1;
@@ -850,13 +853,16 @@ module wigeon_tb;
     end
   end
 
-  // Counted here, because the ADC model counts in the same time step.
+  // Counted here, because the ADC model counts in the same time step. The
+  // pins are undefined until the first reset, so earlier edges are not frames.
   always @(negedge adc_cs_n) begin
-    if (frames_seen < MAX_FRAMES) begin
-      frame_start[frames_seen] = cycle;
-      frame_time[frames_seen] = $realtime;
+    if (reset_applied) begin
+      if (frames_seen < MAX_FRAMES) begin
+        frame_start[frames_seen] = cycle;
+        frame_time[frames_seen] = $realtime;
+      end
+      frames_seen++;
     end
-    frames_seen++;
   end
 
   task automatic read_vectors(input string name);
