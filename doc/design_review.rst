@@ -100,8 +100,9 @@ First review
    * - R14
      - the size check allows twice the estimated cells
      - not adopted
-     - the ceiling is the size check's margin; the 31,000 target is reached by NUM_BANKS at
-       the first synthesis and the outline is fixed at 52% at RTL freeze
+     - the ceiling is the size check's margin; every NUM_BANKS setting synthesized above
+       the early estimate of about 31,000 logic cells, so the planned size is the one
+       measured at NUM_BANKS = 2 (39,360 in run r09), and the outline was fixed at RTL freeze
      - the cell count of each run record
 
 Second review

@@ -301,6 +301,13 @@ output stays low through SCAN_MODE, MBIST and reset and for two clk cycles
 after them, and the core reset sets the output flops within that time, so
 the pins keep their level when a mode ends.
 
+MBIST asserts the core reset one clk cycle after it holds the outputs. In the
+first cycle of the hold the ADC starts no frame and stops its serial clock,
+and drv_en and the PWM outputs go low through their functional gating, so no
+output flop is reset in a cycle in which it changes. Before this post-freeze
+change the testbench's mode-change check saw a runt on adc_sclk: the MBIST
+hold reset the serial clock flop at the clk edge on which it rose.
+
 Until rst_n is first asserted, the pins show the power-up state of their
 flops, which the chip cannot define. A testbench must ignore the pins (an
 adc_cs_n fall counted as a frame, for example) until then.
