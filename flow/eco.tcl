@@ -235,17 +235,6 @@ proc snapshot {} {
   return $cells
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
 # EXTRACTED TIMING
 extract 5_route
 lappend summary {*}[slack_lines "routed"]
@@ -258,10 +247,6 @@ log_step "extraction"
 # scan inputs and the SPI select against the tree's latency.
 remove_fillers
 set cells_before [snapshot]
-set nets_before {}
-foreach net [$block getNets] {
-  dict set nets_before [$net getName] [net_pins $net]
-}
 
 # Hold cells that earlier stages put on a port path come out first, because
 # removing a buffer during the incremental global route stops it (GRT-0703).
@@ -354,38 +339,26 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Only the nets that the repairs made or changed lose their wires: new nets,
-# nets whose pins changed, and every net on a moved or resized cell. The
-# router cannot read back its own off-grid joins to macro and I/O-cell pins
-# (DRT-1010), so those nets are routed again too. Every other wire, the clock
-# tree included, is kept.
+# Every signal wire is removed and the router starts again from the global
+# route. Routed wires left in place were read back as hundreds of thousands
+# of violations on this router (r08, and again 480,307 in the first
+# optimization pass of an incremental trial on r12), while a full detailed
+# route converges in about half an hour. The port nets, from the I/O cells to
+# the bond pads, keep their wires.
 set cells_after [snapshot]
-set moved {}
+set changed 0
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    dict set moved $name 1
+    incr changed
   }
 }
-set changed [dict size $moved]
 set rewired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} {
-      break
-    }
-    set touched [dict exists $moved [[$iterm getInst] getName]]
-  }
-  if {$touched} {
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
-incr rewired [drop_macro_wires]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
 end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"
