@@ -1327,6 +1327,28 @@ module wigeon_tb;
     #(3000.0);
     expect_read(HA_MBOUT, MARKER, "patched instruction runs after release");
 
+    // Host traffic on bank 1 against the program's six-load bursts
+    // The host words arrive at every phase of the program's round, so some
+    // requests are refused for exactly seven cycles. A hold that comes a
+    // refusal early, or after the request is taken, lengthens a round.
+    host_read(HA_DMEM + 16'd10, word);
+    rounds_before = int'(word);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i < 64; i++) spi_buffer[i] = 32'h3C000000 + 32'(pass << 8) + 32'(i);
+      spi_write_burst(HA_DMEM + 16'd128, 64);
+      spi_read_burst(HA_DMEM + 16'd128, 64);
+      for (int i = 0; i < 64; i++)
+        check_eq(spi_buffer[i], 32'h3C000000 + 32'(pass << 8) + 32'(i), $sformatf("data word %0d beside six-load bursts", 128 + i));
+    end
+    host_write(HA_MBIN, 32'h0000B057);
+    wait_done(20.0, "six-load bursts", word);
+    spi_read_burst(HA_DMEM + 16'd6, 5);
+    check(int'(spi_buffer[4]) > rounds_before + 100,
+          $sformatf("rounds of six-load bursts under host traffic: %0d to %0d", rounds_before, spi_buffer[4]));
+    check(spi_buffer[2] == spi_buffer[0] && spi_buffer[0] > 0 && spi_buffer[0] < 400,
+          $sformatf("round of six-load bursts %0d to %0d cycles under host traffic, no hold wanted", spi_buffer[0], spi_buffer[2]));
+    $display("host: six-load bursts take %0d cycles a round, %0d rounds", spi_buffer[0], spi_buffer[4]);
+
     // Vector program: loads hammer bank 1 while the host works on words 385 + 8k
     core_reset(16);
     wait_ready(20.0, "reset before the hammer program");

@@ -65,4 +65,41 @@ round:
 marker:
     lui t0, 0xCAFE0
     sw t0, MAILBOX_OUT(s3)
-    j marker
+
+# SIX-LOAD BURSTS ON BANK 1
+# A host request that arrives just before a burst is refused for seven cycles,
+# one while the bank clock opens and six for the loads. That is one short of
+# the starvation hold, so host traffic must never lengthen a round. The
+# shortest and longest rounds in cycles go to data words 6 and 8, the round
+# count to word 10. The loop ends when MAILBOX_IN changes.
+    lw s7, MAILBOX_IN(s3)
+    li s8, -1
+    li s9, 0
+    li s10, 0
+burst_round:
+    li t1, 16
+    csrr t2, mcycle
+1:  lw a0, 4(s0)
+    lw a1, 12(s0)
+    lw a2, 20(s0)
+    lw a3, 28(s0)
+    lw a4, 36(s0)
+    lw a5, 44(s0)
+    addi t1, t1, -1
+    bnez t1, 1b
+    csrr t3, mcycle
+    sub t3, t3, t2
+    bgeu t3, s8, 2f
+    mv s8, t3
+2:  bgeu s9, t3, 3f
+    mv s9, t3
+3:  addi s10, s10, 1
+    sw s8, 24(s0)
+    sw s9, 32(s0)
+    sw s10, 40(s0)
+    lw t0, MAILBOX_IN(s3)
+    beq t0, s7, burst_round
+
+    lui t0, DONE
+    sw t0, MAILBOX_OUT(s3)
+4:  j 4b
