@@ -2,10 +2,11 @@
 export CTS_BUF_DISTANCE  := 150
 export HOLD_SLACK_MARGIN := 0.05
 # New nets in the ECO are only estimated until the router has them. The hold
-# margin is twice the route stage's because adc_sdo[0] lost 0.2 ns of hold in
-# shift at fast between r12's repair and its extraction.
+# margin is the route stage's: at 0.1 ns, r13's ECO put in 919 hold buffers
+# for 995 endpoints (mostly scan inputs in shift at fast), and after its
+# antenna repair the router stopped on congested guides (DRT-0352).
 export ECO_SETUP_MARGIN  := 0.15
-export ECO_HOLD_MARGIN   := 0.1
+export ECO_HOLD_MARGIN   := 0.05
 export ECO_HOLD_CELL     := sg13g2_dlygate4sd3_1
 # Macro inputs are buffered above this slew, against their 0.595 ns limit at
 # slow, so that the routed nets keep some margin.
