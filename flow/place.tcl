@@ -116,7 +116,7 @@ foreach macro [$block getInsts] {
     } else {
       set name [$net getName]_capture
       set cell [odb::dbInst_create $block $capture_buffer $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block ${name}_net]
       foreach load $loads {
         $load disconnect
         $load connect $output
@@ -253,7 +253,9 @@ foreach axis {0 1 2 3} {
     set input [$pad findITerm c2p]
     set name [$pad getName]_drive
     set driver [odb::dbInst_create $block $pad_buffer $name]
-    set output [odb::dbNet_create $block $name]
+    # The net must not share the cell's name, or the written netlist declares
+    # one name twice and simulators reject it.
+    set output [odb::dbNet_create $block ${name}_net]
     set gate_net [$input getNet]
     $input disconnect
     $input connect $output

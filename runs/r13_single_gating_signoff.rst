@@ -69,3 +69,20 @@ The incremental reroute that this round first wrote was tried once on r12's
 database and read the kept wires back as 480,307 violations in its first
 optimization pass, as r08's trial did; the ECO reroutes every signal net
 again.
+
+Restart and a naming fault
+--------------------------
+
+The restarted ECO (hold margin 0.05 ns) inserted 141 hold buffers and was
+in detailed routing at the landing. A gate-level power run on the routed
+database, started meanwhile to measure the new clock structure, stopped in
+Verilator::
+
+    %Error: netlist.v:271826:39: Found definition of 'u_pad_pwm1_wh_drive' as a CELL but expected a variable
+
+Placement named each PWM pad buffer and its output net alike, so the written
+netlist declares 24 names twice. Every netlist that sign-off and the project
+scripts simulate from r13's database has the fault, so r13's gate-level,
+power and scan figures cannot be taken. The nets are named with a ``_net``
+suffix from ``flow/place.tcl`` on; the layout must be built again from
+placement to carry it. Nothing of r13 was measured by sign-off.

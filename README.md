@@ -46,9 +46,12 @@ gates' test enable on scan_en in synthesis, 8 pF on spi_miso and tdo). It was
 routed clean from an empty build folder (0 router violations, no overflow,
 clock insertion 3.496 ns and register skew 0.459 ns at slow), but its ECO
 stopped on congested guides after inserting 919 hold buffers (see
-runs/r13_single_gating_signoff.rst). The ECO has been started again with the
-route stage's hold margin; until it and sign-off finish, **the design is not
-signed off**, and the figures below are r12's unless a row names r13.
+runs/r13_single_gating_signoff.rst). The ECO was started again with the
+route stage's hold margin, and a fault was then found in r13's placement: the
+PWM pad buffers and their nets share names, so every netlist written from
+r13's database fails to compile in the simulators. The fix (``flow/place.tcl``)
+needs a new build from placement. **The design is not signed off**, and the
+figures below are r12's unless a row names r13.
 r12 (built by `make signoff` at `45cb513`, recorded with `--record` at
 `d8b3134`) gave SIGNOFF FAIL with 22 checks passed. Open items, with their
 causes and figures, are in `signoff/pending`.
