@@ -73,8 +73,9 @@ again.
 Restart and a naming fault
 --------------------------
 
-The restarted ECO (hold margin 0.05 ns) inserted 141 hold buffers and was
-in detailed routing at the landing. A gate-level power run on the routed
+The restarted ECO (hold margin 0.05 ns) inserted 141 hold buffers, against
+919 at 0.1 ns, and was stopped in detailed routing once the fault below was
+found. A gate-level power run on the routed
 database, started meanwhile to measure the new clock structure, stopped in
 Verilator::
 
