@@ -87,3 +87,7 @@ scripts simulate from r13's database has the fault, so r13's gate-level,
 power and scan figures cannot be taken. The nets are named with a ``_net``
 suffix from ``flow/place.tcl`` on; the layout must be built again from
 placement to carry it. Nothing of r13 was measured by sign-off.
+
+``doc/placement.png`` is r13's placement: the capture registers stand in
+the rows put back in the channels between each pair of macros, under the
+A_DOUT pins. ``doc/layout.png`` is still r12's routed layout.
