@@ -36,8 +36,8 @@ as fixed figures:
   comparison).
 
 All twelve testbench runs pass on the RTL (bench 17 of 17 items), and CI
-passed from a fresh clone with an empty HOME at `59c188d` in 22 minutes
-(mutants 2 of 2 items, coverage 3 of 3).
+passed from a fresh clone with an empty HOME at `59c188d` (22 minutes) and
+at `05674de` (18 minutes), with mutants 2 of 2 items and coverage 3 of 3.
 
 Run r13 is the first layout with these changes and with the rest of this
 round's closure work (capture and PWM registers placed by query, the I/O
