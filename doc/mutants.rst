@@ -112,3 +112,12 @@ has loaded the read data by then, because the write that follows a read
 reaches A_DOUT only after that load. The last March C- operation is a read,
 so the table hands the same output back to the trig unit, which reads the
 table before it uses ``sin_q``.
+
+Later draw
+----------
+
+CI's mutant check on ``59c188d`` (after the one-level clock gating) passed
+with survivors 19, 25 (the dmem0 clock enable above), 30, 99 and 103 (the sine
+table change above). Survivor 99, ``pipe_enable`` stuck at 1 in ``wg_cpu.sv``,
+keeps the pipeline's root gate open. It has not been analysed, and is listed
+here as a weakness until it is.

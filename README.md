@@ -133,7 +133,7 @@ database yet.
 
 | path | contents |
 |---|---|
-| `doc/` | specification, interface note, arithmetic units, design review |
+| `doc/` | specification, interface note, arithmetic units, design review, surviving mutants, hand-off views, integration notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and vector generator |
 | `tb/` | top-level testbench and its generated vectors |
