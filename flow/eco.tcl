@@ -226,6 +226,54 @@ proc delay_endpoints {margin rounds} {
   return $count
 }
 
+# Late clock arrival at the macro's A_CLK against the mean of the flops below
+# the same gate, in ns, for every macro.
+proc macro_clock_offsets {} {
+  sta::worst_slack_cmd max
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set gate [[[$inst findITerm A_CLK] getNet] getFirstOutput]
+    while {[string match sg13g2_buf_* [[[$gate getInst] getMaster] getName]]} {
+      set gate [[[[$gate getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set nets [list [$gate getNet]]
+    set total 0.0
+    set flops 0
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+          continue
+        } elseif {[string match sg13g2_buf_* $master]} {
+          lappend nets [[$load findITerm X] getNet]
+        } elseif {[string match sg13g2_*df* $master]} {
+          set total [expr {$total + [late_clock [$load getName]/CLK]}]
+          incr flops
+        }
+      }
+    }
+    if {$flops} {
+      set offset [expr {([late_clock [$inst getName]/A_CLK] - $total / $flops) * 1e9}]
+      lappend offsets [list [$inst getName] $offset $flops]
+    }
+  }
+  return $offsets
+}
+
+proc late_clock {pin} {
+  set path [sta::vertex_worst_arrival_path [lindex [[sta::find_pin $pin] vertices] 0] max]
+  if {$path eq "NULL"} {
+    error "no clock arrival at $pin"
+  }
+  return [$path arrival]
+}
+
 # Master and placement of every instance, to find what the repairs touch.
 proc snapshot {} {
   set cells {}
@@ -256,6 +304,31 @@ if {[llength $old_cells]} {
 }
 global_route -start_incremental
 
+# MACRO CLOCKS
+# The tree stage hangs each macro's clock pins on a buffer beside a leaf of
+# its gate's tree, balanced on estimated wires. On r13's routed tree imem0's
+# pins arrived 0.144 ns before the mean of its capture flops, against the
+# 0.1 ns that the clock tree report allows, so an early macro gets a buffer
+# stage (sg13g2_buf_4, 0.12 ns in the tree stage's balancing, 0.185 ns on that
+# macro's estimated wire) for each 0.12 ns early, in front of its pins.
+set macro_stage 0.12
+set macro_delays 0
+foreach item [macro_clock_offsets] {
+  lassign $item name offset
+  set stages [expr {int(-$offset / $macro_stage + 0.5)}]
+  set inst [$block findInst $name]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lassign [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getAvgXY] found x y
+    set buffer clkbuf_macro_delay_[incr macro_delays]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name/A_CLK] [sta::find_pin $name/A_BIST_CLK]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    [[$inst findITerm A_CLK] getNet] setSigType CLOCK
+  }
+  if {$stages} {
+    puts [format "%s: clock %+.3f ns from its flops, %d delay stages" $name $offset $stages]
+  }
+}
+
 # Nets that the repairs make or change are estimated from placement, while
 # every other net keeps its extraction. Without an estimate the repairs take
 # new nets as bare pins and sized a long MBIST address net's new buffer at
@@ -265,6 +338,11 @@ foreach corner {slow fast} {
   foreach mode $modes {
     read_spef -corner ${mode}_$corner $build_dir/5_route_$corner.spef
   }
+}
+
+foreach item [macro_clock_offsets] {
+  lassign $item name offset flops
+  lappend summary [format "macro clock %-34s %+.3f ns from its %d flops" $name $offset $flops]
 }
 
 set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
