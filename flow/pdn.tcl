@@ -169,43 +169,77 @@ proc close_gaps {box layer upright net other} {
 }
 
 # A TopVia2 array that fills the box, cuts kept 1 um inside its edges.
+# Where the box covers a TopVia2 via of the net already (pdngen puts one
+# where a core strap crosses the ring), arrays fill the rest of the box
+# around it. One laid over the other puts cuts of the two 0.7 um apart,
+# under the 1.06 um of TV2.b.
 proc add_via {swire box} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
-  lassign $box x0 y0 x1 y1
   set cut [dbu 0.9]
   set pitch [dbu 1.96]
-  set width [expr {$x1 - $x0}]
-  set height [expr {$y1 - $y0}]
-  set columns [expr {($width - [dbu 2.0] - $cut) / $pitch + 1}]
-  set rows [expr {($height - [dbu 2.0] - $cut) / $pitch + 1}]
-  if {$columns < 1 || $rows < 1} {
-    error "no room for a via in $box"
+  set margin [dbu 2.0]
+
+  set pieces [list $box]
+  foreach net_swire [[$swire getNet] getSWires] {
+    foreach wire [$net_swire getWires] {
+      if {![$wire isVia]} continue
+      set via [expr {[$wire getBlockVia] ne "NULL" ? [$wire getBlockVia] : [$wire getTechVia]}]
+      if {[[$via getBottomLayer] getName] ne "TopMetal1" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+      lassign [box_of $wire] vx0 vy0 vx1 vy1
+      set remaining {}
+      foreach piece $pieces {
+        if {![overlaps $piece [list $vx0 $vy0 $vx1 $vy1]]} {
+          lappend remaining $piece
+          continue
+        }
+        lassign $piece x0 y0 x1 y1
+        set middle_x0 [expr {max($x0, $vx0)}]
+        set middle_x1 [expr {min($x1, $vx1)}]
+        lappend remaining [list $x0 $y0 $vx0 $y1] [list $vx1 $y0 $x1 $y1] \
+          [list $middle_x0 $y0 $middle_x1 $vy0] [list $middle_x0 $vy1 $middle_x1 $y1]
+      }
+      set pieces $remaining
+    }
   }
-  set name pad_strap_via_${width}_${height}
-  set via [$block findVia $name]
-  if {$via eq "NULL"} {
-    set via [odb::dbVia_create $block $name]
-    $via setViaGenerateRule [$tech findViaGenerateRule viaTop2Array]
-    set params [$via getViaParams]
-    $params setBottomLayer [$tech findLayer TopMetal1]
-    $params setCutLayer [$tech findLayer TopVia2]
-    $params setTopLayer [$tech findLayer TopMetal2]
-    $params setXCutSize $cut
-    $params setYCutSize $cut
-    $params setXCutSpacing [expr {$pitch - $cut}]
-    $params setYCutSpacing [expr {$pitch - $cut}]
-    $params setNumCutCols $columns
-    $params setNumCutRows $rows
-    set enclosure_x [expr {($width - $columns * $pitch + $pitch - $cut) / 2}]
-    set enclosure_y [expr {($height - $rows * $pitch + $pitch - $cut) / 2}]
-    $params setXBottomEnclosure $enclosure_x
-    $params setYBottomEnclosure $enclosure_y
-    $params setXTopEnclosure $enclosure_x
-    $params setYTopEnclosure $enclosure_y
-    $via setViaParams $params
+
+  set placed 0
+  foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    if {$width < $margin + $cut || $height < $margin + $cut} continue
+    set columns [expr {($width - $margin - $cut) / $pitch + 1}]
+    set rows [expr {($height - $margin - $cut) / $pitch + 1}]
+    set name pad_strap_via_${width}_${height}
+    set via [$block findVia $name]
+    if {$via eq "NULL"} {
+      set via [odb::dbVia_create $block $name]
+      $via setViaGenerateRule [$tech findViaGenerateRule viaTop2Array]
+      set params [$via getViaParams]
+      $params setBottomLayer [$tech findLayer TopMetal1]
+      $params setCutLayer [$tech findLayer TopVia2]
+      $params setTopLayer [$tech findLayer TopMetal2]
+      $params setXCutSize $cut
+      $params setYCutSize $cut
+      $params setXCutSpacing [expr {$pitch - $cut}]
+      $params setYCutSpacing [expr {$pitch - $cut}]
+      $params setNumCutCols $columns
+      $params setNumCutRows $rows
+      set enclosure_x [expr {($width - $columns * $pitch + $pitch - $cut) / 2}]
+      set enclosure_y [expr {($height - $rows * $pitch + $pitch - $cut) / 2}]
+      $params setXBottomEnclosure $enclosure_x
+      $params setYBottomEnclosure $enclosure_y
+      $params setXTopEnclosure $enclosure_x
+      $params setYTopEnclosure $enclosure_y
+      $via setViaParams $params
+    }
+    odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+    incr placed
   }
-  odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  if {!$placed} {
+    error "no room for a via in [lmap coordinate $box {microns $coordinate}]"
+  }
 }
 
 # PAD STRAPS
