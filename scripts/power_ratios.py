@@ -237,12 +237,15 @@ def bench_result(test, name, log):
     return window, verdict
 
 
+# The bench's real variables are left out, because OpenSTA's read_vcd stops
+# on their values (stoll).
 def cut_dump(raw, window_dump, end_ns):
     """Copy the dump up to the end of the window and close it there."""
     with open(raw) as source, open(window_dump, "w") as out:
         header = []
         for line in source:
-            out.write(line)
+            if not line.lstrip().startswith("$var real"):
+                out.write(line)
             header.append(line)
             if "$enddefinitions" in line:
                 break
@@ -252,7 +255,8 @@ def cut_dump(raw, window_dump, end_ns):
         for line in source:
             if line.startswith("#") and int(line[1:]) > end:
                 break
-            out.write(line)
+            if not line.startswith("r"):
+                out.write(line)
         out.write(f"#{end}\n")
     os.remove(raw)
 
