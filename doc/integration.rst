@@ -133,7 +133,7 @@ chain  scan in   scan out
 The other PWM outputs and drv_en stay low in SCAN_MODE and MBIST, and
 adc_cs_n stays high in SCAN_MODE. MBIST runs on all six macros in parallel in about 5,200 clk cycles. A
 macro passes when done is 1 and its fail bit is 0. The status stays readable
-until the next MBIST or rst_n.
+until the next MBIST, SCAN_MODE or rst_n.
 
 Timing at the pins
 ------------------

@@ -259,7 +259,7 @@ while they shift. A run starts when MBIST is loaded by Update-IR; a TAP
 reset never starts one. In SCAN_MODE the SPI target is clocked from clk for scan,
 so it does not answer the host; the host sees TEST in the status byte only
 during MBIST. MBIST takes about 5,200 cycles. Its status stays readable
-until the next MBIST or rst_n. While MBIST runs, host and ADC bank requests
+until the next MBIST, SCAN_MODE or rst_n. While MBIST runs, host and ADC bank requests
 are refused, so host reads return 0 and host writes are dropped.
 
 Where requests meet

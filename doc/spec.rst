@@ -291,6 +291,14 @@ word, address and request toggle are cleared by that complete core reset (not
 by rst_n alone), so no stale or scanned request survives a test mode. What
 each port does during each reset is in the interface note.
 
+SCAN_MODE also holds the system reset, which serves the BIST sequencer, its
+start synchronizer and the registered status levels, and releases it through
+that reset's own synchronizer. This is a post-freeze change. Those flops are on
+the scan chains, and gate-level simulation of the scanned netlist showed them
+keeping shifted values after SCAN_MODE: the sequencer was left busy with no
+state bit set, which held the core in reset until rst_n. The MBIST status
+therefore reads 0 after SCAN_MODE.
+
 The pins that a test mode holds inactive (adc_cs_n high, drv_en and the PWM
 outputs low) are gated by the output of the core reset synchronizer, not by
 SCAN_MODE. This is a post-freeze change, made because gate-level simulation

@@ -70,9 +70,12 @@ module wigeon_core #(
   );
 
   // RESETS
-  // The system reset serves the BIST sequencer and its controls. The core
-  // reset is also held by SCAN_MODE and MBIST and is released through its own
-  // synchronizer when they end. In SCAN_MODE both come from the pin.
+  // The system reset serves the BIST sequencer and its controls. It is also
+  // held by SCAN_MODE, because those flops are on the scan chains and a shifted
+  // sequencer state can hold the core in reset until rst_n. The core reset is
+  // held by SCAN_MODE and MBIST. Both are released through their own
+  // synchronizers when the modes end, and in SCAN_MODE both come from the pin.
+  logic sys_rst_request_n;
   logic sys_rst_sync_n;
   logic sys_rst_n;
   logic core_rst_request_n;
@@ -80,9 +83,11 @@ module wigeon_core #(
   logic core_rst_n;
   logic mbist_hold;
 
+  assign sys_rst_request_n = rst_n & ~scan_mode;
+
   wg_reset_sync u_sys_rst_sync (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (sys_rst_request_n),
     .rst_sync_n (sys_rst_sync_n)
   );
 

@@ -2016,6 +2016,12 @@ module wigeon_tb;
       expect_reset_state($sformatf("SCAN_MODE, request parity %0d", parity));
     end
 
+    // The BIST sequencer's flops are on the scan chains, so leaving SCAN_MODE
+    // must reset them and the status of the last run is gone.
+    tap_ir(IR_MBIST_STATUS, captured);
+    tap_dr(16, 64'd0, value);
+    check_eq(32'(value[15:0]), 32'h0000, "MBIST_STATUS cleared by SCAN_MODE");
+
     // rst_n with every output active
     // The adc_sclk checks restart here, as after a reset, because the test
     // modes above stopped the divider.
