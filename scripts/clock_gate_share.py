@@ -28,6 +28,7 @@ class Cell:
         self.clock_pins = []
         self.storage = None
         self.clock_gate = False
+        self.enable_pins = []
 
     @property
     def passes_clock(self):
@@ -61,6 +62,8 @@ def read_liberty(path):
             function = re.search(r"\bfunction\s*:\s*\"([^\"]+)\"", pin_body)
             if direction and direction.group(1) == "input":
                 cell.inputs.append(pin.group(1))
+                if re.search(r"clock_gate_enable_pin\s*:\s*\"?true", pin_body):
+                    cell.enable_pins.append(pin.group(1))
             elif direction and direction.group(1) == "output":
                 cell.outputs[pin.group(1)] = function.group(1) if function else ""
         cells[cell.name] = cell
@@ -128,6 +131,17 @@ def main():
             bit = module["cells"][name]["connections"][cell.inputs[0]][0]
         return None
 
+    # A gate whose enable is tied high, such as the free-running root gate,
+    # passes every clock edge and saves nothing.
+    def always_on(gate):
+        instance = module["cells"][gate]
+        for pin in library[instance["type"]].enable_pins:
+            bit = instance["connections"][pin][0]
+            tie = drivers.get(bit)
+            if bit != "1" and not (tie and module["cells"][tie[0]]["type"].startswith("sg13g2_tiehi")):
+                return False
+        return bool(library[instance["type"]].enable_pins)
+
     flops = collections.Counter()
     gated = 0
     ungated = collections.defaultdict(collections.Counter)
@@ -139,8 +153,11 @@ def main():
         flops[instance["type"]] += 1
         driver = source(instance["connections"][cell.clock_pins[0]][0])
         driver_type = module["cells"][driver]["type"] if driver else ""
-        if driver_type in library and library[driver_type].clock_gate:
+        if driver_type in library and library[driver_type].clock_gate and not always_on(driver):
             gated += 1
+        elif driver_type in library and library[driver_type].clock_gate:
+            ungated[prefix(name, args.depth)][instance["type"]] += 1
+            roots[f"{driver} ({driver_type}, enable tied high)"] += 1
         else:
             ungated[prefix(name, args.depth)][instance["type"]] += 1
             roots[f"{driver or 'port or constant'} ({driver_type or '-'})"] += 1
