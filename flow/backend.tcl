@@ -12,6 +12,34 @@ proc load_corners {odb {corners {slow fast}}} {
   kit_rc
 }
 
+# HELD CELLS
+# Placement holds the capture and PWM cells FIRM. A repair that resizes one
+# sets it PLACED, and in r14 the route stage's legalizer then took a capture
+# register of imem1 280 um from its macro pin (120 fF on A_DOUT[25]). Each
+# later stage lists them first and holds them again before legalizing.
+proc held_cells {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      lappend held $inst
+    }
+  }
+  return $held
+}
+
+proc hold_again {held} {
+  set restored 0
+  foreach inst $held {
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+      $inst setPlacementStatus FIRM
+      incr restored
+    }
+  }
+  if {$restored} {
+    puts "held cells set FIRM again: $restored"
+  }
+}
+
 proc log_step {step} {
   global started
   puts [format "%-24s %6.1f min" $step [expr {([clock seconds] - $started) / 60.0}]]
@@ -73,6 +101,7 @@ proc route_and_fill {name} {
   set antennas [check_antennas -report_file $report_dir/${name}_antennas_drt.rpt]
   for {set round 1} {$antennas && $round <= 3} {incr round} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+    hold_again $::held
     drop_macro_wires
     detailed_route {*}$route_args
     set antennas [check_antennas -report_file $report_dir/${name}_antennas_final.rpt]

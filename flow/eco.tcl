@@ -36,6 +36,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set ::held [held_cells]
 set started [clock seconds]
 set summary {}
 
@@ -274,6 +275,66 @@ proc late_clock {pin} {
   return [$path arrival]
 }
 
+# Buffers that repair_timing added since the snapshot in series of three or
+# more, each driving only the next.
+proc rebuffer_chains {cells_before} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] && [string match rebuffer* [$inst getName]]} {
+      dict set added [$inst getName] $inst
+    }
+  }
+  set chains {}
+  dict for {name inst} $added {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $added [[$driver getInst] getName]]
+        && [llength [net_sinks [[$driver getInst] findITerm X]]] == 1} {
+      continue
+    }
+    set chain [list $name]
+    set current $inst
+    while 1 {
+      set loads [net_sinks [$current findITerm X]]
+      if {[llength $loads] != 1 || ![dict exists $added [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set current [[lindex $loads 0] getInst]
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= 3} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+proc net_sinks {output} {
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# repair_timing strings buffers of one load each on side paths, which the
+# estimate of new nets prices too low. In r14 chains of 33, 18 and 6
+# sg13g2_buf_1 passed at +0.153 ns and missed by 1.118 ns once rerouted. They
+# come out again, and the setup repair that follows adds no buffers.
+proc drop_rebuffer_chains {cells_before} {
+  set chains [rebuffer_chains $cells_before]
+  set names [concat {*}$chains]
+  if {![llength $names]} {
+    return 0
+  }
+  puts "rebuffer chains removed: [lmap chain $chains {llength $chain}] buffers"
+  remove_buffers {*}$names
+  repair_timing -setup -skip_buffering -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
+  return [llength $names]
+}
+
 # Master and placement of every instance, to find what the repairs touch.
 proc snapshot {} {
   set cells {}
@@ -309,16 +370,19 @@ global_route -start_incremental
 # its gate's tree, balanced on estimated wires. On r13's routed tree imem0's
 # pins arrived 0.144 ns before the mean of its capture flops, against the
 # 0.1 ns that the clock tree report allows, so an early macro gets a buffer
-# stage (sg13g2_buf_4, 0.12 ns in the tree stage's balancing, 0.185 ns on that
-# macro's estimated wire) for each 0.12 ns early, in front of its pins.
+# stage (sg13g2_buf_4, 0.12 ns in the tree stage's balancing) for each
+# 0.12 ns early, beside its pins. Placed at the macro buffer instead, 330 um
+# away, the stage drove that wire itself and came 0.151 ns late in r14.
 set macro_stage 0.12
 set macro_delays 0
 foreach item [macro_clock_offsets] {
   lassign $item name offset
   set stages [expr {int(-$offset / $macro_stage + 0.5)}]
   set inst [$block findInst $name]
+  set box [$inst getBBox]
+  lassign [[$inst findITerm A_CLK] getAvgXY] found x y
+  set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [dbu 4] : [$box yMax] + [dbu 4]}]
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    lassign [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getAvgXY] found x y
     set buffer clkbuf_macro_delay_[incr macro_delays]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name/A_CLK] [sta::find_pin $name/A_BIST_CLK]] \
       -location [list [microns $x] [microns $y]] -buffer_name $buffer -net_name ${buffer}_net
@@ -353,6 +417,7 @@ buffer_macro_inputs
 log_step "repair_design"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
+set chain_buffers [drop_rebuffer_chains $cells_before]
 log_step "setup repair"
 
 # HOLD REPAIR
@@ -395,6 +460,8 @@ if {[llength $misplaced]} {
 log_step "hold repair"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
+incr chain_buffers [drop_rebuffer_chains $cells_before]
+lappend summary [format "buffers in rebuffer chains removed %d" $chain_buffers]
 lappend summary {*}[slack_lines "repaired"]
 log_step "timing repair"
 
@@ -411,6 +478,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+hold_again $::held
 detailed_placement
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
@@ -422,21 +490,41 @@ check_placement -verbose
 # of violations on this router (r08, and again 480,307 in the first
 # optimization pass of an incremental trial on r12), while a full detailed
 # route converges in about half an hour. The port nets, from the I/O cells to
-# the bond pads, keep their wires.
+# the bond pads, keep their wires. So do the clock nets whose cells the ECO
+# left alone and that reach no macro or I/O cell: rerouted in r14, they moved
+# the clock arrivals enough to turn +0.051 ns of hold in shift into -0.195 ns.
 set cells_after [snapshot]
-set changed 0
+set changed {}
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    incr changed
+    dict set changed $name 1
   }
 }
 set rewired 0
+set clock_kept 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} {
+    continue
   }
+  if {[$net getSigType] eq "CLOCK"} {
+    set keep 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $changed [$inst getName]] || ![string match CORE* [[$inst getMaster] getType]]} {
+        set keep 0
+        break
+      }
+    }
+    if {$keep} {
+      incr clock_kept
+      continue
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
 }
+set changed [dict size $changed]
+lappend summary [format "clock nets kept %d" $clock_kept]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
 end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"

@@ -9,6 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set ::held [held_cells]
 set started [clock seconds]
 set summary {}
 
@@ -54,6 +55,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   log_step "global route repair_design"
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  hold_again $::held
   detailed_placement
   end_incremental_route $report_dir/route_congestion_repair.rpt
   estimate_parasitics -global_routing
