@@ -9,9 +9,11 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODES
-# BIST mode holds the MBIST instruction current and SCAN_MODE off, so the SPI
-# clock mux stays on spi_sck and the macros run from their BIST ports.
+# BIST mode holds the MBIST instruction current and SCAN_MODE and the
+# scan-out select off, so the SPI clock mux stays on spi_sck and the macros
+# run from their BIST ports.
 set_case_analysis 0 [register_output u_core.u_tap.scan_mode]
+set_case_analysis 0 [register_output u_core.scan_select]
 set_case_analysis 1 [register_output u_core.u_tap.mbist_mode]
 
 # BOARD

@@ -9,9 +9,11 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODES
-# Functional mode holds both TAP mode registers at zero, which keeps the SPI
-# clock mux on spi_sck and every clock gate under its functional enable.
+# Functional mode holds both TAP mode registers and the scan-out select at
+# zero, which keeps the SPI clock mux on spi_sck, every clock gate under its
+# functional enable and the PWM pins on their function.
 set_case_analysis 0 [register_output u_core.u_tap.scan_mode]
+set_case_analysis 0 [register_output u_core.scan_select]
 set_case_analysis 0 [register_output u_core.u_tap.mbist_mode]
 
 # BOARD

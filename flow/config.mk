@@ -46,7 +46,7 @@ export CLOCK_GATE_CELL := sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS := 4
 # Inferred gates take the core side of the scan_en pad as their test enable.
 export SYNTH_TEST_ENABLE_NET := core_scan_en
-export SYNTH_KEEP_NETS := u_core.u_tap.scan_mode u_core.u_tap.mbist_mode
+export SYNTH_KEEP_NETS := u_core.u_tap.scan_mode u_core.u_tap.mbist_mode u_core.scan_select
 export TIEHI_CELL      := sg13g2_tiehi L_HI
 export TIELO_CELL      := sg13g2_tielo L_LO
 

@@ -17,8 +17,9 @@ hierarchy -check -top $::env(DESIGN_NAME)
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # NAMES
-# The constraints name the TAP's mode registers by their output nets, so those
-# nets keep their RTL names when their aliases are merged.
+# The constraints name the TAP's mode registers and the scan-out select by
+# their output nets, so those nets keep their RTL names when their aliases are
+# merged.
 foreach name $::env(SYNTH_KEEP_NETS) {
   if {[llength [split [string trim [tee -q -s result.string select -list w:$name]] "\n"]] != 1} {
     error "no net $name to keep"

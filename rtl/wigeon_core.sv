@@ -494,6 +494,7 @@ module wigeon_core #(
   localparam int SCAN_CHAINS = 8;
 
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic                   scan_select;
 
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
     (* keep *) sg13g2_buf_1 u_scan_out (
@@ -502,6 +503,19 @@ module wigeon_core #(
     );
   end
 
+  // The pins change over to the chains on a clk edge, from SCAN_MODE taken
+  // through a synchronizer. The core runs in SCAN_MODE with scan_en low, so a
+  // pin switched by the TCK edge would pass a chain end that changes at the
+  // next clk edge, a runt. trst_n clears the select as it clears SCAN_MODE,
+  // and rst_n does not, because rst_n is pulsed during a scan test. Both
+  // flops are kept off the chains.
+  wg_sync u_scan_select_sync (
+    .clk   (clk),
+    .rst_n (trst_n),
+    .d     (scan_mode),
+    .q     (scan_select)
+  );
+
   // The output flops sit on the chains, so the pins are held inactive while
   // they shift, which keeps both switches of a half-bridge off. The hold is
   // core_rst_sync_n and not SCAN_MODE, because SCAN_MODE falls before the core
@@ -509,7 +523,7 @@ module wigeon_core #(
   // a moment. Only the high sides of phases U and V carry scan data.
   always_comb begin
     pwm = pwm_function & {24{core_rst_sync_n}};
-    if (scan_mode) begin
+    if (scan_select) begin
       pwm[0]  = scan_out[0];
       pwm[2]  = scan_out[1];
       pwm[6]  = scan_out[2];
