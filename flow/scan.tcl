@@ -4,8 +4,10 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # KEPT OFF THE CHAINS
-# The TAP's flops and both stages of every reset synchronizer stay plain. A
-# reset synchronizer is found by its first stage, whose D is tied high.
+# The TAP's flops, both stages of every reset synchronizer and both stages of
+# the scan-out select stay plain. A reset synchronizer is found by its first
+# stage, whose D is tied high. The select is found from its output net, and a
+# select that shifted would switch the PWM pins away from the chains.
 set kept {}
 foreach cell [all_registers -clock tck -cells] {
   dict set kept [get_name $cell] tap
@@ -22,6 +24,29 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+
+# SCAN-OUT SELECT
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  error "no driver on [$net getName]"
+}
+
+set select_net [$block findNet u_core.scan_select]
+if {$select_net eq "NULL"} {
+  error "no net u_core.scan_select"
+}
+set select_last [driver $select_net]
+set select_first [driver [[$select_last findITerm D] getNet]]
+foreach stage [list $select_last $select_first] {
+  if {![string match sg13g2_df* [[$stage getMaster] getName]]} {
+    error "scan-out select stage [$stage getName] is no flop"
+  }
+  dict set kept [$stage getName] select
 }
 set kept_cells [get_cells [dict keys $kept]]
 puts "kept off the chains: [llength $kept_cells]"
