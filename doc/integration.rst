@@ -113,9 +113,13 @@ MBIST_STATUS  0110  16-bit status: bit 0 done, bit 1 busy, bits 2 - 7 fail of im
 BYPASS        1111  all other codes too
 ============  ====  ==================================================================
 
-Every flop except the TAP's and the reset synchronizers' is on one of eight
-scan chains (526 or 527 flops each in run r06). For scan, load SCAN_MODE, hold rst_n high
+Every flop except the TAP's, the reset synchronizers' and the scan-out
+select's is on one of eight scan chains (526 or 527 flops each in run r06). For scan, load SCAN_MODE, hold rst_n high
 and spi_cs_n low, drive scan_en high and shift at a 40 ns clk period.
+The scan-out pins below follow SCAN_MODE two to three clk cycles after
+Update-IR, when it is set and when it is cleared, so clk must run and
+shifting must wait at least three clk cycles after Update-IR. trst_n returns
+them to the PWM outputs at once.
 
 =====  ========  ========
 chain  scan in   scan out

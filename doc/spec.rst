@@ -282,7 +282,7 @@ rst_n      core domain, SPI-side      16 clk periods   core: two-flop synchroniz
            request registers                           SPI side: two SCK edges
 spi_cs_n   SPI frame logic            4 clk periods    immediate (next SCK edge)
 (high)                                between frames
-trst_n     TAP                        2 tck periods    immediate
+trst_n     TAP, scan-out select       2 tck periods    immediate
 =========  =========================  ===============  ====================================
 
 The core domain reset is also asserted while the TAP holds SCAN_MODE or MBIST.
@@ -308,6 +308,16 @@ flops, which still hold scanned values at that moment. The synchronizer
 output stays low through SCAN_MODE, MBIST and reset and for two clk cycles
 after them, and the core reset sets the output flops within that time, so
 the pins keep their level when a mode ends.
+
+The scan-out pins are switched by a copy of SCAN_MODE taken into clk through
+a ``wg_sync`` pair, and no longer by the TAP register itself. This is a
+post-freeze change, made because gate-level simulation of the stitched
+netlist showed pwm1_uh taking its chain's last flop at the Update-IR edge of
+TCK and changing 1.712 ns later, at the next clk edge (tap_bist, every seed).
+The core runs in SCAN_MODE while scan_en is low, so the chain ends change on
+clk. The select now changes on a clk edge as well, the same edge on which
+the chain ends change. trst_n clears the select together with SCAN_MODE. rst_n does not, because it is
+pulsed during a scan test.
 
 MBIST asserts the core reset one clk cycle after it holds the outputs. In the
 first cycle of the hold the ADC starts no frame and stops its serial clock,
@@ -464,11 +474,14 @@ which is 1.6% (17 mV at 1.08 V) at the full-load power that sign-off measures.
 Test
 ----
 
-Every flop except the TAP's and the reset synchronizers' is on one of eight
-scan chains of about 550 flops, stitched by location. No chain ends on a
-synchronizer's first stage. In test mode the eight encoder inputs carry
-scan_in[7:0] and pwm0_uh, pwm0_vh, pwm1_uh, pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh
-and pwm3_vh carry scan_out[7:0]. Clock gates use the test-enable cell
+Every flop except the TAP's, the reset synchronizers' and the two of the
+scan-out select is on one of eight scan chains of about 550 flops, stitched
+by location. No chain ends on a synchronizer's first stage. In test mode the
+eight encoder inputs carry scan_in[7:0] and pwm0_uh, pwm0_vh, pwm1_uh,
+pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh and pwm3_vh carry scan_out[7:0]. SCAN_MODE
+takes effect at these pins two to three clk cycles after Update-IR, on entry
+and on exit, so a scan test starts to shift no earlier than three clk cycles
+after Update-IR. Clock gates use the test-enable cell
 (sg13g2_slgcp_1). The RTL's unit and macro gates take the SCAN_MODE bit as
 their test enable. The gates that synthesis infers take scan_en, so that in
 SCAN_MODE with scan_en low they follow their enables as the RTL's enable
