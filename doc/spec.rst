@@ -604,3 +604,29 @@ standard cells, % of full    100        64.60     49.95
 
 Both ratios miss their limits in r12. The clock network alone is 2.79 mW of
 idle's 3.73 mW, and the PWM, capture and ADC flops run in every workload.
+
+With one level of gating and the back-to-back full load, the figures on the
+routed database of run r13 (the RTL of r14, with r13's 24 misnamed PWM buffer
+nets renamed) are as follows, in mW. Macro, pad and total power are given for
+the same windows.
+
+===========================  =========  ========  =====
+r13 routed, slow corner      full load  one axis  idle
+===========================  =========  ========  =====
+clock tree buffers           7.333      3.305     2.983
+clock tree delay buffers     0.900      0.259     0.210
+clock gates                  0.253      0.194     0.190
+flops                        5.298      1.157     0.820
+logic                        5.218      0.463     0.085
+standard-cell leakage        0.051      0.051     0.050
+standard cells               19.052     5.429     4.339
+SRAMs, with leakage          3.510      0.013     0.006
+pads                         1.620      1.520     1.590
+total                        24.200     6.960     5.930
+standard cells, % of full    100        28.49     22.77
+===========================  =========  ========  =====
+
+One axis meets its limit and idle does not. In idle the clock trunk from the
+pad to the 147 root gates and the free-running gate's tree, which reaches
+198 flops spread over the core, draw 3.14 mW between them, mostly in
+sg13g2_buf_16 cells.

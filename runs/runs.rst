@@ -22,6 +22,8 @@ r10    721729c    routed      -0.338       -1.948    +0.035    0           see r
 r11    5a9f1ae    routed      -0.320 (c)   -         -0.095    0           not read      656,374    corner-scaled ECO, pilot
 r12    45cb513    routed      -0.324 (c)   -         -0.129    0           clean         656,374    pad rails joined, recorded
 r13    948c5b9    routed (d)  -0.091 (e)   -         -0.087    0           0 (router)    656,884    one gating level; ECO stopped
+r14    913a22f    routed (f)  -0.919       -         -0.172    0           120 TV2.b     656,884    closure changes measured
+r15    1c90a15    routing     -            -         -         -           -             656,884    stopped (RTL fault found)
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -29,7 +31,9 @@ banks. (b) The RTL of a04d5c4 with the tie-cell step of 6f99d6a alone.
 (c) An output path (spi_cs_n to spi_miso); setup between registers is met.
 (d) Moved to ``59c188d`` during routing; the ECO stopped on congested guides
 and was started again at ``12bb823``. (e) Global route after repair, on the
-router's estimate; r13 has no extracted figures yet.
+router's estimate; r13 has no extracted figures yet. (f) Moved before the
+ECO to ``f892138``, with the power script's dump fix on top (commit ``1976470`` of
+the clone).
 
 Cell area is that of the placed standard cells in um2. Each run that decided
 something has a record under its name; r04 and r05 share one.

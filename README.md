@@ -10,80 +10,87 @@ program macros, two data banks and two coefficient tables, inside a ring of
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed chip of run r12: the coefficient tables along
+The picture shows the routed chip of run r14: the coefficient tables along
 the north edge, the program macros facing each other at the east edge, the
 two data banks face to face in the south-east corner, the logic to the west
 of them, the core ring, and the pad ring with its bond pads.
 
 ## Status
 
+**The design is not signed off.** The figures below come from run r14
+(`make signoff` from an empty build folder at `913a22f`, moved before its
+ECO to `f892138` with the power script's dump fix of `b0d22ac` on top; see
+runs/r14_closure_signoff.rst), which ended in SIGNOFF FAIL: 20 checks passed; equiv and grid failed only
+on their stale pending rows (both now pass), drc failed on the strap-bridge
+vias, and gatesim, rtl, routing, slack and electrical are open. Open items,
+with their causes and figures, are in `signoff/pending`. Fixes committed
+after r14, none of them yet measured by a run:
+
+- the ECO removes chains of rebuffer cells after setup repair, keeps the
+  wires of clock nets that it did not change, and places the macro clock
+  stage beside the macro's pins; route and ECO hold the placed capture and
+  PWM cells FIRM again before legalizing (`7d90776`);
+- the power grid's strap bridges lay their TopVia2 arrays beside pdngen's
+  vias on the inner VSS ring (`27368bc`, DRC TV2.b);
+- SCAN_MODE holds the system reset too, so the BIST sequencer keeps no
+  scanned state after the mode (`a04cfeb`, gate-level tap_bist);
+- the scan-out pins are switched by SCAN_MODE synchronized to clk, so they
+  change only at clk edges (`3333fb2`); gate-level simulation of a placed
+  netlist with it passed all 24 runs from every start state;
+- the gated-share check counts a gate whose enable is tied high as no gate
+  (`a57a7df`).
+
 The RTL was frozen at commit `209917f`. Changes since then each have a
 reason from a report or a failing check, and the outline stays the frozen
-one (core 1,338.24 x 1,338.12 um, die 2,200 um), now given to the floorplan
-as fixed figures:
+one (core 1,338.24 x 1,338.12 um, die 2,200 um), given to the floorplan as
+fixed figures:
 
 - adc_cs_n, drv_en and the PWM pins are held inactive by the core reset
   synchronizer's output, so no pin glitches where SCAN_MODE ends (gate-level
   tap_bist on r10 and r12);
-- MBIST takes the core reset one cycle after it holds the outputs, so no output
-  flop is reset in the cycle it changes (the testbench's mode-change check
-  found a runt on adc_sclk);
-- every register sits exactly one clock gate below the root: gates inferred
-  below a unit gate are folded into it, and the always-running logic has a root
-  gate of its own (r12's power report, where balancing delay chains drew
-  1.461 mW of 3.727 mW in idle);
+- MBIST takes the core reset one cycle after it holds the outputs (the
+  testbench's mode-change check found a runt on adc_sclk);
+- every register sits exactly one clock gate below the root (r12's power
+  report, where balancing delay chains drew 1.461 mW of 3.727 mW in idle);
 - the divider's special-case register keeps its two RTL bits (sign-off's RTL
-  comparison).
+  comparison);
+- SCAN_MODE holds the system reset, and the scan-out pins follow SCAN_MODE
+  through a synchronizer on clk (gate-level tap_bist on r13 and r14).
 
-All twelve testbench runs pass on the RTL (bench 17 of 17 items), and CI
-passed from a fresh clone with an empty HOME at `59c188d` (22 minutes) and
-at `05674de` (18 minutes), with mutants 2 of 2 items and coverage 3 of 3.
-
-Run r13 is the first layout with these changes and with the rest of this
-round's closure work (capture and PWM registers placed by query, the I/O
-supplies given pins on their pads, every pad strap landed, the inferred
-gates' test enable on scan_en in synthesis, 8 pF on spi_miso and tdo). It was
-routed clean from an empty build folder (0 router violations, no overflow,
-clock insertion 3.496 ns and register skew 0.459 ns at slow), but its ECO
-stopped on congested guides after inserting 919 hold buffers (see
-runs/r13_single_gating_signoff.rst). The ECO was started again with the
-route stage's hold margin, and a fault was then found in r13's placement: the
-PWM pad buffers and their nets share names, so every netlist written from
-r13's database fails to compile in the simulators. The fix (``flow/place.tcl``)
-needs a new build from placement. **The design is not signed off**, and the
-figures below are r12's unless a row names r13.
-r12 (built by `make signoff` at `45cb513`, recorded with `--record` at
-`d8b3134`) gave SIGNOFF FAIL with 22 checks passed. Open items, with their
-causes and figures, are in `signoff/pending`.
+All twelve testbench runs pass on the RTL (bench 17 of 17 items in r14's
+sign-off), and CI passed from a fresh clone with an empty HOME at `59c188d`
+(22 minutes) and at `05674de` (18 minutes), with mutants 2 of 2 items and
+coverage 3 of 3.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period, at the pins) | bench `test=workload` | met on RTL and final netlist |
+| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period, at the pins) | bench `test=workload` | met on RTL and both netlists |
 | one-axis loop | (no limit) | 208 cycles | bench `test=partial` | measured |
-| testbench | every run passes | 12 of 12 runs pass on RTL; at gate level workload, partial and motor fail from all-ones registers, tap_bist at every seed | bench, gatesim | open at gate level |
-| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | `--only coverage`, in CI | met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30, 17 of 20 (four survivors listed in the r12 record) | sign-off mutants | met |
-| clock crossings | every crossing listed with its scheme | 15 of 15 items | sign-off crossings | met |
-| equivalence | synthesis netlist equals the RTL, final equals synthesis | 3,206 of 4,287 registers differ between final and synthesised netlists with SCAN_MODE free | sign-off equiv | open |
-| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2), 51.78% (527,069 um2 of cells, 400,117 um2 of macros); die 2,200 um square | r13 | met |
-| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | met between registers in every mode; output spi_cs_n to spi_miso -0.324 ns in func and bist | sign-off slack | open |
-| hold | 50 ps uncertainty, slow and fast | met except adc_sdo[0] to an ADC lane register in shift, -0.129 ns at fast and -0.037 ns at typical | sign-off slack | open |
-| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | constrained; the output setup from spi_cs_n to spi_miso misses by 0.324 ns; PWM pins at most 10.41 ns from the clk pad (slow) | sign-off, `scripts/pwm_matching.tcl` | open (spi_miso) |
-| PWM matching | six outputs of an axis within 1.5 ns | axis 2 at slow 1.730 ns over both edges (rise 1.324, fall 0.509 ns); met at typical and fast | `scripts/pwm_matching.tcl` | open |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns | r13 after routing, before the ECO: 3.496 ns and 0.459 ns, one macro BIST clock 0.144 ns before its flops (limit 0.1 ns). r12: 3.323 ns and 0.450 ns over flops and macro pins (func, slow, capacitance times 1.12 as sign-off takes it); shift 3.331 and 0.459 ns; macros within 0.046 ns of their flops | `scripts/clock_tree_report.py` | met |
-| clock-pin slew | 150 ps at typical | 110.6 ps at most over 4,281 pins | sign-off clocks | met |
-| electrical | Liberty and SDC slew, capacitance, fan-out | tri-state pads 10.25 pF against 10 pF tables; SRAM A_DOUT up to 145 fF against 64 fF; 7 macro input pins up to 0.602 ns against 0.595 ns | sign-off electrical | open |
-| idle and one-axis power | at most 15% and 45% of full load | one axis 64.60% and idle 49.95% of 7.461 mW (standard cells, slow, gate-level activity) | `scripts/power_ratios.py` | open |
-| clock-gated flops | at least 90% | 98.18% (4,203 of 4,281 flops; r12: 93.58%) | `scripts/clock_gate_share.py` on r13's synthesis | met |
-| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` | met |
-| static IR drop | at most 2% per rail at 1.25 times full-load power | 0.141% (1.52 mV) at sign-off's full-load power of 11.68 mW, against 1.6% there | sign-off ir | met |
-| per-workload IR | figures for each workload, fed at the ten core pads | worst drop 0.190% (VDD) and 0.178% (VSS) at full load, 0.164%/0.155% one axis, 0.155%/0.150% idle; 0.238% and 0.222% at 1.25 times full load | `scripts/workload_ir.py` | met |
-| reset X check | no control output unknown after reset | no unknown output (r13 synthesis) | `scripts/reset_xcheck.py` | met |
-| scan | eight chains, stitched by location | 8 chains; shift simulation through every chain of the final netlist with no mismatch | `scripts/scan_shift.py` | met |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,433 shapes | `scripts/tm2_spacing.py` | met |
-| antennas | ratio at most 200 | no net over | sign-off antenna | met |
-| LVS | no error | 24 of 24 items | sign-off lvs | met |
-| DRC | no marker, density on | no marker, extra rules included (893 Pad.fR markers where the kit's bond pads meet its I/O cells, inside black boxes, are not counted) | sign-off drc | met |
+| testbench | every run passes | 12 of 12 runs on RTL and on the synthesised netlist from every start state; on the final netlist tap_bist fails from every start state, the other 11 pass | r14 bench, gatesim | open at gate level |
+| coverage | 90% of lines and branches | 3 of 3 items | r14 sign-off coverage | met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 2 of 2 items | r14 sign-off mutants | met |
+| clock crossings | every crossing listed with its scheme | 15 of 15 items | r14 sign-off crossings | met |
+| equivalence | synthesis netlist equals the RTL, final equals synthesis | final equals synthesis (6 of 7 items, the seventh the stale pending row); 32 of 4,279 registers (s2_result) differ from the RTL | r14 sign-off equiv, rtl | open (rtl) |
+| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2), 51.78% (527,069 um2 of cells, 400,117 um2 of macros); die 2,200 um square | r14 | met |
+| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | -0.919 ns in func and bist (a chain of 33 buffers from the ECO); output pwm3_wh -0.069 ns | r14 sign-off slack | open |
+| hold | 50 ps uncertainty, slow and fast | -0.172 ns in shift at fast (scan input to a QEI synchronizer) | r14 sign-off slack | open |
+| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | spi_miso met (r12's -0.324 ns gone); PWM pins at most 11.64 ns from the clk pad at slow, pwm3_wh 0.069 ns late | r14 sign-off, `scripts/pwm_matching.tcl` | open (PWM) |
+| PWM matching | six outputs of an axis within 1.5 ns | axes 1, 2, 3 at 1.520, 1.631, 1.707 ns at slow, set by the core reset hold; met at typical and fast | `scripts/pwm_matching.tcl` on r14 | open |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 3.496 ns and 0.468 ns (func, slow, capacitance times 1.12); imem0's clock 0.151 ns after its flops | `scripts/clock_tree_report.py` on r14 | open (macro) |
+| clock-pin slew | 150 ps at typical | 30 of 30 items | r14 sign-off clocks | met |
+| electrical | Liberty and SDC slew, capacitance, fan-out | imem1 A_DOUT[25] 119.9 fF against 64 fF; two pins at 2.524 ns against 2.507 ns | r14 sign-off electrical | open |
+| idle and one-axis power | at most 15% and 45% of full load | one axis 28.49% and idle 22.77% of 19.052 mW (standard cells, slow, gate-level activity), measured on r13's routed database (r14's RTL, 24 nets renamed); r14's own run not finished | `scripts/power_ratios.py` | open (idle) |
+| clock-gated flops | at least 90% | 93.55% (4,005 of 4,281 flops, the free-running gate's 198 counted as ungated) | `scripts/clock_gate_share.py` on r14's synthesis | met |
+| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r14 | met |
+| static IR drop | at most 2% per rail at 1.25 times full-load power | 2 of 2 items | r14 sign-off ir | met |
+| per-workload IR | figures for each workload, fed at the ten core pads | not measured on r14 (it follows the power run); r12: worst 0.190% (VDD) and 0.178% (VSS) at full load | `scripts/workload_ir.py` | open |
+| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r14's synthesis | met |
+| scan | eight chains, stitched by location | 8 chains of 526 to 527 flops; shift simulation through every chain of the final netlist with no mismatch | `scripts/scan_shift.py` on r14 | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,555 shapes | `scripts/tm2_spacing.py` on r14 | met |
+| antennas | ratio at most 200 | 1 of 1 items | r14 sign-off antenna | met |
+| LVS | no error | 24 of 24 items | r14 sign-off lvs | met |
+| DRC | no marker, density on | 120 TV2.b markers at the strap bridges on the inner VSS ring (main deck; Pad.fR markers inside the kit's pad cells not counted) | r14 sign-off drc | open |
+| power grid | every supply net fed and connected | passes (IOVDD and IOVSS have pins on their pads); the stale pending row fails | r14 sign-off grid | met |
 
 Open items and their figures are listed in `signoff/pending`.
 
@@ -126,8 +133,8 @@ read. Every call rebuilds all views (about five minutes). See
 | `wigeon_{slow,typ,fast}.spef` | parasitics at each corner |
 | `constraints/` | func, shift and bist SDC as sign-off reads them |
 
-It passed on r12's database; it has not run on r13, which has no final
-database yet.
+It passed on r14's database (320 s, every view read back; the timing
+views agree with the netlist on all 27 output arcs within 0.02 ns).
 
 ## Layout of the repository
 
