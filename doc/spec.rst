@@ -415,6 +415,19 @@ tree and not at its leaves. Their enables come straight from a flop set one
 cycle ahead, so the short time between the trunk's arrival and the gate's edge
 holds only a local wire.
 
+The trunk from the pad to the gates and the tree of the free-running gate
+switch in idle, so both are kept small. The trunk need not be balanced,
+because the chains behind the gates even out their arrivals anyway. The gates
+stay where placement put them, and the trunk groups them by location, at most
+eight within 300 um, with a buffer at the centre of each group, and so on
+level by level up to one buffer. The free-running gate takes its clock from
+the pad buffer ahead of the trunk, because its flops span the core and its
+tree is the deepest. Each gate's tree has its root buffer beside the gate. The
+buffers of both always-running parts are the smallest that keep the slew at
+their loads within 0.15 ns at the slow corner. In r14 the tree builder's
+balanced trunk took 65 sg13g2_buf_16 to reach the 147 gates, and drew
+1.58 mW of idle's 4.34 mW.
+
 A gate with few flops has a shallower tree than one with hundreds, and its
 branch is delayed to meet the latest flop by a chain of buffers behind the
 gate. Each tree first gets one chain at its root, as long as the least that

@@ -1,5 +1,10 @@
 # CLOCK TREE, ROUTING AND GDS
 export CTS_BUF_DISTANCE  := 150
+# Slow-corner slew at the loads of the always-running clock buffers, against
+# sign-off's 150 ps at typical on clock pins.
+export ALWAYS_SLEW       := 0.15
+export TRUNK_LEAF_SPAN   := 300
+export TRUNK_REPEAT      := 600
 export HOLD_SLACK_MARGIN := 0.05
 # New nets in the ECO are only estimated until the router has them. The hold
 # margin is the route stage's: at 0.1 ns, r13's ECO put in 919 hold buffers
@@ -27,7 +32,7 @@ export GDS_FILES         := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(IO_DIR)/gds/
                             $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
 CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER TNS_END_PERCENT \
-              SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE CLOCK_GATE_CELL
+              SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE ALWAYS_SLEW TRUNK_LEAF_SPAN TRUNK_REPEAT CLOCK_GATE_CELL
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
               ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ECO_VARS   := $(ROUTE_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW \

@@ -42,6 +42,10 @@ proc insert_stage {net loads master name x y {type CLOCK}} {
   return $buffer
 }
 
+proc is_buffer {iterm} {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -104,23 +108,125 @@ proc clock_nets {nets} {
   return [lsort -unique $found]
 }
 
+# GATE TRUNK
+# The gates' arrivals need not match, since every branch is delayed behind its
+# gate anyway, so the trunk is a plain cluster tree and not the tree builder's
+# H-tree, which took 65 sg13g2_buf_16 to reach the 147 gates. Groups of up to
+# eight loads are split by location, each with a buffer at its centre, level by
+# level up to one buffer, which the pad buffer drives across the core. Only
+# the buffers next to the gates drive clock pins, so only their groups are
+# held within TRUNK_LEAF_SPAN (width and height).
+proc split_loads {items size span} {
+  set count [llength $items]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set parts [expr {max(2, ($count + $size - 1) / $size)}]
+  set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
+    [split_loads [lrange $sorted $first end] $size $span]]
+}
+
+# The free-running gate's flops span the core, so its tree is the deepest.
+# Its gate takes the clock straight from the pad buffer, ahead of the trunk.
+set free_gate [$block findInst u_core.u_cg_free.u_cell]
+set loads [lsearch -all -inline -not -exact $root_gates [$free_gate findITerm CLK]]
+set trunk_count 0
+set span [dbu $::env(TRUNK_LEAF_SPAN)]
+while {[llength $loads] > 1} {
+  set items [lmap iterm $loads {concat [list $iterm] [[$iterm getInst] getLocation]}]
+  set loads {}
+  foreach group [split_loads $items 8 $span] {
+    if {[llength $group] == 1 && [is_buffer [lindex $group 0 0]]} {
+      lappend loads [lindex $group 0 0]
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set buffer [insert_stage $root_net [lmap item $group {lindex $item 0}] sg13g2_buf_8 clkbuf_trunk_[incr trunk_count] $x $y]
+    lappend loads [$buffer findITerm A]
+  }
+  set span [dbu 1e6]
+}
+
+# Pad buffer to the top of the trunk and to the free-running gate, with a
+# repeater every TRUNK_REPEAT on the way, and a buffer beside that gate, so
+# that its clock pin sees a sharp edge.
+proc repeat_wire {net load name_prefix} {
+  global trunk_count
+  lassign [[[$net getFirstOutput] getInst] getLocation] from_x from_y
+  lassign [[$load getInst] getLocation] to_x to_y
+  set stages [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / [dbu $::env(TRUNK_REPEAT)]}]
+  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set buffer [insert_stage $net [list $load] sg13g2_buf_8 ${name_prefix}[incr trunk_count] \
+      [expr {int($from_x + ($to_x - $from_x) * $fraction)}] [expr {int($from_y + ($to_y - $from_y) * $fraction)}]]
+    set load [$buffer findITerm A]
+  }
+}
+
+set core [$block getCoreArea]
+[$block findInst clkbuf_root] setLocation [expr {max($pad_x, [$core xMin])}] [expr {max($pad_y, [$core yMin])}]
+repeat_wire $root_net [lindex $loads 0] clkbuf_trunk_
+lassign [$free_gate getLocation] x y
+set buffer [insert_stage $root_net [list [$free_gate findITerm CLK]] sg13g2_buf_8 clkbuf_trunk_[incr trunk_count] $x $y]
+repeat_wire $root_net [$buffer findITerm A] clkbuf_trunk_
+detailed_placement -max_displacement {500 500}
+puts "gate trunk: $trunk_count buffers"
+
 # CLOCK TREE
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters are
 # eight sinks at most and long branches get a buffer every CTS_BUF_DISTANCE.
 # A register's flops are spread along the datapath, so clusters may span
 # 150 um; at 60 um the tree had about 300 more buffers for the same skew.
-# The tree builder is given every net below the split, so that it keeps the
-# split and builds one tree for each gate's output. Gates are clustered as
-# plain sinks, and the balancing below delays the short branches.
+# The tree builder is given each gate's output and the test clock mux's nets,
+# and builds one tree for each. The balancing below delays the short branches.
 set tck_net [[[$block findInst u_pad_tck] findITerm p2c] getNet]
-set tree_nets [clock_nets [concat $trunk_nets [list $tck_net]]]
+set gate_nets [lmap iterm $root_gates {[[$iterm getInst] findITerm GCLK] getNet}]
+set tree_nets [clock_nets [concat [lsearch -all -inline -not -exact $trunk_nets $root_net] $gate_nets [list $tck_net]]]
 puts "clock nets given to the tree builder: [llength $tree_nets]"
+
+# The tree builder moves each net's driver to the middle of its sinks. The
+# gates are held where placement put them, beside their enables and the trunk.
+foreach iterm $root_gates {
+  [$iterm getInst] setPlacementStatus FIRM
+}
 clock_tree_synthesis -clk_nets [join [lmap net $tree_nets {$net getName}] " "] \
   -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 150 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -apply_ndr none \
   -dont_use_dummy_load -no_insertion_delay
 log_step "clock tree"
+foreach iterm $root_gates {
+  [$iterm getInst] setPlacementStatus PLACED
+}
+
+# GATE TREE ROOTS
+# Each tree's root buffer is at the middle of its sinks. A gate far from its
+# flops would drive that wire itself, which cost the macro gates 1 ns of
+# insertion, so the root buffer is moved beside the gate.
+set moved 0
+foreach iterm $root_gates {
+  set gate [$iterm getInst]
+  set loads [net_loads [[$gate findITerm GCLK] getNet]]
+  if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]]} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$buffer getLocation] x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > [dbu 50]} {
+    $buffer setLocation $gate_x $gate_y
+    incr moved
+  }
+}
+detailed_placement -max_displacement {500 500}
+puts "tree roots moved beside their gates: $moved"
 
 # MACROS ON THE REGISTER TREE
 # Each macro gets a buffer of its own beside the leaf buffer nearest its clock
@@ -201,6 +307,73 @@ read_sdc constraints/func.sdc
 flow_exceptions
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ALWAYS-RUNNING BUFFERS
+# The trunk and the tree of the free-running gate switch in idle, so their
+# buffers are cut to the smallest size that keeps the slew at their loads
+# within ALWAYS_SLEW at the slow corner. Balancing then sees the new arrivals.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    if {[is_buffer $iterm]} {
+      set inst [$iterm getInst]
+      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+# The tree builder's repeaters every CTS_BUF_DISTANCE are taken out of the
+# free tree where a buffer drives a single buffer, and the resizing below
+# makes up the drive.
+set free_clock [[$free_gate findITerm GCLK] getNet]
+set repeaters 0
+foreach inst [tree_buffers $free_clock] {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set loads [net_loads $output]
+  if {[llength $loads] != 1 || ![is_buffer [lindex $loads 0]] || $input eq $free_clock} {
+    continue
+  }
+  set load [lindex $loads 0]
+  $load disconnect
+  $load connect $input
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr repeaters
+}
+puts "free tree repeaters removed: $repeaters"
+
+set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set resized [concat [tree_buffers $root_net] [tree_buffers $free_clock]]
+foreach inst $resized {
+  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes 0]]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set upsized 0
+  foreach inst $resized {
+    set slew 0
+    foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    set size [lsearch $sizes [[$inst getMaster] getName]]
+    if {$slew > $::env(ALWAYS_SLEW) && $size < [llength $sizes] - 1} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [incr size]]]
+      incr upsized
+    }
+  }
+  if {!$upsized} {
+    break
+  }
+}
+set counts {}
+foreach inst $resized {
+  dict incr counts [[$inst getMaster] getName]
+}
+puts "always-running buffers: $counts"
+estimate_parasitics -placement
 lappend summary {*}[slack_lines "tree"]
 report_clock_skew -setup -digits 3 > $report_dir/cts_skew_before_repair.rpt
 
@@ -258,10 +431,6 @@ proc latest_sink {iterm {clock clk}} {
     return -1.0
   }
   return [latest_on_net [$output getNet] $clock]
-}
-
-proc is_buffer {iterm} {
-  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
 }
 
 proc latest_on_net {net {clock clk}} {
