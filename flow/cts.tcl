@@ -300,6 +300,42 @@ dict for {net_name iterms} $macro_pins {
 detailed_placement -max_displacement {500 500}
 log_step "macro clock buffers"
 
+# FANOUT
+# Where the tree builder, the macro buffers or the trimming left a clock net
+# over the fanout limit, its loads are shared out over new buffers of eight
+# loads each, so that every load of the net gains the same stage. It is done
+# once before balancing too, because a root buffer beside its gate was slow
+# under 32 loads, and the split left its flops 0.4 ns early.
+proc split_fanout {} {
+  global split_count
+  set block [ord::get_db_block]
+  set before $split_count
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set loads [lsort -command {apply {{a b} {
+      expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+    }}} [net_loads $net]]
+    if {[llength $loads] <= 8} {
+      continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    set size [expr {int(ceil(double([llength $loads]) / ceil([llength $loads] / 8.0)))}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      insert_stage $net [lrange $loads $first [expr {$first + $size - 1}]] sg13g2_buf_8 clkbuf_split_[incr split_count] $x $y
+    }
+  }
+  if {$split_count > $before} {
+    detailed_placement -max_displacement {500 500}
+    estimate_parasitics -placement
+  }
+}
+
+set split_count 0
+split_fanout
+puts "clock nets split for fanout: $split_count buffers"
+
 # PROPAGATED CLOCKS
 # The port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
@@ -664,32 +700,9 @@ foreach inst [$block getInsts] {
 }
 puts "balancing buffers: $delay_buffers"
 
-# FANOUT
-# Where the macro buffers or the trimming left a clock net over the fanout
-# limit, its loads are shared out over new buffers of eight loads each, so
-# that every load of the net gains the same stage.
-set split 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-    continue
-  }
-  set loads [lsort -command {apply {{a b} {
-    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
-  }}} [net_loads $net]]
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set size [expr {int(ceil(double([llength $loads]) / ceil([llength $loads] / 8.0)))}]
-  for {set first 0} {$first < [llength $loads]} {incr first $size} {
-    insert_stage $net [lrange $loads $first [expr {$first + $size - 1}]] sg13g2_buf_8 clkbuf_split_[incr split] $x $y
-  }
-}
-if {$split} {
-  detailed_placement -max_displacement {500 500}
-  estimate_parasitics -placement
-}
-puts "clock nets split for fanout: $split buffers"
+# FANOUT AFTER TRIM
+split_fanout
+puts "clock nets split for fanout: $split_count buffers in all"
 lappend summary {*}[slack_lines "balanced"]
 log_step "clock balancing"
 
