@@ -489,42 +489,25 @@ check_placement -verbose
 # route. Routed wires left in place were read back as hundreds of thousands
 # of violations on this router (r08, and again 480,307 in the first
 # optimization pass of an incremental trial on r12), while a full detailed
-# route converges in about half an hour. The port nets, from the I/O cells to
-# the bond pads, keep their wires. So do the clock nets whose cells the ECO
-# left alone and that reach no macro or I/O cell: rerouted in r14, they moved
-# the clock arrivals enough to turn +0.051 ns of hold in shift into -0.195 ns.
+# route converges in about half an hour. Keeping only the unchanged clock
+# nets' wires (a trial on r14's database) still left 46,809 violations in the
+# second pass against 3,263 with every net rerouted, so the clock nets are
+# rerouted too. The port nets, from the I/O cells to the bond pads, keep
+# their wires.
 set cells_after [snapshot]
-set changed {}
+set changed 0
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
-    dict set changed $name 1
+    incr changed
   }
 }
 set rewired 0
-set clock_kept 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} {
-    continue
+  if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
   }
-  if {[$net getSigType] eq "CLOCK"} {
-    set keep 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[dict exists $changed [$inst getName]] || ![string match CORE* [[$inst getMaster] getType]]} {
-        set keep 0
-        break
-      }
-    }
-    if {$keep} {
-      incr clock_kept
-      continue
-    }
-  }
-  odb::dbWire_destroy [$net getWire]
-  incr rewired
 }
-set changed [dict size $changed]
-lappend summary [format "clock nets kept %d" $clock_kept]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
 end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"
