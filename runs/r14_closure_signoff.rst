@@ -111,7 +111,8 @@ What failed, and why:
   ``core_rst_sync_n`` and 2.942 ns from its own output flop.
 * Hold in shift, -0.172 ns at fast (enc2_a to a QEI synchronizer), after
   +0.051 ns at repair: the reroute of every clock net moved the arrivals.
-  The ECO now keeps the wires of clock nets that it did not change.
+  Keeping the wires of the clock nets that the ECO did not change was
+  tried (below) and did not converge.
 * Electrical: imem1's A_DOUT[25] at 119.9 fF (limit 64). Its capture
   register was resized by the route stage's repair, which set it PLACED,
   and legalized 280 um from the pin. Route and ECO now set the held cells
@@ -189,22 +190,40 @@ draw 0.78 mW. Swapping the buf_16s of both for buf_8 on the tree-stage
 database saved about 0.76 mW on the default activity, which alone is not
 enough.
 
-Not checked
------------
+Trials beside the run
+---------------------
 
 A DRC run of the power grid alone on r14's floorplan database found 120
 TV2.b markers where the strap bridges meet the inner VSS ring: their via
 arrays lay over pdngen's own vias at nine crossings. ``flow/pdn.tcl`` lays
 them beside those vias since ``27368bc``; r14 carries the fault, and its
 sign-off DRC shows it. A second run with that fix, r15, was stopped in
-routing once the RTL fault above was found. The ECO changes of ``7d90776``
-were tried on r14's routed database up to the reroute (chains of 33, 6 and
-3 buffers removed), and that trial's detailed route was still running when
-this record was written. Its first pass read 57,983 violations, against
-14,202 in r14's own ECO, which rerouted the clock nets too, so keeping the
-clock wires makes the router's work harder; whether it converges, and what
-slack it keeps, is not known yet.
+routing once the RTL fault above was found.
+
+The ECO changes of ``7d90776`` were tried on a copy of r14's routed
+database. The chain removal took out chains of 33, 6 and 3 buffers. With
+the wires of the unchanged clock nets kept, the router's first pass read
+57,983 violations and the second 46,809 at 90%, against 14,202 and 3,263 in
+r14's own ECO, so the trial was stopped and the clock nets are rerouted
+again (``2d20b73``).
 
 ``make handoff`` ran on r14's database after sign-off (320 s): every view
 was written and read back, and the three timing views agree with the
 netlist on all 27 output arcs within 0.02 ns.
+
+The tree stage was rebuilt for idle power on a copy of r14's placement
+(``2e85940``): a cluster trunk of 40 buffers to the root gates, which are
+held in place while the tree is built, the free-running gate fed ahead of
+it, and the always-running buffers sized down to a 0.15 ns slew at slow.
+On the stage's estimate, insertion fell from 3.626 to 2.831 ns (register
+skew 0.321 ns, shift 0.350 ns) and the trunk and free tree from 1.558 and
+0.810 to 0.562 and 0.423 mW; setup -0.063 ns and hold +0.055 ns after the
+stage's repair, against -0.191 and +0.058 ns. Neither routing nor a
+gate-level power run has been made with it.
+
+Not checked
+-----------
+
+* r14's own power run (``scripts/power_ratios.py``) and, behind it, the
+  per-workload IR check had not finished when this record was written.
+* Sign-off's extra DRC decks ran with the main deck; only TV2.b failed.

@@ -26,10 +26,16 @@ vias, and gatesim, rtl, routing, slack and electrical are open. Open items,
 with their causes and figures, are in `signoff/pending`. Fixes committed
 after r14, none of them yet measured by a run:
 
-- the ECO removes chains of rebuffer cells after setup repair, keeps the
-  wires of clock nets that it did not change, and places the macro clock
-  stage beside the macro's pins; route and ECO hold the placed capture and
-  PWM cells FIRM again before legalizing (`7d90776`);
+- the ECO removes chains of rebuffer cells after setup repair and places
+  the macro clock stage beside the macro's pins; route and ECO hold the
+  placed capture and PWM cells FIRM again before legalizing (`7d90776`);
+  keeping the unchanged clock nets' wires through the ECO's reroute was
+  tried on r14's database and taken out again, as the router did not
+  converge (`2d20b73`);
+- the tree stage builds a small trunk to the root gates held in place and
+  sizes the always-running buffers down, for the idle power (`2e85940`; on
+  r14's placement insertion 2.831 ns and register skew 0.321 ns at the
+  stage, not yet routed);
 - the power grid's strap bridges lay their TopVia2 arrays beside pdngen's
   vias on the inner VSS ring (`27368bc`, DRC TV2.b);
 - SCAN_MODE holds the system reset too, so the BIST sequencer keeps no
