@@ -159,14 +159,14 @@ PWM matching        FAIL at slow: axes 1, 2 and 3 at 1.520, 1.631 and
                     1.707 ns over both edges (limit 1.5); typical and fast met
 TopMetal2 spacing   PASS, 0 of 2,555 shapes
 clock tree          FAIL, imem0's clock 0.151 ns late
-power ratios        not finished when the record was written (the gate-level
+power ratios        stopped unfinished at the session's end (its gate-level
                     build ran behind sign-off); see Power
 ==================  =========================================================
 
 Power
 -----
 
-r14's own power run had not finished when this record was written. The
+r14's own power run was stopped unfinished at the session's end. The
 figures below were measured with the same script on r13's routed database,
 whose RTL is r14's, with the 24 PWM buffer nets renamed (r13's naming fault)
 and the parasitics extracted afresh. Standard cells at the slow corner, from
@@ -224,6 +224,6 @@ gate-level power run has been made with it.
 Not checked
 -----------
 
-* r14's own power run (``scripts/power_ratios.py``) and, behind it, the
-  per-workload IR check had not finished when this record was written.
+* r14's own power run (``scripts/power_ratios.py``) was stopped unfinished
+  at the session's end, so the per-workload IR check behind it did not run.
 * Sign-off's extra DRC decks ran with the main deck; only TV2.b failed.

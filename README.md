@@ -70,8 +70,8 @@ coverage 3 of 3.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 691 cycles (longest period, at the pins) | bench `test=workload` | met on RTL and both netlists |
-| one-axis loop | (no limit) | 208 cycles | bench `test=partial` | measured |
+| four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r14 bench `test=workload` | met on RTL and both netlists |
+| one-axis loop | (no limit) | 211 cycles | r14 bench `test=partial` | measured |
 | testbench | every run passes | 12 of 12 runs on RTL and on the synthesised netlist from every start state; on the final netlist tap_bist fails from every start state, the other 11 pass | r14 bench, gatesim | open at gate level |
 | coverage | 90% of lines and branches | 3 of 3 items | r14 sign-off coverage | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 2 of 2 items | r14 sign-off mutants | met |
@@ -85,11 +85,11 @@ coverage 3 of 3.
 | clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 3.496 ns and 0.468 ns (func, slow, capacitance times 1.12); imem0's clock 0.151 ns after its flops | `scripts/clock_tree_report.py` on r14 | open (macro) |
 | clock-pin slew | 150 ps at typical | 30 of 30 items | r14 sign-off clocks | met |
 | electrical | Liberty and SDC slew, capacitance, fan-out | imem1 A_DOUT[25] 119.9 fF against 64 fF; two pins at 2.524 ns against 2.507 ns | r14 sign-off electrical | open |
-| idle and one-axis power | at most 15% and 45% of full load | one axis 28.49% and idle 22.77% of 19.052 mW (standard cells, slow, gate-level activity), measured on r13's routed database (r14's RTL, 24 nets renamed); r14's own run not finished | `scripts/power_ratios.py` | open (idle) |
+| idle and one-axis power | at most 15% and 45% of full load | one axis 28.49% and idle 22.77% of 19.052 mW (standard cells, slow, gate-level activity), measured on r13's routed database (r14's RTL, 24 nets renamed); r14's own run stopped unfinished | `scripts/power_ratios.py` | open (idle) |
 | clock-gated flops | at least 90% | 93.55% (4,005 of 4,281 flops, the free-running gate's 198 counted as ungated) | `scripts/clock_gate_share.py` on r14's synthesis | met |
 | SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r14 | met |
 | static IR drop | at most 2% per rail at 1.25 times full-load power | 2 of 2 items | r14 sign-off ir | met |
-| per-workload IR | figures for each workload, fed at the ten core pads | not measured on r14 (it follows the power run); r12: worst 0.190% (VDD) and 0.178% (VSS) at full load | `scripts/workload_ir.py` | open |
+| per-workload IR | figures for each workload, fed at the ten core pads | not measured on r14 (its power run was stopped unfinished); r12: worst 0.190% (VDD) and 0.178% (VSS) at full load | `scripts/workload_ir.py` | open |
 | reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r14's synthesis | met |
 | scan | eight chains, stitched by location | 8 chains of 526 to 527 flops; shift simulation through every chain of the final netlist with no mismatch | `scripts/scan_shift.py` on r14 | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,555 shapes | `scripts/tm2_spacing.py` on r14 | met |
