@@ -24,6 +24,7 @@ r12    45cb513    routed      -0.324 (c)   -         -0.129    0           clean
 r13    948c5b9    routed (d)  -0.091 (e)   -         -0.087    0           0 (router)    656,884    one gating level; ECO stopped
 r14    913a22f    routed (f)  -0.919       -         -0.172    0           120 TV2.b     656,884    closure changes measured
 r15    1c90a15    routing     -            -         -         -           -             656,884    stopped (RTL fault found)
+r16    381d768    clock tree  -0.073       -         +0.030    -           -             657,404    every fix since r14; stopped
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data

@@ -46,6 +46,13 @@ after r14, none of them yet measured by a run:
 - the gated-share check counts a gate whose enable is tied high as no gate
   (`a57a7df`).
 
+Run r16 (`make signoff` from an empty build folder at `381d768`) carries
+all of these. It was stopped in its route stage when the session ended; at
+the tree stage it reads 2.758 ns of insertion and 0.249 ns of register skew
+at slow (r14: 3.626 ns on the same estimate), -0.073 ns setup and
++0.030 ns hold (runs/r16_all_fixes.rst). Nothing after the tree stage has
+been measured.
+
 The RTL was frozen at commit `209917f`. Changes since then each have a
 reason from a report or a failing check, and the outline stays the frozen
 one (core 1,338.24 x 1,338.12 um, die 2,200 um), given to the floorplan as
