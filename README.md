@@ -71,9 +71,11 @@ fixed figures:
   through a synchronizer on clk (gate-level tap_bist on r13 and r14).
 
 All twelve testbench runs pass on the RTL (bench 17 of 17 items in r14's
-sign-off), and CI passed from a fresh clone with an empty HOME at `59c188d`
-(22 minutes) and at `05674de` (18 minutes), with mutants 2 of 2 items and
-coverage 3 of 3.
+sign-off and in CI), and CI passed from a fresh clone with an empty HOME at
+`b6bdf3b` (24 minutes: bench, coverage 3 of 3, mutants 2 of 2, the flow to
+placement with its checks, the early sign-off and the floorplan checks).
+The commits after it change the tree stage and the ECO, which CI does not
+run, and documents.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
