@@ -72,10 +72,9 @@ fixed figures:
 
 All twelve testbench runs pass on the RTL (bench 17 of 17 items in r14's
 sign-off and in CI), and CI passed from a fresh clone with an empty HOME at
-`b6bdf3b` (24 minutes: bench, coverage 3 of 3, mutants 2 of 2, the flow to
+`a319e1b` (20 minutes: bench, coverage 3 of 3, mutants 2 of 2, the flow to
 placement with its checks, the early sign-off and the floorplan checks).
-The commits after it change the tree stage and the ECO, which CI does not
-run, and documents.
+CI does not run the tree stage or the ECO.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
