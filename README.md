@@ -20,11 +20,12 @@ of them, the core ring, and the pad ring with its bond pads.
 **The design is not signed off.** The figures below come from run r14
 (`make signoff` from an empty build folder at `913a22f`, moved before its
 ECO to `f892138` with the power script's dump fix of `b0d22ac` on top; see
-runs/r14_closure_signoff.rst), which ended in SIGNOFF FAIL: 20 checks passed; equiv and grid failed only
-on their stale pending rows (both now pass), drc failed on the strap-bridge
-vias, and gatesim, rtl, routing, slack and electrical are open. Open items,
+runs/r14_closure_signoff.rst), which ended in SIGNOFF FAIL: 20 checks
+passed; equiv and grid failed only on their stale pending rows (both now
+pass), drc failed on the strap-bridge vias, and gatesim, rtl, routing, slack
+and electrical are open. Open items,
 with their causes and figures, are in `signoff/pending`. Fixes committed
-after r14, none of them yet measured by a run:
+after r14, none of them yet measured by a routed run:
 
 - the ECO removes chains of rebuffer cells after setup repair and places
   the macro clock stage beside the macro's pins; route and ECO hold the
