@@ -12,6 +12,16 @@ proc load_corners {odb {corners {slow fast}}} {
   kit_rc
 }
 
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 # HELD CELLS
 # Placement holds the capture and PWM cells FIRM. A repair that resizes one
 # sets it PLACED, and in r14 the route stage's legalizer then took a capture

@@ -46,16 +46,6 @@ proc is_buffer {iterm} {
   return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
 }
 
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 # TRUNK SPLIT
 # Every clock gate hangs on the clock root: the unit, macro and free-running
 # gates of the RTL (wg_clock_gate) and the enable gates that synthesis folded

@@ -246,12 +246,10 @@ proc macro_clock_offsets {} {
     while {[llength $nets]} {
       set net [lindex $nets 0]
       set nets [lrange $nets 1 end]
-      foreach iterm [$net getITerms] {
+      foreach iterm [net_loads $net] {
         set load [$iterm getInst]
         set master [[$load getMaster] getName]
-        if {[$iterm isOutputSignal]} {
-          continue
-        } elseif {[string match sg13g2_buf_* $master]} {
+        if {[string match sg13g2_buf_* $master]} {
           lappend nets [[$load findITerm X] getNet]
         } elseif {[string match sg13g2_*df* $master]} {
           set total [expr {$total + [late_clock [$load getName]/CLK]}]
@@ -289,13 +287,13 @@ proc rebuffer_chains {cells_before} {
   dict for {name inst} $added {
     set driver [[[$inst findITerm A] getNet] getFirstOutput]
     if {$driver ne "NULL" && [dict exists $added [[$driver getInst] getName]]
-        && [llength [net_sinks [[$driver getInst] findITerm X]]] == 1} {
+        && [llength [net_loads [[[$driver getInst] findITerm X] getNet]]] == 1} {
       continue
     }
     set chain [list $name]
     set current $inst
     while 1 {
-      set loads [net_sinks [$current findITerm X]]
+      set loads [net_loads [[$current findITerm X] getNet]]
       if {[llength $loads] != 1 || ![dict exists $added [[[lindex $loads 0] getInst] getName]]} {
         break
       }
@@ -309,18 +307,8 @@ proc rebuffer_chains {cells_before} {
   return $chains
 }
 
-proc net_sinks {output} {
-  set sinks {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
-
 # repair_timing strings buffers of one load each on side paths, which the
-# estimate of new nets prices too low. In r14 chains of 33, 18 and 6
+# estimate of new nets prices too low. In r14 chains of 33, 6 and 3
 # sg13g2_buf_1 passed at +0.153 ns and missed by 1.118 ns once rerouted. They
 # come out again, and the setup repair that follows adds no buffers.
 proc drop_rebuffer_chains {cells_before} {

@@ -28,12 +28,11 @@ foreach inst [$block getInsts] {
 
 # SCAN-OUT SELECT
 proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    error "no driver on [$net getName]"
   }
-  error "no driver on [$net getName]"
+  return [$output getInst]
 }
 
 set select_net [$block findNet u_core.scan_select]

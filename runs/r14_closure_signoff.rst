@@ -100,7 +100,7 @@ idle power          49.95% (per-period full load)           22.77% (back to back
 What failed, and why:
 
 * Setup, -0.919 ns (e_fwd_a[2] to read_word[9]). The ECO's setup repair
-  strung 33 sg13g2_buf_1 in series on a side path (and chains of 18 and 6
+  strung 33 sg13g2_buf_1 in series on a side path (and chains of 6 and 3
   elsewhere). On the placement estimate of their nets the path passed; on
   the routed nets it lost 4.3 ns in the chain. Chains of three or more new
   rebuffer cells are now removed after each setup repair (``7d90776``).
