@@ -7,8 +7,9 @@ strap-bridge vias beside pdngen's, SCAN_MODE on the system reset, the
 clk-synchronized scan-out select and the reworked tree stage. ``make
 signoff`` started in a fresh clone at ``381d768`` with an empty build
 folder. The session ended during its route stage, so the run was stopped
-there; the stages before it are kept in its build folder, keyed on their
-inputs' content.
+there. Its build folder keeps the stages before it, but ``2ffe90a``, a
+tidying commit after it, changes the scan, tree and shared stage scripts,
+so a restart at the current commit runs again from the scan stage.
 
 ===============  ==============================================================
 stage            figures
