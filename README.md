@@ -75,7 +75,9 @@ All twelve testbench runs pass on the RTL (bench 17 of 17 items in r14's
 sign-off and in CI), and CI passed from a fresh clone with an empty HOME at
 `a319e1b` (20 minutes: bench, coverage 3 of 3, mutants 2 of 2, the flow to
 placement with its checks, the early sign-off and the floorplan checks).
-CI does not run the tree stage or the ECO.
+CI does not run the tree stage or the ECO. A CI run at `3d7f1f1`, after the
+tidying commit `2ffe90a` that touches the scan stage, passed bench, coverage,
+mutants and the scan stage and was stopped in placement at the session's end.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
