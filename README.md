@@ -77,7 +77,8 @@ sign-off and in CI), and CI passed from a fresh clone with an empty HOME at
 placement with its checks, the early sign-off and the floorplan checks).
 CI does not run the tree stage or the ECO. A CI run at `3d7f1f1`, after the
 tidying commit `2ffe90a` that touches the scan stage, passed bench, coverage,
-mutants and the scan stage and was stopped in placement at the session's end.
+mutants, the scan stage and placement, and was stopped in the constraint
+checks after placement at the session's end.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
