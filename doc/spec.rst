@@ -309,6 +309,16 @@ output stays low through SCAN_MODE, MBIST and reset and for two clk cycles
 after them, and the core reset sets the output flops within that time, so
 the pins keep their level when a mode ends.
 
+Each axis takes that hold from a flop of its own (``g_pwm_hold``), which the
+core reset synchronizer's output clears and which is set one clk cycle after
+it. The flop is placed with the axis's output flops beside its pads and is
+kept off the chains like the synchronizer. This is a post-freeze change. In
+run r14 the one synchronizer output that gated all 24 PWM pins arrived at
+slow up to 1.5 ns after the output flops' own paths, which set the axes'
+matching (1.52 to 1.71 ns against 1.5 ns) and missed pwm3_wh's output setup
+by 0.069 ns. The flops are kit cells in the RTL, because synthesis merges
+equal registers.
+
 The scan-out pins are switched by a copy of SCAN_MODE taken into clk through
 a ``wg_sync`` pair, and no longer by the TAP register itself. This is a
 post-freeze change, made because gate-level simulation of the stitched

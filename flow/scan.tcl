@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # select that shifted would switch the PWM pins away from the chains.
 set kept {}
 foreach cell [all_registers -clock tck -cells] {
-  dict set kept [get_name $cell] tap
+  dict set kept [[sta::sta_to_db_inst $cell] getName] tap
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
@@ -47,14 +47,28 @@ foreach stage [list $select_last $select_first] {
   }
   dict set kept [$stage getName] select
 }
-set kept_cells [get_cells [dict keys $kept]]
-puts "kept off the chains: [llength $kept_cells]"
+puts "kept off the chains: [dict size $kept]"
 
 # SCAN FLOPS
 # scan_replace would crash once the power grid is built, so it runs here.
-set_dont_touch $kept_cells
+# The kept cells are marked in the database, because get_cells takes a
+# name with escaped brackets (a generate block's) as a pattern and misses it.
+set kept_cells {}
+foreach name [dict keys $kept] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no instance $name to keep off the chains"
+  }
+  $inst setDoNotTouch 1
+  lappend kept_cells $inst
+}
 scan_replace
-unset_dont_touch $kept_cells
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    error "[$inst getName] was kept off the chains but replaced"
+  }
+}
 
 # SCAN ENABLE AND DATA
 # The enable is the core side of the scan_en pad, or the net named in

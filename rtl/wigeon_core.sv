@@ -517,12 +517,31 @@ module wigeon_core #(
   );
 
   // The output flops sit on the chains, so the pins are held inactive while
-  // they shift, which keeps both switches of a half-bridge off. The hold is
-  // core_rst_sync_n and not SCAN_MODE, because SCAN_MODE falls before the core
-  // reset has set the output flops and the pins would pass scanned values for
-  // a moment. Only the high sides of phases U and V carry scan data.
+  // they shift, which keeps both switches of a half-bridge off. The hold
+  // follows the core reset and not SCAN_MODE, because SCAN_MODE falls before
+  // the core reset has set the output flops and the pins would pass scanned
+  // values for a moment. Only the high sides of phases U and V carry scan data.
+  //
+  // Each axis takes the hold from a flop of its own, placed with the axis's
+  // output flops beside its pads. One synchronizer output spread over every
+  // PWM pad arrived up to 1.5 ns after the output flops and set the axes'
+  // matching. The flops are kit cells, because synthesis merges equal
+  // registers. Like the synchronizer, they are kept off the chains.
+  logic [3:0] pwm_hold_n;
+
+  for (genvar axis = 0; axis < 4; axis++) begin : g_pwm_hold
+    (* keep *) sg13g2_dfrbpq_1 u_hold (
+      .CLK     (clk),
+      .RESET_B (core_rst_sync_n),
+      .D       (1'b1),
+      .Q       (pwm_hold_n[axis])
+    );
+  end
+
   always_comb begin
-    pwm = pwm_function & {24{core_rst_sync_n}};
+    for (int axis = 0; axis < 4; axis++) begin
+      pwm[6*axis +: 6] = pwm_function[6*axis +: 6] & {6{pwm_hold_n[axis]}};
+    end
     if (scan_select) begin
       pwm[0]  = scan_out[0];
       pwm[2]  = scan_out[1];
