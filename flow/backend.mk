@@ -40,7 +40,7 @@ ECO_VARS   := $(ROUTE_VARS) RCX_RULES ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_
 GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS SLOW_C_FACTOR TYP_C_FACTOR FAST_C_FACTOR RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 
-.PHONY: cts route eco gds clock-report
+.PHONY: cts route eco touchup gds clock-report
 
 # CLOCK TREE
 cts: $(B)/4_cts.odb
@@ -65,14 +65,26 @@ $(B)/5_route.odb: $(B)/5_route.stamp $(B)/4_cts.odb
 # ECO
 # Repair on the extracted routing in every mode and corner, then the router
 # connects what changed.
-eco: $(B)/6_final.odb
+eco: $(B)/6_eco.odb
 
 $(B)/6_eco.stamp: $(B)/5_route.odb FORCE
 	@$(STAMP) $@ "$(ECO_VARS)" $(B)/5_route.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/eco.tcl $(wildcard constraints/*)
 
-$(B)/6_final.odb: $(B)/6_eco.stamp $(B)/5_route.odb
+$(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_eco.log 2>&1 || { tail -30 $(LOG_DIR)/6_eco.log; exit 1; }
 	@cat $(REPORT_DIR)/eco_summary.txt
+
+# TOUCH-UP
+# The last misses after the ECO's reroute are mended on the routed database,
+# and only the nets that change are routed again.
+touchup: $(B)/6_final.odb
+
+$(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
+	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/touchup.tcl $(wildcard constraints/*)
+
+$(B)/6_final.odb: $(B)/6_touchup.stamp $(B)/6_eco.odb
+	$(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }
+	@cat $(REPORT_DIR)/touchup_summary.txt
 
 # GDS
 gds: $(B)/6_final.gds

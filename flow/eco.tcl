@@ -203,12 +203,12 @@ proc misplaced_hold_cells {cells_before} {
 }
 
 # Endpoints that still miss hold get delay cells on their own input pin.
-proc delay_endpoints {margin rounds} {
+proc delay_endpoints {margin rounds args} {
   set count 0
   for {set round 1} {$round <= $rounds} {incr round} {
     # Path ends go stale at the next timing query, so the pins are taken first.
     set pins {}
-    foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach path [find_timing_paths {*}$args -path_delay min -slack_max $margin -group_path_count 200 -endpoint_path_count 1] {
       set pin [get_property $path endpoint]
       dict set pins [get_full_name $pin] $pin
     }
@@ -361,10 +361,43 @@ global_route -start_incremental
 # stage (sg13g2_buf_4, 0.12 ns in the tree stage's balancing) for each
 # 0.12 ns early, beside its pins. Placed at the macro buffer instead, 330 um
 # away, the stage drove that wire itself and came 0.151 ns late in r14.
+#
+# A macro that comes late has its buffer fed one level up the tree, from the
+# input net of the leaf buffer that fed it, so that it gains that buffer's
+# delay and the stages below take up the rest. The gains are read before any
+# net changes, since each change leaves the timing stale.
 set macro_stage 0.12
-set macro_delays 0
+set macro_late 0.06
+set macro_plan {}
 foreach item [macro_clock_offsets] {
   lassign $item name offset
+  set raised ""
+  if {$offset > $macro_late} {
+    set buffer [[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst]
+    set leaf [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    set upper [[$leaf findITerm A] getNet]
+    if {[string match sg13g2_buf_* [[$leaf getMaster] getName]] && [llength [net_loads $upper]] < 8} {
+      set gain [expr {([late_clock [$leaf getName]/X] - [late_clock [$leaf getName]/A]) * 1e9}]
+      set raised [list $buffer $upper $gain]
+    } else {
+      puts [format "%s: clock %+.3f ns from its flops, no buffer above its leaf with room" $name $offset]
+    }
+  }
+  lappend macro_plan [list $name $offset $raised]
+}
+
+set macro_delays 0
+foreach item $macro_plan {
+  lassign $item name offset raised
+  if {[llength $raised]} {
+    lassign $raised buffer upper gain
+    set pin [sta::find_pin [$buffer getName]/A]
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin [sta::find_net [$upper getName]] $pin
+    puts [format "%s: clock %+.3f ns from its flops, %s fed from %s, %.3f ns earlier" \
+      $name $offset [$buffer getName] [$upper getName] $gain]
+    set offset [expr {$offset - $gain}]
+  }
   set stages [expr {int(-$offset / $macro_stage + 0.5)}]
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -425,6 +458,13 @@ set_dont_touch $protected
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_touch $protected
 incr branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 2]
+
+# Paths from an input port have no clock latency at their start, so their
+# delay cells face the whole insertion delay. In r14 two such cells behind
+# enc2_a passed at +0.051 ns on estimated nets and missed by 0.195 ns in
+# shift at fast once routed. Those endpoints get a margin of their own.
+set port_hold_margin 0.25
+incr branch_cells [delay_endpoints $port_hold_margin 3 -from [all_inputs -no_clocks]]
 
 # Misplaced cells are taken out again, and their endpoints get delay cells
 # on their own pins instead.
@@ -503,11 +543,11 @@ log_step "legalized"
 # DETAILED ROUTE
 lappend summary {*}[route_and_fill eco]
 
-write_def $build_dir/6_final.def
-write_db $build_dir/6_final.odb
+write_def $build_dir/6_eco.def
+write_db $build_dir/6_eco.odb
 
 # REPORTS
-extract 6_final
+extract 6_eco
 lappend summary {*}[slack_lines "final"]
 foreach corner $::corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
