@@ -160,7 +160,7 @@ def cell_model(name, cell):
 
 
 def write_models(netlist, work):
-    """Models of the netlist's cells from the slow Liberty; cells.v covers the clock gate and the pads."""
+    """Models of the netlist's cells from the slow Liberty; cells.v covers the clock gate, the pads and the kit cells of the RTL."""
     text = open(netlist).read()
     instances = re.findall(r"^\s*([A-Za-z_][\w$]*)\s+(?:\\\S+\s|[A-Za-z_][\w$]*)\s*\(", text, re.M)
     masters = set(instances) - {"module", "input", "output", "inout", "wire", "assign"}

@@ -15,6 +15,17 @@ module sg13g2_buf_1 (input wire A, output wire X);
   assign X = A;
 endmodule
 
+// FLOPS
+// The RTL holds the PWM pins from kit flops. The model equals the one that
+// the Liberty gives, and serves the gate-level build too.
+module sg13g2_dfrbpq_1 (input wire CLK, input wire D, input wire RESET_B, output wire Q);
+  reg state;
+  always @(posedge CLK or negedge RESET_B)
+    if (!RESET_B) state <= 1'b0;
+    else state <= D;
+  assign Q = state;
+endmodule
+
 // PADS
 module sg13g2_IOPadIn (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, input wire pad, output wire p2c);
   assign p2c = pad;
