@@ -251,8 +251,10 @@ for axis in range(4):
                           max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)) / unit if boxes else math.inf
     for flop in held:
         print(f"  pwm{axis} {flop.getName():36s} ({flop.getBBox().xMin() / unit:8.2f}, {flop.getBBox().yMin() / unit:8.2f})")
-    check(len(held) == 6 and diameter <= LEAF_DIAMETER_UM,
-          f"pwm{axis}: {len(held)} held output registers of {len(flops)} in the fan-in, across {diameter:.1f} um (at most {LEAF_DIAMETER_UM:g})")
+    # The six output flops and the axis's own hold flop.
+    hold = f"u_core.g_pwm_hold\\[{axis}\\].u_hold"
+    check(len(held) == 7 and hold in {flop.getName() for flop in held} and diameter <= LEAF_DIAMETER_UM,
+          f"pwm{axis}: {len(held)} held registers of {len(flops)} in the fan-in, across {diameter:.1f} um (at most {LEAF_DIAMETER_UM:g})")
 
 keep_out = [(inst.getBBox(), HALO_UM * unit) for inst in blocks]
 crowded = 0
