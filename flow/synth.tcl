@@ -27,6 +27,20 @@ foreach name $::env(SYNTH_KEEP_NETS) {
   setattr -set keep 1 w:$name
 }
 
+# STATE MACHINES
+# Registers without a reset are kept out of state machine recoding. Such a
+# register can start in a code that the recoded machine has no state for,
+# while the RTL gives every code a meaning (e_alu_a_sel at 3 selects rs1), and
+# the netlist then no longer matches the RTL register by register. The other
+# candidates are left for synth to detect again.
+yosys proc
+opt_expr
+opt_clean
+opt -nodffe -nosdff
+fsm_detect
+setattr -set fsm_encoding {"none"} a:fsm_encoding=auto t:\$dff %co1 w:* %i %i
+setattr -unset fsm_encoding a:fsm_encoding=auto
+
 # GENERIC SYNTHESIS
 synth -top $::env(DESIGN_NAME) -flatten -noabc \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
