@@ -562,12 +562,14 @@ proc balance {roots target stage_delay {clock clk}} {
 
   set chains {}
   foreach root $roots {
+    set band [expr {$root in $::always_roots ? $::env(ALWAYS_BAND_STAGES) : 0}]
     foreach leaf [leaf_needs $root $target $stage_delay $clock] {
       lassign $leaf net needs
       set rest {}
       foreach need $needs {
-        if {[lindex $need 1] > 0} {
-          lappend rest $need
+        lassign $need iterm stages
+        if {$stages > $band} {
+          lappend rest [list $iterm [expr {$stages - $band}]]
         }
       }
       if {[llength $rest]} {
@@ -655,8 +657,14 @@ proc trim {target stage_delay} {
 # take clk through the test clock mux. Then the trees below the split, then
 # the trees below each level of gates, and then every tree once more for what
 # the legalizer moved.
+#
+# The free-running gate's tree switches in idle, where its tapped chains drew
+# 0.53 mW of r18's 2.74 mW at the tree stage (84 buffers). Its sinks are only
+# brought to within ALWAYS_BAND_STAGES stages of target, which spends that
+# much of the skew limit instead.
 set chain_count 0
 set stage_delay 0.12e-9
+set always_roots [list [[$free_gate findITerm GCLK] getNet]]
 sta::worst_slack_cmd max
 set spi_net [[[$block findInst u_core.u_spi_clock_mux.u_cell] findITerm X] getNet]
 set spi_target [latest_on_net $spi_net spi_sck]
