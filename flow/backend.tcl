@@ -177,3 +177,37 @@ proc drop_macro_wires {} {
   }
   return $dropped
 }
+
+# EXTRACTION
+# The extraction is nominal. Sign-off scales its capacitance by the kit's RC
+# spread at the slow and fast corners, so each corner gets a copy with the
+# same scale; the nominal SPEF serves the power and PWM checks.
+proc scale_spef {source target factor} {
+  set input [open $source]
+  set output [open $target w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+      puts $output "*C_UNIT [expr {$value * $factor}] $unit"
+      set scaled 1
+      break
+    }
+    puts $output $line
+  }
+  fcopy $input $output
+  close $input
+  close $output
+  if {!$scaled} {
+    error "no C_UNIT in $source"
+  }
+}
+
+proc write_extraction {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::build_dir/$name.spef
+  foreach corner {slow fast} {
+    scale_spef $::build_dir/$name.spef $::build_dir/${name}_$corner.spef $::env([string toupper $corner]_C_FACTOR)
+  }
+}
+

@@ -22,3 +22,13 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Outputs of the registers that the SDC holds at 0 by case analysis (the TAP's
+# mode registers and the scan-out select). repair_design leaves a net under
+# case analysis alone, so each repair lifts it for a while. In r18 the select's
+# inverter drove the 17 PWM muxes across the core at 3.52 ns of slew.
+proc mode_registers {} {
+  return [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode] \
+    [register_output u_core.scan_select]]
+}
+

@@ -40,40 +40,17 @@ set ::held [held_cells]
 set started [clock seconds]
 set summary {}
 
-# The extraction is nominal. Sign-off scales its capacitance by the kit's RC
-# spread at the slow and fast corners, so each scene reads a copy with the
-# same scale; the nominal SPEF serves the power and PWM checks.
-proc scale_spef {source target factor} {
-  set input [open $source]
-  set output [open $target w]
-  set scaled 0
-  while {[gets $input line] >= 0} {
-    if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
-      puts $output "*C_UNIT [expr {$value * $factor}] $unit"
-      set scaled 1
-      break
+proc read_extraction {name} {
+  foreach corner {slow fast} {
+    foreach mode $::modes {
+      read_spef -corner ${mode}_$corner $::build_dir/${name}_$corner.spef
     }
-    puts $output $line
-  }
-  fcopy $input $output
-  close $input
-  close $output
-  if {!$scaled} {
-    error "no C_UNIT in $source"
   }
 }
 
 proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::build_dir/$name.spef
-  foreach corner {slow fast} {
-    set spef $::build_dir/${name}_$corner.spef
-    scale_spef $::build_dir/$name.spef $spef $::env([string toupper $corner]_C_FACTOR)
-    foreach mode $::modes {
-      read_spef -corner ${mode}_$corner $spef
-    }
-  }
+  write_extraction $name
+  read_extraction $name
 }
 
 # Macro inputs at the end of a long wire kept their slew misses through
@@ -323,6 +300,21 @@ proc drop_rebuffer_chains {cells_before} {
   return [llength $names]
 }
 
+# The pins of every net, to find the nets whose connections the repairs change.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [pin_names $net]
+    }
+  }
+  return $pins
+}
+
+proc pin_names {net} {
+  return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+
 # Master and placement of every instance, to find what the repairs touch.
 proc snapshot {} {
   set cells {}
@@ -333,7 +325,11 @@ proc snapshot {} {
 }
 
 # EXTRACTED TIMING
-extract 5_route
+# The route stage's extraction is read rather than made again here. An
+# extraction in the session that later runs the detailed router spoils the
+# router's reading of the wires that stay: a trial on r14's database began
+# with 541,389 violations, and 1,577 with the SPEF read instead.
+read_extraction 5_route
 lappend summary {*}[slack_lines "routed"]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
 log_step "extraction"
@@ -344,6 +340,7 @@ log_step "extraction"
 # scan inputs and the SPI select against the tree's latency.
 remove_fillers
 set cells_before [snapshot]
+set pins_before [net_pins]
 
 # Hold cells that earlier stages put on a port path come out first, because
 # removing a buffer during the incremental global route stops it (GRT-0703).
@@ -430,7 +427,7 @@ foreach item [macro_clock_offsets] {
   lappend summary [format "macro clock %-34s %+.3f ns from its %d flops" $name $offset $flops]
 }
 
-set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
+set mode_registers [mode_registers]
 unset_case_analysis $mode_registers
 repair_design
 set_case_analysis 0 $mode_registers
@@ -513,29 +510,39 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Every signal wire is removed and the router starts again from the global
-# route. Routed wires left in place were read back as hundreds of thousands
-# of violations on this router (r08, and again 480,307 in the first
-# optimization pass of an incremental trial on r12), while a full detailed
-# route converges in about half an hour. Keeping only the unchanged clock
-# nets' wires (a trial on r14's database) still left 46,809 violations in the
-# second pass against 3,263 with every net rerouted, so the clock nets are
-# rerouted too. The port nets, from the I/O cells to the bond pads, keep
-# their wires.
+# Only the nets whose cells changed or moved, or whose connections changed,
+# lose their wires, with the nets to macro and I/O cell pins, which the
+# router cannot read back (DRT-1010). The port nets, from the I/O cells to
+# the bond pads, keep theirs. On r17's database this rerouted 447 nets, and
+# the detailed route took a third of the time of rerouting every net.
 set cells_after [snapshot]
 set changed 0
+set touched {}
 dict for {name cell} $cells_after {
   if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $cell} {
     incr changed
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_names $net]} {
+    dict set touched $name $net
   }
 }
 set rewired 0
-foreach net [$block getNets] {
+dict for {name net} $touched {
   if {![$net isSpecial] && [$net getWire] ne "NULL" && ![llength [$net getBTerms]]} {
     odb::dbWire_destroy [$net getWire]
     incr rewired
   }
 }
+incr rewired [drop_macro_wires]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
 end_incremental_route $report_dir/eco_congestion.rpt
 log_step "legalized"

@@ -342,7 +342,7 @@ log_step "tie fanout"
 # case analysis is lifted while the design is repaired, then set again.
 # Held cells stay open to repair: each has room for its widest drive, and a
 # dont_touch load stops repair_design on a scan net that reaches it (RSZ-3006).
-set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
+set mode_registers [mode_registers]
 unset_case_analysis $mode_registers
 estimate_parasitics -placement
 repair_design

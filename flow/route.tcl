@@ -48,7 +48,7 @@ lappend summary {*}[slack_lines "grt"]
 # lifted around repair_design, as in placement.
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  set mode_registers [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode]]
+  set mode_registers [mode_registers]
   unset_case_analysis $mode_registers
   repair_design
   set_case_analysis 0 $mode_registers
@@ -79,6 +79,8 @@ write_db $build_dir/5_1_grt.odb
 lappend summary {*}[route_and_fill route]
 
 write_db $build_dir/5_route.odb
+write_extraction 5_route
+log_step "extraction"
 
 set file [open $report_dir/route_summary.txt w]
 puts $file [join $summary "\n"]
