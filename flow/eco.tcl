@@ -513,8 +513,12 @@ check_placement -verbose
 # Only the nets whose cells changed or moved, or whose connections changed,
 # lose their wires, with the nets to macro and I/O cell pins, which the
 # router cannot read back (DRT-1010). The port nets, from the I/O cells to
-# the bond pads, keep theirs. On r17's database this rerouted 447 nets, and
-# the detailed route took a third of the time of rerouting every net.
+# the bond pads, keep theirs. On r17's routed database this rerouted 1,403
+# nets, whose detailed route took 14 minutes against 40 for every net; the
+# stage as a whole took 90 minutes against 102, because the antenna rounds
+# still read every net, and it ended at -0.423 ns of setup in func against
+# -0.520 ns, -0.058 ns of hold in shift against -0.048 ns, and with 3 antenna
+# nets left against 1.
 set cells_after [snapshot]
 set changed 0
 set touched {}
