@@ -461,7 +461,10 @@ branch is delayed to meet the latest flop by a chain of buffers behind the
 gate. Each tree first gets one chain at its root, as long as the least that
 any of its sinks needs, and then short tapped chains on the leaf nets for the
 rest. No chain is placed in front of a gate, so a closed gate stops its chains
-too. The test clock mux's input is delayed by the same rule, so that the SPI
+too. The free-running gate's sinks are brought only to within two stages
+(0.24 ns) of the target, because its leaf chains switch in idle. On r18's
+placement they were 84 of the 88 delay buffers active in idle; with the band
+the tree stage reads 0.359 ns of register skew at slow instead of 0.264 ns. The test clock mux's input is delayed by the same rule, so that the SPI
 flops meet the others in shift.
 
 The single level of gating is a change made after the RTL freeze, because of

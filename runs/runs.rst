@@ -25,6 +25,8 @@ r13    948c5b9    routed (d)  -0.091 (e)   -         -0.087    0           0 (ro
 r14    913a22f    routed (f)  -0.919       -         -0.172    0           120 TV2.b     656,884    closure changes measured
 r15    1c90a15    routing     -            -         -         -           -             656,884    stopped (RTL fault found)
 r16    381d768    clock tree  -0.073       -         +0.030    -           -             657,404    every fix since r14; stopped
+r17    b0cb8b2    routed (g)  -0.299       -         -0.029    0           0             657,404    every fix since r14, measured
+r18    d86d71a    routed (g)  +0.003       -         +0.028    0           0             660,761    PWM hold flops; slack met
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -34,7 +36,8 @@ banks. (b) The RTL of a04d5c4 with the tie-cell step of 6f99d6a alone.
 and was started again at ``12bb823``. (e) Global route after repair, on the
 router's estimate; r13 has no extracted figures yet. (f) Moved before the
 ECO to ``f892138``, with the power script's dump fix on top (commit ``1976470`` of
-the clone).
+the clone). (g) Moved before the ECO to the ECO changes of ``17066b1`` and
+restarted after it; see their record.
 
 Cell area is that of the placed standard cells in um2. Each run that decided
 something has a record under its name; r04 and r05 share one.
