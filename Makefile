@@ -135,14 +135,18 @@ workload-ir: $(B)/6_final.odb
 # figures are recorded in runs/signoff.csv, which is committed with the run.
 # The clock report runs in a make of its own, which picks the routed database
 # once it exists (a clean build measured the tree's placement estimate), and a
-# miss there leaves sign-off and the checks to run. Sign-off (8 threads) and
-# the project checks (4) run side by side.
+# miss there leaves sign-off and the checks to run. Sign-off (8 threads), the
+# power ratios followed by the IR drop of each workload (4, the longest of the
+# checks: two netlist builds and three simulations), and the other project
+# checks (4) run side by side.
 .PHONY: signoff
 signoff: gds
 	@status=0; \
 	$(MAKE) clock-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
-	$(MAKE) -k checks pwm-matching tm2-spacing power-ratios workload-ir || status=1; \
+	( $(MAKE) power-ratios && $(MAKE) workload-ir ) & power=$$!; \
+	$(MAKE) -k checks pwm-matching tm2-spacing || status=1; \
+	wait $$power || status=1; \
 	wait $$run || status=1; \
 	cat $(LOG_DIR)/signoff_run.log; \
 	exit $$status

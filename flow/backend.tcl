@@ -23,14 +23,18 @@ proc net_loads {net} {
 }
 
 # HELD CELLS
-# Placement holds the capture and PWM cells FIRM. A repair that resizes one
-# sets it PLACED, and in r14 the route stage's legalizer then took a capture
-# register of imem1 280 um from its macro pin (120 fF on A_DOUT[25]). Each
-# later stage lists them first and holds them again before legalizing.
+# Placement holds the capture and PWM cells FIRM and marks each with the
+# property "held". A repair that resizes one sets it PLACED, and in r14 the
+# route stage's legalizer then took a capture register of imem1 280 um from
+# its macro pin (120 fF on A_DOUT[25]); in r18 dmem1's register for
+# A_DOUT[22] was PLACED after the tree stage's repair and moved 204 um in the
+# route stage. Each later stage lists them by the property, so that a cell
+# released by an earlier stage is held again before legalizing.
 proc held_cells {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
+    set property [odb::dbBoolProperty_find $inst held]
+    if {[$inst getPlacementStatus] eq "FIRM" || ($property ne "NULL" && [$property getValue])} {
       lappend held $inst
     }
   }

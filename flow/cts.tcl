@@ -6,6 +6,7 @@ flow_exceptions
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set ::held [held_cells]
 set started [clock seconds]
 set summary {}
 
@@ -166,6 +167,7 @@ repeat_wire $root_net [lindex $loads 0] clkbuf_trunk_
 lassign [$free_gate getLocation] x y
 set buffer [insert_stage $root_net [list [$free_gate findITerm CLK]] sg13g2_buf_8 clkbuf_trunk_[incr trunk_count] $x $y]
 repeat_wire $root_net [$buffer findITerm A] clkbuf_trunk_
+hold_again $::held
 detailed_placement -max_displacement {500 500}
 puts "gate trunk: $trunk_count buffers"
 
@@ -215,6 +217,7 @@ foreach iterm $root_gates {
     incr moved
   }
 }
+hold_again $::held
 detailed_placement -max_displacement {500 500}
 puts "tree roots moved beside their gates: $moved"
 
@@ -287,6 +290,7 @@ dict for {net_name iterms} $macro_pins {
   $buffer setPlacementStatus PLACED
   puts "$macro_name: clock from [[[$nearest findITerm A] getNet] getName] beside [$nearest getName], [format %.0f [microns $best]] um from its pin"
 }
+hold_again $::held
 detailed_placement -max_displacement {500 500}
 log_step "macro clock buffers"
 
@@ -317,6 +321,7 @@ proc split_fanout {} {
     }
   }
   if {$split_count > $before} {
+    hold_again $::held
     detailed_placement -max_displacement {500 500}
     estimate_parasitics -placement
   }
@@ -593,6 +598,7 @@ proc balance {roots target stage_delay {clock clk}} {
       set net [[$buffer findITerm X] getNet]
     }
   }
+  hold_again $::held
   detailed_placement -max_displacement {500 500}
   estimate_parasitics -placement
   puts [format "balanced %d trees: %d root chains, %d leaf chains, %d buffers in all" \
@@ -716,6 +722,7 @@ foreach stage {1 2} {
   set cell [insert_stage $net [list $pad_input] sg13g2_dlygate4sd3_1 adc_cs_delay_$stage $x $y SIGNAL]
   set net [[$cell findITerm X] getNet]
 }
+hold_again $::held
 detailed_placement -max_displacement {500 500}
 estimate_parasitics -placement
 
@@ -725,6 +732,7 @@ log_step "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 log_step "hold repair"
 
+hold_again $::held
 detailed_placement -max_displacement {500 500}
 optimize_mirroring
 global_connect

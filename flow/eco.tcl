@@ -350,6 +350,49 @@ if {[llength $old_cells]} {
 }
 global_route -start_incremental
 
+# CLOCK PIN SLEW
+# Sign-off holds every clock pin to 150 ps at typical. On r18's routed tree
+# one leaf net reached 151.78 ps there (four MBIST register flops), and no
+# stage after the tree looks at clock slew. The kit's buffers are about 1.54
+# times slower at slow than at typical (sg13g2_buf_8's transition table), so
+# the driver of every clock net whose slowest load passes ECO_CLOCK_SLEW at
+# slow on the routed extraction goes one size up. The slews are all read
+# before the first change.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set slow_leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+    continue
+  }
+  set slew 0
+  foreach iterm [net_loads $net] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$slew > $::env(ECO_CLOCK_SLEW)} {
+    lappend slow_leaves [list [$driver getInst] [$net getName] $slew]
+  }
+}
+set clock_upsized 0
+foreach item $slow_leaves {
+  lassign $item inst net_name slew
+  set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
+  if {$size >= 0 && $size < [llength $buffer_sizes] - 1} {
+    set master [lindex $buffer_sizes [expr {$size + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr clock_upsized
+    puts [format "clock net %s: %.3f ns at slow, %s now %s" $net_name $slew [$inst getName] $master]
+  } else {
+    puts [format "clock net %s: %.3f ns at slow, driver %s (%s) not resized" \
+      $net_name $slew [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+lappend summary [format "clock nets over %.2f ns at slow %d, drivers upsized %d" \
+  $::env(ECO_CLOCK_SLEW) [llength $slow_leaves] $clock_upsized]
+
 # MACRO CLOCKS
 # The tree stage hangs each macro's clock pins on a buffer beside a leaf of
 # its gate's tree, balanced on estimated wires. On r13's routed tree imem0's

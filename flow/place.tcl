@@ -11,7 +11,8 @@ proc log_step {step} {
 set started [clock seconds]
 
 # HELD REGISTERS
-# Cells placed here are FIRM, which the global and detailed placers keep.
+# Cells placed here are FIRM, which the global and detailed placers keep, and
+# carry the property "held", by which later stages find them again.
 # Their locations are checked again once the design is legalized.
 set block [ord::get_db_block]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -26,6 +27,9 @@ proc hold_at {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus FIRM
+  if {[odb::dbBoolProperty_find $inst held] eq "NULL"} {
+    odb::dbBoolProperty_create $inst held 1
+  }
   dict set held [$inst getName] [list [dbu $x] [dbu $y]]
 }
 
