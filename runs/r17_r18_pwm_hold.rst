@@ -18,9 +18,9 @@ in the same folder; every stage up to the ECO was kept by its content stamp.
 During sign-off the touch-up stage was found to copy the database again at
 every later ``make``, while sign-off read it; a clone commit (``98afbc6``
 and ``5af8969``) made it leave an existing copy alone, and the fix is
-``96488c8`` on main. r18's power figures come from ``scripts/power_ratios.py``
-run by hand on its final database in a folder of its own, because the run's
-own check had not finished at the landing (see below).
+``96488c8`` on main. r18 has no gate-level power figure: its own power check
+was stopped at the landing, and a hand run of ``scripts/power_ratios.py`` on
+its final database was lost with the machine before it ended (see below).
 
 Flow
 ----
@@ -116,7 +116,9 @@ r14 read 1.520 to 1.707 ns on axes 1 to 3 at slow. The latest PWM pin is
 pwm3_uh at 8.761 ns from the clk pad, against 12 ns. The run's power check
 was stopped at the landing, before its gate-level build ended, and the
 per-workload IR check then failed for want of its tables; the power
-figures below are from the same script run by hand on the same database.
+figures are missing: a hand run of the same script on the same database
+was still in its gate-level build when the machine was replaced, and its
+folder was lost.
 On r17 the reset X check and gated share (93.51%) passed and the clock
 report failed (imem0 +0.102 ns); its other checks were stopped to give r18
 the machine.
@@ -129,8 +131,7 @@ Clock report on the final databases, slow corner, func::
 Power
 -----
 
-``scripts/power_ratios.py`` on r18's final database (nominal SPEF, slow
-corner, gate-level activity): see the table at the end of this record. On
+No gate-level figure was measured on r18's final database (see above). On
 r18's tree-stage database with the placement estimate it read idle 15.95%
 (2.737 of 17.165 mW). In that idle, 84 of the 88 active delay buffers were
 the free-running gate's tapped chains (0.53 mW). A tree stage that brings
