@@ -355,9 +355,12 @@ global_route -start_incremental
 # one leaf net reached 151.78 ps there (four MBIST register flops), and no
 # stage after the tree looks at clock slew. The kit's buffers are about 1.54
 # times slower at slow than at typical (sg13g2_buf_8's transition table), so
-# the driver of every clock net whose slowest load passes ECO_CLOCK_SLEW at
-# slow on the routed extraction goes one size up. The slews are all read
-# before the first change.
+# the driver of every clock net whose slowest clock pin (a load that is not a
+# tree buffer) passes ECO_CLOCK_SLEW at slow on the routed extraction goes one
+# size up. On r19's tree-stage estimate the slowest such leaves were the last
+# buf_4 stages of balancing chains (0.211 ns at slow); trunk nets, which
+# drive only buffers, reach 0.53 ns there and are left to the tree stage. The
+# slews are all read before the first change.
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set slow_leaves {}
 foreach net [$block getNets] {
@@ -367,6 +370,10 @@ foreach net [$block getNets] {
   }
   set slew 0
   foreach iterm [net_loads $net] {
+    set load_master [[[$iterm getInst] getMaster] getName]
+    if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master]} {
+      continue
+    }
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {$pin ne "NULL" && $pin ne ""} {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
