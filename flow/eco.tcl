@@ -542,12 +542,37 @@ log_step "timing repair"
 
 # LEGALIZE
 # Cells that the repairs left alone are locked, so that only new and resized
-# cells move.
+# cells move. A cell that touches a resized one stays free: a held register
+# that the repair upsizes, and which stays where it is, grows into the room
+# that placement kept for its widest size, where an earlier stage may have
+# legalized a hold cell (r19: three MBIST registers against locked hold
+# cells, DPL-0033).
+set grown {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    dict lappend grown [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc beside_grown {inst} {
+  set box [$inst getBBox]
+  if {![dict exists $::grown [$box yMin]]} {
+    return 0
+  }
+  foreach span [dict get $::grown [$box yMin]] {
+    lassign $span x0 x1
+    if {[$box xMin] <= $x1 && $x0 <= [$box xMax]} {
+      return 1
+    }
+  }
+  return 0
+}
 set unchanged {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![beside_grown $inst]} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }
