@@ -419,6 +419,16 @@ under Metal5 straps, and every pin edge faces the logic that uses it.
 
 Channels between facing macros are at least 80 um.
 
+Each macro keeps a 40 um halo free of cells, except for its capture
+registers and its pin diodes. The SRAM inputs have gate areas down to
+0.2 um2, and a diode that the antenna repair adds lands at least a halo from
+the pin, so a wire that the router runs along the pin edge on Metal3 can break
+the antenna ratio at the pin (r18: 258 against 200 at dmem0's A_REN). The
+floorplan therefore puts two rows beside each macro's pin edge, 1 um from it,
+and placement puts an sg13g2_antennanp diode in them under every input pin
+that logic drives (654 pins), and trims the rows to the diodes. Each stage
+joins a diode to its pin's net again where a repair has buffered that net.
+
 Clock tree
 ----------
 

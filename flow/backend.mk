@@ -78,12 +78,12 @@ $(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 	@cat $(REPORT_DIR)/eco_summary.txt
 
 # TOUCH-UP
-# The last misses after the ECO's reroute are mended on the routed database,
-# and only the nets that change are routed again.
+# The last misses after the ECO's reroute are mended on the routed database
+# by a second pass of the ECO, and only the nets that change are routed again.
 touchup: $(B)/6_final.odb
 
 $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
-	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/touchup.tcl $(wildcard constraints/*)
+	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/eco.tcl flow/touchup.tcl $(wildcard constraints/*)
 
 $(B)/6_final.odb: $(B)/6_touchup.stamp $(B)/6_eco.odb
 	$(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }

@@ -32,3 +32,33 @@ proc mode_registers {} {
     [register_output u_core.scan_select]]
 }
 
+
+# PIN DIODES
+# Placement puts a diode beside each macro input pin that logic drives and
+# records the pin on it (property pin_of). A repair that buffers the pin's net
+# can leave the diode on the driver's side, far from the pin, so each stage
+# joins every diode to its pin's net again after its repairs.
+proc rejoin_pin_diodes {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    set property [odb::dbStringProperty_find $inst pin_of]
+    if {$property eq "NULL"} {
+      continue
+    }
+    lassign [$property getValue] macro_name pin_name
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      error "pin diode [$inst getName]: no macro $macro_name"
+    }
+    set net [[$macro findITerm $pin_name] getNet]
+    set input [$inst findITerm A]
+    if {$net ne "NULL" && [$input getNet] ne $net} {
+      $input disconnect
+      $input connect $net
+      incr joined
+    }
+  }
+  puts "pin diodes joined to their pins' nets again: $joined"
+  return $joined
+}

@@ -68,6 +68,11 @@ export IO_FILLER_CELLS  := sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler200
 export MACRO_HALO       := 40
 export MACRO_CHANNEL    := 80
 export CAPTURE_ROWS     := 4
+# Rows beside each macro's pin edge, this far from it in um, for the diodes
+# of its input pins.
+export DIODE_ROWS       := 2
+export DIODE_ROW_GAP    := 1.0
+export PIN_DIODE_CELL   := sg13g2_antennanp
 export MIN_ROUTING_LAYER := Metal2
 export MAX_ROUTING_LAYER := Metal5
 

@@ -731,6 +731,7 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SE
 log_step "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 log_step "hold repair"
+rejoin_pin_diodes
 
 hold_again $::held
 detailed_placement -max_displacement {500 500}

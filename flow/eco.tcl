@@ -1,10 +1,23 @@
 source flow/common.tcl
 source flow/backend.tcl
 
+# PASSES
+# The ECO runs on the route stage's database, and the touch-up stage runs it
+# once more on the ECO's own result, where every net that the first pass made
+# is routed and extracted. In r19 the first pass repaired to +0.150 ns and its
+# final extraction read -0.283 ns: it prices new and changed nets on the
+# placement estimate (the worst path ran through a macro input buffer driving
+# 138 fF). Each pass names its input and output databases and its reports.
+foreach {name value} {eco_input 5_route eco_output 6_eco eco_name eco final_name final} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
+
 # MODES AND CORNERS
 # Every mode is loaded with its own SDC, and each mode and corner is a scene,
 # so that the repairs see func, shift and bist at once.
-read_db $build_dir/5_route.odb
+read_db $build_dir/$::eco_input.odb
 foreach corner {slow fast} {
   foreach lib $::env([string toupper $corner]_LIBS) {
     read_liberty $lib
@@ -81,7 +94,7 @@ proc buffer_macro_inputs {} {
     }
   }
 
-  set report [open $::report_dir/eco_macro_slew.rpt w]
+  set report [open $::report_dir/${::eco_name}_macro_slew.rpt w]
   set count 0
   dict for {key iterms} $groups {
     set inst [[lindex $iterms 0] getInst]
@@ -113,7 +126,7 @@ proc buffer_macro_inputs {} {
 # nets and hold cells on them. The pins are read from a report, because path
 # ends from find_timing_paths went stale between queries here.
 proc port_path_pins {} {
-  set report $::report_dir/eco_port_paths.rpt
+  set report $::report_dir/${::eco_name}_port_paths.rpt
   report_checks -from [all_inputs] -to [all_outputs] -path_delay max \
     -group_path_count 1000 -endpoint_path_count 20 -unique_paths_to_endpoint > $report
   set file [open $report]
@@ -329,9 +342,9 @@ proc snapshot {} {
 # extraction in the session that later runs the detailed router spoils the
 # router's reading of the wires that stay: a trial on r14's database began
 # with 541,389 violations, and 1,577 with the SPEF read instead.
-read_extraction 5_route
+read_extraction $::eco_input
 lappend summary {*}[slack_lines "routed"]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${::eco_name}_electrical_before.rpt
 log_step "extraction"
 
 # REPAIR
@@ -468,7 +481,7 @@ foreach item $macro_plan {
 estimate_parasitics -placement
 foreach corner {slow fast} {
   foreach mode $modes {
-    read_spef -corner ${mode}_$corner $build_dir/5_route_$corner.spef
+    read_spef -corner ${mode}_$corner $build_dir/${::eco_input}_$corner.spef
   }
 }
 
@@ -539,6 +552,8 @@ incr chain_buffers [drop_rebuffer_chains $cells_before]
 lappend summary [format "buffers in rebuffer chains removed %d" $chain_buffers]
 lappend summary {*}[slack_lines "repaired"]
 log_step "timing repair"
+
+rejoin_pin_diodes
 
 # LEGALIZE
 # Cells that the repairs left alone are locked, so that only new and resized
@@ -623,27 +638,27 @@ dict for {name net} $touched {
 }
 incr rewired [drop_macro_wires]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
-end_incremental_route $report_dir/eco_congestion.rpt
+end_incremental_route $report_dir/${::eco_name}_congestion.rpt
 log_step "legalized"
 
 # DETAILED ROUTE
-lappend summary {*}[route_and_fill eco]
+lappend summary {*}[route_and_fill $::eco_name]
 
-write_def $build_dir/6_eco.def
-write_db $build_dir/6_eco.odb
+write_def $build_dir/$::eco_output.def
+write_db $build_dir/$::eco_output.odb
 
 # REPORTS
-extract 6_eco
+extract $::eco_output
 lappend summary {*}[slack_lines "final"]
 foreach corner $::corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $report_dir/final_setup_$corner.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $report_dir/final_hold_$corner.rpt
+    -fields {slew capacitance fanout} -digits 3 > $report_dir/${::final_name}_setup_$corner.rpt
+  report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $report_dir/${::final_name}_hold_$corner.rpt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${::final_name}_electrical.rpt
 log_step "extraction"
 
-set file [open $report_dir/eco_summary.txt w]
+set file [open $report_dir/${::eco_name}_summary.txt w]
 puts $file [join $summary "\n"]
 close $file
 puts [join $summary "\n"]

@@ -329,4 +329,50 @@ foreach lower [$block getInsts] {
   }
 }
 
+# PIN DIODE ROWS
+# The kit's SRAM inputs have gate areas down to 0.2 um2, and the halo keeps
+# every cell, and so every diode that the antenna repair adds, at least a
+# halo from the pins. A net that the router ran on Metal3 along the pin edge
+# before climbing then broke the ratio at the pin (r18: 258 against 200 at
+# dmem0's A_REN), and each antenna round routes every macro net again. Rows
+# are put back beside the pin edge, DIODE_ROW_GAP from it and 20 um past its
+# outer pins, for a diode at each input pin; the placement step puts the diodes there and trims the rows
+# to them.
+set diode_rows $::env(DIODE_ROWS)
+set diode_gap $::env(DIODE_ROW_GAP)
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL"} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend xs [microns $x]
+    lappend ys [microns $y]
+  }
+  if {![llength $xs]} continue
+  set pin_y [lindex $ys 0]
+  set below [expr {abs($pin_y - [microns [$box yMin]]) < abs($pin_y - [microns [$box yMax]])}]
+  set left [expr {max($core_llx, $core_llx + floor(([tcl::mathfunc::min {*}$xs] - 20.0 - $core_llx) / $site_width) * $site_width)}]
+  set right [expr {min($core_urx, $core_llx + ceil(([tcl::mathfunc::max {*}$xs] + 20.0 - $core_llx) / $site_width) * $site_width)}]
+  set sites [expr {int(round(($right - $left) / $site_width))}]
+  for {set index 0} {$index < $diode_rows} {incr index} {
+    if {$below} {
+      set top_row [expr {int(floor(([microns [$box yMin]] - $diode_gap - $core_lly) / $row_height + 1e-6)) - 1}]
+      set row_index [expr {$top_row - $index}]
+    } else {
+      set row_index [expr {int(ceil(([microns [$box yMax]] + $diode_gap - $core_lly) / $row_height - 1e-6)) + $index}]
+    }
+    set y [dbu [expr {$core_lly + $row_index * $row_height}]]
+    if {![dict exists $row_orients $y]} {
+      error "no core row at [microns $y] um to take the orientation from"
+    }
+    odb::dbRow_create $block DIODE_ROW_[regsub -all {[^A-Za-z0-9]+} [$inst getName] _]_$index $site \
+      [dbu $left] $y [dict get $row_orients $y] HORIZONTAL $sites [$site getWidth]
+  }
+  puts [format "diode rows for %s: %d rows, %.2f to %.2f um, %s the macro" [$inst getName] $diode_rows $left $right \
+    [expr {$below ? "below" : "above"}]]
+}
+
 write_db $build_dir/2_1_floorplan.odb

@@ -89,6 +89,7 @@ foreach macro [$block getInsts] {
   set span_left [lindex $pins 0 0]
   set span_right [lindex $pins end 0]
   foreach row [$block getRows] {
+    if {[string match DIODE_ROW_* [$row getName]]} continue
     set row_box [$row getBBox]
     set y0 [microns [$row_box yMin]]
     set y1 [microns [$row_box yMax]]
@@ -163,10 +164,75 @@ foreach macro [$block getInsts] {
 }
 puts "capture cells held: [llength $capture]"
 
-# Rows inside a halo are cut back to the capture cells on them.
+# PIN DIODES
+# Each macro input pin whose net is driven by logic, not a tie cell, gets a
+# diode in the rows that the floorplan left beside the macro's pin edge, as
+# near under its pin as the rows allow, held like the capture cells (but not
+# dont_touch, which stops the resizer from buffering the pin's net). The
+# router then joins pin and diode below Metal3, so no wire that it runs on
+# Metal3 or above can break the antenna ratio at the pin.
+set diode_master [[ord::get_db] findMaster $::env(PIN_DIODE_CELL)]
+set diode_width [microns [$diode_master getWidth]]
+set diodes 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set tag [regsub -all {[^A-Za-z0-9]+} [$macro getName] _]
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list [microns $x] [microns $y] $iterm]
+  }
+  if {![llength $pins]} continue
+  set pin_y [lindex $pins 0 1]
+  set rows {}
+  foreach row [$block getRows] {
+    if {![string match DIODE_ROW_${tag}_* [$row getName]]} continue
+    set row_box [$row getBBox]
+    set y0 [microns [$row_box yMin]]
+    lappend rows [list [expr {abs($y0 - $pin_y)}] [microns [$row_box xMin]] [microns [$row_box xMax]] $y0 [$row getOrient]]
+  }
+  if {![llength $rows]} {
+    error "no diode rows beside [$macro getName]"
+  }
+  set rows [lsort -real -index 0 $rows]
+  set next [lmap row $rows {lindex $row 1}]
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin x y iterm
+    set best -1
+    for {set level 0} {$level < [llength $rows]} {incr level} {
+      lassign [lindex $rows $level] distance x0 x1 row_y orient
+      set left [expr {max([lindex $next $level], $x - $diode_width / 2.0)}]
+      set left [expr {$x0 + ceil(($left - $x0) / $site_width - 1e-6) * $site_width}]
+      if {$left + $diode_width > $x1 + 1e-6} continue
+      set cost [expr {abs($left + $diode_width / 2.0 - $x) + $distance}]
+      if {$best < 0 || $cost < $best_cost} {
+        set best $level
+        set best_cost $cost
+        set best_left $left
+      }
+    }
+    set pin_name [[$iterm getMTerm] getName]
+    if {$best < 0} {
+      error "no room beside [$macro getName] for the diode of $pin_name"
+    }
+    lassign [lindex $rows $best] distance x0 x1 row_y orient
+    set diode [odb::dbInst_create $block $diode_master pin_diode_${tag}_[regsub -all {[^A-Za-z0-9]+} $pin_name _]]
+    [$diode findITerm A] connect [$iterm getNet]
+    odb::dbStringProperty_create $diode pin_of [list [$macro getName] $pin_name]
+    hold_at $diode $best_left $row_y $orient
+    lset next $best [expr {$best_left + $diode_width}]
+    incr diodes
+  }
+}
+puts "pin diodes held: $diodes"
+
+# Rows inside a halo are cut back to the capture cells and diodes on them.
 set trimmed 0
 foreach row [$block getRows] {
-  if {![string match CAPTURE_ROW_* [$row getName]]} continue
+  if {![string match CAPTURE_ROW_* [$row getName]] && ![string match DIODE_ROW_* [$row getName]]} continue
   set row_box [$row getBBox]
   set site [$row getSite]
   foreach inst [$block getInsts] {
@@ -288,7 +354,7 @@ foreach axis {0 1 2 3} {
   set target_y [expr {min(max($pad_y, [microns [$core yMin]]), [microns [$core yMax]])}]
   set best ""
   foreach row [$block getRows] {
-    if {[string match CAPTURE_ROW_* [$row getName]]} continue
+    if {[string match CAPTURE_ROW_* [$row getName]] || [string match DIODE_ROW_* [$row getName]]} continue
     set row_box [$row getBBox]
     set x0 [microns [$row_box xMin]]
     set x1 [microns [$row_box xMax]]
@@ -398,6 +464,8 @@ puts $summary [format "cell area        %10.0f um2" $area]
 puts $summary [format "func setup WNS   %10.3f ns" [sta::worst_slack -max]]
 puts $summary [format "func setup TNS   %10.3f ns" [sta::total_negative_slack -max]]
 close $summary
+
+rejoin_pin_diodes
 
 # HELD CELLS AND SRAM OUTPUTS
 # Every A_DOUT net must stay short enough for the macro's 64 fF limit at the

@@ -55,6 +55,7 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   log_step "global route repair_design"
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+  rejoin_pin_diodes
   hold_again $::held
   detailed_placement
   end_incremental_route $report_dir/route_congestion_repair.rpt

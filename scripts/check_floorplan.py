@@ -27,6 +27,10 @@ CAPTURE_HPWL_UM = 60.0
 LEAF_DIAMETER_UM = 150.0
 CHANNEL_UM = 80.0
 HALO_UM = 40.0
+# Each macro input pin that logic drives has an antenna diode on its net within
+# this distance of the pin (the floorplan's diode rows lie 1 um and one row
+# beyond the pin edge).
+DIODE_REACH_UM = 12.0
 MAX_PADS_PER_SIDE = 19
 PAD_COUNT = 75
 TOP_SIGNAL_LAYER = "Metal5"
@@ -256,10 +260,42 @@ for axis in range(4):
     check(len(held) == 7 and hold in {flop.getName() for flop in held} and diameter <= LEAF_DIAMETER_UM,
           f"pwm{axis}: {len(held)} held registers of {len(flops)} in the fan-in, across {diameter:.1f} um (at most {LEAF_DIAMETER_UM:g})")
 
+def is_pin_diode(inst):
+    """An antenna cell on the net of a macro pin."""
+    if inst.getMaster().getType() != "CORE_ANTENNACELL":
+        return False
+    net = inst.findITerm("A").getNet()
+    return net is not None and any(iterm.getInst().getMaster().isBlock() for iterm in net.getITerms())
+
+
+pins = 0
+far = []
+for macro in blocks:
+    for iterm in macro.getITerms():
+        net = iterm.getNet()
+        if iterm.getIoType() != "INPUT" or iterm.getSigType() != "SIGNAL" or net is None:
+            continue
+        driver = net.getFirstOutput()
+        if driver is not None and "tie" in driver.getInst().getMaster().getName():
+            continue
+        pins += 1
+        found, x, y = iterm.getAvgXY()
+        reach = math.inf
+        for other in net.getITerms():
+            if other.getInst().getMaster().getType() == "CORE_ANTENNACELL":
+                box = other.getInst().getBBox()
+                dx = max(box.xMin() - x, 0, x - box.xMax())
+                dy = max(box.yMin() - y, 0, y - box.yMax())
+                reach = min(reach, (dx + dy) / unit)
+        if reach > DIODE_REACH_UM:
+            far.append(f"{macro.getName()}/{iterm.getMTerm().getName()}")
+check(pins > 0 and not far, f"{pins - len(far)} of {pins} macro input pins driven by logic have a diode within "
+      f"{DIODE_REACH_UM:g} um (first without: {far[:3]})")
+
 keep_out = [(inst.getBBox(), HALO_UM * unit) for inst in blocks]
 crowded = 0
 for inst in insts:
-    if not inst.getMaster().isCore() or inst.getName() in capture:
+    if not inst.getMaster().isCore() or inst.getName() in capture or is_pin_diode(inst):
         continue
     box = inst.getBBox()
     for macro, halo in keep_out:
@@ -267,7 +303,7 @@ for inst in insts:
                 and box.yMax() > macro.yMin() - halo and box.yMin() < macro.yMax() + halo):
             crowded += 1
             break
-check(crowded == 0, f"{crowded} cells other than capture cells inside a macro's halo")
+check(crowded == 0, f"{crowded} cells other than capture cells and pin diodes inside a macro's halo")
 
 flops = [inst.getMaster().getName() for inst in insts if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
 scan = sum(name.startswith("sg13g2_sdf") for name in flops)
