@@ -27,6 +27,7 @@ r15    1c90a15    routing     -            -         -         -           -    
 r16    381d768    clock tree  -0.073       -         +0.030    -           -             657,404    every fix since r14; stopped
 r17    b0cb8b2    routed (g)  -0.299       -         -0.029    0           0             657,404    every fix since r14, measured
 r18    d86d71a    routed (g)  +0.003       -         +0.028    0           0             660,761    PWM hold flops; slack met
+r19    13b7e7d    routed (h)  -0.118       -         +0.008    0           0             658,081    held cells; idle 14.80%
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -37,7 +38,9 @@ and was started again at ``12bb823``. (e) Global route after repair, on the
 router's estimate; r13 has no extracted figures yet. (f) Moved before the
 ECO to ``f892138``, with the power script's dump fix on top (commit ``1976470`` of
 the clone). (g) Moved before the ECO to the ECO changes of ``17066b1`` and
-restarted after it; see their record.
+restarted after it; see their record. (h) Moved before the ECO to
+``e3fd11c``, and to ``92eb424`` when its first ECO stopped in legalization;
+see its record.
 
 Cell area is that of the placed standard cells in um2. Each run that decided
 something has a record under its name; r04 and r05 share one.
