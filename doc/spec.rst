@@ -282,7 +282,8 @@ rst_n      core domain, SPI-side      16 clk periods   core: two-flop synchroniz
            request registers                           SPI side: two SCK edges
 spi_cs_n   SPI frame logic            4 clk periods    immediate (next SCK edge)
 (high)                                between frames
-trst_n     TAP, scan-out select       2 tck periods    immediate
+trst_n     TAP, scan-out select and   2 tck periods    immediate
+           stages
 =========  =========================  ===============  ====================================
 
 The core domain reset is also asserted while the TAP holds SCAN_MODE or MBIST.
@@ -510,11 +511,15 @@ which is 1.6% (17 mV at 1.08 V) at the full-load power that sign-off measures.
 Test
 ----
 
-Every flop except the TAP's, the reset synchronizers' and the two of the
-scan-out select is on one of eight scan chains of about 550 flops, stitched
-by location. No chain ends on a synchronizer's first stage. In test mode the
-eight encoder inputs carry scan_in[7:0] and pwm0_uh, pwm0_vh, pwm1_uh,
-pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh and pwm3_vh carry scan_out[7:0]. SCAN_MODE
+Every flop except the TAP's, the reset synchronizers', the two of the
+scan-out select and the eight scan-out stages is on one of eight scan chains
+of about 550 flops, stitched by location. No chain ends on a synchronizer's
+first stage. In test mode the eight encoder inputs carry scan_in[7:0] and
+pwm0_uh, pwm0_vh, pwm1_uh, pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh and pwm3_vh
+carry scan_out[7:0]. Each of these pins is taken from a flop on clk that only
+trst_n resets, so that it changes only at clk edges when SCAN_MODE ends, even
+though the system reset then clears the chain's last flop on a TCK edge. A
+chain therefore shows one stage more at its pin than it has scan flops. SCAN_MODE
 takes effect at these pins two to three clk cycles after Update-IR, on entry
 and on exit, so a scan test starts to shift no earlier than three clk cycles
 after Update-IR. Clock gates use the test-enable cell

@@ -341,8 +341,8 @@ foreach axis {0 1 2 3} {
     }
   }
   set flops $own
-  if {[llength $flops] < 6 || [llength $flops] > 8} {
-    error "pwm$axis: [llength $flops] output registers, not 6 to 8"
+  if {[llength $flops] < 6 || [llength $flops] > 9} {
+    error "pwm$axis: [llength $flops] output registers, not 6 to 9"
   }
 
   set length 0.0

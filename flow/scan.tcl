@@ -4,10 +4,11 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
 # KEPT OFF THE CHAINS
-# The TAP's flops, both stages of every reset synchronizer and both stages of
-# the scan-out select stay plain. A reset synchronizer is found by its first
-# stage, whose D is tied high. The select is found from its output net, and a
-# select that shifted would switch the PWM pins away from the chains.
+# The TAP's flops, both stages of every reset synchronizer, both stages of the
+# scan-out select and the output stage of every chain stay plain. A reset
+# synchronizer is found by its first stage, whose D is tied high. The select
+# is found from its output net, and a select that shifted would switch the PWM
+# pins away from the chains.
 set kept {}
 foreach cell [all_registers -clock tck -cells] {
   dict set kept [[sta::sta_to_db_inst $cell] getName] tap
@@ -46,6 +47,21 @@ foreach stage [list $select_last $select_first] {
     error "scan-out select stage [$stage getName] is no flop"
   }
   dict set kept [$stage getName] select
+}
+
+# SCAN-OUT STAGES
+# A scan-out stage that became a scan flop would be stitched into some chain,
+# away from its pin. Each one is found by name, and a missing one is an error.
+for {set chain 0} {$chain < 8} {incr chain} {
+  set name [format {u_core.g_scan_out\[%d\].u_stage} $chain]
+  set stage [$block findInst $name]
+  if {$stage eq "NULL"} {
+    error "no scan-out stage $name"
+  }
+  if {![string match sg13g2_df* [[$stage getMaster] getName]]} {
+    error "scan-out stage $name is no flop"
+  }
+  dict set kept $name output
 }
 puts "kept off the chains: [dict size $kept]"
 

@@ -491,15 +491,31 @@ module wigeon_core #(
   // Chains enter on the encoder pins and leave on the high-side outputs of
   // phases U and V. The buffers are the hooks that the stitching step drives
   // from the last flop of each chain, so in the RTL their inputs are low.
+  //
+  // Each pin takes its chain through one more flop on clk, reset by trst_n
+  // alone. Where SCAN_MODE ends, the system reset clears the chain's last flop
+  // on the TCK edge while the select still passes the chain, and a pin driven
+  // by that flop would fall less than a clk period after its last change. The
+  // stage holds the pin until the next clk edge, and a chain shows one more
+  // stage at its pin. The stages are kit cells, because synthesis merges equal
+  // registers, and they are kept off the chains.
   localparam int SCAN_CHAINS = 8;
 
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out_held;
   logic                   scan_select;
 
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
     (* keep *) sg13g2_buf_1 u_scan_out (
       .A (1'b0),
       .X (scan_out[chain])
+    );
+
+    (* keep *) sg13g2_dfrbpq_1 u_stage (
+      .CLK     (clk),
+      .RESET_B (trst_n),
+      .D       (scan_out[chain]),
+      .Q       (scan_out_held[chain])
     );
   end
 
@@ -543,14 +559,14 @@ module wigeon_core #(
       pwm[6*axis +: 6] = pwm_function[6*axis +: 6] & {6{pwm_hold_n[axis]}};
     end
     if (scan_select) begin
-      pwm[0]  = scan_out[0];
-      pwm[2]  = scan_out[1];
-      pwm[6]  = scan_out[2];
-      pwm[8]  = scan_out[3];
-      pwm[12] = scan_out[4];
-      pwm[14] = scan_out[5];
-      pwm[18] = scan_out[6];
-      pwm[20] = scan_out[7];
+      pwm[0]  = scan_out_held[0];
+      pwm[2]  = scan_out_held[1];
+      pwm[6]  = scan_out_held[2];
+      pwm[8]  = scan_out_held[3];
+      pwm[12] = scan_out_held[4];
+      pwm[14] = scan_out_held[5];
+      pwm[18] = scan_out_held[6];
+      pwm[20] = scan_out_held[7];
     end
   end
 

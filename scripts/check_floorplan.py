@@ -246,8 +246,8 @@ for axis in range(4):
                 for pin in iterm.getInst().getITerms():
                     if pin.isInputSignal() and pin.getNet() and pin.getNet().getSigType() == "SIGNAL":
                         flops |= source_registers(pin.getNet(), 3)
-    # Scan chain ends also reach the pads, through the test mux. They are not
-    # held, unless they are SRAM capture registers.
+    # Scan chain ends reach the pads through their output stages, which are
+    # held with the axis.
     held = sorted((flop for flop in flops if flop.getPlacementStatus() == "FIRM" and flop.getName() not in capture),
                   key=lambda flop: flop.getName())
     boxes = [flop.getBBox() for flop in held]
@@ -255,9 +255,11 @@ for axis in range(4):
                           max(b.yMax() for b in boxes) - min(b.yMin() for b in boxes)) / unit if boxes else math.inf
     for flop in held:
         print(f"  pwm{axis} {flop.getName():36s} ({flop.getBBox().xMin() / unit:8.2f}, {flop.getBBox().yMin() / unit:8.2f})")
-    # The six output flops and the axis's own hold flop.
+    # The six output flops, the axis's own hold flop and its two scan-out stages.
     hold = f"u_core.g_pwm_hold\\[{axis}\\].u_hold"
-    check(len(held) == 7 and hold in {flop.getName() for flop in held} and diameter <= LEAF_DIAMETER_UM,
+    stages = {f"u_core.g_scan_out\\[{chain}\\].u_stage" for chain in (2 * axis, 2 * axis + 1)}
+    names = {flop.getName() for flop in held}
+    check(len(held) == 9 and hold in names and stages <= names and diameter <= LEAF_DIAMETER_UM,
           f"pwm{axis}: {len(held)} held registers of {len(flops)} in the fan-in, across {diameter:.1f} um (at most {LEAF_DIAMETER_UM:g})")
 
 def is_pin_diode(inst):

@@ -118,7 +118,8 @@ def simulate(netlist, chains, work, q_delay):
         sys.exit(f"scan_shift: iverilog failed, see {log}")
 
     # RUN
-    lengths = [f"+length{chain['chain']}={chain['length']}" for chain in chains]
+    # Each pin takes its chain through the output stage, one clk cycle after the last flop.
+    lengths = [f"+length{chain['chain']}={chain['length'] + 1}" for chain in chains]
     log = os.path.join(work, "run.log")
     run(["vvp", "-n", image, *lengths], log)
     return [line[len("SCAN "):].rstrip() for line in open(log) if line.startswith("SCAN ")]
@@ -150,7 +151,7 @@ def main():
     print(f"netlist {netlist}")
     print(f"chains from {report}")
     lines = simulate(netlist, chains, args.work, args.q_delay)
-    print(f"{'chain':>5} {'scan_in':>8} {'scan_out':>8} {'length':>6} {'measured':>8} {'mismatches':>10}")
+    print(f"{'chain':>5} {'scan_in':>8} {'scan_out':>8} {'length':>6} {'at pin':>6} {'measured':>8} {'mismatches':>10}")
     results = {}
     notes = []
     for line in lines:
@@ -163,8 +164,8 @@ def main():
         found = results.get(chain["chain"])
         if found:
             measured = found.group(3) if found.group(3) != "-1" else "none"
-            print(f"{chain['chain']:>5} {chain['scan_in']:>8} {chain['scan_out']:>8} {found.group(2):>6} "
-                  f"{measured:>8} {found.group(4):>10}")
+            print(f"{chain['chain']:>5} {chain['scan_in']:>8} {chain['scan_out']:>8} {chain['length']:>6} "
+                  f"{found.group(2):>6} {measured:>8} {found.group(4):>10}")
     print("\n".join(notes))
     summary = [line for line in lines if line.startswith("total mismatches")]
     outputs = [line for line in lines if line.startswith("outputs not low")]

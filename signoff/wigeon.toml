@@ -113,11 +113,11 @@ reason = "MBIST_STATUS is captured in Capture-DR; its bits change only while BIS
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. It also clears the scan-out select's wg_sync pair on clk, whose input SCAN_MODE the same reset holds at 0, so its release changes neither flop"
+reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. It also clears the scan-out select's wg_sync pair on clk, whose input SCAN_MODE the same reset holds at 0, so its release changes neither flop. The scan-out stages on clk take the same reset; one may settle a cycle late after the release, but the cleared select keeps every stage off its pin until SCAN_MODE has passed the synchroniser"
 
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "u_core.g_scan_out*.u_scan_out/A" = 0 }
 ports = []
 stage = "layout"
-reason = "the chains are stitched after placement: with scan_en low every flop takes D, and the scan-out buffers, whose inputs the RTL ties low, reach the PWM pins only while the scan-out select, SCAN_MODE synchronized to clk, is set"
+reason = "the chains are stitched after placement: with scan_en low every flop takes D, and the scan-out buffers, whose inputs the RTL ties low, reach the PWM pins through their output stages only while the scan-out select, SCAN_MODE synchronized to clk, is set"
