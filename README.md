@@ -65,6 +65,9 @@ fixed figures:
 - each PWM axis has a kit flop of its own beside its pads, reset by the core
   reset synchronizer, that holds that axis's six pins inactive (r14's PWM
   matching, 1.707 ns against 1.5 ns).
+- each scan-out pin takes its chain through a flop of its own on clk, reset
+  only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
+  (gate-level tap_bist on r19).
 
 CI passed from a fresh clone with an empty HOME at `d599cb1` (29 minutes:
 bench, coverage, mutants, the flow to placement with its checks, the early
