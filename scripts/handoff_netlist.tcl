@@ -12,19 +12,27 @@ read_verilog $handoff_dir/$design.v
 link_design $design
 read_spef $handoff_dir/${design}_$corner.spef
 
-# The bond pad nets, between each port and its pad cell, are not extracted.
-# Any other driver without parasitics means that SPEF and netlist disagree.
+# The bond pad nets, between each port and its pad cell, are not extracted,
+# nor is a net whose driver has no load, which has no wire. Any other driver
+# without parasitics means that SPEF and netlist disagree.
 sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> count listed partial]} {
   error "no summary from report_parasitic_annotation"
 }
 set stray {}
+set unloaded {}
 foreach driver $listed {
-  if {![llength [get_ports -quiet $driver]] && ![string match */pad $driver]} {
+  if {[llength [get_ports -quiet $driver]] || [string match */pad $driver]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $driver]]
+  if {![llength $net] || (![llength [get_pins -quiet -of_objects $net -filter "direction == input"]] && ![llength [get_ports -quiet -of_objects $net]])} {
+    lappend unloaded $driver
+  } else {
     lappend stray $driver
   }
 }
-puts "unannotated drivers: $count, on pad nets [expr {$count - [llength $stray]}]; partially annotated: $partial"
+puts "unannotated drivers: $count, on pad nets [expr {$count - [llength $stray] - [llength $unloaded]}], without a load [llength $unloaded] ([lrange $unloaded 0 4]); partially annotated: $partial"
 if {[llength $stray] || $partial} {
   error "drivers without parasitics in ${design}_$corner.spef: [lrange $stray 0 9]"
 }
