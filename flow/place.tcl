@@ -230,17 +230,34 @@ foreach macro [$block getInsts] {
 puts "pin diodes held: $diodes"
 
 # Rows inside a halo are cut back to the capture cells and diodes on them.
+# Cells less than 1 um apart share one row, so that filler closes the gap:
+# r20's rows, cut to each diode, left gaps of one site that broke the NWell
+# notch rule (NW.b, 0.62 um) at four places.
 set trimmed 0
 foreach row [$block getRows] {
   if {![string match CAPTURE_ROW_* [$row getName]] && ![string match DIODE_ROW_* [$row getName]]} continue
   set row_box [$row getBBox]
   set site [$row getSite]
+  set spans {}
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     if {[$box yMin] != [$row_box yMin] || [$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
     if {![[$inst getMaster] isCore]} continue
-    odb::dbRow_create $block [$row getName]_[incr trimmed] $site [$box xMin] [$box yMin] [$row getOrient] \
-      HORIZONTAL [expr {round([room_of $inst] / $site_width)}] [$site getWidth]
+    lappend spans [list [$box xMin] [expr {[$box xMin] + round([room_of $inst] / $site_width) * [$site getWidth]}]]
+  }
+  set runs {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span x0 x1
+    if {[llength $runs] && $x0 - [lindex $runs end 1] < [dbu 1.0]} {
+      lset runs end 1 [expr {max($x1, [lindex $runs end 1])}]
+    } else {
+      lappend runs [list $x0 $x1]
+    }
+  }
+  foreach run $runs {
+    lassign $run x0 x1
+    odb::dbRow_create $block [$row getName]_[incr trimmed] $site $x0 [$row_box yMin] [$row getOrient] \
+      HORIZONTAL [expr {($x1 - $x0) / [$site getWidth]}] [$site getWidth]
   }
   odb::dbRow_destroy $row
 }
