@@ -491,6 +491,12 @@ are nodes of the tree, not sinks, and their pins are reported apart. The
 macros are clocked with the flops, within 0.1 ns. Leaf clusters have at most
 eight sinks, the kit's fanout limit.
 
+As built in run r20, the tree holds 2,590 buffers after the tree stage. On the
+routed database the clock report reads 2.971 ns of insertion at slow in func,
+0.635 ns of register skew and 1.772 ns of skew with the gates' pins, and
+imem1's clock pins 0.119 ns after the mean of their flops, which is over the
+0.1 ns target.
+
 Power grid
 ----------
 
