@@ -88,24 +88,32 @@ netlist's ports, against the netlist without board driver and derates. The
 kit has no model of the bond pad, so Icarus is given a stub with its single
 pin.
 
-Results on r12
+Results on r20
 --------------
+
+``make handoff`` on r20's final database, with the netlist check of
+``c224031``, took 162 s and read every view back:
 
 ==============================  ===========================================
 check                           result
 ==============================  ===========================================
-func at slow                    worst setup slack -0.330 ns, 2 endpoints
-shift at slow                   worst setup slack 3.028 ns
-bist at slow                    worst setup slack -0.330 ns, 2 endpoints
+func at slow                    worst setup slack +0.028 ns, no setup or
+                                hold violation
+shift at slow                   worst setup slack 3.390 ns
+bist at slow                    worst setup slack +0.028 ns
 timing views against netlist    27 arcs each at slow, typ and fast, all
-                                within 0.001 ns
+                                within 0.02 ns
+netlist against SPEF            every loaded driver annotated; 59 pad nets
+                                and 10 buffers without a load are not
 abstract                        2200 x 2200 um, 63 pins
 GDS                             top cell wigeon, 0 0 2200 2200 um
 ==============================  ===========================================
 
-The func slack agrees within 6 ps with the worst setup slack that sign-off
-reported for r12 (-0.324 ns, spi_cs_n to spi_miso). The read-back reports
-slack but does not judge it.
+The read-back times the flow's own extraction, scaled by 1.12 at slow, and
+reads setup 0.195 ns more pessimistic than sign-off's extraction did on the
+same database (+0.223 ns). It reports slack but does not judge it. The 10
+buffers without a load are left by the ECO's macro clock step and repairs
+(see the run's record).
 
 Limitations
 -----------

@@ -113,9 +113,12 @@ MBIST_STATUS  0110  16-bit status: bit 0 done, bit 1 busy, bits 2 - 7 fail of im
 BYPASS        1111  all other codes too
 ============  ====  ==================================================================
 
-Every flop except the TAP's, the reset synchronizers' and the scan-out
-select's is on one of eight scan chains (526 or 527 flops each in run r06). For scan, load SCAN_MODE, hold rst_n high
-and spi_cs_n low, drive scan_en high and shift at a 40 ns clk period.
+Every flop except the TAP's, the reset synchronizers', the scan-out select's
+and the scan-out stages is on one of eight scan chains (526 or 527 flops each
+in run r20). Each scan-out pin takes its chain through one more flop on clk,
+reset only by trst_n, so a chain is one stage longer at its pin than in the
+chain report. For scan, load SCAN_MODE, hold rst_n high and spi_cs_n low,
+drive scan_en high and shift at a 40 ns clk period.
 The scan-out pins below follow SCAN_MODE two to three clk cycles after
 Update-IR, when it is set and when it is cleared, so clk must run and
 shifting must wait at least three clk cycles after Update-IR. trst_n returns
@@ -179,8 +182,8 @@ and scan_en have no clock in func and bist.
 Hand-off views
 --------------
 
-``make handoff`` builds the views into build/handoff from the signed-off
-database:
+``make handoff`` builds the views into build/handoff from the final routed
+database, without changing it:
 
 =========================  ==================================================
 view                       content
@@ -196,16 +199,20 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-These are open on run r12:
+The design is not signed off. These are open on run r20:
 
-* Output setup from spi_cs_n to spi_miso misses by 0.324 ns at slow in func
-  and bist, through the tri-state enable.
-* Input hold from adc_sdo[0] misses by 0.129 ns at fast in shift.
-* r12 was timed with 10 pF on spi_miso and tdo, which put their pads at
-  10.25 pF against the 10 pF tables.
-* The outputs of axis 2 are matched within 1.730 ns at slow, against 1.5 ns.
-* In gate-level simulation of the final netlist, adc_cs_n glitches low when
-  SCAN_MODE ends while the ADC's scanned flop is low.
-* The idle and one-axis power ratios miss their limits, and full load has not
-  yet been measured on the back-to-back window.
-* The I/O supplies IOVDD and IOVSS have no source in the grid check.
+* Hold misses by 0.018 ns at fast on two address bits of imem1.
+* Five byte-mask inputs of dmem1 (A_BM[19] to A_BM[23]) see 0.92 ns of slew
+  at slow against the macro's 0.595 ns.
+* Four NWell notch markers (NW.b) lie in the diode rows beside the data
+  banks.
+* In gate-level simulation of the final netlist, a scan-out pin changes on
+  the TCK edge that ends SCAN_MODE, less than one clk period after its last
+  change. The RTL now takes each scan-out pin from a flop on clk, which is
+  not yet in a routed run.
+* imem1's clock pins come 0.119 ns after the mean of its flops, against
+  0.1 ns.
+* The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
+  sign-off's top-layer rule counts as signal wires above Metal5.
+
+Every open item, with its cause, stands in the project's pending list.

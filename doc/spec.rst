@@ -677,3 +677,30 @@ One axis meets its limit and idle does not. In idle the clock trunk from the
 pad to the 147 root gates and the free-running gate's tree, which reaches
 198 flops spread over the core, draw 3.14 mW between them, mostly in
 sg13g2_buf_16 cells.
+
+After the trunk was rebuilt small, the free tree balanced within two stages
+and the always-running buffers sized down, both ratios meet their limits.
+The figures of run r20 follow, in mW, with the static IR drop of each
+workload in % of 1.08 V, from the same instance power with the grid fed at
+the ten core pads.
+
+===========================  =========  ========  =============  ==============
+r20 routed, slow corner      full load  one axis  idle           1.25 x full
+===========================  =========  ========  =============  ==============
+clock tree buffers           5.369      1.422     1.103
+clock tree delay buffers     0.788      0.160     0.113
+clock gates                  0.233      0.191     0.188
+flops                        5.319      1.196     0.860
+logic                        5.114      0.437     0.064
+standard-cell leakage        0.050      0.050     0.049
+standard cells               16.872     3.456     2.377          21.090
+SRAMs, with leakage          3.510      0.013     0.006
+pads                         1.600      1.500     1.570
+total                        22.000     4.970     3.950
+standard cells, % of full    100        20.48     14.09
+IR drop VDD, %               0.425      0.119     0.102          0.531
+IR drop VSS, %               0.349      0.126     0.113          0.436
+===========================  =========  ========  =============  ==============
+
+Idle is 14.09% of full load against 15%, and one axis 20.48% against 45%.
+The worst drop, at 1.25 times full load, is 0.531% against 2%.

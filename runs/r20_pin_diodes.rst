@@ -44,7 +44,7 @@ Sign-off
 
 ``signoff run signoff/wigeon.toml -j 8 --record`` in the clone::
 
-    VERDICT_LINE
+    SIGNOFF FAIL wigeon (not signed off): 22 passed; failed: antenna, drc, slack, electrical; open: gatesim, routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ===========  =====================================================================
 check        r20 (r19 in brackets)
@@ -61,8 +61,10 @@ rtl          passes, 2 of 13,908 compare points on 20,000 random cycles
 gatesim      OPEN: tap_bist on the final netlist from every start state, the
              scan-exit runt on pwm1_uh, here 1.304 ns after the clk edge; the
              other 23 runs pass
-drc, lvs,    DRC_LINE
-ir, power,
+drc          FAIL: 4 NW.b markers (NWell notch, 0.62 um) in the pin-diode rows
+             beside dmem0 and dmem1 (r19: clean)
+lvs, ir,     pass
+power,
 equiv,
 crossings,
 mutants
@@ -71,7 +73,11 @@ routing      OPEN: the 'tool:' row, tried again with signoff 1.6d
 
 The pin diodes did what they were for: no macro pin breaks the antenna
 rule, and the ECO and touch-up ended with no antenna net. They also brought
-a new miss. OpenROAD counts a diode as a load against the Liberty fan-out
+two new misses. The rows were cut to each diode, and where two diodes stood
+one site apart no filler could close the gap, which breaks the NWell notch
+rule; ``a19647b`` puts cells less than 1 um apart in one row (on a new
+placement no gap under 1 um is left, against 344 in r20's, most of them
+abutting). Second, OpenROAD counts a diode as a load against the Liberty fan-out
 limit of 8, and sign-off does not. The touch-up's repair_design split
 dmem1's byte-mask net, which feeds A_BM[16] to A_BM[23] and their eight
 diodes, and left five pins behind a sg13g2_buf_1 (fanout25176) 170 um from
@@ -84,10 +90,13 @@ The hold miss is two address bits of imem1 whose hold cells the touch-up's
 reroute left 0.062 ns short on its own extraction and 0.018 ns short at
 sign-off. Setup is met for the first time since r18.
 
-The touch-up's second pass leaves buffers that drive nothing: its macro
-clock step moved imem1's and sintab's delay stages a level up and so
-unloaded the clock buffers above them, and repairs unloaded eight more (10
-in all). They do no harm to function or timing, but are dead cells.
+The ECO leaves buffers that drive nothing. Its macro clock step feeds the
+buffer that drives a late macro's clock pins from a level up. Where that
+buffer is a delay stage below the macro's own clock buffer (a balancing
+stage of the tree, or the first pass's delay stage in the second), the
+buffer above is left without a load: for imem0 and sintab in the first
+pass and imem1 in the second, with seven repair buffers (10 in all). They
+do no harm to function or timing, but are dead cells.
 
 Project checks
 --------------
@@ -106,7 +115,38 @@ stage a level up (0.197 ns earlier on the extraction) and added one delay
 stage, priced on the placement estimate at -0.077 ns; routed, the macro
 clock is 0.119 ns late against the 0.1 ns that the report allows.
 
-POWER_SECTION
+Power and IR
+------------
+
+``scripts/power_ratios.py`` on the final database (slow corner, nominal SPEF,
+gate-level activity), from the run's own ``make``::
+
+    mW                            full load   one axis       idle
+    clock tree buffers                5.369      1.422      1.103
+    clock tree delay buffers          0.788      0.160      0.113
+    clock gates                       0.233      0.191      0.188
+    flops                             5.319      1.196      0.860
+    logic                             5.114      0.437      0.064
+    standard-cell leakage             0.050      0.050      0.049
+    standard cells                   16.872      3.456      2.377
+    macros                            3.510      0.013      0.006
+    pads                              1.600      1.500      1.570
+    total                            22.000      4.970      3.950
+    standard cells, % of full        100.00      20.48      14.09
+
+Idle is 14.09% of full load (r19: 14.80%) and one axis 20.48% (r19:
+21.14%). ``scripts/workload_ir.py`` with those instance powers, fed at the
+ten core pads::
+
+    workload         rail  power mW  worst drop mV  drop %
+    full load        VDD     16.872          4.590   0.425
+    full load        VSS     16.872          3.770   0.349
+    one axis         VDD      3.456          1.280   0.119
+    one axis         VSS      3.456          1.360   0.126
+    idle             VDD      2.377          1.100   0.102
+    idle             VSS      2.377          1.220   0.113
+    full load x1.25  VDD     21.090          5.740   0.531
+    full load x1.25  VSS     21.090          4.710   0.436
 
 Hand-off
 --------

@@ -28,6 +28,7 @@ r16    381d768    clock tree  -0.073       -         +0.030    -           -    
 r17    b0cb8b2    routed (g)  -0.299       -         -0.029    0           0             657,404    every fix since r14, measured
 r18    d86d71a    routed (g)  +0.003       -         +0.028    0           0             660,761    PWM hold flops; slack met
 r19    13b7e7d    routed (h)  -0.118       -         +0.008    0           0             658,081    held cells; idle 14.80%
+r20    57947f7    routed (i)  +0.223       -         -0.018    0           4 NW.b        662,855    pin diodes; antennas clean
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -40,7 +41,8 @@ ECO to ``f892138``, with the power script's dump fix on top (commit ``1976470`` 
 the clone). (g) Moved before the ECO to the ECO changes of ``17066b1`` and
 restarted after it; see their record. (h) Moved before the ECO to
 ``e3fd11c``, and to ``92eb424`` when its first ECO stopped in legalization;
-see its record.
+see its record. (i) Pulled before sign-off to ``1988ebf``, which changes
+only the pending list and run records.
 
 Cell area is that of the placed standard cells in um2. Each run that decided
 something has a record under its name; r04 and r05 share one.
