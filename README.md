@@ -30,8 +30,8 @@ SIGNOFF FAIL wigeon (not signed off): 22 passed; failed: antenna, drc, slack, el
 Setup is met (+0.223 ns). Antennas fail only on their pending row, which is
 gone now: the pin diodes of `57947f7` left no net over the limit. Clock-pin
 slew, the RTL comparison, equivalence, LVS, IR, power, coverage, mutants and
-23 of 24 gate-level runs pass, and so do every project check but the clock
-report. What is open after r20:
+23 of 24 gate-level items pass (tap_bist on the final netlist fails), and so does every project check but the
+clock report. What is open after r20:
 
 - hold, -0.018 ns at fast on two address bits of imem1, whose hold cells the
   touch-up's reroute left short;
@@ -55,9 +55,11 @@ Fixes committed after r20, not yet measured by a routed run:
   again with the flops bypassed;
 - rows inside a macro's halo put cells less than 1 um apart in one row, so
   that filler closes the gap (`a19647b`; no gap under 1 um is left on a new
-  placement);
-- the hand-off netlist check counts buffers that drive nothing apart from a
-  SPEF that misses a loaded net (`c224031`).
+  placement).
+
+The hand-off views were built from r20's database with the netlist check of
+`c224031`, which counts buffers that drive nothing apart from a SPEF that
+misses a loaded net (see Hand-off views below).
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
@@ -93,7 +95,7 @@ or the ECO.
 | target | specification | measured | run | state |
 |---|---|---|---|---|
 | four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r20 bench `test=workload` | met |
-| testbench | every run passes | 12 of 12 runs on the RTL; on both netlists from every start state 23 of 24 gate-level runs pass, tap_bist fails on the final netlist | r20 bench, gatesim | open (fixed in the RTL, not yet routed) |
+| testbench | every run passes | 12 of 12 runs on the RTL and on the synthesized netlist from every start state; 11 of 12 on the final netlist, where tap_bist fails | r20 bench, gatesim | open (fixed in the RTL, not yet routed) |
 | coverage | 90% of lines and branches | 3 of 3 items | r20 sign-off coverage | met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 2 of 2 items | r20 sign-off mutants | met |
 | clock crossings | every crossing listed with its scheme | 15 of 15 items | r20 sign-off crossings | met |
