@@ -62,3 +62,24 @@ proc rejoin_pin_diodes {} {
   puts "pin diodes joined to their pins' nets again: $joined"
   return $joined
 }
+
+# OpenROAD counts a diode as a load against the Liberty fan-out limit of 8,
+# which sign-off does not. In r20 the touch-up's repair_design split dmem1's
+# byte-mask net (eight pins and their eight diodes) behind a sg13g2_buf_1,
+# which left five macro pins at 0.92 ns of slew. The ECO takes the pin diodes
+# off their nets while it repairs, and joins them again before legalizing.
+proc detach_pin_diodes {} {
+  set detached 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[odb::dbStringProperty_find $inst pin_of] eq "NULL"} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+      incr detached
+    }
+  }
+  puts "pin diodes taken off their nets: $detached"
+  return $detached
+}

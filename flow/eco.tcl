@@ -478,6 +478,7 @@ foreach item $macro_plan {
 # every other net keeps its extraction. Without an estimate the repairs take
 # new nets as bare pins and sized a long MBIST address net's new buffer at
 # buf_1 in r10.
+detach_pin_diodes
 estimate_parasitics -placement
 foreach corner {slow fast} {
   foreach mode $modes {
