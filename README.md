@@ -38,7 +38,7 @@ clock report. What is open after r20:
 - electrical, five byte-mask pins of dmem1 at 0.92 ns of slew against
   0.595 ns: OpenROAD counts the pin diodes against the fan-out limit of 8,
   which sign-off does not, and the touch-up split that net behind a
-  sg13g2_buf_1;
+  sg13g2_buf_1 (`af2b592`, below);
 - gate-level tap_bist, a runt on a scan-out pin where SCAN_MODE ends (fixed
   in the RTL by `cd3ab3b`, below);
 - DRC, four NW.b markers where the rows cut to each pin diode left one-site
@@ -55,7 +55,10 @@ Fixes committed after r20, not yet measured by a routed run:
   again with the flops bypassed;
 - rows inside a macro's halo put cells less than 1 um apart in one row, so
   that filler closes the gap (`a19647b`; no gap under 1 um is left on a new
-  placement).
+  placement);
+- the ECO takes the pin diodes off their nets while it repairs, so that they
+  no longer count against the fan-out limit (`af2b592`; tried on r20's
+  routed database up to its detailed route).
 
 The hand-off views were built from r20's database with the netlist check of
 `c224031`, which counts buffers that drive nothing apart from a SPEF that
