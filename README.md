@@ -58,7 +58,7 @@ Fixes committed after r20, not yet measured by a routed run:
   placement);
 - the ECO takes the pin diodes off their nets while it repairs, so that they
   no longer count against the fan-out limit (`af2b592`; tried on r20's
-  routed database up to its detailed route).
+  routed database through its detailed route, which converged).
 
 The hand-off views were built from r20's database with the netlist check of
 `c224031`, which counts buffers that drive nothing apart from a SPEF that
