@@ -38,15 +38,21 @@ proc mode_registers {} {
 # records the pin on it (property pin_of). A repair that buffers the pin's net
 # can leave the diode on the driver's side, far from the pin, so each stage
 # joins every diode to its pin's net again after its repairs.
+proc pin_diodes {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set property [odb::dbStringProperty_find $inst pin_of]
+    if {$property ne "NULL"} {
+      lappend found $inst {*}[$property getValue]
+    }
+  }
+  return $found
+}
+
 proc rejoin_pin_diodes {} {
   set block [ord::get_db_block]
   set joined 0
-  foreach inst [$block getInsts] {
-    set property [odb::dbStringProperty_find $inst pin_of]
-    if {$property eq "NULL"} {
-      continue
-    }
-    lassign [$property getValue] macro_name pin_name
+  foreach {inst macro_name pin_name} [pin_diodes] {
     set macro [$block findInst $macro_name]
     if {$macro eq "NULL"} {
       error "pin diode [$inst getName]: no macro $macro_name"
@@ -70,10 +76,7 @@ proc rejoin_pin_diodes {} {
 # off their nets while it repairs, and joins them again before legalizing.
 proc detach_pin_diodes {} {
   set detached 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[odb::dbStringProperty_find $inst pin_of] eq "NULL"} {
-      continue
-    }
+  foreach {inst macro_name pin_name} [pin_diodes] {
     set input [$inst findITerm A]
     if {[$input getNet] ne "NULL"} {
       $input disconnect

@@ -336,8 +336,8 @@ foreach lower [$block getInsts] {
 # before climbing then broke the ratio at the pin (r18: 258 against 200 at
 # dmem0's A_REN), and each antenna round routes every macro net again. Rows
 # are put back beside the pin edge, DIODE_ROW_GAP from it and 20 um past its
-# outer pins, for a diode at each input pin; the placement step puts the diodes there and trims the rows
-# to them.
+# outer pins, for a diode at each input pin. The placement step puts the
+# diodes there and trims the rows to them.
 set diode_rows $::env(DIODE_ROWS)
 set diode_gap $::env(DIODE_ROW_GAP)
 foreach inst [$block getInsts] {
