@@ -36,16 +36,27 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 # CORNERS
+# Sign-off reads the standard cells' Liberty that the flow builds with: the
+# kit's own release in libs.ref (revision 0.1.4), which gives each input pin a
+# range of capacitance by state. The copy that sign-off would read by default
+# is revision 0.1.3, with one value a pin. On r20's routed database the two
+# differed by 0.19 ns of setup at slow (+0.223 ns with 0.1.3, +0.028 ns with
+# 0.1.4) and 0.044 ns of hold at fast (-0.018 against -0.062 ns), and the
+# ECO's own timing matched sign-off only with 0.1.4. The newer release is the
+# stricter of the two in both directions.
 [[corner]]
 name = "slow_1p08V_125C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
+lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"]
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # PADS
