@@ -422,23 +422,38 @@ lappend summary [format "clock nets over %.2f ns at slow %d, drivers upsized %d"
 # 0.12 ns early, beside its pins. Placed at the macro buffer instead, 330 um
 # away, the stage drove that wire itself and came 0.151 ns late in r14.
 #
-# A macro that comes late has its buffer fed one level up the tree, from the
-# input net of the leaf buffer that fed it, so that it gains that buffer's
-# delay and the stages below take up the rest. The gains are read before any
-# net changes, since each change leaves the timing stale.
+# A macro that comes late and has delay stages from an earlier pass loses
+# one stage for each 0.12 ns late. In r20 the touch-up pass fed imem1's stage
+# from one level up instead: the new wire to the upper net was priced on the
+# placement estimate at -0.077 ns from the flops and came out +0.119 ns once
+# routed, which also took 0.11 ns from the hold cells at imem1's address. A
+# late macro without stages has its buffer fed one level up the tree, from
+# the input net of the leaf buffer that fed it, so that it gains that
+# buffer's delay and the stages below take up the rest. The gains are read
+# before any net changes, since each change leaves the timing stale.
 set macro_stage 0.12
 set macro_late 0.06
 set macro_plan {}
 foreach item [macro_clock_offsets] {
   lassign $item name offset
+  lappend summary [format "macro clock %-34s %+.3f ns from its flops before the step" $name $offset]
   set raised ""
-  if {$offset > $macro_late} {
+  set dropped {}
+  set stage_driver [[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput]
+  while {$stage_driver ne "NULL" && [string match clkbuf_macro_delay_* [[$stage_driver getInst] getName]]} {
+    lappend dropped [$stage_driver getInst]
+    set stage_driver [[[[$stage_driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set count [expr {min([llength $dropped], int($offset / $macro_stage + 0.5))}]
+  if {$offset > $macro_late && $count > 0} {
+    set raised [list drop [lrange $dropped 0 [expr {$count - 1}]]]
+  } elseif {$offset > $macro_late} {
     set buffer [[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst]
     set leaf [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
     set upper [[$leaf findITerm A] getNet]
     if {[string match sg13g2_buf_* [[$leaf getMaster] getName]] && [llength [net_loads $upper]] < 8} {
       set gain [expr {([late_clock [$leaf getName]/X] - [late_clock [$leaf getName]/A]) * 1e9}]
-      set raised [list $buffer $upper $gain]
+      set raised [list feed $buffer $upper $gain]
     } else {
       puts [format "%s: clock %+.3f ns from its flops, no buffer above its leaf with room" $name $offset]
     }
@@ -449,8 +464,21 @@ foreach item [macro_clock_offsets] {
 set macro_delays 0
 foreach item $macro_plan {
   lassign $item name offset raised
-  if {[llength $raised]} {
-    lassign $raised buffer upper gain
+  if {[lindex $raised 0] eq "drop"} {
+    foreach stage [lindex $raised 1] {
+      set input [[$stage findITerm A] getNet]
+      set output [[$stage findITerm X] getNet]
+      foreach iterm [net_loads $output] {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      puts [format "%s: clock %+.3f ns from its flops, delay stage %s removed" $name $offset [$stage getName]]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      set offset [expr {$offset - $macro_stage}]
+    }
+  } elseif {[llength $raised]} {
+    lassign $raised kind buffer upper gain
     set pin [sta::find_pin [$buffer getName]/A]
     disconnect_pin [get_nets -of_objects $pin] $pin
     connect_pin [sta::find_net [$upper getName]] $pin
@@ -473,6 +501,35 @@ foreach item $macro_plan {
     puts [format "%s: clock %+.3f ns from its flops, %d delay stages" $name $offset $stages]
   }
 }
+
+# A buffer that feeds a late macro's clock may be a balancing stage of the
+# tree or an earlier pass's delay stage; fed from one level up, it leaves the
+# buffer that fed it without a load (r20: 10 such buffers, all still
+# clocked). Buffers and delay cells that drive nothing are removed, until none
+# is left.
+set unloaded 0
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && ([llength [net_loads $output]] || [llength [$output getBTerms]])} {
+      continue
+    }
+    puts "buffer without a load removed: [$inst getName]"
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    incr unloaded
+  }
+}
+lappend summary "buffers without a load removed $unloaded"
 
 # Nets that the repairs make or change are estimated from placement, while
 # every other net keeps its extraction. Without an estimate the repairs take
@@ -651,6 +708,10 @@ write_db $build_dir/$::eco_output.odb
 # REPORTS
 extract $::eco_output
 lappend summary {*}[slack_lines "final"]
+foreach item [macro_clock_offsets] {
+  lassign $item name offset flops
+  lappend summary [format "final macro clock %-34s %+.3f ns from its %d flops" $name $offset $flops]
+}
 foreach corner $::corners {
   report_checks -path_delay max -scenes $corner -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $report_dir/${::final_name}_setup_$corner.rpt
