@@ -593,6 +593,11 @@ tap_reset_mbist covers a TAP reset after an MBIST run only.
 
 * Timing is closed at slow 1.08 V 125 C with 5% OCV and 0.25 ns setup and
   50 ps hold uncertainty, with hold also at the fast corner.
+* Synthesis, every flow stage and sign-off read one standard-cell Liberty:
+  the kit's release in libs.ref (revision 0.1.4), whose input pins carry a
+  capacitance range by state. The older copy (0.1.3, one value a pin) read
+  r20's routed layout 0.19 ns better in setup at slow and 0.044 ns better in
+  hold at fast than the flow did.
 * The 512x32 read path leaves about 1.3 ns after the derated access time
   (6.4 x 1.05 = 6.7 ns) for wire, setup and uncertainty. The 256-word macros
   leave about 2.5 ns.
