@@ -80,14 +80,23 @@ $(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 # TOUCH-UP
 # The last misses after the ECO's reroute are mended on the routed database
 # by a second pass of the ECO, and only the nets that change are routed again.
+# A third pass runs on the second's result only where the second's final
+# extraction misses setup or hold in some scene (a negative figure on a
+# "final" line of its summary).
 touchup: $(B)/6_final.odb
 
 $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
 	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/eco.tcl flow/touchup.tcl $(wildcard constraints/*)
 
 $(B)/6_final.odb: $(B)/6_touchup.stamp $(B)/6_eco.odb
+	@rm -f $(B)/6_touchup3.* $(REPORT_DIR)/touchup3_*
 	$(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }
 	@cat $(REPORT_DIR)/touchup_summary.txt
+	@if grep -Eq '^final .*(setup|hold) +-[0-9]' $(REPORT_DIR)/touchup_summary.txt; then \
+	  echo "second pass misses: third touch-up pass"; \
+	  TOUCHUP_PASS=3 $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup3.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup3.log; exit 1; }; \
+	  cat $(REPORT_DIR)/touchup3_summary.txt; \
+	fi
 
 # GDS
 gds: $(B)/6_final.gds

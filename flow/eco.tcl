@@ -426,11 +426,15 @@ lappend summary [format "clock nets over %.2f ns at slow %d, drivers upsized %d"
 # one stage for each 0.12 ns late. In r20 the touch-up pass fed imem1's stage
 # from one level up instead: the new wire to the upper net was priced on the
 # placement estimate at -0.077 ns from the flops and came out +0.119 ns once
-# routed, which also took 0.11 ns from the hold cells at imem1's address. A
-# late macro without stages has its buffer fed one level up the tree, from
-# the input net of the leaf buffer that fed it, so that it gains that
-# buffer's delay and the stages below take up the rest. The gains are read
-# before any net changes, since each change leaves the timing stale.
+# routed, which also took 0.11 ns from the hold cells at imem1's address. In
+# the first pass only, a late macro without stages has its buffer fed one
+# level up the tree, from the input net of the leaf buffer that fed it, so
+# that it gains that buffer's delay and the stages below take up the rest.
+# The later passes leave such a macro as it is: in r22 the touch-up fed
+# sintab's buffer a level up at +0.061 ns and added a stage, and the clock
+# report read +0.105 ns after it, against +0.069 ns on the first pass's
+# database. The gains are read before any net changes, since each change
+# leaves the timing stale.
 set macro_stage 0.12
 set macro_late 0.06
 set macro_plan {}
@@ -447,6 +451,8 @@ foreach item [macro_clock_offsets] {
   set count [expr {min([llength $dropped], int($offset / $macro_stage + 0.5))}]
   if {$offset > $macro_late && $count > 0} {
     set raised [list drop [lrange $dropped 0 [expr {$count - 1}]]]
+  } elseif {$offset > $macro_late && $::eco_name ne "eco"} {
+    puts [format "%s: clock %+.3f ns from its flops, no delay stage to remove, left as it is" $name $offset]
   } elseif {$offset > $macro_late} {
     set buffer [[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst]
     set leaf [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
