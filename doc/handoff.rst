@@ -88,32 +88,33 @@ netlist's ports, against the netlist without board driver and derates. The
 kit has no model of the bond pad, so Icarus is given a stub with its single
 pin.
 
-Results on r20
+Results on r21
 --------------
 
-``make handoff`` on r20's final database, with the netlist check of
-``c224031``, took 162 s and read every view back:
+``make handoff`` on r21's final database took 156 s and read every view
+back:
 
 ==============================  ===========================================
 check                           result
 ==============================  ===========================================
-func at slow                    worst setup slack +0.028 ns, no setup or
+func at slow                    worst setup slack +0.080 ns, no setup or
                                 hold violation
-shift at slow                   worst setup slack 3.390 ns
-bist at slow                    worst setup slack +0.028 ns
+shift at slow                   worst setup slack 3.356 ns
+bist at slow                    worst setup slack +0.080 ns
 timing views against netlist    27 arcs each at slow, typ and fast, all
                                 within 0.02 ns
 netlist against SPEF            every loaded driver annotated; 59 pad nets
-                                and 10 buffers without a load are not
+                                and 4 buffers without a load are not
 abstract                        2200 x 2200 um, 63 pins
 GDS                             top cell wigeon, 0 0 2200 2200 um
 ==============================  ===========================================
 
-The read-back times the flow's own extraction, scaled by 1.12 at slow, and
-reads setup 0.195 ns more pessimistic than sign-off's extraction did on the
-same database (+0.223 ns). It reports slack but does not judge it. The 10
-buffers without a load are left by the ECO's macro clock step and repairs
-(see the run's record).
+The read-back times the flow's own extraction, scaled by 1.12 at slow, with
+the standard-cell Liberty that sign-off reads, and its setup slack equals
+sign-off's (+0.080 ns). It reports slack but does not judge it. The four
+buffers without a load (place15950, place16070, place19657 and place19795)
+come from placement's repairs; since ``a7f07a4`` the ECO removes such
+buffers, which r21 did not yet have.
 
 Limitations
 -----------

@@ -115,7 +115,7 @@ BYPASS        1111  all other codes too
 
 Every flop except the TAP's, the reset synchronizers', the scan-out select's
 and the scan-out stages is on one of eight scan chains (526 or 527 flops each
-in run r20). Each scan-out pin takes its chain through one more flop on clk,
+in run r21). Each scan-out pin takes its chain through one more flop on clk,
 reset only by trst_n, so a chain is one stage longer at its pin than in the
 chain report. For scan, load SCAN_MODE, hold rst_n high and spi_cs_n low,
 drive scan_en high and shift at a 40 ns clk period.
@@ -199,20 +199,15 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off. These are open on run r20:
+The design is not signed off. On run r21 every sign-off check passes but
+one, and every project check passes. What is open:
 
-* Hold misses by 0.018 ns at fast on two address bits of imem1.
-* Five byte-mask inputs of dmem1 (A_BM[19] to A_BM[23]) see 0.92 ns of slew
-  at slow against the macro's 0.595 ns.
-* Four NWell notch markers (NW.b) lie in the diode rows beside the data
-  banks.
-* In gate-level simulation of the final netlist, a scan-out pin changes on
-  the TCK edge that ends SCAN_MODE, less than one clk period after its last
-  change. The RTL now takes each scan-out pin from a flop on clk, which is
-  not yet in a routed run.
-* imem1's clock pins come 0.119 ns after the mean of its flops, against
-  0.1 ns.
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.
+* The flow does not yet close every time: run r22, with r21's flow and a
+  changed macro clock step, missed setup by 0.136 ns on one address bit of
+  imem0 and put sintab's clock pins 0.105 ns after their flops. The third
+  touch-up pass and the macro clock change committed after it met both on
+  r22's database, but no run from an empty build has used them yet.
 
 Every open item, with its cause, stands in the project's pending list.

@@ -491,11 +491,10 @@ are nodes of the tree, not sinks, and their pins are reported apart. The
 macros are clocked with the flops, within 0.1 ns. Leaf clusters have at most
 eight sinks, the kit's fanout limit.
 
-As built in run r20, the tree holds 2,590 buffers after the tree stage. On the
-routed database the clock report reads 2.971 ns of insertion at slow in func,
-0.635 ns of register skew and 1.772 ns of skew with the gates' pins, and
-imem1's clock pins 0.119 ns after the mean of their flops, which is over the
-0.1 ns target.
+As built in run r21, the tree holds 2,547 buffers after the tree stage. On the
+routed database the clock report reads 2.886 ns of insertion at slow in func,
+0.490 ns of register skew and 1.632 ns of skew with the gates' pins, and
+every macro's clock pins within 0.061 ns of the mean of their flops.
 
 Power grid
 ----------
@@ -685,27 +684,27 @@ sg13g2_buf_16 cells.
 
 After the trunk was rebuilt small, the free tree balanced within two stages
 and the always-running buffers sized down, both ratios meet their limits.
-The figures of run r20 follow, in mW, with the static IR drop of each
+The figures of run r21 follow, in mW, with the static IR drop of each
 workload in % of 1.08 V, from the same instance power with the grid fed at
 the ten core pads.
 
 ===========================  =========  ========  =============  ==============
-r20 routed, slow corner      full load  one axis  idle           1.25 x full
+r21 routed, slow corner      full load  one axis  idle           1.25 x full
 ===========================  =========  ========  =============  ==============
-clock tree buffers           5.369      1.422     1.103
-clock tree delay buffers     0.788      0.160     0.113
-clock gates                  0.233      0.191     0.188
-flops                        5.319      1.196     0.860
-logic                        5.114      0.437     0.064
+clock tree buffers           5.585      1.509     1.185
+clock tree delay buffers     0.798      0.120     0.066
+clock gates                  0.232      0.192     0.188
+flops                        5.361      1.232     0.892
+logic                        5.126      0.435     0.063
 standard-cell leakage        0.050      0.050     0.049
-standard cells               16.872     3.456     2.377          21.090
+standard cells               17.152     3.538     2.444          21.439
 SRAMs, with leakage          3.510      0.013     0.006
 pads                         1.600      1.500     1.570
-total                        22.000     4.970     3.950
-standard cells, % of full    100        20.48     14.09
-IR drop VDD, %               0.425      0.119     0.102          0.531
-IR drop VSS, %               0.349      0.126     0.113          0.436
+total                        22.300     5.060     4.020
+standard cells, % of full    100        20.63     14.25
+IR drop VDD, %               0.426      0.138     0.126          0.532
+IR drop VSS, %               0.313      0.067     0.055          0.392
 ===========================  =========  ========  =============  ==============
 
-Idle is 14.09% of full load against 15%, and one axis 20.48% against 45%.
-The worst drop, at 1.25 times full load, is 0.531% against 2%.
+Idle is 14.25% of full load against 15%, and one axis 20.63% against 45%.
+The worst drop, at 1.25 times full load, is 0.532% against 2%.

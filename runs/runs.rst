@@ -29,6 +29,8 @@ r17    b0cb8b2    routed (g)  -0.299       -         -0.029    0           0    
 r18    d86d71a    routed (g)  +0.003       -         +0.028    0           0             660,761    PWM hold flops; slack met
 r19    13b7e7d    routed (h)  -0.118       -         +0.008    0           0             658,081    held cells; idle 14.80%
 r20    57947f7    routed (i)  +0.223       -         -0.018    0           4 NW.b        662,855    pin diodes; antennas clean
+r21    af61e75    routed (j)  +0.080       -         +0.050    0           0             662,448    one Liberty; every check but one
+r22    a7f07a4    routed (k)  -0.136       -         +0.046    0           0             662,448    macro clock step; setup missed
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -42,7 +44,12 @@ the clone). (g) Moved before the ECO to the ECO changes of ``17066b1`` and
 restarted after it; see their record. (h) Moved before the ECO to
 ``e3fd11c``, and to ``92eb424`` when its first ECO stopped in legalization;
 see its record. (i) Pulled before sign-off to ``1988ebf``, which changes
-only the pending list and run records.
+only the pending list and run records. (j) Sign-off configuration of
+``0b93dd6`` (standard-cell Liberty of the kit's ``libs.ref``) taken before
+sign-off; sign-off run again with the pending list of ``cc994d2``. (k)
+Pending list replaced before sign-off with the routing row alone. From r21
+on, sign-off reads the same Liberty as the flow, which reads setup about
+0.19 ns and hold about 0.04 ns worse than the copy that it read before.
 
 Cell area is that of the placed standard cells in um2. Each run that decided
 something has a record under its name; r04 and r05 share one.

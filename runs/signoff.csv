@@ -8,17 +8,17 @@ wigeon,bench_partial_end_ns,2.15039e+06
 wigeon,bench_partial_start_ns,2.05042e+06
 wigeon,bench_workload_end_ns,2.15039e+06
 wigeon,bench_workload_start_ns,2.05042e+06
-wigeon,cell_area_um2,760324
+wigeon,cell_area_um2,759189
 wigeon,core_area_um2,1.79073e+06
 wigeon,die_area_um2,4.84e+06
-wigeon,excepted_endpoints,22021
+wigeon,excepted_endpoints,21955
 wigeon,exceptions,45
-wigeon,hold_slack_ns,-0.018362
+wigeon,hold_slack_ns,0.049676
 wigeon,max_delays_ns,8.695
 wigeon,multicycles,28
 wigeon,period_ns,8.695
-wigeon,power_mw,22.1888
-wigeon,setup_slack_ns,0.222554
-wigeon,synth_cells,51143
-wigeon,timed_endpoints,42038
-wigeon,wire_length_um,3.05256e+06
+wigeon,power_mw,22.7217
+wigeon,setup_slack_ns,0.080108
+wigeon,synth_cells,51123
+wigeon,timed_endpoints,42081
+wigeon,wire_length_um,3.0611e+06
