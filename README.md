@@ -83,11 +83,10 @@ fixed figures:
   only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
   (gate-level tap_bist on r19 and r20).
 
-CI passed from a fresh clone with an empty HOME at `cba6be6` (14 minutes:
+CI passed from a fresh clone with an empty HOME at `77f40ec` (13 minutes:
 bench, coverage, mutants, the flow to placement with its checks, the early
-sign-off and the floorplan checks). The commits after it change only
-documents, run records and the pending list. CI does not run the tree stage
-or the ECO.
+sign-off and the floorplan checks). CI does not run the tree stage or the
+ECO.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
