@@ -88,33 +88,32 @@ netlist's ports, against the netlist without board driver and derates. The
 kit has no model of the bond pad, so Icarus is given a stub with its single
 pin.
 
-Results on r21
+Results on r23
 --------------
 
-``make handoff`` on r21's final database took 156 s and read every view
+``make handoff`` on r23's final database took 133 s and read every view
 back:
 
 ==============================  ===========================================
 check                           result
 ==============================  ===========================================
-func at slow                    worst setup slack +0.080 ns, no setup or
+func at slow                    worst setup slack +0.086 ns, no setup or
                                 hold violation
 shift at slow                   worst setup slack 3.356 ns
-bist at slow                    worst setup slack +0.080 ns
+bist at slow                    worst setup slack +0.086 ns
 timing views against netlist    27 arcs each at slow, typ and fast, all
                                 within 0.02 ns
-netlist against SPEF            every loaded driver annotated; 59 pad nets
-                                and 4 buffers without a load are not
+netlist against SPEF            every loaded driver annotated; the 59 pad
+                                nets are not
 abstract                        2200 x 2200 um, 63 pins
 GDS                             top cell wigeon, 0 0 2200 2200 um
 ==============================  ===========================================
 
 The read-back times the flow's own extraction, scaled by 1.12 at slow, with
 the standard-cell Liberty that sign-off reads, and its setup slack equals
-sign-off's (+0.080 ns). It reports slack but does not judge it. The four
-buffers without a load (place15950, place16070, place19657 and place19795)
-come from placement's repairs; since ``a7f07a4`` the ECO removes such
-buffers, which r21 did not yet have.
+sign-off's (+0.086 ns). It reports slack but does not judge it. r21's
+database still held four buffers without a load from placement's repairs;
+since ``a7f07a4`` the ECO removes them, and r23 has none.
 
 Limitations
 -----------

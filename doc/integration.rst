@@ -115,7 +115,7 @@ BYPASS        1111  all other codes too
 
 Every flop except the TAP's, the reset synchronizers', the scan-out select's
 and the scan-out stages is on one of eight scan chains (526 or 527 flops each
-in run r21). Each scan-out pin takes its chain through one more flop on clk,
+in run r23). Each scan-out pin takes its chain through one more flop on clk,
 reset only by trst_n, so a chain is one stage longer at its pin than in the
 chain report. For scan, load SCAN_MODE, hold rst_n high and spi_cs_n low,
 drive scan_en high and shift at a 40 ns clk period.
@@ -199,15 +199,15 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off. On run r21 every sign-off check passes but
-one, and every project check passes. What is open:
+The design is not signed off. On run r23, a clean ``make signoff``, every
+sign-off check passes but one. What is open:
 
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.
-* The flow does not yet close every time: run r22, with r21's flow and a
-  changed macro clock step, missed setup by 0.136 ns on one address bit of
-  imem0 and put sintab's clock pins 0.105 ns after their flops. The third
-  touch-up pass and the macro clock change committed after it met both on
-  r22's database, but no run from an empty build has used them yet.
+* Closure has one clean run behind it. Run r22, from an earlier flow whose
+  timing repair at global route took another turn, missed setup by 0.136 ns
+  on one address bit of imem0 and put sintab's clock pins 0.105 ns after
+  their flops. The third touch-up pass that r23 carries met both on r22's
+  database.
 
 Every open item, with its cause, stands in the project's pending list.

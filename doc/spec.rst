@@ -491,10 +491,10 @@ are nodes of the tree, not sinks, and their pins are reported apart. The
 macros are clocked with the flops, within 0.1 ns. Leaf clusters have at most
 eight sinks, the kit's fanout limit.
 
-As built in run r21, the tree holds 2,547 buffers after the tree stage. On the
-routed database the clock report reads 2.886 ns of insertion at slow in func,
-0.490 ns of register skew and 1.632 ns of skew with the gates' pins, and
-every macro's clock pins within 0.061 ns of the mean of their flops.
+As built in run r23, the tree holds 2,547 buffers after the tree stage. On the
+routed database the clock report reads 2.887 ns of insertion at slow in func,
+0.491 ns of register skew and 1.633 ns of skew with the gates' pins, and
+every macro's clock pins within 0.067 ns of the mean of their flops.
 
 Power grid
 ----------

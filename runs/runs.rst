@@ -31,6 +31,7 @@ r19    13b7e7d    routed (h)  -0.118       -         +0.008    0           0    
 r20    57947f7    routed (i)  +0.223       -         -0.018    0           4 NW.b        662,855    pin diodes; antennas clean
 r21    af61e75    routed (j)  +0.080       -         +0.050    0           0             662,448    one Liberty; every check but one
 r22    a7f07a4    routed (k)  -0.136       -         +0.046    0           0             662,448    macro clock step; setup missed
+r23    cc994d2    routed      +0.086       -         +0.050    0           0             662,448    third pass; clean SIGNOFF OPEN
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data

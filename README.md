@@ -10,44 +10,44 @@ program macros, two data banks and two coefficient tables, inside a ring of
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed chip of run r21: the coefficient tables along
+The picture shows the routed chip of run r23: the coefficient tables along
 the north edge, the program macros facing each other at the east edge, the
 two data banks face to face in the south-east corner, the logic to the west
 of them, the core ring, and the pad ring with its bond pads.
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not made.** The figures
-below come from run r21 (`make signoff` from an empty build folder at
-`af61e75`, whose clone took the sign-off configuration of `0b93dd6` before
-sign-off began; see the run record "r21 and r22: one Liberty for flow and
-sign-off"). Sign-off in that `make` ended in SIGNOFF FAIL only because the
-pending list was r20's: each failure was "nothing fails under the pending
-row: remove the row". Run once more on the same database with the pending
-list of `cc994d2`, sign-off ended in:
+**The design is not signed off, and release 1.0 is not made.** Run r23,
+`make signoff` from an empty build folder in a fresh clone at `cc994d2`,
+with no step by hand, ended in (see the run record "r23: clean make signoff
+at cc994d2"):
 
 ```
 SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
-Every sign-off check but one passes on r21, and every project check passes.
-What is open:
+Every sign-off check but one passes on r23, and so does every project check
+that it ran (the table below names the run of each figure). What is open:
 
 - the 'tool:' row on the top routing layer: the 59 port nets reach the bond
   pads on TopMetal2, which sign-off counts as signal wires above Metal5, and
-  `scripts/check_floorplan.py` stands in;
-- closure is not yet repeatable. Run r22 (`a7f07a4`), from the same flow up
-  to the ECO, routed differently (the global-route repair and antenna rounds
-  gave other results) and missed setup by 0.136 ns on one address bit of
-  imem0; its clock report put sintab's clock pins 0.105 ns after their flops.
-  Both come from ECO repairs priced on the placement estimate. `cc66cac`
-  adds a third ECO pass where the second still misses, and keeps the later
+  `scripts/check_floorplan.py` stands in. While it stands, SIGNOFF PASS is
+  out of reach, so release 1.0 (which sign-off's release bars allow only
+  with nothing open) is not made;
+- repeatable closure has one clean run behind it. Runs r21, r22 and r23
+  were synthesized, placed and clocked alike, but the timing repair at
+  global route is not repeatable at four threads: r22's took another turn,
+  and its layout missed setup by 0.136 ns on one address bit of imem0 and
+  put sintab's clock pins 0.105 ns after their flops. `cc66cac` (in r23)
+  adds a third ECO pass where the second still misses, and stops the later
   passes from feeding a late macro from a level up; on r22's database that
-  pass reached +0.100 ns of setup (sign-off's timing check passes) and
-  +0.058 ns for the macros. No run from an empty build has used it yet;
-- SIGNOFF PASS is out of reach while the top-layer row stands, so release
-  1.0 (which sign-off's release bars allow only with nothing open) is not
-  made.
+  pass reached +0.100 ns of setup and +0.058 ns for the macros. r23 closed
+  after the second pass and did not need the third.
+
+r21 (`af61e75`, with the sign-off configuration of `0b93dd6`) passed the
+same checks; its `make` ended in SIGNOFF FAIL only on its stale pending
+rows, and sign-off run again by hand with the new list read SIGNOFF OPEN
+(see "r21 and r22: one Liberty for flow and sign-off").
 
 Since `0b93dd6`, sign-off reads the standard-cell Liberty that the flow
 builds with, the kit's release in `libs.ref` (0.1.4). The older copy that
@@ -55,8 +55,8 @@ it read before (0.1.3) read r20's layout 0.19 ns better in setup and
 0.044 ns better in hold than the flow did; with one library, the ECO's last
 figures equal sign-off's.
 
-The hand-off views were built from r21's database (see Hand-off views
-below).
+The hand-off views were built from r23's database (see Hand-off
+views below).
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
@@ -85,39 +85,40 @@ fixed figures:
 
 CI passed from a fresh clone with an empty HOME at `77f40ec` (13 minutes:
 bench, coverage, mutants, the flow to placement with its checks, the early
-sign-off and the floorplan checks). CI does not run the tree stage or the
-ECO.
+sign-off and the floorplan checks). The commits after it change only
+documents, run records and the pending list. CI does not run the tree stage
+or the ECO.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r21 bench `test=workload` | met |
-| testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized and on the final netlist from every start state (three seeds and all ones) | r21 sign-off bench, gatesim | met |
-| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | r21 sign-off coverage | met |
-| mutants | 85% of all, 70% in control logic (sign-off's bars) | 26 of 30 (86.7%), 18 of 20 in control logic | r21 sign-off mutants | met |
-| clock crossings | every crossing listed with its scheme | 15 of 15 items | r21 sign-off crossings | met |
-| equivalence | synthesis netlist equals the RTL, final equals synthesis | both pass (2 of 4,301 register next states taken by random runs, no difference in 64 runs of 20,000 cycles) | r21 sign-off equiv, rtl | met |
-| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2); die 2,200 um square; 759,189 um2 of cells | r21 sign-off goals | met |
-| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.080 ns (func and bist) | r21 sign-off slack | met |
-| hold | 50 ps uncertainty, slow and fast | +0.050 ns at fast | r21 sign-off slack | met |
-| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | met | r21 sign-off, `scripts/pwm_matching.tcl` | met |
-| PWM matching | six outputs of an axis within 1.5 ns | at most 0.927 ns at slow (axis 3, both edges) | `scripts/pwm_matching.tcl` on r21 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 2.886 ns, register skew 0.490 ns, macros within 0.061 ns | `scripts/clock_tree_report.py` on r21 | met |
-| clock-pin slew | 150 ps at typical | 124.46 ps at most | r21 sign-off clocks | met |
-| electrical | Liberty and SDC slew, capacitance, fan-out | no pin over | r21 sign-off electrical | met |
-| antennas | ratio at most 200 | no net over | r21 sign-off antenna | met |
+| four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r23 bench `test=workload` | met |
+| testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized and on the final netlist from every start state (three seeds and all ones) | r23 sign-off bench, gatesim | met |
+| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | r23 sign-off coverage | met |
+| mutants | 85% of all, 70% in control logic (sign-off's bars) | 26 of 30 (86.7%), 18 of 20 in control logic | r23 sign-off mutants | met |
+| clock crossings | every crossing listed with its scheme | 15 of 15 items | r23 sign-off crossings | met |
+| equivalence | synthesis netlist equals the RTL, final equals synthesis | both pass | r23 sign-off equiv, rtl | met |
+| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2); die 2,200 um square; 759,219 um2 of cells | r23 sign-off goals | met |
+| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.086 ns (func and bist) | r23 sign-off slack | met |
+| hold | 50 ps uncertainty, slow and fast | +0.050 ns at fast | r23 sign-off slack | met |
+| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | met | r23 sign-off, `scripts/pwm_matching.tcl` | met |
+| PWM matching | six outputs of an axis within 1.5 ns | at most 0.974 ns at slow (axis 3, both edges) | `scripts/pwm_matching.tcl` on r23 | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 2.887 ns, register skew 0.491 ns, macros within 0.067 ns | `scripts/clock_tree_report.py` on r23 | met |
+| clock-pin slew | 150 ps at typical | 123.6 ps at most | r23 sign-off clocks | met |
+| electrical | Liberty and SDC slew, capacitance, fan-out | no pin over | r23 sign-off electrical | met |
+| antennas | ratio at most 200 | no net over | r23 sign-off antenna | met |
 | idle and one-axis power | at most 15% and 45% of full load | idle 14.25% and one axis 20.63% of 17.152 mW (standard cells, slow, gate-level activity) | `scripts/power_ratios.py` on r21 | met |
 | per-workload IR | figures for each workload, fed at the ten core pads | at most 0.532% (VDD) at 1.25 times full load; see below | `scripts/workload_ir.py` on r21 | met |
-| clock-gated flops | at least 90% | 93.25% (4,005 of 4,295 flops) | `scripts/clock_gate_share.py` on r21 | met |
-| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r21 | met |
+| clock-gated flops | at least 90% | 93.25% (4,005 of 4,295 flops) | `scripts/clock_gate_share.py` on r23 | met |
+| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r23 | met |
 | static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | sign-off 0.260% on VDD and 0.165% on VSS; 0.532% at 1.25 times full load | r21 sign-off ir, `scripts/workload_ir.py` | met |
-| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r21 | met |
-| scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r21 | met |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,558 shapes | `scripts/tm2_spacing.py` on r21 | met |
-| LVS | no error | 24 of 24 items | r21 sign-off lvs | met |
-| DRC | no marker, density on | 863 rules run, no marker | r21 sign-off drc | met |
-| power grid | every supply net fed and connected | 11 of 11 items | r21 sign-off grid | met |
-| top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r21 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
-| repeatable closure | one clean `make signoff` closes | r21 closed; r22 missed setup by 0.136 ns and the macro clock by 0.005 ns; the third touch-up pass of `cc66cac` met both on r22's database, not yet in a run from an empty build | r21, r22 | open |
+| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r23 | met |
+| scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r23 | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,558 shapes | `scripts/tm2_spacing.py` on r23 | met |
+| LVS | no error | 24 of 24 items | r23 sign-off lvs | met |
+| DRC | no marker, density on | 863 rules run, no marker | r23 sign-off drc | met |
+| power grid | every supply net fed and connected | 11 of 11 items | r23 sign-off grid | met |
+| top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r23 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
+| repeatable closure | one clean `make signoff` closes | r23 closed (clean run at `cc994d2`); r22 missed setup by 0.136 ns and the macro clock by 0.005 ns at `a7f07a4`, and the third touch-up pass since met both on r22's database | r22, r23 | one clean run |
 
 ### Power and IR for each workload
 
@@ -185,9 +186,9 @@ read. Every call rebuilds all views (about three minutes). See the note
 | `wigeon_{slow,typ,fast}.spef` | parasitics at each corner |
 | `constraints/` | func, shift and bist SDC as sign-off reads them |
 
-It passed on r21's database (156 s, every view read back; the timing views
-agree with the netlist on all 27 output arcs within 0.02 ns at each
-corner).
+It passed on r23's database (every view read back; the timing views agree
+with the netlist on all 27 output arcs within 0.02 ns at each corner, and
+no buffer is left without a load).
 
 ## Layout of the repository
 
