@@ -684,27 +684,27 @@ sg13g2_buf_16 cells.
 
 After the trunk was rebuilt small, the free tree balanced within two stages
 and the always-running buffers sized down, both ratios meet their limits.
-The figures of run r21 follow, in mW, with the static IR drop of each
+The figures of run r23 follow, in mW, with the static IR drop of each
 workload in % of 1.08 V, from the same instance power with the grid fed at
 the ten core pads.
 
 ===========================  =========  ========  =============  ==============
-r21 routed, slow corner      full load  one axis  idle           1.25 x full
+r23 routed, slow corner      full load  one axis  idle           1.25 x full
 ===========================  =========  ========  =============  ==============
-clock tree buffers           5.585      1.509     1.185
-clock tree delay buffers     0.798      0.120     0.066
+clock tree buffers           5.587      1.511     1.186
+clock tree delay buffers     0.795      0.119     0.066
 clock gates                  0.232      0.192     0.188
 flops                        5.361      1.232     0.892
-logic                        5.126      0.435     0.063
+logic                        5.129      0.435     0.063
 standard-cell leakage        0.050      0.050     0.049
-standard cells               17.152     3.538     2.444          21.439
+standard cells               17.153     3.539     2.445          21.442
 SRAMs, with leakage          3.510      0.013     0.006
 pads                         1.600      1.500     1.570
 total                        22.300     5.060     4.020
 standard cells, % of full    100        20.63     14.25
-IR drop VDD, %               0.426      0.138     0.126          0.532
-IR drop VSS, %               0.313      0.067     0.055          0.392
+IR drop VDD, %               0.426      0.138     0.126          0.533
+IR drop VSS, %               0.313      0.067     0.055          0.391
 ===========================  =========  ========  =============  ==============
 
 Idle is 14.25% of full load against 15%, and one axis 20.63% against 45%.
-The worst drop, at 1.25 times full load, is 0.532% against 2%.
+The worst drop, at 1.25 times full load, is 0.533% against 2%.

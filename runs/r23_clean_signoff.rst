@@ -62,7 +62,7 @@ itself, with no step by hand.
 Project checks
 --------------
 
-Every project check that the run reached passes: the clock report
+Every project check passes: the clock report
 (insertion 2.887 ns, register skew 0.491 ns at slow, every macro within
 +0.067 ns of its flops), PWM matching (both edges at slow: 0.809, 0.773,
 0.759 and 0.974 ns on axes 0 to 3), scan shift through every chain
@@ -76,6 +76,30 @@ before).
 Power and IR
 ------------
 
-The power ratios and the IR drop of each workload were still running when
-this record was first written, and their figures are added below once the
-run's ``make`` ends.
+``scripts/power_ratios.py`` and ``scripts/workload_ir.py`` from the run's
+own ``make``, which ended with status 0::
+
+    mW                            full load   one axis       idle
+    clock tree buffers                5.587      1.511      1.186
+    clock tree delay buffers          0.795      0.119      0.066
+    clock gates                       0.232      0.192      0.188
+    flops                             5.361      1.232      0.892
+    logic                             5.129      0.435      0.063
+    standard-cell leakage             0.050      0.050      0.049
+    standard cells                   17.153      3.539      2.445
+    macros                            3.510      0.013      0.006
+    pads                              1.600      1.500      1.570
+    total                            22.300      5.060      4.020
+    standard cells, % of full        100.00      20.63      14.25
+
+    workload         rail  power mW  worst drop mV  drop %
+    full load        VDD     17.153          4.600   0.426
+    full load        VSS     17.153          3.380   0.313
+    one axis         VDD      3.539          1.490   0.138
+    one axis         VSS      3.539          0.727   0.067
+    idle             VDD      2.445          1.360   0.126
+    idle             VSS      2.445          0.597   0.055
+    full load x1.25  VDD     21.442          5.760   0.533
+    full load x1.25  VSS     21.442          4.220   0.391
+
+Both pass, so every project check passes on r23.

@@ -27,7 +27,7 @@ SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: 
 ```
 
 Every sign-off check but one passes on r23, and so does every project check
-that it ran (the table below names the run of each figure). What is open:
+(power ratios and IR for each workload included). What is open:
 
 - the 'tool:' row on the top routing layer: the 59 port nets reach the bond
   pads on TopMetal2, which sign-off counts as signal wires above Metal5, and
@@ -106,11 +106,11 @@ or the ECO.
 | clock-pin slew | 150 ps at typical | 123.6 ps at most | r23 sign-off clocks | met |
 | electrical | Liberty and SDC slew, capacitance, fan-out | no pin over | r23 sign-off electrical | met |
 | antennas | ratio at most 200 | no net over | r23 sign-off antenna | met |
-| idle and one-axis power | at most 15% and 45% of full load | idle 14.25% and one axis 20.63% of 17.152 mW (standard cells, slow, gate-level activity) | `scripts/power_ratios.py` on r21 | met |
-| per-workload IR | figures for each workload, fed at the ten core pads | at most 0.532% (VDD) at 1.25 times full load; see below | `scripts/workload_ir.py` on r21 | met |
+| idle and one-axis power | at most 15% and 45% of full load | idle 14.25% and one axis 20.63% of 17.153 mW (standard cells, slow, gate-level activity) | `scripts/power_ratios.py` on r23 | met |
+| per-workload IR | figures for each workload, fed at the ten core pads | at most 0.533% (VDD) at 1.25 times full load; see below | `scripts/workload_ir.py` on r23 | met |
 | clock-gated flops | at least 90% | 93.25% (4,005 of 4,295 flops) | `scripts/clock_gate_share.py` on r23 | met |
 | SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r23 | met |
-| static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | sign-off 0.260% on VDD and 0.165% on VSS; 0.532% at 1.25 times full load | r21 sign-off ir, `scripts/workload_ir.py` | met |
+| static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | sign-off 0.260% on VDD and 0.165% on VSS; 0.533% at 1.25 times full load | r23 sign-off ir, `scripts/workload_ir.py` | met |
 | reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r23 | met |
 | scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r23 | met |
 | TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,558 shapes | `scripts/tm2_spacing.py` on r23 | met |
@@ -122,29 +122,29 @@ or the ECO.
 
 ### Power and IR for each workload
 
-From the final netlist of r21 at the slow corner (1.08 V, 125 C), with the
+From the final netlist of r23 at the slow corner (1.08 V, 125 C), with the
 routed parasitics and the activity of each workload's window of the
 gate-level bench (`scripts/power_ratios.py`), and the static drop with the
 grid fed at the ten core pads (`scripts/workload_ir.py`). In mW, and drop in
 % of 1.08 V:
 
-| r21, slow corner | full load | one axis | idle |
+| r23, slow corner | full load | one axis | idle |
 |---|---|---|---|
-| clock tree buffers | 5.585 | 1.509 | 1.185 |
-| clock tree delay buffers | 0.798 | 0.120 | 0.066 |
+| clock tree buffers | 5.587 | 1.511 | 1.186 |
+| clock tree delay buffers | 0.795 | 0.119 | 0.066 |
 | clock gates | 0.232 | 0.192 | 0.188 |
 | flops | 5.361 | 1.232 | 0.892 |
-| logic | 5.126 | 0.435 | 0.063 |
+| logic | 5.129 | 0.435 | 0.063 |
 | standard-cell leakage | 0.050 | 0.050 | 0.049 |
-| standard cells | 17.152 | 3.538 | 2.444 |
+| standard cells | 17.153 | 3.539 | 2.445 |
 | SRAMs, with leakage | 3.510 | 0.013 | 0.006 |
 | pads | 1.600 | 1.500 | 1.570 |
 | total | 22.300 | 5.060 | 4.020 |
 | standard cells, % of full load | 100 | 20.63 | 14.25 |
 | IR drop VDD / VSS, % | 0.426 / 0.313 | 0.138 / 0.067 | 0.126 / 0.055 |
 
-At 1.25 times full load (21.439 mW of standard cells) the drop is 0.532% on
-VDD and 0.392% on VSS, against 2%. Sign-off's own power check reads
+At 1.25 times full load (21.442 mW of standard cells) the drop is 0.533% on
+VDD and 0.391% on VSS, against 2%. Sign-off's own power check reads
 22.72 mW for the design.
 
 ## Required tools
