@@ -449,11 +449,13 @@ foreach item [macro_clock_offsets] {
     set stage_driver [[[[$stage_driver getInst] findITerm A] getNet] getFirstOutput]
   }
   set count [expr {min([llength $dropped], int($offset / $macro_stage + 0.5))}]
-  if {$offset > $macro_late && $count > 0} {
+  if {$offset <= $macro_late} {
+    # on time or early
+  } elseif {$count > 0} {
     set raised [list drop [lrange $dropped 0 [expr {$count - 1}]]]
-  } elseif {$offset > $macro_late && $::eco_name ne "eco"} {
+  } elseif {$::eco_name ne "eco"} {
     puts [format "%s: clock %+.3f ns from its flops, no delay stage to remove, left as it is" $name $offset]
-  } elseif {$offset > $macro_late} {
+  } else {
     set buffer [[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst]
     set leaf [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
     set upper [[$leaf findITerm A] getNet]
