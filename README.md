@@ -83,10 +83,11 @@ fixed figures:
   only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
   (gate-level tap_bist on r19 and r20).
 
-CI passed from a fresh clone with an empty HOME at `77f40ec` (13 minutes:
+CI passed from a fresh clone with an empty HOME at `cd53bd4` (13 minutes:
 bench, coverage, mutants, the flow to placement with its checks, the early
-sign-off and the floorplan checks). The commits after it change only
-documents, run records and the pending list. CI does not run the tree stage
+sign-off and the floorplan checks). That commit restates the ECO macro
+step's lateness test after r23 without changing its outcome; r23 ran the
+flow of `cc66cac`. CI does not run the tree stage
 or the ECO.
 
 | target | specification | measured | run | state |
