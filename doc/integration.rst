@@ -199,9 +199,9 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off. On run r23, a clean ``make signoff``, every
-sign-off check passes but one, and every project check passes. What is
-open:
+The design is not signed off, and release 1.0 is made on that footing. On
+run r23, a clean ``make signoff``, every sign-off check passes but one, and
+every project check passes. What is open:
 
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.

@@ -17,23 +17,31 @@ of them, the core ring, and the pad ring with its bond pads.
 
 ## Status
 
-**The design is not signed off, and release 1.0 is not made.** Run r23,
-`make signoff` from an empty build folder in a fresh clone at `cc994d2`,
-with no step by hand, ended in (see the run record "r23: clean make signoff
-at cc994d2"):
+**Release 1.0, not signed off.** This commit is the release 1.0 candidate.
+Its flow and design are those of run r23, `make signoff` from an empty build
+folder in a fresh clone at `cc994d2`, with no step by hand, which ended in
+(see the run record "r23: clean make signoff at cc994d2"):
 
 ```
 SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
 Every sign-off check but one passes on r23, and so does every project check
-(power ratios and IR for each workload included). What is open:
+(power ratios and IR for each workload included). The figures in this README
+are r23's. Before the release is named, `make signoff` runs again from a
+clean clone of this commit; the commit that records that run names the
+release commit.
+
+What is open:
 
 - the 'tool:' row on the top routing layer: the 59 port nets reach the bond
   pads on TopMetal2, which sign-off counts as signal wires above Metal5, and
   `scripts/check_floorplan.py` stands in. While it stands, SIGNOFF PASS is
-  out of reach, so release 1.0 (which sign-off's release bars allow only
-  with nothing open) is not made;
+  out of reach, and `signoff run --release` cannot pass, since its bars
+  allow nothing open (the command's own help). The requirements let the
+  release go on from the best routed database while a fault of the command
+  stays listed, with the README saying that the design is not signed off:
+  release 1.0 is made on that footing;
 - repeatable closure has one clean run behind it. Runs r21, r22 and r23
   were synthesized, placed and clocked alike, but the timing repair at
   global route is not repeatable at four threads: r22's took another turn,
@@ -44,51 +52,20 @@ Every sign-off check but one passes on r23, and so does every project check
   pass reached +0.100 ns of setup and +0.058 ns for the macros. r23 closed
   after the second pass and did not need the third.
 
-r21 (`af61e75`, with the sign-off configuration of `0b93dd6`) passed the
-same checks; its `make` ended in SIGNOFF FAIL only on its stale pending
-rows, and sign-off run again by hand with the new list read SIGNOFF OPEN
-(see "r21 and r22: one Liberty for flow and sign-off").
-
-Since `0b93dd6`, sign-off reads the standard-cell Liberty that the flow
-builds with, the kit's release in `libs.ref` (0.1.4). The older copy that
-it read before (0.1.3) read r20's layout 0.19 ns better in setup and
-0.044 ns better in hold than the flow did; with one library, the ECO's last
-figures equal sign-off's.
+Each open item stands in `signoff/pending` with its figure and cause.
 
 The hand-off views were built from r23's database (see Hand-off
 views below).
-
-Each open item stands in `signoff/pending` with its figure and cause.
-
-The RTL was frozen at commit `209917f`. Changes since then each have a
-reason from a report or a failing check, and the outline stays the frozen
-one (core 1,338.24 x 1,338.12 um, die 2,200 um), given to the floorplan as
-fixed figures:
-
-- adc_cs_n, drv_en and the PWM pins are held inactive by the core reset
-  synchronizer's output, so no pin glitches where SCAN_MODE ends (gate-level
-  tap_bist on r10 and r12);
-- MBIST takes the core reset one cycle after it holds the outputs (the
-  testbench's mode-change check found a runt on adc_sclk);
-- every register sits exactly one clock gate below the root (r12's power
-  report, where balancing delay chains drew 1.461 mW of 3.727 mW in idle);
-- the divider's special-case register keeps its two RTL bits (sign-off's RTL
-  comparison);
-- SCAN_MODE holds the system reset, and the scan-out pins follow SCAN_MODE
-  through a synchronizer on clk (gate-level tap_bist on r13 and r14);
-- each PWM axis has a kit flop of its own beside its pads, reset by the core
-  reset synchronizer, that holds that axis's six pins inactive (r14's PWM
-  matching, 1.707 ns against 1.5 ns);
-- each scan-out pin takes its chain through a flop of its own on clk, reset
-  only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
-  (gate-level tap_bist on r19 and r20).
 
 CI passed from a fresh clone with an empty HOME at `cd53bd4` (13 minutes:
 bench, coverage, mutants, the flow to placement with its checks, the early
 sign-off and the floorplan checks). That commit restates the ECO macro
 step's lateness test after r23 without changing its outcome; r23 ran the
-flow of `cc66cac`. CI does not run the tree stage
-or the ECO.
+flow of `cc66cac`. CI does not run the tree stage or the ECO.
+
+## Targets
+
+Each figure is from run r23 at `cc994d2`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -147,6 +124,42 @@ grid fed at the ten core pads (`scripts/workload_ir.py`). In mW, and drop in
 At 1.25 times full load (21.442 mW of standard cells) the drop is 0.533% on
 VDD and 0.391% on VSS, against 2%. Sign-off's own power check reads
 22.72 mW for the design.
+
+## History since RTL freeze
+
+r21 (`af61e75`, with the sign-off configuration of `0b93dd6`) passed the
+same checks; its `make` ended in SIGNOFF FAIL only on its stale pending
+rows, and sign-off run again by hand with the new list read SIGNOFF OPEN
+(see "r21 and r22: one Liberty for flow and sign-off").
+
+Since `0b93dd6`, sign-off reads the standard-cell Liberty that the flow
+builds with, the kit's release in `libs.ref` (0.1.4). The older copy that
+it read before (0.1.3) read r20's layout 0.19 ns better in setup and
+0.044 ns better in hold than the flow did; with one library, the ECO's last
+figures equal sign-off's.
+
+The RTL was frozen at commit `209917f`. Changes since then each have a
+reason from a report or a failing check, and the outline stays the frozen
+one (core 1,338.24 x 1,338.12 um, die 2,200 um), given to the floorplan as
+fixed figures:
+
+- adc_cs_n, drv_en and the PWM pins are held inactive by the core reset
+  synchronizer's output, so no pin glitches where SCAN_MODE ends (gate-level
+  tap_bist on r10 and r12);
+- MBIST takes the core reset one cycle after it holds the outputs (the
+  testbench's mode-change check found a runt on adc_sclk);
+- every register sits exactly one clock gate below the root (r12's power
+  report, where balancing delay chains drew 1.461 mW of 3.727 mW in idle);
+- the divider's special-case register keeps its two RTL bits (sign-off's RTL
+  comparison);
+- SCAN_MODE holds the system reset, and the scan-out pins follow SCAN_MODE
+  through a synchronizer on clk (gate-level tap_bist on r13 and r14);
+- each PWM axis has a kit flop of its own beside its pads, reset by the core
+  reset synchronizer, that holds that axis's six pins inactive (r14's PWM
+  matching, 1.707 ns against 1.5 ns);
+- each scan-out pin takes its chain through a flop of its own on clk, reset
+  only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
+  (gate-level tap_bist on r19 and r20).
 
 ## Required tools
 
