@@ -115,6 +115,9 @@ sign-off's (+0.086 ns). It reports slack but does not judge it. r21's
 database still held four buffers without a load from placement's repairs;
 since ``a7f07a4`` the ECO removes them, and r23 has none.
 
+``make handoff`` on r24's final database, the release run, took 159 s and
+printed the same lines as on r23 but for the times.
+
 Limitations
 -----------
 

@@ -199,16 +199,17 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off, and release 1.0 is made on that footing. On
-run r23, a clean ``make signoff``, every sign-off check passes but one, and
-every project check passes. What is open:
+The design is not signed off, and release 1.0 (commit ``0b737aa``) is made
+on that footing. On run r23, a clean ``make signoff``, and on r24, the same
+at the release commit, every sign-off check passes but one, and every
+project check passes; the two runs give the same figures. What is open:
 
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.
-* Closure has one clean run behind it. Run r22, from an earlier flow whose
-  timing repair at global route took another turn, missed setup by 0.136 ns
-  on one address bit of imem0 and put sintab's clock pins 0.105 ns after
-  their flops. The third touch-up pass that r23 carries met both on r22's
-  database.
+* Closure rests on two clean runs that agree. Run r22, from an earlier flow
+  whose timing repair at global route took another turn, missed setup by
+  0.136 ns on one address bit of imem0 and put sintab's clock pins 0.105 ns
+  after their flops. The third touch-up pass that r23 and r24 carry met both
+  on r22's database.
 
 Every open item, with its cause, stands in the project's pending list.

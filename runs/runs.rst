@@ -32,6 +32,7 @@ r20    57947f7    routed (i)  +0.223       -         -0.018    0           4 NW.
 r21    af61e75    routed (j)  +0.080       -         +0.050    0           0             662,448    one Liberty; every check but one
 r22    a7f07a4    routed (k)  -0.136       -         +0.046    0           0             662,448    macro clock step; setup missed
 r23    cc994d2    routed      +0.086       -         +0.050    0           0             662,448    third pass; clean SIGNOFF OPEN
+r24    0b737aa    routed      +0.086       -         +0.050    0           0             662,448    release 1.0; repeats r23 exactly
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data

@@ -10,27 +10,32 @@ program macros, two data banks and two coefficient tables, inside a ring of
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed chip of run r23: the coefficient tables along
+The picture shows the routed chip of runs r23 and r24 (r24's database drew
+the same file, byte for byte): the coefficient tables along
 the north edge, the program macros facing each other at the east edge, the
 two data banks face to face in the south-east corner, the logic to the west
 of them, the core ring, and the pad ring with its bond pads.
 
 ## Status
 
-**Release 1.0, not signed off.** This commit is the release 1.0 candidate.
-Its flow and design are those of run r23, `make signoff` from an empty build
-folder in a fresh clone at `cc994d2`, with no step by hand, which ended in
-(see the run record "r23: clean make signoff at cc994d2"):
+**Release 1.0 is commit `0b737aa` (tag `v1.0`). The design is not signed
+off.** Run r24, `make signoff` from an empty build folder in a fresh clone
+of `0b737aa`, with no step by hand, ended in (see the run record "r24:
+release 1.0, clean make signoff at 0b737aa"):
 
 ```
 SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 ```
 
-Every sign-off check but one passes on r23, and so does every project check
-(power ratios and IR for each workload included). The figures in this README
-are r23's. Before the release is named, `make signoff` runs again from a
-clean clone of this commit; the commit that records that run names the
-release commit.
+r24 repeats r23 (`make signoff` in a fresh clone at `cc994d2`, the same flow
+and design; see "r23: clean make signoff at cc994d2") exactly: every stage's
+log, sign-off's figures and item counts, every project check's output and
+the layout picture are the same. The figures in this README come from r23
+and r24 alike. Every sign-off check but one passes, and so does every
+project check (power ratios and IR for each workload included).
+`signoff run --release` on r24's build ends in SIGNOFF FAIL on the one open
+row alone, and its record check matched all 25 figures in
+`runs/signoff.csv`.
 
 What is open:
 
@@ -42,30 +47,32 @@ What is open:
   release go on from the best routed database while a fault of the command
   stays listed, with the README saying that the design is not signed off:
   release 1.0 is made on that footing;
-- repeatable closure has one clean run behind it. Runs r21, r22 and r23
-  were synthesized, placed and clocked alike, but the timing repair at
-  global route is not repeatable at four threads: r22's took another turn,
-  and its layout missed setup by 0.136 ns on one address bit of imem0 and
-  put sintab's clock pins 0.105 ns after their flops. `cc66cac` (in r23)
-  adds a third ECO pass where the second still misses, and stops the later
-  passes from feeding a late macro from a level up; on r22's database that
-  pass reached +0.100 ns of setup and +0.058 ns for the macros. r23 closed
-  after the second pass and did not need the third.
+- repeatable closure rests on two clean runs, r23 and r24, which agree to
+  the last digit. Runs r21 to r24 were synthesized, placed and clocked
+  alike, but the timing repair at global route took another turn once, in
+  r22, while r21, r23, r24 and two replays from r24's tree database (side by
+  side, under load) agree; the cause is not found. r22's layout missed
+  setup by 0.136 ns on one address bit of imem0 and put sintab's clock pins
+  0.105 ns after their flops. `cc66cac` (in r23 and r24) adds a third ECO
+  pass where the second still misses, and stops the later passes from
+  feeding a late macro from a level up; on r22's database that pass reached
+  +0.100 ns of setup and +0.058 ns for the macros. r23 and r24 closed after
+  the second pass, so the third has not run inside a `make`.
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
-The hand-off views were built from r23's database (see Hand-off
-views below).
+The hand-off views were built from r23's database and again from r24's (see
+Hand-off views below).
 
-CI passed from a fresh clone with an empty HOME at `cd53bd4` (13 minutes:
-bench, coverage, mutants, the flow to placement with its checks, the early
-sign-off and the floorplan checks). That commit restates the ECO macro
-step's lateness test after r23 without changing its outcome; r23 ran the
-flow of `cc66cac`. CI does not run the tree stage or the ECO.
+CI passed from a fresh clone with an empty HOME at `0b737aa`, the release
+commit (12 minutes: bench, coverage, mutants, the flow to placement with its
+checks, the early sign-off and the floorplan checks). CI does not run the
+tree stage or the ECO.
 
 ## Targets
 
-Each figure is from run r23 at `cc994d2`.
+Each figure is from run r23 at `cc994d2`; r24 at `0b737aa`, the release
+commit, gave every one of them again.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -96,7 +103,7 @@ Each figure is from run r23 at `cc994d2`.
 | DRC | no marker, density on | 863 rules run, no marker | r23 sign-off drc | met |
 | power grid | every supply net fed and connected | 11 of 11 items | r23 sign-off grid | met |
 | top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r23 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
-| repeatable closure | one clean `make signoff` closes | r23 closed (clean run at `cc994d2`); r22 missed setup by 0.136 ns and the macro clock by 0.005 ns at `a7f07a4`, and the third touch-up pass since met both on r22's database | r22, r23 | one clean run |
+| repeatable closure | one clean `make signoff` closes | r23 (`cc994d2`) and r24 (`0b737aa`) closed with the same figures; r22 missed setup by 0.136 ns and the macro clock by 0.005 ns at `a7f07a4`, and the third touch-up pass since met both on r22's database | r22, r23, r24 | two clean runs |
 
 ### Power and IR for each workload
 
@@ -200,9 +207,9 @@ read. Every call rebuilds all views (about three minutes). See the note
 | `wigeon_{slow,typ,fast}.spef` | parasitics at each corner |
 | `constraints/` | func, shift and bist SDC as sign-off reads them |
 
-It passed on r23's database (every view read back; the timing views agree
-with the netlist on all 27 output arcs within 0.02 ns at each corner, and
-no buffer is left without a load).
+It passed on r23's database and on r24's (every view read back; the timing
+views agree with the netlist on all 27 output arcs within 0.02 ns at each
+corner, and no buffer is left without a load).
 
 ## Layout of the repository
 
