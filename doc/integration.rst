@@ -209,7 +209,8 @@ project check passes; the two runs give the same figures. What is open:
 * Closure rests on two clean runs that agree. Run r22, from an earlier flow
   whose timing repair at global route took another turn, missed setup by
   0.136 ns on one address bit of imem0 and put sintab's clock pins 0.105 ns
-  after their flops. The third touch-up pass that r23 and r24 carry met both
-  on r22's database.
+  after their flops. Run by ``make`` on r22's routed database (run r25), the
+  release flow's third touch-up pass met both: +0.095 ns of setup and every
+  macro within +0.069 ns of its flops.
 
 Every open item, with its cause, stands in the project's pending list.

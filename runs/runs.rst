@@ -33,6 +33,7 @@ r21    af61e75    routed (j)  +0.080       -         +0.050    0           0    
 r22    a7f07a4    routed (k)  -0.136       -         +0.046    0           0             662,448    macro clock step; setup missed
 r23    cc994d2    routed      +0.086       -         +0.050    0           0             662,448    third pass; clean SIGNOFF OPEN
 r24    0b737aa    routed      +0.086       -         +0.050    0           0             662,448    release 1.0; repeats r23 exactly
+r25    3b5bc6d    routed (l)  +0.095       -         +0.051    0           0             662,448    third pass inside make (r22 route)
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -49,7 +50,10 @@ see its record. (i) Pulled before sign-off to ``1988ebf``, which changes
 only the pending list and run records. (j) Sign-off configuration of
 ``0b93dd6`` (standard-cell Liberty of the kit's ``libs.ref``) taken before
 sign-off; sign-off run again with the pending list of ``cc994d2``. (k)
-Pending list replaced before sign-off with the routing row alone. From r21
+Pending list replaced before sign-off with the routing row alone. (l) r22's
+build copied in up to its routed database; ``make`` ran the ECO and the three
+touch-up passes of the release flow, and sign-off ran on its own; see its
+record. From r21
 on, sign-off reads the same Liberty as the flow, which reads setup about
 0.19 ns and hold about 0.04 ns worse than the copy that it read before.
 

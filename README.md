@@ -57,7 +57,12 @@ What is open:
   pass where the second still misses, and stops the later passes from
   feeding a late macro from a level up; on r22's database that pass reached
   +0.100 ns of setup and +0.058 ns for the macros. r23 and r24 closed after
-  the second pass, so the third has not run inside a `make`.
+  the second pass. In r25, `make` ran the release flow's ECO and touch-up
+  on r22's routed database: the second pass missed by 0.136 ns as in r22,
+  the third ran on its own and reached +0.095 ns of setup and +0.051 ns of
+  hold in sign-off's slack check, and the clock report put every macro
+  within +0.069 ns of its flops (see "r25: r22's routed database through the
+  release flow, third pass in make").
 
 Each open item stands in `signoff/pending` with its figure and cause.
 
@@ -66,8 +71,9 @@ Hand-off views below).
 
 CI passed from a fresh clone with an empty HOME at `0b737aa`, the release
 commit (12 minutes: bench, coverage, mutants, the flow to placement with its
-checks, the early sign-off and the floorplan checks). CI does not run the
-tree stage or the ECO.
+checks, the early sign-off and the floorplan checks), and again at `3b5bc6d`,
+which names the release (14 minutes). CI does not run the tree stage or the
+ECO.
 
 ## Targets
 
@@ -103,7 +109,7 @@ commit, gave every one of them again.
 | DRC | no marker, density on | 863 rules run, no marker | r23 sign-off drc | met |
 | power grid | every supply net fed and connected | 11 of 11 items | r23 sign-off grid | met |
 | top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r23 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
-| repeatable closure | one clean `make signoff` closes | r23 (`cc994d2`) and r24 (`0b737aa`) closed with the same figures; r22 missed setup by 0.136 ns and the macro clock by 0.005 ns at `a7f07a4`, and the third touch-up pass since met both on r22's database | r22, r23, r24 | two clean runs |
+| repeatable closure | one clean `make signoff` closes | r23 (`cc994d2`) and r24 (`0b737aa`) closed with the same figures; r22 missed setup by 0.136 ns and the macro clock by 0.005 ns at `a7f07a4`; the release flow, run by `make` on r22's routed database (r25), met both with its third touch-up pass (+0.095 ns, macros within +0.069 ns) | r22 to r25 | two clean runs; the third pass closed r22's route in r25 |
 
 ### Power and IR for each workload
 
