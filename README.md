@@ -11,10 +11,10 @@ program macros, two data banks and two coefficient tables, inside a ring of
 ![Routed layout](doc/layout.png)
 
 The picture shows the routed chip of runs r23 and r24 (r24's database drew
-the same file, byte for byte): the coefficient tables along
-the north edge, the program macros facing each other at the east edge, the
-two data banks face to face in the south-east corner, the logic to the west
-of them, the core ring, and the pad ring with its bond pads.
+the same file, byte for byte): the coefficient tables along the north edge,
+the program macros facing each other at the east edge, the two data banks
+face to face in the south-east corner, the logic to the west of them, the
+core ring, and the pad ring with its bond pads.
 
 ## Status
 
@@ -64,16 +64,18 @@ What is open:
   within +0.069 ns of its flops (see "r25: r22's routed database through the
   release flow, third pass in make").
 
-Each open item stands in `signoff/pending` with its figure and cause.
+The first item stands in `signoff/pending` with its figure and cause. The
+second is a weakness of the flow, not a failed check, so it has no pending
+row.
 
 The hand-off views were built from r23's database and again from r24's (see
 Hand-off views below).
 
 CI passed from a fresh clone with an empty HOME at `0b737aa`, the release
 commit (12 minutes: bench, coverage, mutants, the flow to placement with its
-checks, the early sign-off and the floorplan checks), and again at `3b5bc6d`,
-which names the release (14 minutes). CI does not run the tree stage or the
-ECO.
+checks, the early sign-off and the floorplan checks), again at `3b5bc6d`,
+which names the release (14 minutes), and at `ea9a410`, which adds r25's
+record (11 minutes). CI does not run the tree stage or the ECO.
 
 ## Targets
 
