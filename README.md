@@ -18,10 +18,10 @@ core ring, and the pad ring with its bond pads.
 
 ## Status
 
-**Release 1.0 is commit `0b737aa` (tag `v1.0`). The design is not signed
-off.** Run r24, `make signoff` from an empty build folder in a fresh clone
-of `0b737aa`, with no step by hand, ended in (see the run record "r24:
-release 1.0, clean make signoff at 0b737aa"):
+**Release 1.0 is commit `0b737aa`. The design is not signed off.** Run r24,
+`make signoff` from an empty build folder in a fresh clone of `0b737aa`,
+with no step by hand, ended in (see the run record "r24: release 1.0, clean
+make signoff at 0b737aa"):
 
 ```
 SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
