@@ -213,4 +213,5 @@ project check passes; the two runs give the same figures. What is open:
   release flow's third touch-up pass met both: +0.095 ns of setup and every
   macro within +0.069 ns of its flops.
 
-Every open item, with its cause, stands in the project's pending list.
+The first item, with its cause, stands in the project's pending list. The
+second is a weakness of the flow, not a failed check, and has no row there.

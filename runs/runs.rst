@@ -51,11 +51,11 @@ only the pending list and run records. (j) Sign-off configuration of
 ``0b93dd6`` (standard-cell Liberty of the kit's ``libs.ref``) taken before
 sign-off; sign-off run again with the pending list of ``cc994d2``. (k)
 Pending list replaced before sign-off with the routing row alone. (l) r22's
-build copied in up to its routed database; ``make`` ran the ECO and the three
-touch-up passes of the release flow, and sign-off ran on its own; see its
-record. From r21
-on, sign-off reads the same Liberty as the flow, which reads setup about
-0.19 ns and hold about 0.04 ns worse than the copy that it read before.
+build copied in up to its routed database; ``make`` ran the release flow's
+ECO and both touch-up passes, and sign-off ran on its own; see its record.
+From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+about 0.19 ns and hold about 0.04 ns worse than the copy that it read
+before.
 
 Cell area is that of the placed standard cells in um2. Each run that decided
 something has a record under its name; r04 and r05 share one.

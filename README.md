@@ -55,13 +55,12 @@ What is open:
   setup by 0.136 ns on one address bit of imem0 and put sintab's clock pins
   0.105 ns after their flops. `cc66cac` (in r23 and r24) adds a third ECO
   pass where the second still misses, and stops the later passes from
-  feeding a late macro from a level up; on r22's database that pass reached
-  +0.100 ns of setup and +0.058 ns for the macros. r23 and r24 closed after
-  the second pass. In r25, `make` ran the release flow's ECO and touch-up
-  on r22's routed database: the second pass missed by 0.136 ns as in r22,
-  the third ran on its own and reached +0.095 ns of setup and +0.051 ns of
-  hold in sign-off's slack check, and the clock report put every macro
-  within +0.069 ns of its flops (see "r25: r22's routed database through the
+  feeding a late macro from a level up. r23 and r24 closed after the second
+  pass. In r25, `make` ran the release flow's ECO and touch-up on r22's
+  routed database: the second pass missed by 0.136 ns as in r22, the third
+  ran on its own and reached +0.095 ns of setup and +0.051 ns of hold in
+  sign-off's slack check, and the clock report put every macro within
+  +0.069 ns of its flops (see "r25: r22's routed database through the
   release flow, third pass in make").
 
 The first item stands in `signoff/pending` with its figure and cause. The
@@ -74,8 +73,9 @@ Hand-off views below).
 CI passed from a fresh clone with an empty HOME at `0b737aa`, the release
 commit (12 minutes: bench, coverage, mutants, the flow to placement with its
 checks, the early sign-off and the floorplan checks), again at `3b5bc6d`,
-which names the release (14 minutes), and at `ea9a410`, which adds r25's
-record (11 minutes). CI does not run the tree stage or the ECO.
+which names the release (14 minutes), at `ea9a410`, which adds r25's record
+(11 minutes), and at `6eef24a` (12 minutes). CI does not run the tree stage
+or the ECO.
 
 ## Targets
 
