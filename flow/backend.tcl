@@ -10,6 +10,7 @@ proc load_corners {odb {corners {slow fast}}} {
     }
   }
   kit_rc
+  corner_rc $corners
 }
 
 proc net_loads {net} {
@@ -23,35 +24,50 @@ proc net_loads {net} {
 }
 
 # HELD CELLS
-# Placement holds the capture and PWM cells FIRM and marks each with the
-# property "held". A repair that resizes one sets it PLACED, and in r14 the
-# route stage's legalizer then took a capture register of imem1 280 um from
-# its macro pin (120 fF on A_DOUT[25]); in r18 dmem1's register for
-# A_DOUT[22] was PLACED after the tree stage's repair and moved 204 um in the
-# route stage. Each later stage lists them by the property, so that a cell
-# released by an earlier stage is held again before legalizing.
+# Placement holds the capture and PWM cells FIRM, marks each with the
+# property "held" and records its place (held_at). A repair that resizes one,
+# and OpenROAD's antenna repair on the gates of a net that it mends, set it
+# PLACED, and the next legalizer may move it: in r14 a capture register of
+# imem1 went 280 um from its pin (120 fF on A_DOUT[25]), and on a later clean
+# run dmem0's register for A_DOUT[23] went 212 um (89.6 fF at sign-off). Each
+# stage lists the held cells at its start, and hold_again puts every one back
+# at its place, FIRM, before each legalization. Cells that are FIRM without a
+# recorded place (macros, pads, the tree's held gates) get one here.
 proc held_cells {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
     set property [odb::dbBoolProperty_find $inst held]
     if {[$inst getPlacementStatus] eq "FIRM" || ($property ne "NULL" && [$property getValue])} {
+      if {![llength [held_location $inst]]} {
+        record_held $inst
+      }
       lappend held $inst
     }
   }
   return $held
 }
 
+# Returns the number of cells put back, which then need a legalization.
 proc hold_again {held} {
   set restored 0
+  set returned 0
   foreach inst $held {
+    lassign [held_location $inst] x y orient
+    if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+      $inst setPlacementStatus PLACED
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr returned
+    }
     if {[$inst getPlacementStatus] ne "FIRM"} {
       $inst setPlacementStatus FIRM
       incr restored
     }
   }
   if {$restored} {
-    puts "held cells set FIRM again: $restored"
+    puts "held cells set FIRM again: $restored, put back at their place: $returned"
   }
+  return $returned
 }
 
 proc log_step {step} {
@@ -138,6 +154,7 @@ proc route_and_fill {name} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
+  held_check $name
   log_step "fill"
   return $summary
 }
@@ -166,7 +183,7 @@ proc end_incremental_route {report} {
 # and I/O cells (DRT-1010), so their nets lose their wires before it runs
 # again. Port nets, from the I/O cells to the bond pads, are left alone.
 proc drop_macro_wires {} {
-  set dropped 0
+  set dropped {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [llength [$net getBTerms]]} {
       continue
@@ -174,11 +191,168 @@ proc drop_macro_wires {} {
     foreach iterm [$net getITerms] {
       if {![string match CORE* [[[$iterm getInst] getMaster] getType]]} {
         odb::dbWire_destroy [$net getWire]
-        incr dropped
+        lappend dropped [$net getName]
         break
       }
     }
   }
+  return $dropped
+}
+
+# Master and placement of every instance, to find what the repairs touch.
+proc snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# Buffers that repair_timing added since the snapshot in series of three or
+# more, each driving only the next.
+proc rebuffer_chains {cells_before} {
+  set block [ord::get_db_block]
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]] && [string match rebuffer* [$inst getName]]} {
+      dict set added [$inst getName] $inst
+    }
+  }
+  set chains {}
+  dict for {name inst} $added {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $added [[$driver getInst] getName]]
+        && [llength [net_loads [[[$driver getInst] findITerm X] getNet]]] == 1} {
+      continue
+    }
+    set chain [list $name]
+    set current $inst
+    while 1 {
+      set loads [net_loads [[$current findITerm X] getNet]]
+      if {[llength $loads] != 1 || ![dict exists $added [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      set current [[lindex $loads 0] getInst]
+      lappend chain [$current getName]
+    }
+    if {[llength $chain] >= 3} {
+      lappend chains $chain
+    }
+  }
+  return $chains
+}
+
+# repair_timing strings buffers of one load each on side paths, which the
+# estimate of new nets prices too low. In r14 chains of 33, 6 and 3
+# sg13g2_buf_1 passed at +0.153 ns and missed by 1.118 ns once rerouted, and
+# with sg13g2_buf_1 left out the tree stage's repair strung 32 sg13g2_buf_2
+# (3.5 ns) on one path. They come out again in every stage that repairs
+# setup, and the setup repair that follows adds no buffers.
+proc drop_rebuffer_chains {cells_before margin} {
+  set chains [rebuffer_chains $cells_before]
+  set names [concat {*}$chains]
+  if {![llength $names]} {
+    return 0
+  }
+  puts "rebuffer chains removed: [lmap chain $chains {llength $chain}] buffers"
+  remove_buffers {*}$names
+  repair_timing -setup -skip_buffering -repair_tns $::env(TNS_END_PERCENT) -setup_margin $margin
+  return [llength $names]
+}
+
+# UNLOADED BUFFERS
+# Buffers that drive nothing, until none is left. The tree stage's balancing
+# and the ECO's macro clock step both leave such buffers behind. keep is a
+# command prefix that is true for the buffers that may be removed.
+proc remove_unloaded_buffers {keep} {
+  set block [ord::get_db_block]
+  set count 0
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![{*}$keep $inst]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && ([llength [net_loads $output]] || [llength [$output getBTerms]])} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        odb::dbNet_destroy $output
+      }
+      incr removed
+      incr count
+    }
+  }
+  return $count
+}
+
+proc is_delay_stage {inst} {
+  return [string match clkbuf_delay_* [$inst getName]]
+}
+
+proc is_buffer_cell {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
+# ECO PASSES
+# The ECO and each touch-up pass: input and output databases, and the names
+# of the summary and of the final reports.
+set ::eco_passes {
+  1 {input 5_route   output 6_eco      name eco      final final}
+  2 {input 6_eco     output 6_touchup  name touchup  final touchup_final}
+  3 {input 6_touchup output 6_touchup3 name touchup3 final touchup3_final}
+}
+
+proc eco_pass {pass} {
+  if {![dict exists $::eco_passes $pass]} {
+    error "no ECO pass $pass"
+  }
+  return [dict get $::eco_passes $pass]
+}
+
+# A copy of a SPEF file without the given nets, so that those nets keep the
+# estimate that the session made for them while every other net is read
+# back from the extraction.
+proc spef_without {source target names} {
+  set skip {}
+  foreach name $names {
+    dict set skip [string map {\\ ""} $name] 1
+  }
+  set input [open $source]
+  set output [open $target w]
+  set indices {}
+  set section ""
+  set dropping 0
+  set dropped 0
+  while {[gets $input line] >= 0} {
+    if {$dropping} {
+      if {[string match "\\*END*" $line]} {
+        set dropping 0
+      }
+      continue
+    }
+    if {[string match "\\*NAME_MAP*" $line]} {
+      set section map
+    } elseif {$section eq "map" && [regexp {^\*(\d+)\s+(\S+)} $line -> index name]} {
+      if {[dict exists $skip [string map {\\ ""} $name]]} {
+        dict set indices "*$index" 1
+      }
+    } elseif {[regexp {^\*D_NET\s+(\S+)} $line -> key]} {
+      set section nets
+      if {[dict exists $indices $key] || [dict exists $skip [string map {\\ ""} $key]]} {
+        set dropping 1
+        incr dropped
+        continue
+      }
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
   return $dropped
 }
 

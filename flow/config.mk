@@ -42,6 +42,11 @@ export ABC_DELAY_PS    := 8695
 export ABC_DRIVER_CELL := sg13g2_buf_4
 export ABC_LOAD_FF     := 6.0
 export DONT_USE_CELLS  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*
+# The placement, tree, route and ECO repairs leave out the weakest buffer. In
+# r22 their fan-out repair strung sg13g2_buf_1 in series on the core reset
+# (1.57 ns of slew) and on the fetch address (four stages, 1.23 ns), and the
+# ECO's setup repair put one on imem0's A_ADDR[8], 139 fF at 0.88 ns of slew.
+export REPAIR_DONT_USE := sg13g2_buf_1
 export CLOCK_GATE_CELL := sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS := 4
 # Inferred gates take the core side of the scan_en pad as their test enable.
@@ -85,6 +90,7 @@ export CAPTURE_BUFFER_CELL := sg13g2_buf_4
 export CAPTURE_HPWL_LIMIT  := 60
 export CAPTURE_CAP_LIMIT   := 40
 export PAD_BUFFER_CELL     := sg13g2_buf_4
+export RESET_LEAF_SPAN     := 150
 export SETUP_UNCERTAINTY := 0.25
 export HOLD_UNCERTAINTY  := 0.05
 export OCV_DERATE        := 0.05

@@ -4,7 +4,7 @@ load_corners $build_dir/3_place.odb
 read_sdc constraints/func.sdc
 flow_exceptions
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use "$::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)"
 set block [ord::get_db_block]
 set ::held [held_cells]
 set started [clock seconds]
@@ -24,23 +24,6 @@ foreach inst [$block getInsts] {
     dict lappend macro_pins [[$iterm getNet] getName] $iterm
     $iterm disconnect
   }
-}
-
-# A buffer between net and the given loads of it, at the given location.
-proc insert_stage {net loads master name x y {type CLOCK}} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType $type
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
 }
 
 proc is_buffer {iterm} {
@@ -96,7 +79,7 @@ proc clock_nets {nets} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 # GATE TRUNK
@@ -107,22 +90,7 @@ proc clock_nets {nets} {
 # level up to one buffer, which the pad buffer drives across the core. Only
 # the buffers next to the gates drive clock pins, so only their groups are
 # held within TRUNK_LEAF_SPAN (width and height).
-proc split_loads {items size span} {
-  set count [llength $items]
-  set xs [lmap item $items {lindex $item 1}]
-  set ys [lmap item $items {lindex $item 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$count == 1 || ($count <= $size && $width + $height <= $span)} {
-    return [list $items]
-  }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-  set parts [expr {max(2, ($count + $size - 1) / $size)}]
-  set first [expr {int(round(double($count) * ($parts / 2) / $parts))}]
-  return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]] $size $span] \
-    [split_loads [lrange $sorted $first end] $size $span]]
-}
-
+#
 # The free-running gate's flops span the core, so its tree is the deepest.
 # Its gate takes the clock straight from the pad buffer, ahead of the trunk.
 set free_gate [$block findInst u_core.u_cg_free.u_cell]
@@ -259,7 +227,7 @@ dict for {net_name iterms} $macro_pins {
   set nearest ""
   set best 1e30
   foreach room {1 0} {
-    foreach leaf [lsort -unique [leaf_buffers $net]] {
+    foreach leaf [by_name [leaf_buffers $net]] {
       lassign [$leaf getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       set loads [llength [net_loads [[$leaf findITerm A] getNet]]]
@@ -603,7 +571,7 @@ proc balance {roots target stage_delay {clock clk}} {
   estimate_parasitics -placement
   puts [format "balanced %d trees: %d root chains, %d leaf chains, %d buffers in all" \
     [llength $roots] $root_chains [llength $chains] $chain_count]
-  return [lsort -unique $gates]
+  return [by_name $gates]
 }
 
 # A sink that a tapped chain left later than target by over half a stage
@@ -641,19 +609,7 @@ proc trim {target stage_delay} {
   }
 
   # Chain ends left without a load
-  set block [ord::get_db_block]
-  set removed 1
-  while {$removed} {
-    set removed 0
-    foreach inst [$block getInsts] {
-      if {[string match clkbuf_delay_* [$inst getName]] && ![llength [net_loads [[$inst findITerm X] getNet]]]} {
-        set output [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        incr removed
-      }
-    }
-  }
+  remove_unloaded_buffers is_delay_stage
   estimate_parasitics -placement
   sta::worst_slack_cmd max
   return $moved
@@ -727,7 +683,9 @@ detailed_placement -max_displacement {500 500}
 estimate_parasitics -placement
 
 # TIMING REPAIR
+set cells_before [snapshot]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+drop_rebuffer_chains $cells_before $::env(SETUP_SLACK_MARGIN)
 log_step "setup repair"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 log_step "hold repair"
@@ -738,7 +696,7 @@ detailed_placement -max_displacement {500 500}
 optimize_mirroring
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
+held_check cts
 log_step "legalized"
 
 # REPORTS

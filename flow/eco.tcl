@@ -7,12 +7,16 @@ source flow/backend.tcl
 # is routed and extracted. In r19 the first pass repaired to +0.150 ns and its
 # final extraction read -0.283 ns: it prices new and changed nets on the
 # placement estimate (the worst path ran through a macro input buffer driving
-# 138 fF). Each pass names its input and output databases and its reports.
-foreach {name value} {eco_input 5_route eco_output 6_eco eco_name eco final_name final} {
-  if {![info exists ::$name]} {
-    set ::$name $value
-  }
+# 138 fF). Each pass takes its input and output databases and its report
+# names from the pass table.
+if {![info exists ::eco_pass]} {
+  set ::eco_pass 1
 }
+set names [eco_pass $::eco_pass]
+set ::eco_input [dict get $names input]
+set ::eco_output [dict get $names output]
+set ::eco_name [dict get $names name]
+set ::final_name [dict get $names final]
 
 # MODES AND CORNERS
 # Every mode is loaded with its own SDC, and each mode and corner is a scene,
@@ -44,10 +48,11 @@ foreach mode $modes {
   }
 }
 kit_rc
+corner_rc $::corners
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use "$::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)"
 set block [ord::get_db_block]
 set ::held [held_cells]
 set started [clock seconds]
@@ -70,6 +75,10 @@ proc extract {name} {
 # repair_design in r10 (A_REN of imem0, 283 um from its driver, 0.80 ns at
 # slow), and the reroute added up to 0.01 ns in r12. Every macro input above
 # ECO_MACRO_SLEW gets a buffer beside the macro, one for each net.
+# The step runs after each repair, since a repair's buffer can land on a
+# macro input after it: in r22 the setup repair put a sg13g2_buf_1 on imem0's
+# A_ADDR[8] at 0.88 ns of slew.
+set ::macro_input_count 0
 proc buffer_macro_inputs {} {
   set target $::env(ECO_MACRO_SLEW)
   set groups {}
@@ -94,7 +103,7 @@ proc buffer_macro_inputs {} {
     }
   }
 
-  set report [open $::report_dir/${::eco_name}_macro_slew.rpt w]
+  set report [open $::report_dir/${::eco_name}_macro_slew.rpt a]
   set count 0
   dict for {key iterms} $groups {
     set inst [[lindex $iterms 0] getInst]
@@ -116,10 +125,12 @@ proc buffer_macro_inputs {} {
     set offset [dbu 4]
     set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
-      -location [list [microns $x] [microns $y]] -buffer_name macro_input_[incr count]
+      -location [list [microns $x] [microns $y]] -buffer_name macro_input_[incr ::macro_input_count]
+    incr count
   }
   close $report
   puts "macro input nets buffered for slew: $count"
+  return $count
 }
 
 # Pins on paths from an input port to an output port in any mode, and the
@@ -263,56 +274,6 @@ proc late_clock {pin} {
   return [$path arrival]
 }
 
-# Buffers that repair_timing added since the snapshot in series of three or
-# more, each driving only the next.
-proc rebuffer_chains {cells_before} {
-  set block [ord::get_db_block]
-  set added {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]] && [string match rebuffer* [$inst getName]]} {
-      dict set added [$inst getName] $inst
-    }
-  }
-  set chains {}
-  dict for {name inst} $added {
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [dict exists $added [[$driver getInst] getName]]
-        && [llength [net_loads [[[$driver getInst] findITerm X] getNet]]] == 1} {
-      continue
-    }
-    set chain [list $name]
-    set current $inst
-    while 1 {
-      set loads [net_loads [[$current findITerm X] getNet]]
-      if {[llength $loads] != 1 || ![dict exists $added [[[lindex $loads 0] getInst] getName]]} {
-        break
-      }
-      set current [[lindex $loads 0] getInst]
-      lappend chain [$current getName]
-    }
-    if {[llength $chain] >= 3} {
-      lappend chains $chain
-    }
-  }
-  return $chains
-}
-
-# repair_timing strings buffers of one load each on side paths, which the
-# estimate of new nets prices too low. In r14 chains of 33, 6 and 3
-# sg13g2_buf_1 passed at +0.153 ns and missed by 1.118 ns once rerouted. They
-# come out again, and the setup repair that follows adds no buffers.
-proc drop_rebuffer_chains {cells_before} {
-  set chains [rebuffer_chains $cells_before]
-  set names [concat {*}$chains]
-  if {![llength $names]} {
-    return 0
-  }
-  puts "rebuffer chains removed: [lmap chain $chains {llength $chain}] buffers"
-  remove_buffers {*}$names
-  repair_timing -setup -skip_buffering -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
-  return [llength $names]
-}
-
 # The pins of every net, to find the nets whose connections the repairs change.
 proc net_pins {} {
   set pins {}
@@ -328,14 +289,6 @@ proc pin_names {net} {
   return [lsort [lmap iterm [$net getITerms] {concat [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# Master and placement of every instance, to find what the repairs touch.
-proc snapshot {} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
 
 # EXTRACTED TIMING
 # The route stage's extraction is read rather than made again here. An
@@ -453,7 +406,7 @@ foreach item [macro_clock_offsets] {
     # on time or early
   } elseif {$count > 0} {
     set raised [list drop [lrange $dropped 0 [expr {$count - 1}]]]
-  } elseif {$::eco_name ne "eco"} {
+  } elseif {$::eco_pass > 1} {
     puts [format "%s: clock %+.3f ns from its flops, no delay stage to remove, left as it is" $name $offset]
   } else {
     set buffer [[[[[$block findInst $name] findITerm A_CLK] getNet] getFirstOutput] getInst]
@@ -515,28 +468,7 @@ foreach item $macro_plan {
 # buffer that fed it without a load (r20: 10 such buffers, all still
 # clocked). Buffers and delay cells that drive nothing are removed, until none
 # is left.
-set unloaded 0
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
-      continue
-    }
-    set output [[$inst findITerm X] getNet]
-    if {$output ne "NULL" && ([llength [net_loads $output]] || [llength [$output getBTerms]])} {
-      continue
-    }
-    puts "buffer without a load removed: [$inst getName]"
-    odb::dbInst_destroy $inst
-    if {$output ne "NULL"} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-    incr unloaded
-  }
-}
+set unloaded [remove_unloaded_buffers is_buffer_cell]
 lappend summary "buffers without a load removed $unloaded"
 
 # Nets that the repairs make or change are estimated from placement, while
@@ -556,15 +488,17 @@ foreach item [macro_clock_offsets] {
   lappend summary [format "macro clock %-34s %+.3f ns from its %d flops" $name $offset $flops]
 }
 
+file delete $report_dir/${::eco_name}_macro_slew.rpt
 set mode_registers [mode_registers]
 unset_case_analysis $mode_registers
 repair_design
 set_case_analysis 0 $mode_registers
-buffer_macro_inputs
+set macro_buffers [buffer_macro_inputs]
 log_step "repair_design"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
-set chain_buffers [drop_rebuffer_chains $cells_before]
+set chain_buffers [drop_rebuffer_chains $cells_before $::env(ECO_SETUP_MARGIN)]
+incr macro_buffers [buffer_macro_inputs]
 log_step "setup repair"
 
 # HOLD REPAIR
@@ -611,11 +545,13 @@ lappend summary [format "hold cells taken off port paths %d, port-path nets kept
 if {[llength $misplaced]} {
   error "hold cells still on setup-critical or port-path nets: $misplaced"
 }
+incr macro_buffers [buffer_macro_inputs]
 log_step "hold repair"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
-incr chain_buffers [drop_rebuffer_chains $cells_before]
-lappend summary [format "buffers in rebuffer chains removed %d" $chain_buffers]
+incr chain_buffers [drop_rebuffer_chains $cells_before $::env(ECO_SETUP_MARGIN)]
+incr macro_buffers [buffer_macro_inputs]
+lappend summary [format "buffers in rebuffer chains removed %d, macro input buffers %d" $chain_buffers $macro_buffers]
 lappend summary {*}[slack_lines "repaired"]
 log_step "timing repair"
 
@@ -665,6 +601,7 @@ foreach inst $unchanged {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+held_check ${::eco_name}_legalized
 
 # Only the nets whose cells changed or moved, or whose connections changed,
 # lose their wires, with the nets to macro and I/O cell pins, which the
@@ -702,8 +639,44 @@ dict for {name net} $touched {
     incr rewired
   }
 }
-incr rewired [drop_macro_wires]
+set macro_nets [drop_macro_wires]
+incr rewired [llength $macro_nets]
 lappend summary [format "cells changed %d, nets rerouted %d" $changed $rewired]
+
+# GAP BEFORE ROUTING
+# The repaired figures price changed nets before the pin diodes are joined
+# again and before legalization. Nets whose pins changed, and the nets of new
+# or moved cells, are priced again here on the placement estimate, while
+# every other net keeps its extraction (a resized cell keeps its wires), so
+# that the summary shows how much of the pass's repair the route then loses.
+set priced {}
+dict for {name cell} $cells_after {
+  if {![dict exists $cells_before $name] || [lrange [dict get $cells_before $name] 1 end] ne [lrange $cell 1 end]} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set priced [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [pin_names $net]} {
+    dict set priced $name 1
+  }
+}
+foreach corner {slow fast} {
+  set dropped [spef_without $build_dir/${::eco_input}_$corner.spef $build_dir/${::eco_name}_kept_$corner.spef [dict keys $priced]]
+}
+puts "nets priced on the placement estimate: $dropped"
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  foreach mode $modes {
+    read_spef -corner ${mode}_$corner $build_dir/${::eco_name}_kept_$corner.spef
+  }
+  file delete $build_dir/${::eco_name}_kept_$corner.spef
+}
+lappend summary {*}[slack_lines "legalized"]
 end_incremental_route $report_dir/${::eco_name}_congestion.rpt
 log_step "legalized"
 

@@ -1,13 +1,10 @@
 source flow/common.tcl
+source flow/backend.tcl
 load_stage $build_dir/2_floorplan.odb
 read_sdc constraints/func.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use "$::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)"
 
-proc log_step {step} {
-  global started
-  puts [format "%-24s %6.1f min" $step [expr {([clock seconds] - $started) / 60.0}]]
-}
 set started [clock seconds]
 
 # HELD REGISTERS
@@ -287,7 +284,7 @@ proc source_registers {net depth} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 proc pwm_pad {axis phase} {
@@ -352,7 +349,7 @@ foreach axis {0 1 2 3} {
     lappend drivers $driver
   }
   set own {}
-  foreach flop [lsort -unique $flops] {
+  foreach flop [by_name $flops] {
     if {![dict exists $shared [$flop getName]]} {
       lappend own $flop
     }
@@ -435,6 +432,103 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $mode_registers
 log_step "repair_design"
+
+# RESET TREES
+# Placement and repair_design split each reset net into chains, every buffer
+# driving seven flops and the next: in r22 the core reset's flops sat up to
+# ten buffers down, the first sg13g2_buf_1 at 1.57 ns of slew. Each net that
+# reaches four or more reset pins through its buffers is built again as a tree:
+# the buffers come out, and the loads are grouped by location, eight at most
+# within RESET_LEAF_SPAN at the leaves, with a buffer at each group's centre,
+# level by level up to the net's driver.
+proc reset_root {iterm} {
+  global held
+  set net [$iterm getNet]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [dict exists $held [$inst getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc tree_below {net} {
+  global held
+  set loads {}
+  set buffers {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm X]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![dict exists $held [$inst getName]]
+          && [$output getNet] ne "NULL" && ![llength [[$output getNet] getBTerms]]} {
+        lappend buffers $inst
+        lappend nets [$output getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $buffers]
+}
+
+set reset_pins {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set root [reset_root $iterm]
+    if {$root ne ""} {
+      dict incr reset_pins [$root getName]
+    }
+  }
+}
+set tree_buffers 0
+dict for {root_name count} $reset_pins {
+  if {$count < 4} {
+    continue
+  }
+  set root [$block findNet $root_name]
+  lassign [tree_below $root] loads buffers
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  set span [dbu $::env(RESET_LEAF_SPAN)]
+  set master sg13g2_buf_4
+  set levels 0
+  while {[llength $loads] > 1} {
+    set items [lmap iterm $loads {concat [list $iterm] [[$iterm getInst] getLocation]}]
+    set loads {}
+    foreach group [split_loads $items 8 $span] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set buffer [insert_stage $root [lmap item $group {lindex $item 0}] $master reset_tree_[incr tree_buffers] $x $y SIGNAL]
+      lappend loads [$buffer findITerm A]
+    }
+    set span [dbu 1e6]
+    set master sg13g2_buf_8
+    incr levels
+  }
+  puts [format "reset tree %s: %d reset pins, %d loads, %d chain buffers replaced, %d levels" \
+    $root_name $count [llength [lindex [tree_below $root] 0]] [llength $buffers] $levels]
+}
+puts "reset tree buffers: $tree_buffers"
 detailed_placement -max_displacement {500 500}
 log_step "detailed placement"
 
@@ -442,7 +536,9 @@ log_step "detailed placement"
 # Slow corner only, with the SDC's uncertainty and derates. Hold waits for the
 # clock tree.
 estimate_parasitics -placement
+set cells_before [snapshot]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+drop_rebuffer_chains $cells_before $::env(SETUP_SLACK_MARGIN)
 log_step "repair_timing"
 
 # Timing repair moves and resizes cells, which leaves a few macro inputs over
@@ -487,52 +583,25 @@ rejoin_pin_diodes
 # HELD CELLS AND SRAM OUTPUTS
 # Every A_DOUT net must stay short enough for the macro's 64 fF limit at the
 # slow corner, with margin for routing.
-set hpwl_limit $::env(CAPTURE_HPWL_LIMIT)
-set cap_limit $::env(CAPTURE_CAP_LIMIT)
 set failed {}
 dict for {name location} $held {
   set inst [$block findInst $name]
   if {[$inst getLocation] ne $location || [$inst getPlacementStatus] ne "FIRM"} {
     lappend failed "$name moved or released"
   }
+  record_held $inst
 }
-set report [open $report_dir/place_held.txt w]
-puts $report [format "%-44s %-34s %8s %8s" "A_DOUT net" "capture cell" "HPWL um" "cap fF"]
-foreach entry $capture {
-  lassign $entry macro_name pin_name cell_name
-  set net [[[$block findInst $macro_name] findITerm $pin_name] getNet]
-  set net_name [$net getName]
-  set x0 1e9
-  set y0 1e9
-  set x1 -1e9
-  set y1 -1e9
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    set x0 [expr {min($x0, [microns $x])}]
-    set y0 [expr {min($y0, [microns $y])}]
-    set x1 [expr {max($x1, [microns $x])}]
-    set y1 [expr {max($y1, [microns $y])}]
-  }
-  set hpwl [expr {$x1 - $x0 + $y1 - $y0}]
-  sta::with_output_to_variable text [list report_net -digits 5 $net_name]
-  if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $text -> cap]} {
-    error "no capacitance for $net_name"
-  }
-  set cap [expr {$cap * 1000.0}]
-  puts $report [format "%-44s %-34s %8.1f %8.1f" $net_name $cell_name $hpwl $cap]
-  if {$hpwl > $hpwl_limit || $cap > $cap_limit} {
-    lappend failed [format "%s: %.1f um, %.1f fF" $net_name $hpwl $cap]
-  }
+if {[llength $failed]} {
+  write_db $build_dir/3_place-failed.odb
+  error "held cells: [llength $failed] failed, [lrange $failed 0 9]"
 }
-puts $report ""
+held_check place
+
+set report [open $report_dir/place_pwm.txt w]
 puts $report [format "%-5s %-36s %9s %9s" axis "output register" "x um" "y um"]
 foreach entry $pwm {
   puts $report [format "%-5s %-36s %9.2f %9.2f" {*}$entry]
 }
 close $report
-if {[llength $failed]} {
-  write_db $build_dir/3_place-failed.odb
-  error "held cells: [llength $failed] failed, [lrange $failed 0 9]"
-}
 
 write_db $build_dir/3_place.odb

@@ -31,3 +31,37 @@ proc kit_rc {} {
     error "kit_rc: no cut layer resistance in $::env(TECH_LEF)"
   }
 }
+
+# CORNER SCALE
+# Sign-off scales extracted capacitance by the kit's RC spread (SLOW_C_FACTOR
+# and FAST_C_FACTOR), while the platform's estimates are nominal, so a repair
+# priced its new wires 12% light at slow. Each corner's wire and layer
+# capacitance gets the same scale. set_layer_rc with -corner leaves the
+# database's layer values, which extraction reads, as they are.
+proc corner_rc {corners} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $file] "\n"]
+  close $file
+  foreach corner $corners {
+    if {[string match *slow* $corner]} {
+      set factor $::env(SLOW_C_FACTOR)
+    } elseif {[string match *fast* $corner]} {
+      set factor $::env(FAST_C_FACTOR)
+    } else {
+      error "corner_rc: no capacitance scale for corner $corner"
+    }
+    set count 0
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer ohms farads]} {
+        set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $factor}]
+        incr count
+      } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind ohms farads]} {
+        set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$farads * $factor}]
+        incr count
+      }
+    }
+    if {$count < 7} {
+      error "corner_rc: read $count wire and layer values from setRC.tcl, expected 7"
+    }
+  }
+}

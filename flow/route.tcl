@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 flow_exceptions
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use "$::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)"
 set block [ord::get_db_block]
 set ::held [held_cells]
 set started [clock seconds]
@@ -53,7 +53,9 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   repair_design
   set_case_analysis 0 $mode_registers
   log_step "global route repair_design"
+  set cells_before [snapshot]
   repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+  drop_rebuffer_chains $cells_before $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
   rejoin_pin_diodes
   hold_again $::held
@@ -61,18 +63,26 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   end_incremental_route $report_dir/route_congestion_repair.rpt
   estimate_parasitics -global_routing
   lappend summary {*}[slack_lines "grt fixed"]
+  held_check route_repair
   log_step "global route repair"
 }
 
 # ANTENNAS
+# repair_antennas sets the gates of each net that it mends PLACED after its
+# own legalization, so its next iteration could move a held cell. It runs one
+# iteration a call, and the held cells are held again after each.
 set antennas [check_antennas -report_file $report_dir/route_antennas_grt.rpt]
 lappend summary [format "antenna nets after global route %d" $antennas]
 if {$antennas} {
-  repair_antennas $::env(ANTENNA_CELL) -iterations 5 -ratio_margin 10
+  for {set round 1} {$antennas && $round <= 5} {incr round} {
+    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+    hold_again $::held
+    set antennas [check_antennas -report_file $report_dir/route_antennas_repaired.rpt]
+  }
   check_placement
-  set antennas [check_antennas -report_file $report_dir/route_antennas_repaired.rpt]
   lappend summary [format "antenna nets after repair %d" $antennas]
 }
+held_check route_antennas
 log_step "antenna repair"
 write_db $build_dir/5_1_grt.odb
 
