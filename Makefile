@@ -16,9 +16,9 @@ FLOORPLAN_VARS := NUM_BANKS TECH_LEF LEF_FILES SLOW_LIBS CORE_WIDTH CORE_HEIGHT 
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SCAN_VARS      := SCAN_ENABLE_NET
 PDN_VARS       := SRAM_MACROS
-PLACE_VARS     := PLACE_DENSITY PIN_DIODE_CELL CAPTURE_BUFFER_CELL CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT PAD_BUFFER_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARS     := RESET_LEAF_SPAN REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT PLACE_DENSITY PIN_DIODE_CELL CAPTURE_BUFFER_CELL PAD_BUFFER_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place image vectors ci-flow check-flow check-floorplan signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place image vectors ci-flow check-flow check-held check-floorplan signoff-early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,7 +61,7 @@ $(B)/2_floorplan.odb: $(B)/2_3_pdn.stamp $(B)/2_2_scan.odb
 place: $(B)/3_place.odb
 
 $(B)/3_place.stamp: $(B)/2_floorplan.odb FORCE
-	@$(STAMP) $@ "$(PLACE_VARS)" $(B)/2_floorplan.odb flow/common.tcl flow/rc.tcl flow/place.tcl flow/stitch.tcl $(wildcard constraints/*)
+	@$(STAMP) $@ "$(PLACE_VARS)" $(B)/2_floorplan.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/place.tcl flow/stitch.tcl $(wildcard constraints/*)
 
 $(B)/3_place.odb: $(B)/3_place.stamp $(B)/2_floorplan.odb
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -30 $(LOG_DIR)/3_place.log; exit 1; }
@@ -76,10 +76,16 @@ check-flow: $(B)/3_place.odb
 	  cat $(REPORT_DIR)/checks_$$mode.txt 2>/dev/null || { tail -5 $(LOG_DIR)/checks_$$mode.log; status=1; }; \
 	done; exit $$status
 
+# The held check must fail on a capture register that is released, and on one
+# moved 212 um from its pin edge.
+check-held: $(B)/3_place.odb
+	$(OPENROAD) tests/flow/held_fault.tcl > $(LOG_DIR)/check_held.log 2>&1 || { tail -20 $(LOG_DIR)/check_held.log; exit 1; }
+	@grep -E '^(released|moved|held check)' $(LOG_DIR)/check_held.log
+
 check-floorplan: $(B)/3_place.odb
 	python3 scripts/check_floorplan.py
 
-ci-flow: synth floorplan place check-flow
+ci-flow: synth floorplan place check-flow check-held
 
 signoff-early: $(B)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(B)/3_place.odb
@@ -129,6 +135,18 @@ workload-ir: $(B)/6_final.odb
 	$(PYTHON_EXE) scripts/workload_ir.py --odb $(B)/6_final.odb \
 	  --power $(foreach workload,fullload partial idle,$(workload)=build/pv/power/instances_$(workload).tsv)
 
+# TIMING RECORDS
+# The worst paths of each mode at slow and fast, and the endpoints that each
+# timing exception covers, for the run records.
+.PHONY: path-records
+path-records: $(REPORT_DIR)/path_records.txt $(REPORT_DIR)/exception_counts.txt
+
+$(REPORT_DIR)/path_records.txt: $(B)/6_final.odb scripts/path_records.tcl $(wildcard constraints/*) | $(LOG_DIR) $(REPORT_DIR)
+	ODB=$(B)/6_final.odb SPEF_DIR=$(B) OUT=$@ $(OPENROAD) scripts/path_records.tcl > $(LOG_DIR)/path_records.log 2>&1 || { tail -20 $(LOG_DIR)/path_records.log; exit 1; }
+
+$(REPORT_DIR)/exception_counts.txt: $(B)/6_final.odb scripts/exception_counts.tcl $(wildcard constraints/*) | $(LOG_DIR) $(REPORT_DIR)
+	ODB=$(B)/6_final.odb OUT=$@ $(OPENROAD) scripts/exception_counts.tcl > $(LOG_DIR)/exception_counts.log 2>&1 || { tail -20 $(LOG_DIR)/exception_counts.log; exit 1; }
+
 # SIGN-OFF
 # The whole chip from a clean build to GDS, then the sign-off command and
 # every project check; each miss is listed in signoff/pending. The run's main
@@ -145,7 +163,7 @@ signoff: gds
 	$(MAKE) clock-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
 	( $(MAKE) power-ratios && $(MAKE) workload-ir ) & power=$$!; \
-	$(MAKE) -k checks pwm-matching tm2-spacing || status=1; \
+	$(MAKE) -k checks pwm-matching tm2-spacing path-records || status=1; \
 	wait $$power || status=1; \
 	wait $$run || status=1; \
 	cat $(LOG_DIR)/signoff_run.log; \
