@@ -2,21 +2,159 @@ Surviving mutants
 =================
 
 The sign-off mutant check runs the twelve bench runs against single-bit
-changes of the RTL. In run r12 seven draws survived, four of the 30 drawn over
-all modules and three of the 20 in control logic. Two of them, in the bank
-arbiter's starvation hold, are now caught by the host run. For the other five
-we found no input sequence that changes a pin or a value that the host can
-read, and we argue each below. They stay on the list of survivors until
-sign-off proves or sets them aside, and they are known weaknesses of the
-bench, because a real fault of the same kind would pass it as well.
+changes of the RTL. Its latest draw left six survivors, four of the 30 drawn
+over all modules and two of the 20 in control logic. The pipeline root gate
+(99) is now caught by the idle run. For the other five we found no input
+sequence that changes a pin or a value that the host can read, and we argue
+each below. Two of them (32 and 30) are equivalent. The other three change
+macro pins only. We can't test these, because the bench may not reach inside
+the design (sign-off's bench rules, and Verification in the specification),
+so they stay on the list as known weaknesses of the bench.
 
-Results
--------
+Latest draw
+-----------
 
-Each mutant was applied by hand to a copy of the repository and the bench was
-run there with ``signoff run signoff/wigeon.toml --only design,bench``. For
-106 we tried the whole compare and its low bit stuck at 1 (a hold one refusal
-early), and both fail.
+Each mutant was applied by hand to its own copy of the repository with the
+current bench, and each copy and one unchanged copy were run with
+``signoff run signoff/wigeon.toml -j 2 --only design,bench``. The mutants
+of one instance were applied to that instance alone: 26 through bank 0's
+``clk_en``, 30 and 103 through a copy of the module used only by QEI axis 3
+and by the sine table. The unchanged copy passed every run. On the working
+tree with the new check, ``signoff run signoff/wigeon.toml -j 8 --only
+lock,design,bench,coverage,mutants`` caught 26 of 30 over all modules and 19
+of 20 in control logic, with survivors 19, 26, 30, 32 and 103.
+
+===  =============================================  =====================  ===========================================
+no.  change                                         bench with the mutant  verdict
+===  =============================================  =====================  ===========================================
+99   ``wg_cpu.sv`` 283, ``pipe_enable`` stuck at 1  fails (idle run)       caught: mcycle counts 2,688 cycles over
+                                                                           a WFI sleep of 2,000, at most 100 allowed
+19   ``wg_cpu_fetch.sv`` 69, imem1 fetch enable     passes                 not caught: imem1 reads while code runs
+     stuck at 1                                                            from imem0, macro pins only
+26   ``wg_sram_256x32.sv`` 28, dmem0 ``bist_en``    passes                 not caught: dmem0's clock runs in every
+     inverted in the clock enable                                          cycle, macro pins only
+103  ``wg_sram_256x48.sv`` 49, sine table           passes                 not caught: writes through during BIST,
+     ``~bist_wen`` stuck at 1 in A_BIST_REN                                macro pins only
+30   ``wg_sync.sv`` 14, QEI axis 3 ``sync_meta``    passes                 equivalent
+     without reset
+32   ``wg_clock_gate.sv`` 9, ``scan_mode`` stuck    passes                 equivalent
+     at 0 on SCE of ``u_cg_free``
+===  =============================================  =====================  ===========================================
+
+Pipeline root gate
+------------------
+
+With ``pipe_enable`` stuck at 1 the pipeline clock never stops. The CSRs are
+clocked with the pipeline, and the specification has mcycle stand still
+while the core sleeps.
+
+After its own checks the idle run resets the core and loads
+``bench_sleep``. The program enables the mailbox interrupt, reads mcycle,
+sleeps in WFI and reads mcycle again after the wake, then stores both words
+in data memory. The bench waits for the WFI status bit, holds the core asleep
+for 2,000 clk cycles, writes MAILBOX_IN and reads the two words back. On the
+RTL the count across the sleep is 15 cycles, all of them awake, and the check
+allows 1 to 100. With the mutant it was 2,688 (the 2,000 cycles plus the SPI
+frames on either side), so the idle run fails.
+
+imem1 fetch enable
+------------------
+
+While the core is not halted, the mutant enables imem1 in every cycle. The
+macro then reads the word at ``next_pc`` each cycle while code runs from
+imem0.
+
+* A read never changes the array. A write needs A_WEN, which only the host
+  drives, and only while halted.
+* HALT is set by reset, and while it is set the host term drives A_MEN in
+  both designs. Host reads and writes of imem1 and their return through the
+  capture register two cycles later are unchanged.
+* During MBIST, A_BIST_EN selects the BIST port and the functional pins are
+  ignored. The core is in reset around MBIST, and HALT is set there.
+* imem1's capture register reaches decode only when D holds an instruction
+  fetched from imem1 and not the held word. That instruction was fetched in
+  the cycle before with ``fetch_on`` and ``next_pc[11]`` set, so both designs
+  read the same word and captured it at the same edge. Decode's outputs act
+  only with ``d_valid`` set (stall, issue, the unit clock enables and the
+  memory request all include it), and E's copies of them only with
+  ``e_valid`` set.
+* In WFI the program memory clock is gated, so the extra enable reaches no
+  clock edge.
+
+Note that A_MEN stays high through idle with the clock stopped. If the
+specification's limit on SRAM enables in idle is read on A_MEN, this mutant
+breaks it, and only a count at the macro pins would show it.
+
+dmem0 clock enable
+------------------
+
+The wrapper's ``clk_en`` already holds ``bist_en`` (the core ORs it in), so the
+mutant opens dmem0's clock gate in every cycle.
+
+* The macro acts only on A_MEN or A_BIST_MEN, which do not change.
+* A_DOUT changes only at a read. A write leaves it, because A_REN is low.
+* The arbiter drives A_MEN only on a bank whose clock is already open, and it
+  clocks the bank in the cycle after every access. From that edge on, the
+  capture register holds the data of the last access in both designs.
+* The mutant's extra loads of the capture register take the same value
+  again, so it shows the same word in every cycle.
+
+The difference is dmem0's clock in idle and the power it costs.
+
+Sine table BIST read enable
+---------------------------
+
+With A_BIST_REN high on BIST writes, the macro writes through, and A_DOUT
+shows the written word after each write. The array contents do not change.
+
+MBIST registers each operation at one edge, the macro performs it at the
+next, the capture register loads A_DOUT at the one after, and the compare
+uses the capture register one edge later. A write that follows a read is
+performed at the edge at which the read data is captured, so the written
+word reaches A_DOUT only after that load, and the compare sees the read data
+in both designs. The last March C- element is reads only, so a complete run
+leaves the same word in A_DOUT.
+
+If MBIST is cut short by a reset, A_DOUT may hold a written word. The trig
+unit and host reads of the table each start with an access of their own, so
+no output uses the capture register before it is loaded again.
+
+QEI synchronizer reset
+----------------------
+
+Without its reset, ``sync_meta`` of axis 3 keeps sampling the pins during
+reset. We count clk edges after the release as 1, 2, 3 and so on, and call
+the pin level sampled at edge k d(k), with d(0) the last one before the
+release.
+
+* ``sync_q`` is d(k-1) after edge k in both designs, except after edge 1,
+  where it is 0 in the original and d(0) with the mutant.
+* ``settle`` is 1, 2 and 3 after edges 1 to 3, so ``inputs_valid`` first acts
+  at edge 4. Until then ``filtered`` follows ``sync_q`` and no step or error is
+  counted.
+* At edge 3 both ``last_level`` and ``filtered`` take d(1), in both designs.
+
+From edge 3 on, every flop of the axis is equal in both designs, so position
+and error count can't differ for any encoder movement across the reset. The
+same holds in SCAN_MODE, where the core reset comes from rst_n.
+
+Free-running clock gate test enable
+-----------------------------------
+
+``u_cg_free`` has its enable tied high. The kit's gating cell stores GATE or
+SCE in its latch while CLK is low and gives GCLK = CLK and the latch. With
+GATE high the latch holds 1 after the first low phase whatever SCE is, and
+before it both designs start from the same state. GCLK is therefore the same
+in every mode, SCAN_MODE included, and no bench can catch the mutant.
+
+Earlier draw
+------------
+
+In run r12 seven draws survived. The two in the bank arbiter's starvation
+hold are caught by the host run. For 106 we tried the whole compare and its
+low bit stuck at 1 (a hold one refusal early), and both fail. The MBIST
+SETTLE change is argued below. The other four were 19, 26 and 30 of the
+latest draw, and 101, the sine table change that is now 103.
 
 ===  ==============================================  =====================  ==========================================
 no.  change                                          bench with the mutant  verdict
@@ -27,14 +165,6 @@ no.  change                                          bench with the mutant  verd
      at 1 in ``hold_next``
 8    ``wg_mbist.sv`` 86, SETTLE match inverted for   passes                 no pin changes
      ``write_phase``
-19   ``wg_cpu_fetch.sv`` 69, imem1 fetch enable      passes                 power only
-     stuck at 1
-26   ``wg_sram_256x32.sv`` 28, dmem0 ``bist_en``     passes                 power only
-     inverted in the clock enable
-30   ``wg_sync.sv`` 14, QEI axis 3 ``sync_meta``     passes                 no pin changes
-     without reset
-101  ``wg_sram_256x48.sv`` 49, sine table            passes                 no pin changes
-     ``~bist_wen`` stuck at 1 in A_BIST_REN
 ===  ==============================================  =====================  ==========================================
 
 Starvation hold
@@ -68,56 +198,3 @@ write phase and element 5 has a single operation. So it is 0 whenever SETTLE
 is entered, in both designs. If the inverted match were to win over RUN,
 the two-operation elements would never step and MBIST would not end, which
 tap_bist and tap_reset_mbist catch.
-
-imem1 fetch enable
-------------------
-
-While the core runs, the mutant enables imem1 in every cycle, reading the word
-at next_pc. A read never changes the array. Its data reaches imem1's capture
-register, which decode selects only for an instruction fetched from imem1,
-and such a fetch enables imem1 in both designs. Host access to program memory
-happens only while halted, where the host term drives the enable. In WFI the
-program memory clock is gated and the extra enable does nothing. The fault
-costs read power while code runs from imem0, which no bench run can see.
-
-dmem0 clock enable
-------------------
-
-The wrapper's ``clk_en`` already holds ``bist_en`` (the core ORs it in), so the
-mutant opens dmem0's clock gate in every cycle. The macro acts only on A_MEN
-or A_BIST_MEN, and the arbiter drives A_MEN only on a bank whose clock is
-already open. The capture register then reloads A_DOUT in cycles where it
-would have held, but A_DOUT changes only at an access, and the arbiter already
-clocks a bank in the cycle after every access. The register therefore shows
-the same value in every cycle, and the fault costs clock power only.
-
-QEI synchronizer reset
-----------------------
-
-Without its reset, ``sync_meta`` of axis 3 holds the pin level at reset
-release instead of 0, so ``sync_q`` shows the pin one edge earlier. The filter
-follows ``sync_q`` without counting until ``settle`` reaches 3, at the fourth
-clk edge after the core reset ends. By the third edge both ``last_level`` and
-``filtered`` hold the level that ``sync_q`` showed after the second edge, which
-is the same in both designs, so position and error count cannot differ for any
-encoder movement across the reset.
-
-Sine table BIST read enable
----------------------------
-
-With A_BIST_REN high on BIST writes, the macro writes through, and A_DOUT
-shows the written word after each write. The array contents do not change.
-MBIST compares only its reads, two cycles after each, and the capture register
-has loaded the read data by then, because the write that follows a read
-reaches A_DOUT only after that load. The last March C- operation is a read,
-so the table hands the same output back to the trig unit, which reads the
-table before it uses ``sin_q``.
-
-Later draw
-----------
-
-CI's mutant check on ``59c188d`` (after the one-level clock gating) passed
-with survivors 19, 25 (the dmem0 clock enable above), 30, 99 and 103 (the sine
-table change above). Survivor 99, ``pipe_enable`` stuck at 1 in ``wg_cpu.sv``,
-keeps the pipeline's root gate open. It has not been analysed, and is listed
-here as a weakness until it is.

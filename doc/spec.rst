@@ -135,9 +135,10 @@ WFI and interrupts
 ~~~~~~~~~~~~~~~~~~
 
 WFI stops fetch. The pipeline clocks are gated only once every instruction
-past E has written its result and the pending-write vector is empty. The core
-wakes when any enabled interrupt is pending (mip & mie), whether or not
-mstatus.MIE is set. An interrupt that becomes pending in the cycle in which
+past E has written its result and the pending-write vector is empty. The CSRs
+are clocked with the pipeline, so mcycle does not count while the core
+sleeps. The core wakes when any enabled interrupt is pending (mip & mie),
+whether or not mstatus.MIE is set. An interrupt that becomes pending in the cycle in which
 WFI is decoded wakes the core at once; WFI then completes as a no-op.
 
 Instruction set

@@ -395,6 +395,7 @@ PROGRAMS = [
     ("bench_tiny", None),
     ("bench_host", None),
     ("bench_hazard", None),
+    ("bench_sleep", None),
 ]
 
 

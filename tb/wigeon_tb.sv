@@ -1089,6 +1089,9 @@ module wigeon_tb;
     run_loop("partial", 1);
   endtask
 
+  localparam int SLEEP_CYCLES = 2000;
+  localparam int SLEEP_AWAKE = 100;
+
   task automatic test_idle();
     logic [31:0] word;
     logic [31:0] dest;
@@ -1133,6 +1136,30 @@ module wigeon_tb;
     #(5000.0);
     wait_done(100.0, "idle", word);
     check_expect("idle");
+
+    // Pipeline clock in WFI
+    // mcycle is clocked by the pipeline gate, so it must stand still while
+    // the core sleeps. The program reads it on both sides of WFI.
+    core_reset(16);
+    wait_ready(20.0, "reset before the sleep program");
+    load_program("bench_sleep");
+    release_halt();
+    wait_sleep(200.0, "the sleep program");
+    repeat (SLEEP_CYCLES) @(posedge clk);
+    host_write(HA_MBIN, 32'h1);
+    wait_done(100.0, "sleep", word);
+    spi_read_burst(HA_DMEM, 2);
+    $display("idle: mcycle advanced %0d cycles over WFI", spi_buffer[1] - spi_buffer[0]);
+    check_range(longint'(spi_buffer[1] - spi_buffer[0]), 1, SLEEP_AWAKE,
+                $sformatf("mcycle over WFI with %0d clk cycles of sleep", SLEEP_CYCLES));
+  endtask
+
+  task automatic wait_sleep(input real timeout_us, input string what);
+    logic [31:0] word;
+    realtime limit;
+    limit = $realtime + timeout_us * 1000.0;
+    do host_read(HA_STATUS, word); while (!word[1] && $realtime < limit);
+    check(word[1], $sformatf("HOST_STATUS WFI in %s", what));
   endtask
 
   task automatic test_hazard();

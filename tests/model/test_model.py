@@ -330,7 +330,11 @@ class VectorsTest(unittest.TestCase):
         from model import vectors
         with tempfile.TemporaryDirectory() as outdir:
             vectors.generate(outdir, 4, None)
-            for name, _ in vectors.PROGRAMS:
+            for name, driver in vectors.PROGRAMS:
+                # Bench-checked programs have no model expectation file
+                if driver is None:
+                    self.assertTrue(os.path.isfile(os.path.join(outdir, name + ".prog.hex")), name)
+                    continue
                 with open(os.path.join(outdir, name + ".expect.hex")) as stream:
                     words = [int(line, 16) for line in stream]
                 self.assertEqual(words[0] * 2 + 1, len(words))
