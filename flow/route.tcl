@@ -69,17 +69,18 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
 
 # ANTENNAS
 # repair_antennas sets the gates of each net that it mends PLACED after its
-# own legalization, so its next iteration could move a held cell. It runs one
-# iteration a call, and the held cells are held again after each.
+# own legalization, so its next iteration could move a held cell. Here it runs
+# one iteration, and the held cells are held again after it. A second call
+# needs a new global route (GRT-0045, and GRT-0183 on r24's tree database),
+# so the nets that it leaves are mended in the detailed route's antenna
+# rounds, one iteration each with the held cells held again after it.
 set antennas [check_antennas -report_file $report_dir/route_antennas_grt.rpt]
 lappend summary [format "antenna nets after global route %d" $antennas]
 if {$antennas} {
-  for {set round 1} {$antennas && $round <= 5} {incr round} {
-    repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
-    hold_again $::held
-    set antennas [check_antennas -report_file $report_dir/route_antennas_repaired.rpt]
-  }
+  repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
+  hold_again $::held
   check_placement
+  set antennas [check_antennas -report_file $report_dir/route_antennas_repaired.rpt]
   lappend summary [format "antenna nets after repair %d" $antennas]
 }
 held_check route_antennas
