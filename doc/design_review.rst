@@ -166,3 +166,56 @@ Second review
        high; the toggle takes one flop more than the level, so a TAP reset never starts one
      - bench run tap_reset_mbist (trst_n and TMS resets after one MBIST run, with
        MBIST current and after it)
+
+Closure review
+--------------
+
+The plan for release 1.0.1, whose aim is closure that holds on every clean
+run, was read for faults before the flow changed. Four cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - a load check on the placement estimate alone passes a capture register moved
+       212 um off its pin: the estimate reads about half the routed load (46.4 fF
+       against 89.63 fF at sign-off), so a smaller move passes 40 fF and still breaks
+       the macro's 64 fF once routed
+     - serious
+     - the held check also bars an A_DOUT net's span over 60 um, and every held cell
+       must stay FIRM at its recorded place
+     - ``make check-held`` in CI (a released and a moved capture register both fail);
+       record r26
+   * - C2
+     - OpenROAD's antenna repair sets the gates of the nets that it mends PLACED after
+       its own legalization, by design, so holding the cells once before the repair
+       does not hold them through its later iterations
+     - serious
+     - one iteration at global route, then the held cells held again; the detailed
+       route's antenna rounds are one iteration each with the same step; every stage
+       ends with the held check
+     - records r26 (r23 and r24 released 12 cells) and the release runs (held checks
+       in every stage's log)
+   * - C3
+     - the ECO's bar is quoted from another kit ("a round within 50 ps of sign-off"),
+       while on this kit the repaired and extracted figures differed by up to 1.1 ns
+     - serious
+     - the bar is the extraction itself: the ECO with at most one touch-up pass must
+       close setup at slow and hold at fast in every mode on the routed, extracted
+       layout, and each pass's gap is recorded
+     - record r28 (the ECO on r22's route before and after the fixes) and the release
+       runs
+   * - C4
+     - two clean runs agree by chance: release 1.0's r23 and r24 were equal, while r22
+       and the second-machine run took another turn from the same placement
+     - serious
+     - the cause was found (the tree stage sorted its nets by address) and removed;
+       the route stage was replayed to show it repeats; the release is judged on two
+       clean runs compared figure by figure
+     - records r27 and the release runs

@@ -163,18 +163,20 @@ proc route_and_fill {name} {
 # the count of congested regions in the report.
 proc end_incremental_route {report} {
   file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {![file exists $report]} {
+  tee -variable ::incremental_log [list global_route -end_incremental -allow_congestion -congestion_report_file $report]
+  if {![file exists $report] && ![string match "*finished with congestion*" $::incremental_log]} {
     return
   }
   set regions 0
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr regions
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[string match "violation type*" $line]} {
+        incr regions
+      }
     }
+    close $file
   }
-  close $file
   write_db $::build_dir/incremental_route-failed.odb
   error "incremental global route left [expr {max($regions, 1)}] congested regions, see $report"
 }

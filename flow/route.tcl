@@ -19,24 +19,29 @@ set summary {}
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
-tee -variable grt_log {global_route -congestion_iterations 50 -allow_congestion \
-  -congestion_report_file $report_dir/route_congestion.rpt -verbose}
-log_step "global route"
+proc route_globally {name} {
+  global report_dir build_dir
+  tee -variable ::grt_log [list global_route -congestion_iterations 50 -allow_congestion \
+    -congestion_report_file $report_dir/$name.rpt -verbose]
 
-# The last line of the usage table carries the total overflow.
-set overflow 0
-foreach line [split $grt_log "\n"] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-    set overflow $total
-  } elseif {[string match "*finished with overflow*" $line] && !$overflow} {
-    set overflow 1
+  # The last line of the usage table carries the total overflow.
+  set overflow 0
+  foreach line [split $::grt_log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
+      set overflow $total
+    } elseif {([string match "*finished with overflow*" $line] || [string match "*finished with congestion*" $line]) && !$overflow} {
+      set overflow 1
+    }
   }
+  if {$overflow > 0} {
+    write_db $build_dir/5_1_grt-failed.odb
+    error "global route left $overflow overflow, see $report_dir/$name.rpt"
+  }
+  return $overflow
 }
+set overflow [route_globally route_congestion]
+log_step "global route"
 lappend summary [format "global route overflow %d" $overflow]
-if {$overflow > 0} {
-  write_db $build_dir/5_1_grt-failed.odb
-  error "global route left $overflow overflow, see $report_dir/route_congestion.rpt"
-}
 
 estimate_parasitics -global_routing
 lappend summary {*}[slack_lines "grt"]
@@ -60,7 +65,13 @@ if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   rejoin_pin_diodes
   hold_again $::held
   detailed_placement
-  end_incremental_route $report_dir/route_congestion_repair.rpt
+  # The repair's incremental route can end congested (215 new buffers in a
+  # preview of this flow), which the detailed router refuses (DRT-0352). All
+  # nets are then routed again, as at the start of the stage.
+  if {[catch {end_incremental_route $report_dir/route_congestion_repair.rpt} message]} {
+    puts "after the repair: $message; every net routed again"
+    lappend summary [format "global route again after the repair, overflow %d" [route_globally route_congestion_again]]
+  }
   estimate_parasitics -global_routing
   lappend summary {*}[slack_lines "grt fixed"]
   held_check route_repair
