@@ -106,8 +106,8 @@ doc/layout.png: $(B)/6_final.odb flow/image.tcl
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each on the latest netlist or
 # database of the flow.
-.PHONY: checks reset-xcheck gated-share sram-idle scan-shift pwm-matching tm2-spacing power-ratios workload-ir
-checks: reset-xcheck gated-share sram-idle scan-shift
+.PHONY: checks reset-xcheck gated-share sram-idle sram-enables scan-shift pwm-matching tm2-spacing power-ratios workload-ir
+checks: reset-xcheck gated-share sram-idle sram-enables scan-shift
 
 reset-xcheck: $(B)/synth.v
 	python3 scripts/reset_xcheck.py $(B)/synth.v
@@ -117,6 +117,11 @@ gated-share: $(B)/synth.v
 
 sram-idle:
 	python3 scripts/sram_idle.py
+
+# Each macro's enables and each bank's clock held to the program's accesses
+# and to March C-, on the RTL.
+sram-enables:
+	python3 scripts/sram_enables.py
 
 scan-shift: $(B)/6_final.odb
 	python3 scripts/scan_shift.py --odb $(B)/6_final.odb

@@ -7,9 +7,11 @@ over all modules and two of the 20 in control logic. The pipeline root gate
 (99) is now caught by the idle run. For the other five we found no input
 sequence that changes a pin or a value that the host can read, and we argue
 each below. Two of them (32 and 30) are equivalent. The other three change
-macro pins only. We can't test these, because the bench may not reach inside
-the design (sign-off's bench rules, and Verification in the specification),
-so they stay on the list as known weaknesses of the bench.
+macro pins only. The bench may not reach inside the design (sign-off's bench
+rules, and Verification in the specification), so the project check
+``sram_enables`` holds the macros' enables and the banks' clocks instead, and
+catches all three. Sign-off's mutant check runs the bench alone, so they stay
+on its list of survivors.
 
 Latest draw
 -----------
@@ -29,12 +31,15 @@ no.  change                                         bench with the mutant  verdi
 ===  =============================================  =====================  ===========================================
 99   ``wg_cpu.sv`` 283, ``pipe_enable`` stuck at 1  fails (idle run)       caught: mcycle counts 2,688 cycles over
                                                                            a WFI sleep of 2,000, at most 100 allowed
-19   ``wg_cpu_fetch.sv`` 69, imem1 fetch enable     passes                 not caught: imem1 reads while code runs
-     stuck at 1                                                            from imem0, macro pins only
-26   ``wg_sram_256x32.sv`` 28, dmem0 ``bist_en``    passes                 not caught: dmem0's clock runs in every
-     inverted in the clock enable                                          cycle, macro pins only
-103  ``wg_sram_256x48.sv`` 49, sine table           passes                 not caught: writes through during BIST,
-     ``~bist_wen`` stuck at 1 in A_BIST_REN                                macro pins only
+19   ``wg_cpu_fetch.sv`` 69, imem1 fetch enable     passes                 caught by ``sram_enables``, not by the
+     stuck at 1                                                            bench: imem1 reads while code runs from
+                                                                           imem0, macro pins only
+26   ``wg_sram_256x32.sv`` 28, dmem0 ``bist_en``    passes                 caught by ``sram_enables``, not by the
+     inverted in the clock enable                                          bench: dmem0's clock runs in every
+                                                                           cycle, macro pins only
+103  ``wg_sram_256x48.sv`` 49, sine table           passes                 caught by ``sram_enables``, not by the
+     ``~bist_wen`` stuck at 1 in A_BIST_REN                                bench: writes through during BIST,
+                                                                           macro pins only
 30   ``wg_sync.sv`` 14, QEI axis 3 ``sync_meta``    passes                 equivalent
      without reset
 32   ``wg_clock_gate.sv`` 9, ``scan_mode`` stuck    passes                 equivalent
@@ -198,3 +203,38 @@ write phase and element 5 has a single operation. So it is 0 whenever SETTLE
 is entered, in both designs. If the inverted match were to win over RUN,
 the two-operation elements would never step and MBIST would not end, which
 tap_bist and tap_reset_mbist catch.
+
+Macro enable check
+------------------
+
+The project check ``sram_enables`` (``make sram-enables``, part of ``make
+checks``) catches 19, 26 and 103. It is not a bench run. Its own harness
+copies the macro pins, HALT, the core reset, the WFI sleep flag and the host's
+program memory requests into a trace, and it runs workload, isa and tap_bist
+on the RTL. For each run it prints one line per macro with the counts and the
+bar.
+
+* Program memory. The reference model runs every program of the bench, and
+  none reaches past word 399, two words of fetch-ahead included, so nothing
+  is fetched from imem1. imem1's A_MEN must stay low while the core is out of
+  reset and not halted. While halted, each program macro's A_MEN must match
+  the host's requests to it. With 19, imem1's A_MEN is high in every cycle
+  with the core on: 46,321 in workload, 27,874 in isa and 34,071 in tap_bist.
+* Bank and table clocks. While the core is halted, asleep or in reset, a
+  macro's gated clock may run only at an access, in the cycle after it, or
+  with A_BIST_EN high. A host access to either table clocks both tables, so
+  an access to either one counts for both. A running core opens every bank
+  clock for a load or store in E before the bank is known, so running cycles
+  are not held. With 26, dmem0's clock runs in 272,282 such cycles of
+  workload, against none on the RTL.
+* BIST reads. March C- reads and writes each word five times, so one MBIST
+  makes 1,280 reads and 1,280 writes on a 256-word macro, and A_BIST_REN must
+  be high on the reads alone. tap_bist runs MBIST twice. With 103, the sine
+  table's A_BIST_REN is high in 5,120 cycles, 2,560 of them with A_BIST_WEN.
+
+The unchanged RTL passes all three runs. We applied each mutant by hand to
+its own copy of the repository, 26 through bank 0's ``clk_en`` and 103
+through a copy of the module used by the sine table alone, and the check
+failed on each, on that macro only. Its weak parts: the lower bar on imem0's
+enables is loose, the fetch reference covers every program rather than each
+run's own, and tap_reset_mbist is left out because its MBIST is cut short.
