@@ -14,6 +14,10 @@ export HOLD_SLACK_MARGIN := 0.05
 export ECO_SETUP_MARGIN  := 0.15
 export ECO_HOLD_MARGIN   := 0.05
 export ECO_HOLD_CELL     := sg13g2_dlygate4sd3_1
+# The ECO's repairs leave out sg13g2_buf_2 as well: on r22's route the
+# touch-up's setup repair put one on imem0's A_ADDR[8], where the routed
+# wire came to 188 fF at 0.60 ns of slew.
+export ECO_DONT_USE      := sg13g2_buf_2
 # Macro inputs are buffered above this slew, against their 0.595 ns limit at
 # slow, so that the routed nets keep some margin.
 export ECO_MACRO_SLEW    := 0.5
@@ -39,7 +43,7 @@ CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS REPAIR_DONT_USE CAPTURE_HPWL_LI
               SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE ALWAYS_SLEW ALWAYS_BAND_STAGES TRUNK_LEAF_SPAN TRUNK_REPEAT CLOCK_GATE_CELL
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
               ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RCX_RULES SLOW_C_FACTOR FAST_C_FACTOR
-ECO_VARS   := $(ROUTE_VARS) ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW ECO_CLOCK_SLEW
+ECO_VARS   := $(ROUTE_VARS) ECO_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW ECO_CLOCK_SLEW
 GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS SLOW_C_FACTOR TYP_C_FACTOR FAST_C_FACTOR RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 
@@ -78,24 +82,33 @@ $(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 	@cat $(REPORT_DIR)/eco_summary.txt
 
 # TOUCH-UP
-# The last misses after the ECO's reroute are mended on the routed database
-# by a second pass of the ECO, and only the nets that change are routed again.
-# A third pass runs on the second's result only where the second's final
-# extraction misses setup or hold in some scene (a negative figure on a
-# "final" line of its summary).
+# The ECO's result is final where its own extraction meets setup and hold in
+# every scene. On r22's route the ECO closed at +0.068 ns and a second pass,
+# repairing towards its margin, rerouted 1,132 nets and ended at -0.408 ns.
+# Otherwise a second pass of the ECO mends the misses on the routed database,
+# and only the nets that change are routed again. A third pass runs on the
+# second's result only where the second's final extraction misses setup or
+# hold in some scene (a negative figure on a "final" line of its summary).
 touchup: $(B)/6_final.odb
 
 $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
 	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/eco.tcl flow/touchup.tcl $(wildcard constraints/*)
 
 $(B)/6_final.odb: $(B)/6_touchup.stamp $(B)/6_eco.odb
+	@rm -f $(B)/6_touchup.odb $(B)/6_touchup.def $(B)/6_touchup*.spef $(REPORT_DIR)/touchup_summary.txt
 	@rm -f $(B)/6_touchup3.* $(REPORT_DIR)/touchup3_*
-	$(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }
-	@cat $(REPORT_DIR)/touchup_summary.txt
-	@if grep -Eq '^final .*(setup|hold) +-[0-9]' $(REPORT_DIR)/touchup_summary.txt; then \
-	  echo "second pass misses: third touch-up pass"; \
-	  TOUCHUP_PASS=3 $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup3.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup3.log; exit 1; }; \
-	  cat $(REPORT_DIR)/touchup3_summary.txt; \
+	@if ! grep -Eq '^final .*(setup|hold) +-[0-9]' $(REPORT_DIR)/eco_summary.txt; then \
+	  echo "the ECO meets setup and hold: its database is the final one"; \
+	  for suffix in .odb .def .spef _slow.spef _fast.spef; do cp $(B)/6_eco$$suffix $(B)/6_final$$suffix || exit 1; done; \
+	else \
+	  echo "the ECO misses: touch-up pass"; \
+	  $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }; \
+	  cat $(REPORT_DIR)/touchup_summary.txt; \
+	  if grep -Eq '^final .*(setup|hold) +-[0-9]' $(REPORT_DIR)/touchup_summary.txt; then \
+	    echo "second pass misses: third touch-up pass"; \
+	    TOUCHUP_PASS=3 $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup3.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup3.log; exit 1; }; \
+	    cat $(REPORT_DIR)/touchup3_summary.txt; \
+	  fi; \
 	fi
 
 # GDS

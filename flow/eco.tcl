@@ -52,7 +52,7 @@ corner_rc $::corners
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_dont_use "$::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE)"
+set_dont_use "$::env(DONT_USE_CELLS) $::env(REPAIR_DONT_USE) $::env(ECO_DONT_USE)"
 set block [ord::get_db_block]
 set ::held [held_cells]
 set started [clock seconds]
