@@ -199,19 +199,19 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off, and release 1.0 (commit ``0b737aa``) is made
-on that footing. On run r23, a clean ``make signoff``, and on r24, the same
-at the release commit, every sign-off check passes but one, and every
-project check passes; the two runs give the same figures. What is open:
+The design is not signed off, and release 1.0.1 (commit ``8eb8583``) is made
+on that footing, as release 1.0 (``0b737aa``) was. Runs r30 and r31, two
+clean ``make signoff`` runs at the release commit, are described in the
+README with what each check gave. What is open:
 
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.
-* Closure rests on two clean runs that agree. Run r22, from an earlier flow
-  whose timing repair at global route took another turn, missed setup by
-  0.136 ns on one address bit of imem0 and put sintab's clock pins 0.105 ns
-  after their flops. Run by ``make`` on r22's routed database (run r25), the
-  release flow's third touch-up pass met both: +0.095 ns of setup and every
-  macro within +0.069 ns of its flops.
 
-The first item, with its cause, stands in the project's pending list. The
-second is a weakness of the flow, not a failed check, and has no row there.
+This item, with its cause, stands in the project's pending list.
+
+Release 1.0 closed on runs r23 and r24 only because its route took the same
+turn in both; run r26, the same commit on a second machine, failed on a
+capture register that the route stage had moved (see the README). Release
+1.0.1 holds every held cell at its place in every stage, builds the same
+clock tree on every run, and closes with the ECO alone on the route that
+release 1.0 missed.

@@ -97,7 +97,8 @@ proc flow_exceptions {} {
 
 # Detailed route, antenna repair, a count of the router's violations and the
 # fill cells. Long nets that the router detoured can break the antenna rule
-# again, so they are repaired and routed again, up to three times.
+# again, so they are repaired and routed again, up to five times: the ECO of
+# a clean run at 8eb8583 went from 16 nets to 3, 2 and 1 in three rounds.
 proc route_and_fill {name} {
   global report_dir build_dir
   set summary {}
@@ -129,7 +130,7 @@ proc route_and_fill {name} {
   log_step "detailed route"
 
   set antennas [check_antennas -report_file $report_dir/${name}_antennas_drt.rpt]
-  for {set round 1} {$antennas && $round <= 3} {incr round} {
+  for {set round 1} {$antennas && $round <= 5} {incr round} {
     repair_antennas $::env(ANTENNA_CELL) -iterations 1 -ratio_margin 10
     hold_again $::held
     drop_macro_wires

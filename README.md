@@ -10,72 +10,62 @@ program macros, two data banks and two coefficient tables, inside a ring of
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed chip of runs r23 and r24 (r24's database drew
-the same file, byte for byte): the coefficient tables along the north edge,
-the program macros facing each other at the east edge, the two data banks
-face to face in the south-east corner, the logic to the west of them, the
-core ring, and the pad ring with its bond pads.
+The picture shows the routed chip of run r30 (release 1.0.1): the
+coefficient tables along the north edge, the program macros facing each
+other at the east edge, the two data banks face to face in the south-east
+corner, the logic to the west of them, the core ring, and the pad ring with
+its bond pads.
 
 ## Status
 
-**Release 1.0 is commit `0b737aa`. The design is not signed off.** Run r24,
-`make signoff` from an empty build folder in a fresh clone of `0b737aa`,
-with no step by hand, ended in (see the run record "r24: release 1.0, clean
-make signoff at 0b737aa"):
+**Release 1.0.1 is commit `8eb8583`. The design is not signed off.** Runs
+r30 and r31, each `make signoff` from an empty build folder in a fresh
+clone of `8eb8583`, side by side and with no step by hand, ended in (see the
+run record "r30 and r31: release 1.0.1, two clean make signoff runs"):
 
 ```
-SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+@@VERDICT@@
 ```
 
-r24 repeats r23 (`make signoff` in a fresh clone at `cc994d2`, the same flow
-and design; see "r23: clean make signoff at cc994d2") exactly: every stage's
-log, sign-off's figures and item counts, every project check's output and
-the layout picture are the same. The figures in this README come from r23
-and r24 alike. Every sign-off check but one passes, and so does every
-project check (power ratios and IR for each workload included).
-`signoff run --release` on r24's build ends in SIGNOFF FAIL on the one open
-row alone, and its record check matched all 25 figures in
-`runs/signoff.csv`.
+@@STATUS_RUNS@@
 
-What is open:
+Release 1.0 is commit `0b737aa` and stays buildable from it (`git checkout
+0b737aa`, then `make signoff`; r24 is its clean run).
 
-- the 'tool:' row on the top routing layer: the 59 port nets reach the bond
-  pads on TopMetal2, which sign-off counts as signal wires above Metal5, and
-  `scripts/check_floorplan.py` stands in. While it stands, SIGNOFF PASS is
-  out of reach, and `signoff run --release` cannot pass, since its bars
-  allow nothing open (the command's own help). The requirements let the
-  release go on from the best routed database while a fault of the command
-  stays listed, with the README saying that the design is not signed off:
-  release 1.0 is made on that footing;
-- repeatable closure rests on two clean runs, r23 and r24, which agree to
-  the last digit. Runs r21 to r24 were synthesized, placed and clocked
-  alike, but the timing repair at global route took another turn once, in
-  r22, while r21, r23, r24 and two replays from r24's tree database (side by
-  side, under load) agree; the cause is not found. r22's layout missed
-  setup by 0.136 ns on one address bit of imem0 and put sintab's clock pins
-  0.105 ns after their flops. `cc66cac` (in r23 and r24) adds a third ECO
-  pass where the second still misses, and stops the later passes from
-  feeding a late macro from a level up. r23 and r24 closed after the second
-  pass. In r25, `make` ran the release flow's ECO and touch-up on r22's
-  routed database: the second pass missed by 0.136 ns as in r22, the third
-  ran on its own and reached +0.095 ns of setup and +0.051 ns of hold in
-  sign-off's slack check, and the clock report put every macro within
-  +0.069 ns of its flops (see "r25: r22's routed database through the
-  release flow, third pass in make").
+### Release 1.0's closure depended on the route's turn
 
-The first item stands in `signoff/pending` with its figure and cause. The
-second is a weakness of the flow, not a failed check, so it has no pending
-row.
+Release 1.0 closed on r23 and r24, which agreed to the last digit, but not on
+r26, the same commit run again on a second machine. There sign-off failed on
+dmem0's A_DOUT[23] (89.63 fF, at most 64), whose capture register had moved
+212 um off the macro's pin edge at global route. Three faults lay behind it
+(records r26, r27 and r28):
 
-The hand-off views were built from r23's database and again from r24's (see
-Hand-off views below).
+- Held cells lost their hold at global route. OpenROAD's antenna repair sets
+  the gates of the nets that it mends PLACED after its own legalization, and
+  the route stage ran five iterations in one call, so a later iteration
+  could move a capture register. r23 and r24 released twelve held cells
+  there too, and none moved only by chance. Each held cell now carries its
+  place, the antenna repair runs one iteration with the cells held again
+  after it, and every stage that changes placement ends with a check of the
+  held cells and of every A_DOUT net's load and span (`make check-held` shows
+  it failing on a released and on a moved capture register).
+- The tree stage gave the tree builder its clock nets sorted by their
+  handles, which are addresses, so the order changed from run to run (five
+  orders in six sessions). r22 and r26 took another tree, and from there
+  another turn at global route. Database objects are now sorted by name, and
+  the route stage replays to the same database at one and at four threads.
+- The ECO lost most of its repair between its estimate and its extraction
+  (+0.151 to -0.955 ns on r22's route). Repair buffers too weak for their
+  wires (sg13g2_buf_1 on imem0's A_ADDR[8], chains of sg13g2_buf_1 on the
+  fetch address and the core reset, rebuffer chains of 20 to 32 buffers),
+  nominal capacitance in the estimates, and a macro-input slew step that ran
+  before the repair were the causes found. On r22's route the new ECO ends
+  at +0.087 ns on its own, and a second pass now runs only where the ECO
+  misses.
 
-CI passed from a fresh clone with an empty HOME at `0b737aa`, the release
-commit (12 minutes: bench, coverage, mutants, the flow to placement with its
-checks, the early sign-off and the floorplan checks), again at `3b5bc6d`,
-which names the release (14 minutes), at `ea9a410`, which adds r25's record
-(11 minutes), and at `6eef24a` (12 minutes). CI does not run the tree stage
-or the ECO.
+### What is open
+
+@@OPEN@@
 
 ## Targets
 
