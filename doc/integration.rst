@@ -199,8 +199,8 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off, and release 1.0.1 (commit ``8eb8583``) is made
-on that footing, as release 1.0 (``0b737aa``) was. Runs r30 and r31, two
+The design is not signed off, and release 1.0.1 (commit ``4263f3c``) is made
+on that footing, as release 1.0 (``0b737aa``) was. Runs r31 and r32, two
 clean ``make signoff`` runs at the release commit, are described in the
 README with what each check gave. What is open:
 

@@ -83,12 +83,12 @@ $(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 
 # TOUCH-UP
 # The ECO's result is final where its own extraction meets setup and hold in
-# every scene. On r22's route the ECO closed at +0.068 ns and a second pass,
-# repairing towards its margin, rerouted 1,132 nets and ended at -0.408 ns.
-# Otherwise a second pass of the ECO mends the misses on the routed database,
-# and only the nets that change are routed again. A third pass runs on the
-# second's result only where the second's final extraction misses setup or
-# hold in some scene (a negative figure on a "final" line of its summary).
+# every scene and leaves no slew or capacitance miss. Otherwise a second pass
+# of the ECO mends the misses on the routed database, with no margin on what
+# already meets, and only the nets that change are routed again. A third
+# pass runs on the second's result only where the second's final extraction
+# still misses (a negative figure on a "final" line of its summary, or a
+# count on its "final electrical" line).
 touchup: $(B)/6_final.odb
 
 $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
@@ -97,14 +97,14 @@ $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
 $(B)/6_final.odb: $(B)/6_touchup.stamp $(B)/6_eco.odb
 	@rm -f $(B)/6_touchup.odb $(B)/6_touchup.def $(B)/6_touchup*.spef $(REPORT_DIR)/touchup_summary.txt
 	@rm -f $(B)/6_touchup3.* $(REPORT_DIR)/touchup3_*
-	@if ! grep -Eq '^final .*(setup|hold) +-[0-9]' $(REPORT_DIR)/eco_summary.txt; then \
-	  echo "the ECO meets setup and hold: its database is the final one"; \
+	@if ! grep -Eq '^final .*(setup|hold) +-[0-9]|^final electrical .*misses [1-9]' $(REPORT_DIR)/eco_summary.txt; then \
+	  echo "the ECO meets setup, hold, slew and capacitance: its database is the final one"; \
 	  for suffix in .odb .def .spef _slow.spef _fast.spef; do cp $(B)/6_eco$$suffix $(B)/6_final$$suffix || exit 1; done; \
 	else \
 	  echo "the ECO misses: touch-up pass"; \
 	  $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }; \
 	  cat $(REPORT_DIR)/touchup_summary.txt; \
-	  if grep -Eq '^final .*(setup|hold) +-[0-9]' $(REPORT_DIR)/touchup_summary.txt; then \
+	  if grep -Eq '^final .*(setup|hold) +-[0-9]|^final electrical .*misses [1-9]' $(REPORT_DIR)/touchup_summary.txt; then \
 	    echo "second pass misses: third touch-up pass"; \
 	    TOUCHUP_PASS=3 $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup3.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup3.log; exit 1; }; \
 	    cat $(REPORT_DIR)/touchup3_summary.txt; \

@@ -297,6 +297,28 @@ proc pin_names {net} {
 # with 541,389 violations, and 1,577 with the SPEF read instead.
 read_extraction $::eco_input
 lappend summary {*}[slack_lines "routed"]
+
+# A touch-up pass on a database that already meets setup, or hold, in every
+# scene repairs only what fails. On r22's route a second pass repairing
+# towards the ECO's margins from +0.068 ns of setup ended at -0.408 ns.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+if {$::eco_pass > 1} {
+  set worst_setup 1e9
+  set worst_hold 1e9
+  foreach name $::corners {
+    set scene [sta::find_scene $name]
+    set worst_setup [expr {min($worst_setup, [sta::worst_slack_scene $scene max])}]
+    set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
+  }
+  if {$worst_setup >= 0} {
+    set setup_margin 0.0
+  }
+  if {$worst_hold >= 0} {
+    set hold_margin 0.0
+  }
+}
+lappend summary [format "setup margin %.2f ns, hold margin %.2f ns" $setup_margin $hold_margin]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${::eco_name}_electrical_before.rpt
 log_step "extraction"
 
@@ -496,8 +518,8 @@ set_case_analysis 0 $mode_registers
 set macro_buffers [buffer_macro_inputs]
 log_step "repair_design"
 
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
-set chain_buffers [drop_rebuffer_chains $cells_before $::env(ECO_SETUP_MARGIN)]
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $setup_margin
+set chain_buffers [drop_rebuffer_chains $cells_before $setup_margin]
 incr macro_buffers [buffer_macro_inputs]
 log_step "setup repair"
 
@@ -511,13 +533,13 @@ log_step "setup repair"
 set protected [port_path_nets]
 set_dont_touch $protected
 set hold_before [snapshot]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $hold_margin -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_touch $protected
-set branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 1]
+set branch_cells [delay_endpoints $hold_margin 1]
 set_dont_touch $protected
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+repair_timing -hold -hold_margin $hold_margin -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_touch $protected
-incr branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 2]
+incr branch_cells [delay_endpoints $hold_margin 2]
 
 # Paths from an input port have no clock latency at their start, so their
 # delay cells face the whole insertion delay. In r14 two such cells behind
@@ -537,7 +559,7 @@ if {[llength $misplaced]} {
     lappend names [lindex $item 0]
   }
   remove_buffers {*}$names
-  incr branch_cells [delay_endpoints $::env(ECO_HOLD_MARGIN) 3]
+  incr branch_cells [delay_endpoints $hold_margin 3]
   set misplaced [misplaced_hold_cells $hold_before]
 }
 lappend summary [format "hold cells taken off port paths %d, port-path nets kept from hold repair %d, branch delay cells %d, misplaced hold cells %d" \
@@ -548,8 +570,8 @@ if {[llength $misplaced]} {
 incr macro_buffers [buffer_macro_inputs]
 log_step "hold repair"
 
-repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(ECO_SETUP_MARGIN)
-incr chain_buffers [drop_rebuffer_chains $cells_before $::env(ECO_SETUP_MARGIN)]
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $setup_margin
+incr chain_buffers [drop_rebuffer_chains $cells_before $setup_margin]
 incr macro_buffers [buffer_macro_inputs]
 lappend summary [format "buffers in rebuffer chains removed %d, macro input buffers %d" $chain_buffers $macro_buffers]
 lappend summary {*}[slack_lines "repaired"]
@@ -699,6 +721,24 @@ foreach corner $::corners {
   report_checks -path_delay min -scenes $corner -group_path_count 5 -digits 3 > $report_dir/${::final_name}_hold_$corner.rpt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${::final_name}_electrical.rpt
+
+# Slew and capacitance misses left by the route, leaving out the pads, which
+# face the board and which sign-off does not hold to these limits. A pass
+# whose route left dmem1's A_BIST_ADDR[2] at 0.649 ns (at most 0.595) met
+# setup and hold, so make reads this line too.
+set file [open $report_dir/${::final_name}_electrical.rpt]
+set section ""
+set misses {slew 0 capacitance 0}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} {
+    set section $kind
+  } elseif {[dict exists $misses $section] && [string match "*VIOLATED*" $line] && ![string match u_pad_* $line]} {
+    dict incr misses $section
+  }
+}
+close $file
+lappend summary [format "final electrical slew misses %d, capacitance misses %d" \
+  [dict get $misses slew] [dict get $misses capacitance]]
 log_step "extraction"
 
 set file [open $report_dir/${::eco_name}_summary.txt w]

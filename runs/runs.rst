@@ -34,6 +34,13 @@ r22    a7f07a4    routed (k)  -0.136       -         +0.046    0           0    
 r23    cc994d2    routed      +0.086       -         +0.050    0           0             662,448    third pass; clean SIGNOFF OPEN
 r24    0b737aa    routed      +0.086       -         +0.050    0           0             662,448    release 1.0; repeats r23 exactly
 r25    3b5bc6d    routed (l)  +0.095       -         +0.051    0           0             662,448    third pass inside make (r22 route)
+r26    bdbb0dc    routed (m)  +0.028       -         +0.052    -           -             662,448    second machine; A_DOUT[23] 89.6 fF
+r27    0b737aa    global (n)  -0.163       -         -0.035    0           -             662,448    route replays alike; tree order varies
+r28    8eb8583    routed (o)  +0.087       -         +0.037    0           0             662,448    ECO alone closes r22's route
+r29    (p)        routing     -0.352 (e)   -         -         -           -             672,972    previews: three faults of the flow
+r30    8eb8583    routed      @@R30@@
+r31    4263f3c    routed      @@R31@@
+r32    4263f3c    routed      @@R32@@
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -53,7 +60,13 @@ sign-off; sign-off run again with the pending list of ``cc994d2``. (k)
 Pending list replaced before sign-off with the routing row alone. (l) r22's
 build copied in up to its routed database; ``make`` ran the release flow's
 ECO and both touch-up passes, and sign-off ran on its own; see its record.
-From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+(m) Release 1.0 on a second machine, as reported with the run; its build
+folder was not read here. (n) Replays of the route stage up to its
+``5_1_grt.odb`` on r24's tree database; the figures are the global-route
+estimate after its repair. (o) The ECO of ``8eb8583`` on r22's routed
+database, in a copy of the project; the ECO's own extraction. (p) The
+working tree between ``dc9e77d`` and ``8e6184e``, from r24's floorplan
+database. From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.
 

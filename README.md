@@ -10,7 +10,7 @@ program macros, two data banks and two coefficient tables, inside a ring of
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed chip of run r30 (release 1.0.1): the
+The picture shows the routed chip of run r31 (release 1.0.1): the
 coefficient tables along the north edge, the program macros facing each
 other at the east edge, the two data banks face to face in the south-east
 corner, the logic to the west of them, the core ring, and the pad ring with
@@ -18,10 +18,10 @@ its bond pads.
 
 ## Status
 
-**Release 1.0.1 is commit `8eb8583`. The design is not signed off.** Runs
-r30 and r31, each `make signoff` from an empty build folder in a fresh
-clone of `8eb8583`, side by side and with no step by hand, ended in (see the
-run record "r30 and r31: release 1.0.1, two clean make signoff runs"):
+**Release 1.0.1 is commit `4263f3c`. The design is not signed off.** Runs
+r31 and r32, each `make signoff` from an empty build folder in a fresh
+clone of `4263f3c`, side by side and with no step by hand, ended in (see the
+run record "r31 and r32: release 1.0.1, two clean make signoff runs"):
 
 ```
 @@VERDICT@@
