@@ -7,11 +7,15 @@ export ALWAYS_BAND_STAGES := 2
 export TRUNK_LEAF_SPAN   := 300
 export TRUNK_REPEAT      := 600
 export HOLD_SLACK_MARGIN := 0.05
-# New nets in the ECO are only estimated until the router has them. The hold
-# margin is the route stage's: at 0.1 ns, r13's ECO put in 919 hold buffers
-# for 995 endpoints (mostly scan inputs in shift at fast), and after its
-# antenna repair the router stopped on congested guides (DRT-0352).
-export ECO_SETUP_MARGIN  := 0.15
+# New nets in the ECO are only estimated until the router has them, and every
+# net that reaches a macro or I/O cell is routed again in each pass and each
+# antenna round (DRT-1010). On a clean run at 8eb8583 the ECO repaired to
+# +0.150 ns and extracted +0.023 ns, and a touch-up that changed 16 cells but
+# rerouted 1,100 such nets read -0.373 ns, so the setup margin covers both.
+# The hold margin is the route stage's: at 0.1 ns, r13's ECO put in 919 hold
+# buffers for 995 endpoints (mostly scan inputs in shift at fast), and after
+# its antenna repair the router stopped on congested guides (DRT-0352).
+export ECO_SETUP_MARGIN  := 0.4
 export ECO_HOLD_MARGIN   := 0.05
 export ECO_HOLD_CELL     := sg13g2_dlygate4sd3_1
 # The ECO's repairs leave out sg13g2_buf_2 as well: on r22's route the
@@ -19,8 +23,9 @@ export ECO_HOLD_CELL     := sg13g2_dlygate4sd3_1
 # wire came to 188 fF at 0.60 ns of slew.
 export ECO_DONT_USE      := sg13g2_buf_2
 # Macro inputs are buffered above this slew, against their 0.595 ns limit at
-# slow, so that the routed nets keep some margin.
-export ECO_MACRO_SLEW    := 0.5
+# slow, so that the routed nets keep some margin: on the same run dmem1's
+# A_BIST_ADDR[2], under 0.5 ns when buffered, read 0.649 ns once rerouted.
+export ECO_MACRO_SLEW    := 0.4
 # Slow-corner slew at a clock pin above which the ECO upsizes the net's
 # driver: sign-off's 150 ps at typical is about 0.23 ns at slow, less margin.
 export ECO_CLOCK_SLEW    := 0.21

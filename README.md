@@ -69,66 +69,50 @@ dmem0's A_DOUT[23] (89.63 fF, at most 64), whose capture register had moved
 
 ## Targets
 
-Each figure is from run r23 at `cc994d2`; r24 at `0b737aa`, the release
-commit, gave every one of them again.
+Each figure is from run r31 at `4263f3c`, the release commit; r32 at the
+same commit gave @@SAME@@.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r23 bench `test=workload` | met |
-| testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized and on the final netlist from every start state (three seeds and all ones) | r23 sign-off bench, gatesim | met |
-| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | r23 sign-off coverage | met |
-| mutants | 85% of all, 70% in control logic (sign-off's bars) | 26 of 30 (86.7%), 18 of 20 in control logic | r23 sign-off mutants | met |
-| clock crossings | every crossing listed with its scheme | 15 of 15 items | r23 sign-off crossings | met |
-| equivalence | synthesis netlist equals the RTL, final equals synthesis | both pass | r23 sign-off equiv, rtl | met |
-| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2); die 2,200 um square; 759,219 um2 of cells | r23 sign-off goals | met |
-| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.086 ns (func and bist) | r23 sign-off slack | met |
-| hold | 50 ps uncertainty, slow and fast | +0.050 ns at fast | r23 sign-off slack | met |
-| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | met | r23 sign-off, `scripts/pwm_matching.tcl` | met |
-| PWM matching | six outputs of an axis within 1.5 ns | at most 0.974 ns at slow (axis 3, both edges) | `scripts/pwm_matching.tcl` on r23 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 2.887 ns, register skew 0.491 ns, macros within 0.067 ns | `scripts/clock_tree_report.py` on r23 | met |
-| clock-pin slew | 150 ps at typical | 123.6 ps at most | r23 sign-off clocks | met |
-| electrical | Liberty and SDC slew, capacitance, fan-out | no pin over | r23 sign-off electrical | met |
-| antennas | ratio at most 200 | no net over | r23 sign-off antenna | met |
-| idle and one-axis power | at most 15% and 45% of full load | idle 14.25% and one axis 20.63% of 17.153 mW (standard cells, slow, gate-level activity) | `scripts/power_ratios.py` on r23 | met |
-| per-workload IR | figures for each workload, fed at the ten core pads | at most 0.533% (VDD) at 1.25 times full load; see below | `scripts/workload_ir.py` on r23 | met |
-| clock-gated flops | at least 90% | 93.25% (4,005 of 4,295 flops) | `scripts/clock_gate_share.py` on r23 | met |
-| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r23 | met |
-| static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | sign-off 0.260% on VDD and 0.165% on VSS; 0.533% at 1.25 times full load | r23 sign-off ir, `scripts/workload_ir.py` | met |
-| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r23 | met |
-| scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r23 | met |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,558 shapes | `scripts/tm2_spacing.py` on r23 | met |
-| LVS | no error | 24 of 24 items | r23 sign-off lvs | met |
-| DRC | no marker, density on | 863 rules run, no marker | r23 sign-off drc | met |
-| power grid | every supply net fed and connected | 11 of 11 items | r23 sign-off grid | met |
-| top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r23 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
-| repeatable closure | one clean `make signoff` closes | r23 (`cc994d2`) and r24 (`0b737aa`) closed with the same figures; r22 missed setup by 0.136 ns and the macro clock by 0.005 ns at `a7f07a4`; the release flow, run by `make` on r22's routed database (r25), met both with its third touch-up pass (+0.095 ns, macros within +0.069 ns) | r22 to r25 | two clean runs; the third pass closed r22's route in r25 |
+| four-axis loop | at most 2,300 of 2,875 cycles | @@LOOP@@ cycles (longest period, at the pins) | r31 bench `test=workload` | met |
+| testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized and on the final netlist from every start state (three seeds and all ones) | r31 sign-off bench, gatesim | @@BENCH@@ |
+| coverage | 90% of lines and branches | @@COV@@ | r31 sign-off coverage | met |
+| mutants | 85% of all, 70% in control logic (sign-off's bars) | @@MUT@@; survivors 19, 26 and 103 are caught by `scripts/sram_enables.py`, 30 and 32 are equivalent | r31 sign-off mutants | met |
+| clock crossings | every crossing listed with its scheme | 15 of 15 items | r31 sign-off crossings | @@CROSS@@ |
+| equivalence | synthesis netlist equals the RTL, final equals synthesis | @@EQUIV@@ | r31 sign-off equiv, rtl | met |
+| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2); die 2,200 um square; @@AREA@@ um2 of cells | r31 sign-off goals | met |
+| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | @@SETUP@@ (func and bist) | r31 sign-off slack | met |
+| hold | 50 ps uncertainty, slow and fast | @@HOLD@@ at fast | r31 sign-off slack | met |
+| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | met | r31 sign-off, `scripts/pwm_matching.tcl` | met |
+| PWM matching | six outputs of an axis within 1.5 ns | @@PWM@@ | `scripts/pwm_matching.tcl` on r31 | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | @@CLOCK@@ | `scripts/clock_tree_report.py` on r31 | met |
+| clock-pin slew | 150 ps at typical | @@CLKSLEW@@ | r31 sign-off clocks | met |
+| electrical | Liberty and SDC slew, capacitance, fan-out | @@ELEC@@ | r31 sign-off electrical | met |
+| antennas | ratio at most 200 | @@ANT@@ | r31 sign-off antenna | met |
+| idle and one-axis power | at most 15% and 45% of full load | @@POWER@@ | `scripts/power_ratios.py` on r31 | met |
+| per-workload IR | figures for each workload, fed at the ten core pads | @@WIR@@; see below | `scripts/workload_ir.py` on r31 | met |
+| clock-gated flops | at least 90% | @@GATED@@ | `scripts/clock_gate_share.py` on r31 | met |
+| SRAM enables in idle | under 5% of cycles each | @@SRAMIDLE@@ | `scripts/sram_idle.py` on r31 | met |
+| SRAM and bank clock enables | each enable only for its accesses (the specification, Memories and memory map, and Clock tree) | every macro within its bar in workload, isa and tap_bist | `scripts/sram_enables.py` on r31 | met |
+| static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | @@IR@@ | r31 sign-off ir, `scripts/workload_ir.py` | met |
+| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r31 | met |
+| scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r31 | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | @@TM2@@ | `scripts/tm2_spacing.py` on r31 | met |
+| LVS | no error | 24 of 24 items | r31 sign-off lvs | met |
+| DRC | no marker, density on | @@DRC@@ | r31 sign-off drc | met |
+| power grid | every supply net fed and connected | 11 of 11 items | r31 sign-off grid | met |
+| top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r31 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
+| repeatable closure | every clean `make signoff` closes, with the ECO and at most one touch-up pass | @@REPEAT@@ | r31, r32 | @@REPEATSTATE@@ |
 
 ### Power and IR for each workload
 
-From the final netlist of r23 at the slow corner (1.08 V, 125 C), with the
+From the final netlist of r31 at the slow corner (1.08 V, 125 C), with the
 routed parasitics and the activity of each workload's window of the
 gate-level bench (`scripts/power_ratios.py`), and the static drop with the
 grid fed at the ten core pads (`scripts/workload_ir.py`). In mW, and drop in
 % of 1.08 V:
 
-| r23, slow corner | full load | one axis | idle |
-|---|---|---|---|
-| clock tree buffers | 5.587 | 1.511 | 1.186 |
-| clock tree delay buffers | 0.795 | 0.119 | 0.066 |
-| clock gates | 0.232 | 0.192 | 0.188 |
-| flops | 5.361 | 1.232 | 0.892 |
-| logic | 5.129 | 0.435 | 0.063 |
-| standard-cell leakage | 0.050 | 0.050 | 0.049 |
-| standard cells | 17.153 | 3.539 | 2.445 |
-| SRAMs, with leakage | 3.510 | 0.013 | 0.006 |
-| pads | 1.600 | 1.500 | 1.570 |
-| total | 22.300 | 5.060 | 4.020 |
-| standard cells, % of full load | 100 | 20.63 | 14.25 |
-| IR drop VDD / VSS, % | 0.426 / 0.313 | 0.138 / 0.067 | 0.126 / 0.055 |
-
-At 1.25 times full load (21.442 mW of standard cells) the drop is 0.533% on
-VDD and 0.391% on VSS, against 2%. Sign-off's own power check reads
-22.72 mW for the design.
+@@POWERTABLE@@
 
 ## History since RTL freeze
 
