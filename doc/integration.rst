@@ -199,19 +199,22 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off, and release 1.0.1 (commit ``4263f3c``) is made
-on that footing, as release 1.0 (``0b737aa``) was. Runs r31 and r32, two
-clean ``make signoff`` runs at the release commit, are described in the
-README with what each check gave. What is open:
+The design is not signed off. Release 1.0 (commit ``0b737aa``) is still the
+current release, and no release 1.0.1 is made: the candidate ``4a2288b``
+holds every closure change of this work, but its two clean runs, r31 and
+r32, leave one net over the antenna ratio, which release 1.0 met. What is
+open, for release 1.0 and the candidate alike unless marked:
 
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.
+* Candidate only: enc_a of QEI axis 2 breaks the antenna ratio on Metal2
+  (240.03 against 200) at a delay cell that the ECO's hold repair puts on
+  the encoder input's path.
 
-This item, with its cause, stands in the project's pending list.
+Both items stand in the project's pending list with their causes.
 
 Release 1.0 closed on runs r23 and r24 only because its route took the same
 turn in both; run r26, the same commit on a second machine, failed on a
-capture register that the route stage had moved (see the README). Release
-1.0.1 holds every held cell at its place in every stage, builds the same
-clock tree on every run, and closes with the ECO alone on the route that
-release 1.0 missed.
+capture register that the route stage had moved. The candidate holds every
+held cell at its place in every stage and builds the same databases on
+every clean run (r30 to r32).

@@ -38,9 +38,9 @@ r26    bdbb0dc    routed (m)  +0.028       -         +0.052    -           -    
 r27    0b737aa    global (n)  -0.163       -         -0.035    0           -             662,448    route replays alike; tree order varies
 r28    8eb8583    routed (o)  +0.087       -         +0.037    0           0             662,448    ECO alone closes r22's route
 r29    (p)        routing     -0.352 (e)   -         -         -           -             672,972    previews: three faults of the flow
-r30    8eb8583    routed      @@R30@@
-r31    4263f3c    routed      @@R31@@
-r32    4263f3c    routed      @@R32@@
+r30    8eb8583    routed      +0.023       -         +0.044    0           0             672,972    one antenna net, one macro slew
+r31    4a2288b    routed      +0.0004      -         +0.042    0           0             672,972    candidate 1.0.1: one antenna net
+r32    4a2288b    routed      +0.0004      -         +0.042    0           0             672,972    r31 again, the same databases
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
