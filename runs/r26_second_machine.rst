@@ -16,14 +16,14 @@ available here, so no database of r26 was read.
 Synthesis, placement and the tree stage printed the summaries of r21 to r24
 line for line. The route stage then took another turn, as r22's did:
 
-=======================================  ======================  ========================================
+=======================================  =======================  =======================================
 stage                                    repaired (own estimate)  final (own extraction)
-=======================================  ======================  ========================================
+=======================================  =======================  =======================================
 route (global-route repair, extraction)  setup -0.251 ns          setup -0.898 ns, hold -2.320 ns (shift)
 ECO                                      setup +0.152 ns          setup -0.641 ns, hold -0.099 ns (shift)
 touch-up pass 2                          +0.150 ns                -0.212 ns, hold +0.049 ns
 touch-up pass 3                          +0.151 ns                +0.028 ns, hold +0.052 ns
-=======================================  ======================  ========================================
+=======================================  =======================  =======================================
 
 Sign-off read setup +0.028 ns and hold +0.0515 ns, and every project check
 passed. The one failure is the capacitance on dmem0's A_DOUT[23].

@@ -2,8 +2,10 @@ r31 and r32: release 1.0.1, two clean make signoff runs
 =======================================================
 
 Two runs of ``make signoff``, each from an empty build folder in a fresh
-clone of ``4a2288b``, the release 1.0.1 commit, side by side on one machine
-with nothing changed during the run. r31 took 2 h 09 min (18:07 to 20:17 UTC) and r32 as long, ending 13 s later.
+clone of ``4a2288b``, the release 1.0.1 candidate, side by side on one
+machine with nothing changed during the run. r31 took 2 h 09 min (18:07 to
+20:17 UTC), and r32 as long, ending 13 s later. Neither passes, so no
+release 1.0.1 is made.
 
 ::
 
@@ -61,15 +63,15 @@ Sign-off read setup +0.000438 ns (func and bist) and hold
 Comparison of the two runs
 --------------------------
 
-=======================  ==============================  ==============================
-figure                   r31                             r32
-=======================  ==============================  ==============================
-verdict                  FAIL (antenna)                         FAIL (antenna)
-setup (sign-off)         +0.000438 ns                         +0.000438 ns
-hold (sign-off)          +0.042135 ns                         +0.042135 ns
-timed endpoints          42,186                        42,186
-excepted endpoints       22,301                        22,301
-=======================  ==============================  ==============================
+=======================  ====================  ====================
+figure                   r31                   r32
+=======================  ====================  ====================
+verdict                  FAIL (antenna)        FAIL (antenna)
+setup (sign-off)         +0.000438 ns          +0.000438 ns
+hold (sign-off)          +0.042135 ns          +0.042135 ns
+timed endpoints          42,186                42,186
+excepted endpoints       22,301                22,301
+=======================  ====================  ====================
 
 The slacks agree to the last digit, well inside 2% of the period
 (0.174 ns), and so do the counts of timed and excepted endpoints. The final
@@ -176,24 +178,24 @@ reason that stands above it in the SDC. Most exceptions come in pairs (a
 ``set_max_delay`` and a ``set_false_path -hold`` on the same paths), so the
 sum counts most endpoints twice.
 
-=====  ==============================================================  =========  =========
-mode   exception (file and line)                                       endpoints  reason
-=====  ==============================================================  =========  =========
-func   set_case_analysis, scan_mode, scan_select, mbist_mode (15-17)   12, 0, 1   (a)
-func   set_multicycle_path -setup 7 / -hold 6, adc_sclk to clk (53-54) 5 each     (b)
-func   set_multicycle_path -setup 8 / -hold 7, clk to adc_cs_n (58-59) 1 each     (c)
-func   set_max_delay 8.695 / false path -hold, async inputs (75-76)    4,544 each (d)
-func   set_max_delay 8.695 / false path -hold, spi_sck to clk (82, 86) 94 each    (e)
-func   set_max_delay 8.695 / false path -hold, clk to spi_sck (83, 87) 84 each    (e)
-func   set_max_delay 8.695 / false path -hold, tck to clk (84, 88)     1 each     (e)
-func   set_max_delay 8.695 / false path -hold, clk to tck (85, 89)     8 each     (e)
-shift  set_case_analysis, scan_mode, scan_select, mbist_mode, scan_en  42, 0,     (f)
-       (14-17)                                                         1, 0
-shift  set_false_path spi_cs_n to spi_miso (52)                        1          (g)
-shift  set_max_delay 8.695 / false path -hold, async inputs (67-68)    1,672 each (d)
-shift  set_max_delay 8.695 / false path -hold, tck and clk (74-77)     1, 8 each  (e)
-bist   as func, with mbist_mode held at 1 (15-17, 53-59, 75-89)        as func    (a-e)
-=====  ==============================================================  =========  =========
+=====  ===============================================================  ==========  ======
+mode   exception (file and line)                                        endpoints   reason
+=====  ===============================================================  ==========  ======
+func   set_case_analysis, scan_mode, scan_select, mbist_mode (15-17)    12, 0, 1    (a)
+func   set_multicycle_path -setup 7 / -hold 6, adc_sclk to clk (53-54)  5 each      (b)
+func   set_multicycle_path -setup 8 / -hold 7, clk to adc_cs_n (58-59)  1 each      (c)
+func   set_max_delay 8.695 / false path -hold, async inputs (75-76)     4,544 each  (d)
+func   set_max_delay 8.695 / false path -hold, spi_sck to clk (82, 86)  94 each     (e)
+func   set_max_delay 8.695 / false path -hold, clk to spi_sck (83, 87)  84 each     (e)
+func   set_max_delay 8.695 / false path -hold, tck to clk (84, 88)      1 each      (e)
+func   set_max_delay 8.695 / false path -hold, clk to tck (85, 89)      8 each      (e)
+shift  set_case_analysis, scan_mode, scan_select, mbist_mode, scan_en   42, 0,      (f)
+       (14-17)                                                          1, 0
+shift  set_false_path spi_cs_n to spi_miso (52)                         1           (g)
+shift  set_max_delay 8.695 / false path -hold, async inputs (67-68)     1,672 each  (d)
+shift  set_max_delay 8.695 / false path -hold, tck and clk (74-77)      1, 8 each   (e)
+bist   as func, with mbist_mode held at 1 (15-17, 53-59, 75-89)         as func     (a-e)
+=====  ===============================================================  ==========  ======
 
 Per mode: func and bist time 15,552 endpoints each, 4,737 of them with a
 path exception; shift times 11,087, 1,682 of them excepted. The per-line
