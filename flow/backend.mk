@@ -96,20 +96,23 @@ $(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 # count on its "final electrical" line).
 touchup: $(B)/6_final.odb
 
+# A pass's summary line that marks a miss
+PASS_MISSES := '^final .*(setup|hold) +-[0-9]|^final electrical .*misses [1-9]'
+
 $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
 	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/eco.tcl flow/touchup.tcl $(wildcard constraints/*)
 
 $(B)/6_final.odb: $(B)/6_touchup.stamp $(B)/6_eco.odb
 	@rm -f $(B)/6_touchup.odb $(B)/6_touchup.def $(B)/6_touchup*.spef $(REPORT_DIR)/touchup_summary.txt
 	@rm -f $(B)/6_touchup3.* $(REPORT_DIR)/touchup3_*
-	@if ! grep -Eq '^final .*(setup|hold) +-[0-9]|^final electrical .*misses [1-9]' $(REPORT_DIR)/eco_summary.txt; then \
+	@if ! grep -Eq $(PASS_MISSES) $(REPORT_DIR)/eco_summary.txt; then \
 	  echo "the ECO meets setup, hold, slew and capacitance: its database is the final one"; \
 	  for suffix in .odb .def .spef _slow.spef _fast.spef; do cp $(B)/6_eco$$suffix $(B)/6_final$$suffix || exit 1; done; \
 	else \
 	  echo "the ECO misses: touch-up pass"; \
 	  $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup.log; exit 1; }; \
 	  cat $(REPORT_DIR)/touchup_summary.txt; \
-	  if grep -Eq '^final .*(setup|hold) +-[0-9]|^final electrical .*misses [1-9]' $(REPORT_DIR)/touchup_summary.txt; then \
+	  if grep -Eq $(PASS_MISSES) $(REPORT_DIR)/touchup_summary.txt; then \
 	    echo "second pass misses: third touch-up pass"; \
 	    TOUCHUP_PASS=3 $(OPENROAD) flow/touchup.tcl > $(LOG_DIR)/6_touchup3.log 2>&1 || { tail -30 $(LOG_DIR)/6_touchup3.log; exit 1; }; \
 	    cat $(REPORT_DIR)/touchup3_summary.txt; \
