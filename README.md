@@ -45,8 +45,9 @@ its five antenna rounds left one net over the ratio.
 
 CI passed from a fresh clone with an empty HOME at `4a2288b` (9 minutes:
 bench, coverage, mutants, the flow to placement with its checks and the
-held-cell fault test, the early sign-off and the floorplan checks). CI does
-not run the tree stage or the ECO.
+held-cell fault test, the early sign-off and the floorplan checks), and
+again at `1639d85`, after the run records (10 minutes). CI does not run the
+tree stage or the ECO.
 
 Release 1.0 stays buildable from its commit (`git checkout 0b737aa`, then
 `make signoff`; r24 is its clean run).
