@@ -179,6 +179,88 @@ proc port_path_hold_cells {} {
   return [dict keys $cells]
 }
 
+# Nets from the p2c pins of input pads, as STA nets.
+proc pad_input_nets {} {
+  set nets {}
+  foreach inst [by_name [[ord::get_db_block] getInsts]] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm p2c]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [sta::find_net [[$iterm getNet] getName]]
+    }
+  }
+  return $nets
+}
+
+# A sg13g2_buf_8 at the core's edge nearest its pad for every input pad net
+# that is not on a port path, carries no clock (the pad's port is no clock's
+# source), has no entry buffer yet, and has a load with hold slack under
+# margin in any scene. The buffer takes every load of the
+# net, diodes too. Returns the count of buffers.
+proc pad_entry_buffers {protected margin} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set skip {}
+  foreach net $protected {
+    dict set skip [get_full_name $net] 1
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set count 0
+  foreach inst [by_name [$block getInsts]] {
+    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pad 0
+    foreach pad_iterm [$inst getITerms] {
+      if {[$pad_iterm getNet] ne "NULL"} {
+        foreach bterm [[$pad_iterm getNet] getBTerms] {
+          if {[dict exists $clock_ports [$bterm getName]]} {
+            set clock_pad 1
+          }
+        }
+      }
+    }
+    if {$clock_pad} {
+      continue
+    }
+    set iterm [$inst findITerm p2c]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set name pad_entry_[$inst getName]
+    if {[dict exists $skip [$net getName]] || [$block findInst $name] ne "NULL"} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects [sta::find_net [$net getName]] -filter "direction == input"]
+    set worst 1e9
+    foreach load $loads {
+      set slack [get_property $load slack_min]
+      if {$slack ne "" && $slack ne "INF"} {
+        set worst [expr {min($worst, $slack)}]
+      }
+    }
+    if {$worst >= $margin || ![llength $loads]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set x [expr {min(max($x, [$core xMin] + [dbu 2]), [$core xMax] - [dbu 4])}]
+    set y [expr {min(max($y, [$core yMin] + [dbu 2]), [$core yMax] - [dbu 4])}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [microns $x] [microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    puts [format "entry buffer %s on %s: %d loads, worst hold %.3f ns" $name [$net getName] [llength $loads] $worst]
+    incr count
+  }
+  return $count
+}
+
 # Hold cells on a port path, and those added since the snapshot that sit on a
 # net which also feeds a path with negative setup slack.
 proc misplaced_hold_cells {cells_before} {
@@ -531,6 +613,24 @@ log_step "setup repair"
 # therefore dont_touch during hold repair, and endpoints behind them get
 # their cells on their own branch.
 set protected [port_path_nets]
+
+# INPUT ENTRY BUFFERS
+# An input pad's p2c pin lies about 110 um outside the core, so each net from
+# an input pad crosses that gap on one wire. In r31 and r32 the first delay
+# cell that hold repair put on enc2_a's net (sg13g2_dlygate4sd3_1, gate area
+# 0.109 um2) took 124 um of Metal2 from the gap, a Metal2 ratio of 240
+# against 200. Its diodes were legalized 11 to 45 um away, in the crowded
+# rows at the core's edge, and routed to it through Metal4, so five antenna
+# rounds did not clear it. An input pad net with a load that misses the hold
+# margin of paths from inputs therefore gets a sg13g2_buf_8 (gate area 0.725
+# um2, room for about 700 um of Metal2 on its own) at the core's edge nearest
+# the pad, which takes every load and diode of the net. Pad nets are then
+# dont_touch during hold repair, so delay cells go behind the buffer. Pad nets
+# on a port path are left alone, as hold repair leaves them alone.
+set port_hold_margin 0.25
+set entry_buffers [pad_entry_buffers $protected $port_hold_margin]
+lappend summary [format "input pad nets given an entry buffer %d" $entry_buffers]
+lappend protected {*}[pad_input_nets]
 set_dont_touch $protected
 set hold_before [snapshot]
 repair_timing -hold -hold_margin $hold_margin -repair_tns $::env(TNS_END_PERCENT)
@@ -545,7 +645,6 @@ incr branch_cells [delay_endpoints $hold_margin 2]
 # delay cells face the whole insertion delay. In r14 two such cells behind
 # enc2_a passed at +0.051 ns on estimated nets and missed by 0.195 ns in
 # shift at fast once routed. Those endpoints get a margin of their own.
-set port_hold_margin 0.25
 incr branch_cells [delay_endpoints $port_hold_margin 3 -from [all_inputs -no_clocks]]
 
 # Misplaced cells are taken out again, and their endpoints get delay cells
