@@ -200,7 +200,7 @@ run, was read for faults before the flow changed. Four cases were found.
      - one iteration at global route, then the held cells held again; the detailed
        route's antenna rounds are one iteration each with the same step; every stage
        ends with the held check
-     - records r26 (r23 and r24 released 12 cells) and the release runs (held checks
+     - records r26 (r23 and r24 released 12 cells) and the release runs r36 and r37 (held checks
        in every stage's log)
    * - C3
      - the ECO's bar is quoted from another kit ("a round within 50 ps of sign-off"),
@@ -210,7 +210,7 @@ run, was read for faults before the flow changed. Four cases were found.
        close setup at slow and hold at fast in every mode on the routed, extracted
        layout, and each pass's gap is recorded
      - record r28 (the ECO on r22's route before and after the fixes) and the release
-       runs
+       runs r36 and r37
    * - C4
      - two clean runs agree by chance: release 1.0's r23 and r24 were equal, while r22
        and the second-machine run took another turn from the same placement
@@ -218,4 +218,4 @@ run, was read for faults before the flow changed. Four cases were found.
      - the cause was found (the tree stage sorted its nets by address) and removed;
        the route stage was replayed to show it repeats; the release is judged on two
        clean runs compared figure by figure
-     - records r27 and the release runs
+     - records r27 and the release runs r34 to r37 (the same databases in all four)

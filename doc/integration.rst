@@ -199,22 +199,21 @@ SDC                        constraints of each mode (func, shift, bist)
 Open items
 ----------
 
-The design is not signed off. Release 1.0 (commit ``0b737aa``) is still the
-current release, and no release 1.0.1 is made: the candidate ``4a2288b``
-holds every closure change of this work, but its two clean runs, r31 and
-r32, leave one net over the antenna ratio, which release 1.0 met. What is
-open, for release 1.0 and the candidate alike unless marked:
+The design is not signed off. Release 1.0.1 (commit ``09bc63a``) is the
+current release; it meets every target that release 1.0 met, and its two
+clean runs, r36 and r37, give the same databases. One item is open, for
+both releases:
 
 * The 59 port nets run on TopMetal2 from the I/O cells to the bond pads, which
   sign-off's top-layer rule counts as signal wires above Metal5.
-* Candidate only: enc_a of QEI axis 2 breaks the antenna ratio on Metal2
-  (240.03 against 200) at a delay cell that the ECO's hold repair puts on
-  the encoder input's path.
 
-Both items stand in the project's pending list with their causes.
+It stands in the project's pending list with its cause.
 
 Release 1.0 closed on runs r23 and r24 only because its route took the same
 turn in both; run r26, the same commit on a second machine, failed on a
-capture register that the route stage had moved. The candidate holds every
+capture register that the route stage had moved. Release 1.0.1 holds every
 held cell at its place in every stage and builds the same databases on
-every clean run (r30 to r32).
+every clean run (r34 to r37). Each input pad net that the ECO's hold repair
+delays starts at a sg13g2_buf_8 beside its pad; the encoder, ADC data,
+spi_mosi, tdi and tms inputs have one. Setup closes with 12 ps of margin at
+the slow corner.

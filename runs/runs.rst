@@ -41,6 +41,11 @@ r29    (p)        routing     -0.352 (e)   -         -         -           -    
 r30    8eb8583    routed      +0.023       -         +0.044    0           0             672,972    one antenna net, one macro slew
 r31    4a2288b    routed      +0.0004      -         +0.042    0           0             672,972    candidate 1.0.1: one antenna net
 r32    4a2288b    routed      +0.0004      -         +0.042    0           0             672,972    r31 again, the same databases
+r33    (q)        routed      +0.012       -         +0.051    0           0             672,972    entry buffers: no antenna net
+r34    6cb278c    routed      +0.012       -         +0.051    0           0             672,972    all met; stale antenna row
+r35    6cb278c    routed      +0.012       -         +0.051    0           0             672,972    r34 again, the same databases
+r36    09bc63a    routed      +0.012       -         +0.051    0           0             672,972    release 1.0.1; SIGNOFF OPEN
+r37    09bc63a    routed      +0.012       -         +0.051    0           0             672,972    r36 again, the same databases
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -66,7 +71,8 @@ folder was not read here. (n) Replays of the route stage up to its
 estimate after its repair. (o) The ECO of ``8eb8583`` on r22's routed
 database, in a copy of the project; the ECO's own extraction. (p) The
 working tree between ``dc9e77d`` and ``8e6184e``, from r24's floorplan
-database. From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+database. (q) The ECO of ``6cb278c`` on r31's routed database, in a copy
+of the project; the ECO's own extraction. From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.
 
