@@ -40,10 +40,9 @@ The release runs are one result twice, and the same as r34 and r35 at
 `6cb278c`, which differs only in the pending list and the recorded figures:
 every stage's database, from placement to the final one, is the same file
 in all four, and sign-off's figures agree to the last digit (all but the
-bench's own run time). r34 and r35
-ended in SIGNOFF FAIL only because the pending list still held the antenna
-row of the candidate before (r31 and r32, `4a2288b`), under which nothing
-failed any more.
+bench's own run time). r34 and r35 ended in SIGNOFF FAIL only because the
+pending list still held the antenna row of the candidate before (r31 and
+r32, `4a2288b`), under which nothing failed any more.
 
 Every project check passed in both, with the same figures, and each `make`
 ended with status 0. `signoff run --release` on r36's build, with an output
