@@ -53,8 +53,9 @@ handoff` on r36's build wrote every view and read each back (119 s).
 
 CI passed from a fresh clone of `09bc63a` with an empty HOME in 10 minutes
 (bench, coverage, mutants, the flow to placement with its checks and the
-held-cell fault test, the early sign-off and the floorplan checks). CI does
-not run the tree stage or the ECO.
+held-cell fault test, the early sign-off and the floorplan checks), and
+again at `018d36f`, after the run records (9 minutes). CI does not run the
+tree stage or the ECO.
 
 Release 1.0 stays buildable from its commit (`git checkout 0b737aa`, then
 `make signoff`; r24 is its clean run).
