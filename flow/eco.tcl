@@ -179,26 +179,31 @@ proc port_path_hold_cells {} {
   return [dict keys $cells]
 }
 
-# Nets from the p2c pins of input pads, as STA nets.
-proc pad_input_nets {} {
-  set nets {}
+# The connected p2c pins of the input pads, in name order.
+proc input_pad_outputs {} {
+  set iterms {}
   foreach inst [by_name [[ord::get_db_block] getInsts]] {
     if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
       continue
     }
     set iterm [$inst findITerm p2c]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend nets [sta::find_net [[$iterm getNet] getName]]
+      lappend iterms $iterm
     }
   }
-  return $nets
+  return $iterms
+}
+
+# Nets from the p2c pins of input pads, as STA nets.
+proc pad_input_nets {} {
+  return [lmap iterm [input_pad_outputs] {sta::find_net [[$iterm getNet] getName]}]
 }
 
 # A sg13g2_buf_8 at the core's edge nearest its pad for every input pad net
 # that is not on a port path, carries no clock (the pad's port is no clock's
 # source), has no entry buffer yet, and has a load with hold slack under
-# margin in any scene. The buffer takes every load of the
-# net, diodes too. Returns the count of buffers.
+# margin in any scene. The buffer takes every load of the net, diodes too.
+# Returns the count of buffers.
 proc pad_entry_buffers {protected margin} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -213,10 +218,8 @@ proc pad_entry_buffers {protected margin} {
     }
   }
   set count 0
-  foreach inst [by_name [$block getInsts]] {
-    if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
-      continue
-    }
+  foreach iterm [input_pad_outputs] {
+    set inst [$iterm getInst]
     set clock_pad 0
     foreach pad_iterm [$inst getITerms] {
       if {[$pad_iterm getNet] ne "NULL"} {
@@ -228,10 +231,6 @@ proc pad_entry_buffers {protected margin} {
       }
     }
     if {$clock_pad} {
-      continue
-    }
-    set iterm [$inst findITerm p2c]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
@@ -630,7 +629,9 @@ set protected [port_path_nets]
 set port_hold_margin 0.25
 set entry_buffers [pad_entry_buffers $protected $port_hold_margin]
 lappend summary [format "input pad nets given an entry buffer %d" $entry_buffers]
-lappend protected {*}[pad_input_nets]
+set port_path_count [llength $protected]
+set pad_nets [pad_input_nets]
+lappend protected {*}$pad_nets
 set_dont_touch $protected
 set hold_before [snapshot]
 repair_timing -hold -hold_margin $hold_margin -repair_tns $::env(TNS_END_PERCENT)
@@ -661,8 +662,8 @@ if {[llength $misplaced]} {
   incr branch_cells [delay_endpoints $hold_margin 3]
   set misplaced [misplaced_hold_cells $hold_before]
 }
-lappend summary [format "hold cells taken off port paths %d, port-path nets kept from hold repair %d, branch delay cells %d, misplaced hold cells %d" \
-  [llength $old_cells] [llength $protected] $branch_cells [llength $misplaced]]
+lappend summary [format "hold cells taken off port paths %d, port-path nets kept from hold repair %d, input pad nets kept from hold repair %d, branch delay cells %d, misplaced hold cells %d" \
+  [llength $old_cells] $port_path_count [llength $pad_nets] $branch_cells [llength $misplaced]]
 if {[llength $misplaced]} {
   error "hold cells still on setup-critical or port-path nets: $misplaced"
 }

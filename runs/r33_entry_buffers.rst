@@ -75,7 +75,10 @@ touch-up              not run                           not run
 
 The ECO's summary line "port-path nets kept from hold repair" reads 33
 against 5, because the count now includes the 28 input pad nets that are
-dont_touch during hold repair. Four of the entry buffers' output nets were
+dont_touch during hold repair. After the release the line counts them apart
+(5 port-path nets, 28 input pad nets); that change was replayed the same
+way on r31's route and gave ``6_eco.odb`` and ``6_final.odb`` equal, byte
+for byte, to r36's. Four of the entry buffers' output nets were
 among the 16 antenna nets of the first detailed route; the first round's
 diodes cleared them.
 
