@@ -57,6 +57,11 @@ held-cell fault test, the early sign-off and the floorplan checks), and
 again at `018d36f`, after the run records (9 minutes). CI does not run the
 tree stage or the ECO.
 
+After the release, `77e40d6` tidies the ECO script (one procedure finds the
+input pads, and its summary counts input pad nets apart from port-path
+nets). The ECO of that commit, replayed on r31's routed database, gave
+databases equal, byte for byte, to r36's; no clean run was made at it.
+
 Release 1.0 stays buildable from its commit (`git checkout 0b737aa`, then
 `make signoff`; r24 is its clean run).
 
