@@ -16,9 +16,9 @@ FLOORPLAN_VARS := NUM_BANKS TECH_LEF LEF_FILES SLOW_LIBS CORE_WIDTH CORE_HEIGHT 
                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 SCAN_VARS      := SCAN_ENABLE_NET
 PDN_VARS       := SRAM_MACROS
-PLACE_VARS     := RESET_LEAF_SPAN REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT PLACE_DENSITY PIN_DIODE_CELL CAPTURE_BUFFER_CELL PAD_BUFFER_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_VARS     := SPARE_REACH SPARE_BAND_ROWS MACRO_HALO TIEHI_CELL TIELO_CELL RESET_LEAF_SPAN REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT PLACE_DENSITY PIN_DIODE_CELL CAPTURE_BUFFER_CELL PAD_BUFFER_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place image vectors ci-flow check-flow check-held check-floorplan signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place image vectors ci-flow check-flow check-held check-spare-fault check-spare-grid check-floorplan signoff-early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -61,7 +61,7 @@ $(B)/2_floorplan.odb: $(B)/2_3_pdn.stamp $(B)/2_2_scan.odb
 place: $(B)/3_place.odb
 
 $(B)/3_place.stamp: $(B)/2_floorplan.odb FORCE
-	@$(STAMP) $@ "$(PLACE_VARS)" $(B)/2_floorplan.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/place.tcl flow/stitch.tcl $(wildcard constraints/*)
+	@$(STAMP) $@ "$(PLACE_VARS)" $(B)/2_floorplan.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/place.tcl flow/spares.tcl flow/stitch.tcl $(wildcard constraints/*)
 
 $(B)/3_place.odb: $(B)/3_place.stamp $(B)/2_floorplan.odb
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/3_place.log 2>&1 || { tail -30 $(LOG_DIR)/3_place.log; exit 1; }
@@ -82,16 +82,28 @@ check-held: $(B)/3_place.odb
 	$(OPENROAD) tests/flow/held_fault.tcl > $(LOG_DIR)/check_held.log 2>&1 || { tail -20 $(LOG_DIR)/check_held.log; exit 1; }
 	@grep -E '^(released|moved|held check)' $(LOG_DIR)/check_held.log
 
+# The constraint check must fail on a tied spare flop that is not marked.
+check-spare-fault: $(B)/3_place.odb
+	$(OPENROAD) tests/flow/spare_unmarked.tcl > $(LOG_DIR)/spare_unmarked.log 2>&1 || { tail -20 $(LOG_DIR)/spare_unmarked.log; exit 1; }
+	@grep '^unmarked' $(LOG_DIR)/spare_unmarked.log
+	@if MODE=func CHECK_DB=$(B)/spare_unmarked.odb CHECK_TAG=spare_fault $(OPENROAD) flow/checks.tcl > $(LOG_DIR)/checks_spare_fault.log 2>&1; then \
+	  echo "the constraint check passed an unmarked tied spare flop"; exit 1; fi
+	@grep -E '^FAIL|set aside' $(REPORT_DIR)/checks_func_spare_fault.txt
+
+# The spare grid check must fail on the placement with one module removed.
+check-spare-grid: $(B)/3_place.odb
+	python3 tests/flow/spare_fault.py $(B)/3_place.odb
+
 check-floorplan: $(B)/3_place.odb
 	python3 scripts/check_floorplan.py
 
-ci-flow: synth floorplan place check-flow check-held
+ci-flow: synth floorplan place check-flow check-held check-spare-fault check-spare-grid
 
 signoff-early: $(B)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(B)/3_place.odb
 
 # PICTURES
-image: doc/placement.png doc/layout.png
+image: doc/placement.png doc/layout.png doc/spares.png
 
 # save_image draws offscreen. pngquant (Debian package pngquant) brings the
 # picture under 300 KB.
@@ -102,6 +114,10 @@ doc/placement.png: $(B)/3_place.odb flow/image.tcl
 doc/layout.png: $(B)/6_final.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE=layout DB=$< $(OPENROAD) flow/image.tcl > $(LOG_DIR)/image.log 2>&1 || { tail -20 $(LOG_DIR)/image.log; exit 1; }
 	pngquant --force --quality 40-80 --output $@ $(B)/layout.png
+
+doc/spares.png: $(B)/6_final.odb flow/spares_image.tcl
+	QT_QPA_PLATFORM=offscreen DB=$< $(OPENROAD) flow/spares_image.tcl > $(LOG_DIR)/spares_image.log 2>&1 || { tail -20 $(LOG_DIR)/spares_image.log; exit 1; }
+	pngquant --force --quality 40-80 --output $@ $(B)/spares.png
 
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each on the latest netlist or
@@ -140,6 +156,20 @@ workload-ir: $(B)/6_final.odb
 	$(PYTHON_EXE) scripts/workload_ir.py --odb $(B)/6_final.odb \
 	  --power $(foreach workload,fullload partial idle,$(workload)=build/pv/power/instances_$(workload).tsv)
 
+# SPARES, DECAP AND ENTRY BUFFERS
+# The final database's spares against the placement's list and on their grid,
+# its decap against the route stage's count, and the entry-buffer check seen
+# to fail on a buffer moved 100 um.
+.PHONY: spares entry-fault
+spares: $(B)/6_final.odb
+	ODB=$(B)/6_final.odb $(OPENROAD) scripts/spare_list.tcl > $(LOG_DIR)/spare_list.log 2>&1 || { tail -20 $(LOG_DIR)/spare_list.log; exit 1; }
+	@tail -3 $(LOG_DIR)/spare_list.log
+	python3 scripts/check_floorplan.py --spares $(B)/6_final.odb
+
+entry-fault: $(B)/6_final.odb
+	$(OPENROAD) tests/flow/entry_fault.tcl > $(LOG_DIR)/entry_fault.log 2>&1 || { tail -20 $(LOG_DIR)/entry_fault.log; exit 1; }
+	@grep -E '^(entry buffer check|moved)' $(LOG_DIR)/entry_fault.log
+
 # TIMING RECORDS
 # The worst paths of each mode at slow and fast, and the endpoints that each
 # timing exception covers, for the run records.
@@ -168,7 +198,7 @@ signoff: gds
 	$(MAKE) clock-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
 	( $(MAKE) power-ratios && $(MAKE) workload-ir ) & power=$$!; \
-	$(MAKE) -k checks pwm-matching tm2-spacing path-records || status=1; \
+	$(MAKE) -k checks pwm-matching tm2-spacing path-records spares entry-fault || status=1; \
 	wait $$power || status=1; \
 	wait $$run || status=1; \
 	cat $(LOG_DIR)/signoff_run.log; \

@@ -219,3 +219,94 @@ run, was read for faults before the flow changed. Four cases were found.
        the route stage was replayed to show it repeats; the release is judged on two
        clean runs compared figure by figure
      - records r27 and the release runs r34 to r37 (the same databases in all four)
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1 (spare cells, decap and timing room for a metal-only
+fix) was read for faults against the released flow before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - spare flops made dont_touch after global placement stop the tree builder
+       (ODB-0370)
+     - serious
+     - dont_touch on spare gates and tie cells only; spare flops stay free, marked by
+       the property ``spare``, clock pin tied low
+     - the tree stage's spare check (flops counted as placed) in the release runs
+   * - E2
+     - the ECO's removal of unloaded buffers deletes every spare sg13g2_buf_4
+     - serious
+     - the one removal procedure (``remove_unloaded_buffers``, tree stage and ECO)
+       skips marked cells; each stage from the tree on compares its spares master by
+       master with the placement's list
+     - the spare checks of the tree, route and ECO stages and ``make spares`` on the
+       final database in the release runs
+   * - E3
+     - check_setup lists each tied spare clock pin as an unclocked register pin, and
+       the flow's constraint check fails in CI
+     - serious
+     - the check sets aside pins of marked spare flops, prints their counts, and
+       still fails on any other
+     - ``make check-spare-fault`` in CI: the same check fails on a spare flop whose
+       mark is removed
+   * - E4
+     - the decap cells are CORE SPACER, and remove_fillers in every ECO pass deletes
+       them
+     - serious
+     - decap is placed LOCKED, which remove_fillers leaves; each ECO pass fails if
+       its decap count changes, and ``make spares`` compares the final count with
+       the route stage's
+     - the ECO summaries and ``make spares`` in the release runs; sign-off's DRC
+   * - E5
+     - spares and decap beside the macro pins fall inside a halo, which the
+       floorplan check fails
+     - serious
+     - both keep out of every halo and the band beyond it
+     - ``make check-floorplan`` in CI (no cell but capture cells and pin diodes in a
+       halo)
+   * - E6
+     - spare gates made dont_touch get no supply pins from later global_connect
+       calls
+     - serious
+     - each module is connected before dont_touch is set; the spare checks count
+       open supply pins
+     - the spare checks of every stage and the grid check (0 open supply pins)
+   * - E7
+     - a tied spare flop's data and scan pins are unconstrained endpoints
+     - serious
+     - every listed pin of a marked spare flop is set aside and counted (the check
+       prints both counts)
+     - the constraint check's counts in CI (check_setup lists the tied clock pins,
+       and no data pin, on this kit); the unmarked-flop test
+   * - E8
+     - the facing macros' channels have no free rows, so a 100 um grid check fails
+       on their capture registers or passes by leaving them out
+     - serious
+     - modules at the channel mouths; the channels' capture registers are held to a
+       reach of their own (310 um) and never left out
+     - ``make check-spare-grid`` in CI (the check fails with one module removed) and
+       ``make spares`` on the final database
+   * - E9
+     - spares and decap take the rows where the ECO legalizes its macro-input
+       buffers, macro clock stages, entry buffers and antenna diodes
+     - serious
+     - a band of six rows beyond each halo, and a square around each input pad's
+       entry point, stay free of spares and decap; entry buffers are checked
+       within 30 um of their entry points
+     - the ECO summary (macro slew, macro clock offset, antenna rounds) and the
+       entry-buffer check in the release runs; ``make entry-fault``
+   * - E10
+     - a release bar of +0.050 ns hold equals the repair margin, so an ordinary run
+       misses it
+     - serious
+     - hold is held to the locked limit; the timing-room bar is on setup
+     - the release runs' hold figures against the limit

@@ -451,9 +451,13 @@ that gate's enable and test enable folded into its own
 (GATE = (root GATE | root SCE) & inferred GATE). With scan_en low it passes
 exactly the clock pulses of the two gates it replaces, in SCAN_MODE as well.
 Each gate's output gets a tree of its own, so the gates sit at the top of the
-tree and not at its leaves. Their enables come straight from a flop set one
-cycle ahead, so the short time between the trunk's arrival and the gate's edge
-holds only a local wire.
+tree and not at its leaves. The RTL's gates take their enables straight from
+a flop set one cycle ahead, so the short time between the trunk's arrival and
+the gate's edge holds only a local wire. The gates that synthesis folded up
+beside them do not. Where a register's enable is decoded from the execute
+stage's address adder (the motor registers that the CPU writes), the gate's
+clock arrived 1.45 ns before that of the flops launching the enable, and in
+release 1.0.1 those paths set the worst setup slack (+0.012 ns).
 
 The trunk from the pad to the gates and the tree of the free-running gate
 switch in idle, so both are kept small. The trunk need not be balanced,
@@ -473,11 +477,21 @@ branch is delayed to meet the latest flop by a chain of buffers behind the
 gate. Each tree first gets one chain at its root, as long as the least that
 any of its sinks needs, and then short tapped chains on the leaf nets for the
 rest. No chain is placed in front of a gate, so a closed gate stops its chains
-too. The free-running gate's sinks are brought only to within two stages
+too, except for the late gates below. The free-running gate's sinks are brought only to within two stages
 (0.24 ns) of the target, because its leaf chains switch in idle. On r18's
 placement they were 84 of the 88 delay buffers active in idle; with the band
 the tree stage reads 0.359 ns of register skew at slow instead of 0.264 ns. The test clock mux's input is delayed by the same rule, so that the SPI
 flops meet the others in shift.
+
+Root-level gates whose enable has less than 1.0 ns of setup slack at ideal
+clocks after placement (51 of the 147, nearly all the motor registers' enable
+gates) get a trunk of their own. Once the tree is built, that trunk is
+delayed by a chain of sg13g2_buf_4 stages ahead of it, one fewer than the
+least room between any late gate's latest flop and the latest flop of the
+design, and at most six. The balancing then gives those gates' trees as much
+less delay behind them, so their flops arrive as before while the gates'
+clocks arrive later by the chain, which their enables gain. The chain runs in
+idle, which limits its length.
 
 The single level of gating is a change made after the RTL freeze, because of
 the idle power of run r12. There the register file and most enable registers
@@ -513,6 +527,115 @@ wherever one is wider than 5 um and they run side by side for over 50 um.
 
 The static IR drop limit is 2% of the supply at 1.25 times full-load power,
 which is 1.6% (17 mV at 1.08 V) at the full-load power that sign-off measures.
+
+Decoupling
+~~~~~~~~~~
+
+At full load the core draws 17.6 mW, which is 128 pC from the 1.2 V supply in
+each 8.695 ns cycle. The clock tree's 6.7 mW of it, 49 pC, is drawn within
+about a nanosecond of each rising edge, too fast for the pads and the package
+to supply. We take half of that edge charge from decap cells beside the tree
+and hold the local droop to 10% of the supply (120 mV), which needs
+
+  C = 0.5 x 49 pC / 0.12 V = 200 pF.
+
+The logic's own capacitance between the rails and the rest of the edge charge
+come on top, and are not counted. The kit's decap cells measure 35.47 fF
+(sg13g2_decap_8) and 17.92 fF (sg13g2_decap_4) between VDD and VSS at
+typical, from an AC analysis of the kit's transistor netlists with its
+typical models (``scripts/decap_capacitance.py``). They are thin-oxide
+capacitors with 0.2 nW of leakage each at slow, so 200 pF adds about 1 uW.
+
+The route stage places the decap in free sites before detailed routing,
+since decap placed after routing breaks the kit's Metal1 rule M1.b. Half of
+the 200 pF goes within 30 um of the tree's sg13g2_buf_8 and sg13g2_buf_16
+buffers and the root-level gates, a quarter in a 60 um strip behind the band
+beside each macro, and a quarter within 25 um of the registers of the FMA,
+trig, divide and execute units. A free run of sites gets decap over at most
+half its width, so that the ECO's repairs still find room beside their loads,
+and no decap goes into the bands that spare cells also keep clear. The cells
+are LOCKED, which the ECO's remove_fillers leaves alone, and every ECO pass
+fails if its decap count changes. Plain fill takes the rest of the free
+sites after routing.
+
+Spare cells
+-----------
+
+Once the base layers are made, a fix can change only metal and vias, so the
+layout carries spare modules that such a fix can rewire. Each module holds
+the cells that small fixes usually need:
+
+=====================  =====  ==================================================
+cell                   count  use
+=====================  =====  ==================================================
+sg13g2_nand2_1         1      any two-input function with inverters
+sg13g2_nor2_1          1      as above, and a set or clear term
+sg13g2_and2_1          1      a gated enable without an extra inversion
+sg13g2_or2_1           1      a merged request or a forced enable
+sg13g2_inv_2           2      polarity fixes and the inputs of the above
+sg13g2_mux2_1          1      a select or a hold-and-load register
+sg13g2_a21oi_1         1      an extra term in a decode
+sg13g2_o21ai_1         1      as above, in the other sense
+sg13g2_buf_4           1      a repeater on a detoured or reloaded net
+sg13g2_sdfrbp_1        2      a pipeline stage or a state bit, scan flop with
+                              reset and both outputs
+=====================  =====  ==================================================
+
+Every input is tied through the module's own tie cells, low except the
+flops' RESET_B, which is tied high, with at most eight loads on each tie cell
+(the kit's fanout limit). A flop's clock pin is tied low, so it is no clock
+tree sink and never toggles. Outputs are open. The spares sit on no scan
+chain.
+
+Placement creates the modules after global placement and legalizes them with
+the logic. A module's centre lies within 100 um of every logic cell, which a
+staggered grid of 173 x 150 um gives in the open logic. Further modules stand
+at the mouth of each channel between facing macros, along each pin edge that
+faces the logic, beside each PWM axis's output registers, and wherever the
+grid leaves logic beyond 100 um. With the module's own spread, every logic
+cell has a spare NAND, NOR, inverter and flop within 120 um. The capture
+registers inside the two macro channels have no free rows near them, so their
+spares are the modules at the channel mouths, within 310 um.
+
+The macros' halos and a band of six rows (22.7 um) beyond each of them are
+kept free of spares and decap, and so is a 45 um square around each input
+pad's entry point, where the ECO puts the pad's entry buffer. The entry point
+is the point of the core nearest the pad's pin that lies outside every halo.
+The ECO's macro-input buffers, macro clock delay stages, entry buffers and
+antenna diodes are legalized there. Decap also keeps a band of six rows along
+the whole core edge. Where logic between the side edges of two macros has no
+other module within reach (between the data banks and the program macros), a
+module may stand in the band of an edge without pins. The SPI inputs' logic,
+squeezed between the trig table's halo and the core's west edge, is served
+from one module by its input pads' entry points, the only place within reach.
+
+Every entry buffer must stand within 30 um of its entry point, which the ECO
+checks after routing. In release 1.0.1 the ECO put each buffer under its
+pad's pin, clamped into the core, and the legalizer moved the buffers of the
+encoder pads in front of the data banks, whose macro stands on the core's
+edge, up to 490 um away.
+
+Every spare carries the placement property ``spare`` with its module's name,
+and every sweep, repair and removal in the flow leaves marked cells alone.
+The spare gates and tie cells are dont_touch, set after their supply pins are
+connected, because global_connect skips dont_touch cells. The flops are left
+free, because a dont_touch flop stops the tree builder. Each stage from the
+tree on compares its spares master by master with the placement's list and
+fails on a lost spare or an open supply pin. The flow's constraint check sets
+aside the tied clock pins of marked spare flops and still fails on any other
+unclocked register.
+
+Timing room for a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that puts one spare gate into a path adds the gate and its wire. At
+slow, sg13g2_nand2_1 driving 5 fF from a 0.1 ns input slew takes 0.080 ns
+rising and 0.103 ns falling (the slow Liberty's tables at 0.0966 ns and
+between 1 and 23.4 fF). A path needs at least that much setup slack to take
+such a fix, so the design ends with at least +0.100 ns of setup at slow in
+func and bist. A spare 100 um away adds about 19 fF of wire to the spare's
+load and to its driver's, about 0.3 ns in all, and only paths with that much
+slack can take it.
 
 Test
 ----

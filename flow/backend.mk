@@ -6,6 +6,12 @@ export ALWAYS_SLEW       := 0.15
 export ALWAYS_BAND_STAGES := 2
 export TRUNK_LEAF_SPAN   := 300
 export TRUNK_REPEAT      := 600
+# Root-level gates with less setup slack than this on their enables, at
+# ideal clocks after placement, get a trunk of their own behind at most
+# LATE_GATE_STAGES delay stages. r36's worst enables had 1.45 ns less than a
+# flop-to-flop path.
+export LATE_GATE_SLACK   := 1.0
+export LATE_GATE_STAGES  := 6
 export HOLD_SLACK_MARGIN := 0.05
 # New nets in the ECO are only estimated until the router has them, and every
 # net that reaches a macro or I/O cell is routed again in each pass and each
@@ -29,6 +35,9 @@ export ECO_MACRO_SLEW    := 0.4
 # Slow-corner slew at a clock pin above which the ECO upsizes the net's
 # driver: sign-off's 150 ps at typical is about 0.23 ns at slow, less margin.
 export ECO_CLOCK_SLEW    := 0.21
+# An input pad's entry buffer stands at most this far from its entry point,
+# the point of the core nearest the pad's pin outside every macro halo.
+export ENTRY_BUFFER_REACH := 30
 # Sign-off's capacitance scale at the slow and fast corners (the kit's RC
 # spread, about 11% from nominal); the ECO extracts with it.
 export SLOW_C_FACTOR     := 1.12
@@ -37,6 +46,18 @@ export FAST_C_FACTOR     := 0.88
 export ROUTE_THREADS     := 8
 export FILL_CELLS        := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ANTENNA_CELL      := sg13g2_antennanp
+# Decap: the target and its shares are derived in the specification's power
+# grid section; each cell's capacitance is the kit's typical figure from
+# scripts/decap_capacitance.py. The shares go to the runs near the tree's
+# large buffers and root gates (1), behind the band beside the macros (2) and
+# around the datapath's registers (3).
+export DECAP_TARGET_PF   := 200
+export DECAP_CELLS       := sg13g2_decap_8 35.47 sg13g2_decap_4 17.92
+export DECAP_SHARES      := 1 0.5 2 0.25 3 0.25
+export DECAP_CLOCK_RADIUS := 30
+export DECAP_MACRO_STRIP := 60
+export DECAP_DATAPATH_RADIUS := 25
+export DECAP_DATAPATH    := ^u_core\.u_cpu\.u_(fma|trig|div|execute)\.
 export RCX_RULES         := $(PLATFORM_DIR)/rcx_patterns.rules
 export CLOCK_INSERTION_LIMIT := 3.5
 export CLOCK_SKEW_LIMIT      := 0.7
@@ -45,10 +66,11 @@ export GDS_FILES         := $(STDCELL_DIR)/gds/sg13g2_stdcell.gds $(IO_DIR)/gds/
                             $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 
 CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT SLOW_C_FACTOR FAST_C_FACTOR MIN_ROUTING_LAYER MAX_ROUTING_LAYER TNS_END_PERCENT \
-              SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE ALWAYS_SLEW ALWAYS_BAND_STAGES TRUNK_LEAF_SPAN TRUNK_REPEAT CLOCK_GATE_CELL
+              SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CTS_BUF_DISTANCE ALWAYS_SLEW ALWAYS_BAND_STAGES TRUNK_LEAF_SPAN TRUNK_REPEAT LATE_GATE_SLACK LATE_GATE_STAGES CLOCK_GATE_CELL
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
-              ANTENNA_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RCX_RULES SLOW_C_FACTOR FAST_C_FACTOR
-ECO_VARS   := $(ROUTE_VARS) ECO_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW ECO_CLOCK_SLEW
+              ANTENNA_CELL DECAP_TARGET_PF DECAP_CELLS DECAP_SHARES DECAP_CLOCK_RADIUS DECAP_MACRO_STRIP DECAP_DATAPATH_RADIUS DECAP_DATAPATH \
+              SPARE_BAND_ROWS MACRO_HALO CLOCK_GATE_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RCX_RULES SLOW_C_FACTOR FAST_C_FACTOR
+ECO_VARS   := $(ROUTE_VARS) ENTRY_BUFFER_REACH ECO_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW ECO_CLOCK_SLEW
 GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS SLOW_C_FACTOR TYP_C_FACTOR FAST_C_FACTOR RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 
@@ -68,7 +90,7 @@ $(B)/4_cts.odb: $(B)/4_cts.stamp $(B)/3_place.odb | $(LOG_DIR) $(REPORT_DIR)
 route: $(B)/5_route.odb
 
 $(B)/5_route.stamp: $(B)/4_cts.odb FORCE
-	@$(STAMP) $@ "$(ROUTE_VARS)" $(B)/4_cts.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/route.tcl $(wildcard constraints/*)
+	@$(STAMP) $@ "$(ROUTE_VARS)" $(B)/4_cts.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/decap.tcl flow/route.tcl $(wildcard constraints/*)
 
 $(B)/5_route.odb: $(B)/5_route.stamp $(B)/4_cts.odb
 	$(OPENROAD) flow/route.tcl > $(LOG_DIR)/5_route.log 2>&1 || { tail -30 $(LOG_DIR)/5_route.log; exit 1; }

@@ -160,6 +160,18 @@ proc route_and_fill {name} {
   return $summary
 }
 
+# Decap cells placed by the route stage (place_decap), which every later
+# pass keeps.
+proc decap_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match decap_* [$inst getName]] && [string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Ends an incremental global route and fails on any congestion left, with
 # the count of congested regions in the report.
 proc end_incremental_route {report} {
@@ -274,7 +286,7 @@ proc remove_unloaded_buffers {keep} {
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-      if {![{*}$keep $inst]} {
+      if {![{*}$keep $inst] || [is_spare $inst]} {
         continue
       }
       set output [[$inst findITerm X] getNet]

@@ -1,7 +1,8 @@
 source flow/common.tcl
 set mode $::env(MODE)
+set tag [expr {[info exists ::env(CHECK_TAG)] ? "${mode}_$::env(CHECK_TAG)" : $mode}]
 set failures {}
-load_stage $build_dir/3_place.odb
+load_stage [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/3_place.odb"}]
 set block [ord::get_db_block]
 
 # CONSTRAINTS
@@ -41,12 +42,22 @@ proc is_timed {name way} {
   }
   return [expr {[llength $object] && [llength [find_timing_paths -$way $object -path_delay max]]}]
 }
+# A spare flop has its clock pin tied, so it is unclocked and its data and
+# scan pins are unconstrained. Pins of marked spare flops are set aside and
+# counted; an unmarked tied flop still fails.
+proc is_spare_pin {name} {
+  set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} $name ""]]
+  return [expr {$inst ne "NULL" && [is_spare $inst]}]
+}
 set unconstrained 0
+set spare_pins {}
 dict for {what names} $found {
   set way [expr {[string match "*endpoints*" $what] ? "to" : [string match "*input_delay*" $what] ? "from" : ""}]
   set left {}
   foreach name $names {
-    if {$way eq "" || ![is_timed $name $way]} {
+    if {[is_spare_pin $name]} {
+      dict lappend spare_pins $what $name
+    } elseif {$way eq "" || ![is_timed $name $way]} {
       lappend left $name
     }
   }
@@ -113,12 +124,16 @@ foreach net {VDD VSS} {
 }
 
 # TIMING
-report_checks -path_delay max -group_path_count 5 -format end > $report_dir/checks_${mode}_ends.rpt
-report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/checks_${mode}_setup.rpt
-set summary [open $report_dir/checks_$mode.txt w]
+report_checks -path_delay max -group_path_count 5 -format end > $report_dir/checks_${tag}_ends.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/checks_${tag}_setup.rpt
+set summary [open $report_dir/checks_$tag.txt w]
 puts $summary "mode $mode at slow_1p08V_125C, placement parasitics"
 puts $summary [format "setup WNS %8.3f ns  TNS %10.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 puts $summary "unconstrained endpoints $unconstrained"
+foreach what {"unclocked register/latch pins" "unconstrained endpoints"} {
+  puts $summary [format "spare flop pins set aside (%s) %d" $what \
+    [expr {[dict exists $spare_pins $what] ? [llength [dict get $spare_pins $what]] : 0}]]
+}
 puts $summary "worst paths:"
 foreach path [find_timing_paths -path_delay max -group_path_count 5 -sort_by_slack] {
   puts $summary [format "  %8.3f  %s -> %s" [get_property $path slack] \

@@ -45,6 +45,178 @@ proc mode_registers {} {
 }
 
 
+# SPARE CELLS
+# Placement marks every cell of a spare module with the property "spare".
+proc is_spare {inst} {
+  return [expr {[odb::dbStringProperty_find $inst spare] ne "NULL"}]
+}
+
+proc spare_cells {} {
+  return [lmap inst [by_name [[ord::get_db_block] getInsts]] {
+    if {![is_spare $inst]} continue
+    set inst
+  }]
+}
+
+# One line for each spare cell: master, name, module, and lower-left corner
+# in um; then the count of each master and of supply pins left open.
+proc write_spare_list {path} {
+  set file [open $path w]
+  set counts {}
+  set open_supplies 0
+  foreach inst [spare_cells] {
+    lassign [$inst getLocation] x y
+    set master [[$inst getMaster] getName]
+    puts $file [format "%-18s %-28s %-9s %10.2f %10.2f" $master [$inst getName] \
+      [[odb::dbStringProperty_find $inst spare] getValue] [microns $x] [microns $y]]
+    dict incr counts $master
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open_supplies
+      }
+    }
+  }
+  dict for {master count} $counts {
+    puts $file "count $master $count"
+  }
+  puts $file "open supply pins $open_supplies"
+  close $file
+  return [list $counts $open_supplies]
+}
+
+# Fails the stage on a spare lost since placement, counted master by master
+# against the placement's list, or on a spare with an open supply pin.
+proc check_spares {stage} {
+  set placed {}
+  set file [open $::report_dir/spares_placed.txt]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^count (\S+) (\d+)$} $line -> master count]} {
+      dict set placed $master $count
+    }
+  }
+  close $file
+  if {![dict size $placed]} {
+    error "$stage: no spare counts in spares_placed.txt"
+  }
+  lassign [write_spare_list $::report_dir/${stage}_spares.txt] counts open_supplies
+  set lost {}
+  dict for {master count} $placed {
+    set now [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
+    if {$now != $count} {
+      lappend lost "$master $now of $count"
+    }
+  }
+  if {[llength $lost] || $open_supplies} {
+    error "$stage: spares lost ([join $lost {, }]), open supply pins on spares $open_supplies"
+  }
+  puts "spare check $stage: [tcl::mathop::+ {*}[dict values $counts]] spare cells as placed, no open supply pin"
+}
+
+# The core's outline in um, and whether a point lies strictly inside any of
+# a list of boxes given in the same units.
+proc core_box {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc in_boxes {boxes x y} {
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ENTRY POINTS
+# The point of the core nearest an input pad's p2c pin that lies outside
+# every macro's halo, in database units. The ECO puts the pad's entry buffer
+# there, and the spares keep clear of it. The pads in front of the data banks
+# face a macro that stands on the core's edge, and a buffer placed under its
+# pin was legalized up to 490 um away (r36, enc3_b).
+proc entry_point {iterm} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set margin [dbu 4]
+  set x0 [expr {[$core xMin] + $margin}]
+  set y0 [expr {[$core yMin] + $margin}]
+  set x1 [expr {[$core xMax] - $margin}]
+  set y1 [expr {[$core yMax] - $margin}]
+  set halos {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set keep [expr {[dbu $::env(MACRO_HALO)] + $margin}]
+    lappend halos [list [expr {[$box xMin] - $keep}] [expr {[$box yMin] - $keep}] \
+      [expr {[$box xMax] + $keep}] [expr {[$box yMax] + $keep}]]
+  }
+  lassign [$iterm getAvgXY] found px py
+  set candidates [list [list [expr {min(max($px, $x0), $x1)}] [expr {min(max($py, $y0), $y1)}]]]
+  foreach halo $halos {
+    lassign $halo hx0 hy0 hx1 hy1
+    foreach point [list [list $hx0 $py] [list $hx1 $py] [list $px $hy0] [list $px $hy1]] {
+      lassign $point cx cy
+      lappend candidates [list [expr {min(max($cx, $x0), $x1)}] [expr {min(max($cy, $y0), $y1)}]]
+    }
+  }
+  set best {}
+  set best_distance 1e30
+  foreach point $candidates {
+    lassign $point cx cy
+    set distance [expr {hypot($cx - $px, $cy - $py)}]
+    if {![in_boxes $halos $cx $cy] && $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Fails the stage on an entry buffer farther than ENTRY_BUFFER_REACH from its
+# pad's entry point.
+proc check_entry_buffers {stage} {
+  set block [ord::get_db_block]
+  set report [open $::report_dir/${stage}_entry_buffers.txt w]
+  puts $report [format "%-40s %10s %10s" "entry buffer" "from pin" "from point"]
+  set failed {}
+  set count 0
+  foreach inst [by_name [$block getInsts]] {
+    if {![string match pad_entry_* [$inst getName]]} continue
+    set pad_pin ""
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isPad]} {
+        set pad_pin $iterm
+      }
+    }
+    if {$pad_pin eq ""} {
+      lappend failed "[$inst getName]: no pad on its input"
+      continue
+    }
+    incr count
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign [$pad_pin getAvgXY] found px py
+    lassign [entry_point $pad_pin] ex ey
+    set from_pin [microns [expr {hypot($cx - $px, $cy - $py)}]]
+    set from_point [microns [expr {hypot($cx - $ex, $cy - $ey)}]]
+    puts $report [format "%-40s %7.1f um %7.1f um" [$inst getName] $from_pin $from_point]
+    if {$from_point > $::env(ENTRY_BUFFER_REACH)} {
+      lappend failed [format "%s %.1f um from its entry point" [$inst getName] $from_point]
+    }
+  }
+  foreach line $failed {
+    puts $report "FAIL $line"
+  }
+  close $report
+  if {[llength $failed]} {
+    error "$stage: entry buffers beyond $::env(ENTRY_BUFFER_REACH) um: $failed"
+  }
+  puts "entry buffer check $stage: $count buffers within $::env(ENTRY_BUFFER_REACH) um of their entry points"
+  return $count
+}
+
 # A buffer between net and the given loads of it, at the given location.
 proc insert_stage {net loads master name x y {type CLOCK}} {
   set block [ord::get_db_block]

@@ -91,6 +91,13 @@ export CAPTURE_HPWL_LIMIT  := 60
 export CAPTURE_CAP_LIMIT   := 40
 export PAD_BUFFER_CELL     := sg13g2_buf_4
 export RESET_LEAF_SPAN     := 150
+# Spare modules: every logic cell within SPARE_REACH um of a module's centre,
+# and so within SPARE_KIND_REACH um of each kind of spare in it, and none in
+# the band of SPARE_BAND_ROWS rows beyond each macro's halo and inside the
+# core's edge.
+export SPARE_REACH         := 100
+export SPARE_KIND_REACH    := 120
+export SPARE_BAND_ROWS     := 6
 export SETUP_UNCERTAINTY := 0.25
 export HOLD_UNCERTAINTY  := 0.05
 export OCV_DERATE        := 0.05

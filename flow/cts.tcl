@@ -62,6 +62,25 @@ if {[llength $free_sinks]} {
 }
 puts "root-level gates: [llength $root_gates], test clock mux inputs: [llength $scan_sinks], other core clock sinks: [llength $free_sinks]"
 
+# LATE GATES
+# Synthesis folds some enables from deep logic into root-level gates (the
+# motor registers that the CPU writes, decoded from the execute stage's
+# address adder), and a root-level gate takes its clock about 1.45 ns before
+# the flops that launch those enables. Gates whose enable has less than
+# LATE_GATE_SLACK of setup slack on ideal clocks get a trunk of their own,
+# which is delayed once the tree is built by as much as their subtrees can
+# give up, so that the balancing puts that delay ahead of the gates instead
+# of behind them.
+estimate_parasitics -placement
+set late_gates {}
+foreach iterm $root_gates {
+  set slack [get_property [sta::find_pin [[$iterm getInst] getName]/GATE] slack_max]
+  if {$slack ne "INF" && $slack < $::env(LATE_GATE_SLACK)} {
+    lappend late_gates $iterm
+  }
+}
+puts "late gates: [llength $late_gates] with less than $::env(LATE_GATE_SLACK) ns on their enables"
+
 # Every net of the clock network that drives sinks, below the given nets.
 proc clock_nets {nets} {
   set found {}
@@ -94,23 +113,37 @@ proc clock_nets {nets} {
 # The free-running gate's flops span the core, so its tree is the deepest.
 # Its gate takes the clock straight from the pad buffer, ahead of the trunk.
 set free_gate [$block findInst u_core.u_cg_free.u_cell]
-set loads [lsearch -all -inline -not -exact $root_gates [$free_gate findITerm CLK]]
 set trunk_count 0
-set span [dbu $::env(TRUNK_LEAF_SPAN)]
-while {[llength $loads] > 1} {
-  set items [lmap iterm $loads {concat [list $iterm] [[$iterm getInst] getLocation]}]
-  set loads {}
-  foreach group [split_loads $items 8 $span] {
-    if {[llength $group] == 1 && [is_buffer [lindex $group 0 0]]} {
-      lappend loads [lindex $group 0 0]
-      continue
+proc cluster_trunk {net loads} {
+  global trunk_count
+  set span [dbu $::env(TRUNK_LEAF_SPAN)]
+  while {[llength $loads] > 1} {
+    set items [lmap iterm $loads {concat [list $iterm] [[$iterm getInst] getLocation]}]
+    set loads {}
+    foreach group [split_loads $items 8 $span] {
+      if {[llength $group] == 1 && [is_buffer [lindex $group 0 0]]} {
+        lappend loads [lindex $group 0 0]
+        continue
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      set buffer [insert_stage $net [lmap item $group {lindex $item 0}] sg13g2_buf_8 clkbuf_trunk_[incr trunk_count] $x $y]
+      lappend loads [$buffer findITerm A]
     }
-    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-    set buffer [insert_stage $root_net [lmap item $group {lindex $item 0}] sg13g2_buf_8 clkbuf_trunk_[incr trunk_count] $x $y]
-    lappend loads [$buffer findITerm A]
+    set span [dbu 1e6]
   }
-  set span [dbu 1e6]
+  return [lindex $loads 0]
+}
+set early_gates {}
+foreach iterm $root_gates {
+  if {$iterm ne [$free_gate findITerm CLK] && $iterm ni $late_gates} {
+    lappend early_gates $iterm
+  }
+}
+set loads [list [cluster_trunk $root_net $early_gates]]
+set late_top ""
+if {[llength $late_gates]} {
+  set late_top [cluster_trunk $root_net $late_gates]
 }
 
 # Pad buffer to the top of the trunk and to the free-running gate, with a
@@ -132,6 +165,9 @@ proc repeat_wire {net load name_prefix} {
 set core [$block getCoreArea]
 [$block findInst clkbuf_root] setLocation [expr {max($pad_x, [$core xMin])}] [expr {max($pad_y, [$core yMin])}]
 repeat_wire $root_net [lindex $loads 0] clkbuf_trunk_
+if {$late_top ne ""} {
+  repeat_wire $root_net $late_top clkbuf_trunk_
+}
 lassign [$free_gate getLocation] x y
 set buffer [insert_stage $root_net [list [$free_gate findITerm CLK]] sg13g2_buf_8 clkbuf_trunk_[incr trunk_count] $x $y]
 repeat_wire $root_net [$buffer findITerm A] clkbuf_trunk_
@@ -615,6 +651,37 @@ proc trim {target stage_delay} {
   return $moved
 }
 
+# LATE GATE DELAY
+# Stages of sg13g2_buf_4 ahead of the late gates' trunk, one fewer than the
+# least room between any late gate's latest flop and the latest flop of the
+# design, and at most LATE_GATE_STAGES, since each one runs in idle.
+set late_stages 0
+if {$late_top ne ""} {
+  set stage_delay 0.12e-9
+  sta::worst_slack_cmd max
+  set latest_flop [latest_on_net $pad_net]
+  set room 1.0
+  foreach iterm $late_gates {
+    set latest [latest_on_net [[[$iterm getInst] findITerm GCLK] getNet]]
+    if {$latest >= 0} {
+      set room [expr {min($room, $latest_flop - $latest)}]
+    }
+  }
+  set late_stages [expr {max(0, min($::env(LATE_GATE_STAGES), int($room / $stage_delay) - 1))}]
+  set load $late_top
+  lassign [[$load getInst] getLocation] x y
+  for {set stage 1} {$stage <= $late_stages} {incr stage} {
+    set buffer [insert_stage [$load getNet] [list $load] sg13g2_buf_4 clkbuf_late_$stage $x $y]
+    set load [$buffer findITerm A]
+  }
+  hold_again $::held
+  detailed_placement -max_displacement {500 500}
+  estimate_parasitics -placement
+  puts [format "late gates: %d, room %.3f ns, %d delay stages ahead of their trunk" \
+    [llength $late_gates] [expr {$room * 1e9}] $late_stages]
+}
+lappend summary [format "late gates %d, delay stages ahead of them %d" [llength $late_gates] $late_stages]
+
 # The SPI tree is balanced first within itself, for shift, where its flops
 # take clk through the test clock mux. Then the trees below the split, then
 # the trees below each level of gates, and then every tree once more for what
@@ -697,6 +764,7 @@ optimize_mirroring
 global_connect
 check_placement -verbose
 held_check cts
+check_spares cts
 log_step "legalized"
 
 # REPORTS

@@ -235,7 +235,13 @@ proc pad_entry_buffers {protected margin} {
     }
     set net [$iterm getNet]
     set name pad_entry_[$inst getName]
-    if {[dict exists $skip [$net getName]] || [$block findInst $name] ne "NULL"} {
+    set buffered 0
+    foreach load [$net getITerms] {
+      if {[string match pad_entry_* [[$load getInst] getName]]} {
+        set buffered 1
+      }
+    }
+    if {[dict exists $skip [$net getName]] || $buffered} {
       continue
     }
     set loads [get_pins -quiet -of_objects [sta::find_net [$net getName]] -filter "direction == input"]
@@ -249,9 +255,7 @@ proc pad_entry_buffers {protected margin} {
     if {$worst >= $margin || ![llength $loads]} {
       continue
     }
-    lassign [$iterm getAvgXY] found x y
-    set x [expr {min(max($x, [$core xMin] + [dbu 2]), [$core xMax] - [dbu 4])}]
-    set y [expr {min(max($y, [$core yMin] + [dbu 2]), [$core yMax] - [dbu 4])}]
+    lassign [entry_point $iterm] x y
     insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [microns $x] [microns $y]] \
       -buffer_name $name -net_name ${name}_net
     puts [format "entry buffer %s on %s: %d loads, worst hold %.3f ns" $name [$net getName] [llength $loads] $worst]
@@ -407,7 +411,11 @@ log_step "extraction"
 # Electrical limits first, with the test-mode registers free in func as in
 # placement, then setup and hold in every scene: the shift scenes bring the
 # scan inputs and the SPI select against the tree's latency.
+set decap_in [decap_count]
 remove_fillers
+if {[decap_count] != $decap_in} {
+  error "remove_fillers took [expr {$decap_in - [decap_count]}] of $decap_in decap cells"
+}
 set cells_before [snapshot]
 set pins_before [net_pins]
 
@@ -804,6 +812,14 @@ log_step "legalized"
 
 # DETAILED ROUTE
 lappend summary {*}[route_and_fill $::eco_name]
+
+set decap_out [decap_count]
+lappend summary [format "decap cells at the start %d, at the end %d" $decap_in $decap_out]
+if {$decap_out != $decap_in} {
+  error "decap cells: $decap_out at the end against $decap_in at the start"
+}
+check_spares $::eco_name
+check_entry_buffers $::eco_name
 
 write_def $build_dir/$::eco_output.def
 write_db $build_dir/$::eco_output.odb

@@ -420,6 +420,9 @@ foreach tie [list $::env(TIEHI_CELL) $::env(TIELO_CELL)] {
 }
 log_step "tie fanout"
 
+source flow/spares.tcl
+log_step "spare modules"
+
 # ELECTRICAL REPAIR
 # repair_design leaves a net under case analysis alone, and the TAP's mode
 # registers drive the test enable of every clock gate and the clock mux. The
@@ -486,7 +489,7 @@ proc tree_below {net} {
 set reset_pins {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm RESET_B]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![is_spare $inst]} {
     set root [reset_root $iterm]
     if {$root ne ""} {
       dict incr reset_pins [$root getName]
@@ -596,6 +599,7 @@ if {[llength $failed]} {
   error "held cells: [llength $failed] failed, [lrange $failed 0 9]"
 }
 held_check place
+write_spare_list $report_dir/spares_placed.txt
 
 set report [open $report_dir/place_pwm.txt w]
 puts $report [format "%-5s %-36s %9s %9s" axis "output register" "x um" "y um"]

@@ -96,11 +96,24 @@ if {$antennas} {
 }
 held_check route_antennas
 log_step "antenna repair"
+
+# DECOUPLING
+source flow/decap.tcl
+lassign [place_decap] decap_counts decap_pf decap_levels
+check_placement -verbose
+set by_region {}
+foreach {level region} {1 "clock tree" 2 "macro edges" 3 datapath} {
+  lappend by_region [format "%s %.1f pF" $region \
+    [expr {[dict exists $decap_levels $level] ? [dict get $decap_levels $level] / 1000.0 : 0.0}]]
+}
+lappend summary [format "decap cells %d (%s), %.1f pF: %s" [decap_count] $decap_counts $decap_pf [join $by_region ", "]]
+log_step "decap"
 write_db $build_dir/5_1_grt.odb
 
 # DETAILED ROUTE
 lappend summary {*}[route_and_fill route]
 
+check_spares route
 write_db $build_dir/5_route.odb
 write_extraction 5_route
 log_step "extraction"

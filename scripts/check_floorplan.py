@@ -2,6 +2,7 @@
 """Holds the floorplan, the placed design and the flow's settings to the floorplan and scan targets.
 
 Usage: check_floorplan.py [FLOORPLAN_ODB [PLACED_ODB]]
+       check_floorplan.py --spares DB
 """
 
 import math
@@ -35,6 +36,10 @@ MAX_PADS_PER_SIDE = 19
 PAD_COUNT = 75
 TOP_SIGNAL_LAYER = "Metal5"
 SCAN_SHARE = 0.90
+# Capture registers in a channel are served from the spare module at its mouth.
+CHANNEL_SPARE_REACH_UM = 310.0
+DECAP_MASTERS = ("sg13g2_decap_4", "sg13g2_decap_8")
+SPARE_KINDS = {"NAND2": r"sg13g2_nand2_", "NOR2": r"sg13g2_nor2_", "inverter": r"sg13g2_inv_", "flop": r"sg13g2_s?df"}
 
 PWM = [f"pwm{axis}_{phase}" for axis in range(4) for phase in ("uh", "ul", "vh", "vl", "wh", "wl")]
 SIGNAL_SIDES = {
@@ -95,12 +100,174 @@ def separation_um(one, other, unit):
     return max(gap_x, gap_y) / unit
 
 
+def spare_modules(block):
+    module_of = {}
+    for inst in block.getInsts():
+        if (prop := odb.dbStringProperty.find(inst, "spare")) is not None:
+            module_of[inst.getName()] = prop.getValue()
+    return module_of
+
+
+def is_tie(master):
+    return master.getType() in ("CORE_TIEHIGH", "CORE_TIELOW") or master.getName() in ("sg13g2_tiehi", "sg13g2_tielo")
+
+
+def bucket_grid(points, size):
+    grid = {}
+    for x, y, name in points:
+        grid.setdefault((int(x // size), int(y // size)), []).append((x, y, name))
+    return grid
+
+
+def nearest(grid, size, x, y):
+    """The nearest point's distance and name, searched one ring of buckets at a time."""
+    if not grid:
+        return math.inf, None
+    column, row = int(x // size), int(y // size)
+    best, found = math.inf, None
+    ring = 0
+    while True:
+        for i in range(-ring, ring + 1):
+            for j in range(-ring, ring + 1) if abs(i) == ring else (-ring, ring):
+                for px, py, name in grid.get((column + i, row + j), ()):
+                    if (distance := math.hypot(px - x, py - y)) < best:
+                        best, found = distance, name
+        if best <= ring * size:
+            return best, found
+        ring += 1
+
+
+def check_spares(block, config):
+    unit = block.getDbUnitsPerMicron()
+    insts = list(block.getInsts())
+    blocks = [inst for inst in insts if inst.getMaster().isBlock()]
+    module_of = spare_modules(block)
+    kind_reach = float(config["SPARE_KIND_REACH"]) if "SPARE_KIND_REACH" in config else None
+    reach = {name: f"{config[name]} um" if name in config else "unset" for name in ("SPARE_REACH", "SPARE_KIND_REACH")}
+    print(f"spare modules (SPARE_REACH {reach['SPARE_REACH']} from a module's centre, "
+          f"SPARE_KIND_REACH {reach['SPARE_KIND_REACH']} to each kind, "
+          f"channel capture registers {CHANNEL_SPARE_REACH_UM:g} um)")
+    if kind_reach is None:
+        check(False, f"SPARE_KIND_REACH is not set in {CONFIG}, so logic cells have no limit to their spares")
+
+    def centre_um(inst):
+        box = inst.getBBox()
+        return (box.xMin() + box.xMax()) / 2 / unit, (box.yMin() + box.yMax()) / 2 / unit
+
+    def is_logic(inst):
+        master = inst.getMaster()
+        return (master.isCore() and master.getType() not in ("CORE_SPACER", "CORE_ANTENNACELL", "CORE_WELLTAP")
+                and not is_tie(master) and not re.match(r"sg13g2_(fill|decap|tap|antenna)", master.getName())
+                and inst.getName() not in module_of)
+
+    # Modules and their cells
+    spares = [inst for inst in insts if inst.getName() in module_of]
+    modules = set(module_of.values())
+    by_master = {}
+    for inst in spares:
+        by_master[inst.getMaster().getName()] = by_master.get(inst.getMaster().getName(), 0) + 1
+    ties = sum(is_tie(inst.getMaster()) for inst in spares)
+    gates = len(spares) - ties
+    logic = [inst for inst in insts if is_logic(inst)]
+    print(f"  {len(modules)} modules, {gates} spare cells and {ties} tie cells")
+    for master, count in sorted(by_master.items()):
+        print(f"    {master:20s} {count:5d}")
+    print(f"  spare cells {100 * gates / max(len(logic), 1):.2f}% of {len(logic)} logic cells")
+    check(bool(modules), f"{len(modules)} spare modules")
+
+    open_supply = [inst.getName() for inst in spares
+                   if any(iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None for iterm in inst.getITerms())]
+    check(not open_supply, f"{len(open_supply)} spare cells with an open supply pin (first: {open_supply[:3]})")
+
+    def pins_on_top(macro):
+        ys = [iterm.getAvgXY()[2] for iterm in macro.getITerms() if iterm.getSigType() == "SIGNAL" and iterm.getNet()]
+        box = macro.getBBox()
+        return bool(ys) and sum(ys) / len(ys) > (box.yMin() + box.yMax()) / 2
+
+    # Channels between facing pin edges
+    channels = []
+    for lower in blocks:
+        for upper in blocks:
+            low, high = lower.getBBox(), upper.getBBox()
+            if (0 <= high.yMin() - low.yMax() < 2 * CHANNEL_UM * unit and low.xMin() < high.xMax()
+                    and high.xMin() < low.xMax() and pins_on_top(lower) and not pins_on_top(upper)):
+                channels.append((max(low.xMin(), high.xMin()) / unit, low.yMax() / unit,
+                                 min(low.xMax(), high.xMax()) / unit, high.yMin() / unit))
+    capture_rows = []
+    for row in block.getRows():
+        if row.getName().startswith("CAPTURE_ROW"):
+            x, y = row.getOrigin()
+            capture_rows.append((x / unit, y / unit, (x + row.getSiteCount() * row.getSite().getWidth()) / unit,
+                                 (y + row.getSite().getHeight()) / unit))
+
+    def inside(boxes, x, y):
+        return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in boxes)
+
+    def in_channel_capture(inst, x, y):
+        held = odb.dbBoolProperty.find(inst, "held")
+        return held is not None and held.getValue() and inside(capture_rows, x, y) and inside(channels, x, y)
+
+    # Nearest spare of each kind
+    limits = {"logic": kind_reach, "channel": CHANNEL_SPARE_REACH_UM}
+    bucket = max(kind_reach or 0.0, 50.0)
+    grids = {}
+    for kind, pattern in SPARE_KINDS.items():
+        points = [(*centre_um(inst), inst.getName()) for inst in spares if re.match(pattern, inst.getMaster().getName())]
+        grids[kind] = bucket_grid(points, bucket)
+    worst = {"logic": (0.0, None, None), "channel": (0.0, None, None)}
+    beyond = {"logic": [], "channel": []}
+    counts = {"logic": 0, "channel": 0}
+    for inst in logic:
+        x, y = centre_um(inst)
+        group_name = "channel" if in_channel_capture(inst, x, y) else "logic"
+        limit = limits[group_name]
+        counts[group_name] += 1
+        far_kinds = []
+        for kind, grid in grids.items():
+            distance, _ = nearest(grid, bucket, x, y)
+            if distance > worst[group_name][0]:
+                worst[group_name] = (distance, inst.getName(), kind)
+            if limit is not None and distance > limit:
+                far_kinds.append(f"{kind} {distance:.1f} um")
+        if far_kinds:
+            beyond[group_name].append(f"{inst.getName()} at ({x:.0f}, {y:.0f}) ({', '.join(far_kinds)})")
+    for group_name, label in (("logic", "logic cells"), ("channel", "channel capture registers")):
+        distance, name, kind = worst[group_name]
+        far = beyond[group_name]
+        if name is not None:
+            print(f"  {label}: worst {distance:.1f} um, {name} to a spare {kind}")
+        if limits[group_name] is not None:
+            check(not far, f"{counts[group_name] - len(far)} of {counts[group_name]} {label} within {limits[group_name]:g} um "
+                  f"of a spare NAND2, NOR2, inverter and flop ({len(far)} beyond, first: {far[:3]})")
+
+
+def finish():
+    print("check_floorplan: " + (f"{len(failures)} failed" if failures else "all passed"))
+    sys.exit(1 if failures else 0)
+
+
+# SPARES ONLY
+if sys.argv[1:2] == ["--spares"]:
+    if len(sys.argv) != 3:
+        sys.exit("usage: check_floorplan.py --spares DB")
+    block, _ = load(sys.argv[2])
+    check_spares(block, settings())
+    decaps = {}
+    for inst in block.getInsts():
+        if inst.getMaster().getName() in DECAP_MASTERS:
+            decaps[inst.getMaster().getName()] = decaps.get(inst.getMaster().getName(), 0) + 1
+    print(f"decap cells: {sum(decaps.values())} "
+          f"({', '.join(f'{master} {decaps.get(master, 0)}' for master in DECAP_MASTERS)})")
+    finish()
+
+
 print(f"settings ({CONFIG})")
 config = settings()
 check((float(config.get("CORE_WIDTH", "0")), float(config.get("CORE_HEIGHT", "0"))) == CORE_UM,
       f"CORE_WIDTH x CORE_HEIGHT = {config.get('CORE_WIDTH')} x {config.get('CORE_HEIGHT')} um (frozen {CORE_UM[0]} x {CORE_UM[1]})")
 check(float(config.get("MACRO_CHANNEL", "0")) >= CHANNEL_UM, f"MACRO_CHANNEL = {config.get('MACRO_CHANNEL')} um (at least {CHANNEL_UM:g})")
 check(float(config.get("MACRO_HALO", "0")) >= HALO_UM, f"MACRO_HALO = {config.get('MACRO_HALO')} um (at least {HALO_UM:g})")
+check(float(config.get("SPARE_REACH", "0")) > 0, f"SPARE_REACH = {config.get('SPARE_REACH')} um")
 check(config.get("MAX_ROUTING_LAYER") == TOP_SIGNAL_LAYER, f"MAX_ROUTING_LAYER = {config.get('MAX_ROUTING_LAYER')} (at most {TOP_SIGNAL_LAYER})")
 
 # FLOORPLAN
@@ -307,15 +474,23 @@ for inst in insts:
             break
 check(crowded == 0, f"{crowded} cells other than capture cells and pin diodes inside a macro's halo")
 
-flops = [inst.getMaster().getName() for inst in insts if re.match(r"sg13g2_s?df", inst.getMaster().getName())]
+# Scan share, spare flops apart
+module_of = spare_modules(block)
+
+flops = [inst.getMaster().getName() for inst in insts if re.match(r"sg13g2_s?df", inst.getMaster().getName())
+         and inst.getName() not in module_of]
+spare_flops = sum(bool(re.match(r"sg13g2_s?df", inst.getMaster().getName())) for inst in insts
+                  if inst.getName() in module_of)
 scan = sum(name.startswith("sg13g2_sdf") for name in flops)
 share = scan / len(flops) if flops else 0.0
+print(f"  {spare_flops} spare flops, not counted below")
 check(share >= SCAN_SHARE, f"scan flops {scan} of {len(flops)} flops ({100 * share:.1f}%, at least {100 * SCAN_SHARE:g}%)")
+
+check_spares(block, config)
 
 top = block.getDb().getTech().findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
 high = [net.getName() for net in block.getNets() if not net.getSigType() in ("POWER", "GROUND") and net.getWire()
         and any(box.getTechLayer() and box.getTechLayer().getRoutingLevel() > top for box in net.getWire().getGeometry())]
 check(not high, f"signal nets routed above {TOP_SIGNAL_LAYER}: {len(high)}")
 
-print("check_floorplan: " + (f"{len(failures)} failed" if failures else "all passed"))
-sys.exit(1 if failures else 0)
+finish()
