@@ -558,6 +558,14 @@ are LOCKED, which the ECO's remove_fillers leaves alone, and every ECO pass
 fails if its decap count changes. Plain fill takes the rest of the free
 sites after routing.
 
+In release 1.1 (run r39) the route stage placed 5,884 decap cells (2,071
+sg13g2_decap_8 and 3,813 sg13g2_decap_4), 141.8 pF: 92.6 pF by the tree, 16.7
+pF beside the macros and 32.5 pF around the datapath. That is short of the
+200 pF above, because the half-run rule and the cells' widths cap the macro
+strips and the datapath regions below their shares, and their shortfall
+was not passed on to the tree's region. The droop from the same edge charge
+is then about 14% of the supply instead of 10%.
+
 Spare cells
 -----------
 
@@ -586,6 +594,11 @@ flops' RESET_B, which is tied high, with at most eight loads on each tie cell
 (the kit's fanout limit). A flop's clock pin is tied low, so it is no clock
 tree sink and never toggles. Outputs are open. The spares sit on no scan
 chain.
+
+Release 1.1 (run r39) has 78 modules: 936 spare cells (18,398 um2) and 390
+tie cells (2,830 um2). The spare cells are 2.36% of the 39,655 logic
+cells of synthesis (2.07% of the 45,216 placed ones), and are counted apart
+from the logic, the flops and the gated flops.
 
 Placement creates the modules after global placement and legalizes them with
 the logic. A module's centre lies within 100 um of every logic cell, which a

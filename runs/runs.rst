@@ -46,6 +46,9 @@ r34    6cb278c    routed      +0.012       -         +0.051    0           0    
 r35    6cb278c    routed      +0.012       -         +0.051    0           0             672,972    r34 again, the same databases
 r36    09bc63a    routed      +0.012       -         +0.051    0           0             672,972    release 1.0.1; SIGNOFF OPEN
 r37    09bc63a    routed      +0.012       -         +0.051    0           0             672,972    r36 again, the same databases
+r38    (r)        routed      +0.140       -         +0.040    0           0             -          late gates, spares, decap: pilot
+r39    942d0d1    routed      +0.170       -         +0.035    0           0             794,890    release 1.1; SIGNOFF OPEN
+r40    942d0d1    routed      +0.170       -         +0.035    0           0             794,890    r39 again, the same databases
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -72,7 +75,9 @@ estimate after its repair. (o) The ECO of ``8eb8583`` on r22's routed
 database, in a copy of the project; the ECO's own extraction. (p) The
 working tree between ``dc9e77d`` and ``8e6184e``, from r24's floorplan
 database. (q) The ECO of ``6cb278c`` on r31's routed database, in a copy
-of the project; the ECO's own extraction. From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+of the project; the ECO's own extraction. (r) The working tree before
+``942d0d1``, from r36's floorplan database, with an older spare grid and
+entry-buffer step; sign-off's figures after a touch-up pass. From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.
 

@@ -8,17 +8,17 @@ wigeon,bench_partial_end_ns,2.15039e+06
 wigeon,bench_partial_start_ns,2.05042e+06
 wigeon,bench_workload_end_ns,2.15039e+06
 wigeon,bench_workload_start_ns,2.05042e+06
-wigeon,cell_area_um2,773230
+wigeon,cell_area_um2,794890
 wigeon,core_area_um2,1.79073e+06
 wigeon,die_area_um2,4.84e+06
-wigeon,excepted_endpoints,22253
+wigeon,excepted_endpoints,22191
 wigeon,exceptions,45
-wigeon,hold_slack_ns,0.050579
+wigeon,hold_slack_ns,0.035339
 wigeon,max_delays_ns,8.695
 wigeon,multicycles,28
 wigeon,period_ns,8.695
-wigeon,power_mw,23.2193
-wigeon,setup_slack_ns,0.012399
+wigeon,power_mw,23.1593
+wigeon,setup_slack_ns,0.169889
 wigeon,synth_cells,51123
-wigeon,timed_endpoints,42162
-wigeon,wire_length_um,3.1215e+06
+wigeon,timed_endpoints,42131
+wigeon,wire_length_um,3.14731e+06

@@ -10,195 +10,187 @@ program macros, two data banks and two coefficient tables, inside a ring of
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed chip of run r36, at release 1.0.1
-(`09bc63a`): the coefficient tables along the north edge, the program macros
-facing each other at the east edge, the two data banks face to face in the
-south-east corner, the logic to the west of them, the core ring, and the pad
-ring with its bond pads.
+The picture shows the routed chip of run r39, at release 1.1 (`942d0d1`):
+the coefficient tables along the north edge, the program macros facing each
+other at the east edge, the two data banks face to face in the south-east
+corner, the logic to the west of them, the core ring, and the pad ring with
+its bond pads. The second picture shows the same core with its 78 spare
+modules (yellow) and its decap cells (green).
+
+![Spare modules and decap](doc/spares.png)
 
 ## Status
 
-**Release 1.0.1 is commit `09bc63a`.** The design is not signed off: the
-routing 'tool:' row stays open, as it did for release 1.0. Runs r36 and r37,
-each `make signoff` from an empty build folder in a fresh clone of
-`09bc63a`, side by side and with no step by hand, both ended in (see the
-run record "r34 to r37: release 1.0.1"):
+**Release 1.1 is commit `942d0d1`.** The design is not signed off: the
+routing 'tool:' row stays open, as it did for releases 1.0 and 1.0.1. Runs
+r39 and r40, each `make signoff` from an empty build folder in a fresh
+clone of `942d0d1`, side by side and with no step by hand, both ended in
+(see the run record "r38 to r40: release 1.1"):
 
 ```
 SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 fail top_layer: 59 nets above Metal5: adc_cs_n on TopMetal2 at 105.000 1346.000 um, ... and 54 more [open: tool: ...]
 ```
 
-Release 1.0.1 meets every target that release 1.0 met, and adds what its
-closure lacked: every clean run gives the same databases, and the ECO closes
-on its own. It has less room than 1.0 in two places: setup +0.012 ns
-against +0.086 ns, and idle power 14.72% of full load against 14.25%
-(limit 15%). Hold (+0.051 ns against +0.050 ns) and clock-pin slew
-(126.8 ps against 123.6 ps, limit 150) are close to 1.0's.
-
-The release runs are one result twice, and the same as r34 and r35 at
-`6cb278c`, which differs only in the pending list and the recorded figures:
-every stage's database, from placement to the final one, is the same file
-in all four, and sign-off's figures agree to the last digit (all but the
-bench's own run time). r34 and r35 ended in SIGNOFF FAIL only because the
-pending list still held the antenna row of the candidate before (r31 and
-r32, `4a2288b`), under which nothing failed any more.
-
 Every project check passed in both, with the same figures, and each `make`
-ended with status 0. `signoff run --release` on r36's build, with an output
-folder of its own, passed the record check (25 of 25 figures equal to
-`runs/signoff.csv`) and failed only routing, since under the release bars
-the open 'tool:' row fails, as the command's help says it must. `make
-handoff` on r36's build wrote every view and read each back (119 s).
+ended with status 0. The two runs gave the same database at every stage,
+from placement to `6_final.odb`. `signoff run --release` on r39's build
+failed only routing, the open 'tool:' row, as the release bars require.
+`make handoff` on r39's build wrote every view and read each back (171 s).
+CI passed from a fresh clone of `942d0d1` with an empty HOME (883 s).
 
-CI passed from a fresh clone of `09bc63a` with an empty HOME in 10 minutes
-(bench, coverage, mutants, the flow to placement with its checks and the
-held-cell fault test, the early sign-off and the floorplan checks), and
-again at `018d36f`, after the run records (9 minutes). CI does not run the
-tree stage or the ECO.
+Release 1.1 changes no function. It meets every target that release 1.0.1
+met, and has setup room for a metal-only fix: +0.170 ns at slow in func and
+bist against +0.012 ns, above the +0.100 ns bar of this release. Hold at
+fast is +0.035 ns against +0.051 ns (limit 0), and idle power 14.85% of
+full load against 14.72% (limit 15%).
 
-After the release, `77e40d6` tidies the ECO script (one procedure finds the
-input pads, and its summary counts input pad nets apart from port-path
-nets). The ECO of that commit, replayed on r31's routed database, gave
-databases equal, byte for byte, to r36's; no clean run was made at it.
+Release 1.0.1 stays buildable from `09bc63a` and release 1.0 from
+`0b737aa` (`git checkout`, then `make signoff`; r36 and r24 are their
+clean runs).
 
-Release 1.0 stays buildable from its commit (`git checkout 0b737aa`, then
-`make signoff`; r24 is its clean run).
+### What release 1.1 changes
 
-### What release 1.0.1 changes
-
-Release 1.0 closed on r23 and r24, which agreed to the last digit, but not on
-r26, the same commit run again on a second machine. There sign-off failed on
-dmem0's A_DOUT[23] (89.63 fF, at most 64), whose capture register had moved
-212 um off the macro's pin edge at global route. Release 1.0's closure
-depended on the route's turn. Four faults lay behind that and behind the
-first candidate's miss (records r26, r27, r28, r31 and r33):
-
-- Held cells lost their hold at global route. OpenROAD's antenna repair sets
-  the gates of the nets that it mends PLACED after its own legalization, and
-  the route stage ran five iterations in one call, so a later iteration
-  could move a capture register. r23 and r24 released twelve held cells
-  there too, and none moved only by chance. Each held cell now carries its
-  place, the antenna repair runs one iteration with the cells held again
-  after it, and every stage that changes placement ends with a check of the
-  held cells and of every A_DOUT net's load and span (`make check-held` shows
-  it failing on a released and on a moved capture register).
-- The tree stage gave the tree builder its clock nets sorted by their
-  handles, which are addresses, so the order changed from run to run (five
-  orders in six sessions). r22 and r26 took another tree, and from there
-  another turn at global route. Database objects are now sorted by name, and
-  the route stage replays to the same database at one and at four threads.
-- The ECO lost most of its repair between its estimate and its extraction
-  (+0.151 to -0.955 ns on r22's route). Repair buffers too weak for their
-  wires (sg13g2_buf_1 on imem0's A_ADDR[8], chains of sg13g2_buf_1 on the
-  fetch address and the core reset, rebuffer chains of 20 to 32 buffers),
-  nominal capacitance in the estimates, and a macro-input slew step that ran
-  before the repair were the causes found. On r22's route the new ECO ends
-  at +0.087 ns on its own, and a second pass now runs only where the ECO
-  misses.
-- The first candidate (`4a2288b`, r31 and r32) left one net over the
-  antenna ratio: the first delay cell that hold repair put on enc2_a's pad
-  net took 124 um of Metal2 across the gap between the pad's pin and the
-  core (ratio 240 against 200), and its diodes, legalized 11 to 45 um away
-  in the full rows at the core's edge, joined it only through Metal4. Each
-  input pad net that hold repair delays now gets a sg13g2_buf_8 entry
-  buffer at the core's edge by its pad (16 nets), and the delay cells go
-  behind it; the ECO then ends with no antenna net after two rounds.
+- Spare modules. Placement adds 78 modules after global placement, each
+  with a NAND2, a NOR2, an AND2, an OR2, two inverters, a mux, an AOI21, an
+  OAI21, a sg13g2_buf_4 and two scan flops with reset, inputs tied through
+  tie cells, outputs open: 936 spare cells (18,398 um2, 2.36% of the 39,655
+  logic cells of synthesis) and 390 tie cells. A staggered grid, modules at
+  the channel mouths, along the tables' pin edges and beside each PWM axis,
+  and modules where the grid leaves gaps put a module's centre within
+  100 um of every logic cell, and each kind of spare within 120 um (the
+  channels' capture registers within 310 um). The macros' halos, a band of
+  six rows beyond them, and a square around each input pad's entry point
+  stay free of spares and decap. Every spare is marked with the property
+  `spare`, which every sweep, repair and removal in the flow skips; the
+  gates are dont_touch, connected first, and the flops are free, their
+  clocks tied low. `scripts/spare_list.tcl` writes every spare's type,
+  name and place from the final database, for the next metal-only fix.
+- Decap. The route stage places decap cells before detailed routing, near
+  the tree's large buffers and the root-level gates, behind the band
+  beside the macros and around the datapath, LOCKED so that every ECO pass
+  keeps them: 5,884 cells, 141.8 pF (see "What is open").
+- Timing room. The 51 root-level gates whose enables had less than 1.0 ns
+  at ideal clocks, the motor registers that the CPU writes, get a trunk of
+  their own behind six sg13g2_buf_4 stages, and the balancing gives their
+  trees as much less delay. The ECO's setup repair, which stopped at
+  +0.148 ns on those enables, now reaches its 0.4 ns target.
+- Entry buffers. Each input pad's entry buffer goes to its entry point, the
+  point of the core nearest the pad's pin outside every macro halo; in
+  1.0.1 the legalizer had moved the encoder pads' buffers up to 490 um
+  away. The ECO checks every buffer within 30 um of its entry point.
+- Checks. Each stage from the tree on compares its spares master by master
+  with the placement's list and fails on a lost spare or an open supply
+  pin; every ECO pass fails if its decap count changes. The flow's
+  constraint check sets aside marked spare flops' pins. New fault tests:
+  `make check-spare-fault` (an unmarked tied flop fails the constraint
+  check) and `make check-spare-grid` (the grid check fails with one module
+  removed) in CI, and `make entry-fault` (a buffer moved 100 um) in
+  `make signoff`.
 
 ### What is open
 
 - The 'tool:' row on the top routing layer: the 59 port nets reach the bond
   pads on TopMetal2, which sign-off counts as signal wires above Metal5, and
   `scripts/check_floorplan.py` stands in. While it stands, SIGNOFF PASS is
-  out of reach. It was tried again on r31's layout with `--only routing`
-  and on every run since, with the same result.
-- Setup closes with 12 ps of margin (sign-off +0.012 ns). The ECO's repair
-  stops at +0.148 ns against its 0.4 ns target, and its extraction reads
-  0.136 ns lower. The worst paths run from the execute stage's forwarding
-  registers to the enables of clock gates, whose clock arrives about
-  1.45 ns before the flops' (see "Worst paths" in the run record). Clean
-  runs on this machine give the same database, so they cannot disagree; a
-  change of flow, library or machine that moves the route can take 12 ps.
-- Every net that reaches a macro or an I/O cell is routed again in each ECO
-  pass and each antenna round (1,100 to 1,500 nets), because the router
-  cannot read back its own joins to their pins (DRT-1010). That reroute
-  moved setup by 0.396 ns in a touch-up on r30's database, and it is the
-  largest part of the ECO's remaining gap.
-- The ECO's "legalized" line reads hold worse than both its repaired and
-  its final lines (in r36, -0.455 ns in shift at slow, against +0.159 and
-  +0.163 ns); only its setup figure is used, and the cause was not found.
+  out of reach. It failed the same way on r39 and r40.
+- Decap: 141.8 pF placed against the 200 pF that the specification derives
+  from the clock tree's edge charge (92.6 pF by the tree, 16.7 pF beside the
+  macros, 32.5 pF around the datapath). The macro strips and the datapath
+  regions cannot take their shares under the rule that fills at most half
+  of each free run, and their shortfall is not passed on. The branch
+  `late-delay-cell` passes it on (201.8 pF on r39's route) and replaces the
+  six late-gate buffer stages by one delay cell, which draws about a fifth
+  of their idle power; its clean runs (r41, r42) were started and are not
+  part of this release.
+- Setup room is +0.170 ns against the +0.100 ns bar. The worst path starts
+  at a fetch capture register in the program macros' channel and crosses
+  the core on a sg13g2_a221oi_1 driving 82 fF; the next are CPU gate
+  enables (mcause, mepc, f2_pc, the divider's operands, mcycle) at +0.30 ns.
+  The ECO's extraction reads 0.232 ns below its repair, most of it on the
+  nets of its own new buffers and on nets that it routes again.
+- Every net that reaches a macro or an I/O cell is still routed again in
+  each ECO pass and antenna round (DRT-1010).
+- The ECO's "legalized" line reads hold worse than its repaired and final
+  lines (r39: -0.834 ns in shift at slow against +0.128 and +0.118 ns);
+  only its setup figure is used, and the cause was not found.
 - Sign-off's mutant check still lists survivors 19, 26 and 103, which change
   only macro pins that the bench may not probe; the project check
   `scripts/sram_enables.py` catches all three. 30 and 32 are equivalent
   (see the mutant note).
+- The stricter KLayout antenna deck was not run.
 
 ## Targets
 
-Each figure is from run r36 at `09bc63a`, release 1.0.1. r37 at the same
-commit, and r34 and r35 at `6cb278c`, gave every figure again, to the last
-digit; the four final databases are the same file.
+Each figure is from run r39 at `942d0d1`, release 1.1. r40 at the same
+commit gave every figure again, to the last digit, from the same final
+database.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r36 bench `test=workload` | met |
-| testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized and on the final netlist from every start state (three seeds and all ones) | r36 sign-off bench, gatesim | met |
-| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | r36 sign-off coverage | met |
-| mutants | 85% of all, 70% in control logic (sign-off's bars) | 26 of 30 (86.7%), 19 of 20 in control logic (95%); survivors 19, 26 and 103 are caught by `scripts/sram_enables.py`, 30 and 32 are equivalent | r36 sign-off mutants | met |
-| clock crossings | every crossing listed with its scheme | 15 of 15 items | r36 sign-off crossings | met |
-| equivalence | synthesis netlist equals the RTL, final equals synthesis | both pass | r36 sign-off equiv, rtl | met |
-| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2); die 2,200 um square; 773,230 um2 of cells | r36 sign-off goals | met |
-| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.012 ns (func and bist) | r36 sign-off slack | met, 12 ps of margin |
-| hold | 50 ps uncertainty, slow and fast | +0.051 ns at fast | r36 sign-off slack | met |
-| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | met | r36 sign-off, `scripts/pwm_matching.tcl` | met |
-| PWM matching | six outputs of an axis within 1.5 ns | at most 0.880 ns at slow (axis 1, both edges) | `scripts/pwm_matching.tcl` on r36 | met |
-| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 2.801 ns, register skew 0.565 ns, macros within 0.068 ns | `scripts/clock_tree_report.py` on r36 | met |
-| clock-pin slew | 150 ps at typical | 126.8 ps at most | r36 sign-off clocks | met |
-| electrical | Liberty and SDC slew, capacitance, fan-out | no pin over | r36 sign-off electrical | met |
-| antennas | ratio at most 200 | no net over | r36 sign-off antenna | met |
-| idle and one-axis power | at most 15% and 45% of full load | idle 14.72% and one axis 21.06% of 17.643 mW (standard cells, slow, gate-level activity) | `scripts/power_ratios.py` on r36 | met |
-| per-workload IR | figures for each workload, fed at the ten core pads | at most 0.562% (VDD) at 1.25 times full load; see below | `scripts/workload_ir.py` on r36 | met |
-| clock-gated flops | at least 90% | 93.25% (4,005 of 4,295 flops) | `scripts/clock_gate_share.py` on r36 | met |
-| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r36 | met |
-| SRAM and bank clock enables | each enable only for its accesses (the specification, Memories and memory map, and Clock tree) | every macro within its bar in workload, isa and tap_bist | `scripts/sram_enables.py` on r36 | met |
-| static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | sign-off 0.277% on VDD and 0.178% on VSS; 0.562% at 1.25 times full load | r36 sign-off ir, `scripts/workload_ir.py` | met |
-| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r36 | met |
-| scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r36 | met |
-| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,558 shapes | `scripts/tm2_spacing.py` on r36 | met |
-| LVS | no error | 24 of 24 items | r36 sign-off lvs | met |
-| DRC | no marker, density on | 863 rules run, no marker | r36 sign-off drc | met |
-| power grid | every supply net fed and connected | 11 of 11 items | r36 sign-off grid | met |
-| top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r36 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
-| repeatable closure | every clean `make signoff` closes, with the ECO and at most one touch-up pass | r34 to r37 give the same databases and figures, and the ECO alone meets setup, hold, slew, capacitance and the antenna rule | r34 to r37 | met |
+| four-axis loop | at most 2,300 of 2,875 cycles | 694 cycles (longest period, at the pins) | r39 bench `test=workload` | met |
+| testbench | every run passes | 12 of 12 runs on the RTL; 12 of 12 on the synthesized and on the final netlist from every start state (three seeds and all ones) | r39 sign-off bench, gatesim | met |
+| coverage | 90% of lines and branches | 99.55% of lines, 99.35% of branches | r39 sign-off coverage | met |
+| mutants | 85% of all, 70% in control logic (sign-off's bars) | 26 of 30 (86.7%), 19 of 20 in control logic (95%); survivors 19, 26 and 103 are caught by `scripts/sram_enables.py`, 30 and 32 are equivalent | r39 sign-off mutants | met |
+| clock crossings | every crossing listed with its scheme | 15 of 15 items | r39 sign-off crossings | met |
+| equivalence | synthesis netlist equals the RTL, final equals synthesis | both pass | r39 sign-off equiv, rtl | met |
+| core outline | 1,780,000 to 1,791,000 um2; die at most 4,840,000 um2 | 1,338.24 x 1,338.12 um (1,790,726 um2); die 2,200 um square; 794,890 um2 of cells, spares and decap included | r39 sign-off goals | met |
+| setup | 0 ns at slow, 5% OCV, 0.25 ns uncertainty | +0.170 ns (func and bist) | r39 sign-off slack | met |
+| hold | 50 ps uncertainty, slow and fast | +0.035 ns at fast | r39 sign-off slack | met |
+| port budgets | SPI 22/20 ns, ADC 30 ns, TAP 40 ns, PWM 12 ns from the clk pad | met | r39 sign-off, `scripts/pwm_matching.tcl` | met |
+| PWM matching | six outputs of an axis within 1.5 ns | at most 0.983 ns at slow (axis 0, both edges) | `scripts/pwm_matching.tcl` on r39 | met |
+| clock insertion and skew | at most 3.5 ns and 0.7 ns, macros within 0.1 ns of their flops | 2.807 ns, register skew 0.507 ns, macros within 0.062 ns | `scripts/clock_tree_report.py` on r39 | met |
+| clock-pin slew | 150 ps at typical | 124.8 ps at most | r39 sign-off clocks | met |
+| electrical | Liberty and SDC slew, capacitance, fan-out | no pin over | r39 sign-off electrical | met |
+| antennas | ratio at most 200 | no net over | r39 sign-off antenna | met |
+| idle and one-axis power | at most 15% and 45% of full load | idle 14.85% and one axis 21.18% of 17.582 mW (standard cells, spares and decap included, slow, gate-level activity) | `scripts/power_ratios.py` on r39 | met |
+| per-workload IR | figures for each workload, fed at the ten core pads | at most 0.588% (VDD) at 1.25 times full load; see below | `scripts/workload_ir.py` on r39 | met |
+| clock-gated flops | at least 90% | 93.25% (4,005 of 4,295 flops; spare flops are counted apart) | `scripts/clock_gate_share.py` on r39 | met |
+| SRAM enables in idle | under 5% of cycles each | 0.104% at most | `scripts/sram_idle.py` on r39 | met |
+| SRAM and bank clock enables | each enable only for its accesses (the specification, Memories and memory map, and Clock tree) | every macro within its bar in workload, isa and tap_bist | `scripts/sram_enables.py` on r39 | met |
+| static IR drop | at most 2% per rail at 1.25 times full-load power (sign-off holds its own figure to 1.6%) | sign-off 0.306% on VDD; 0.588% at 1.25 times full load | r39 sign-off ir, `scripts/workload_ir.py` | met |
+| reset X check | no control output unknown after reset | no unknown output | `scripts/reset_xcheck.py` on r39 | met |
+| scan | eight chains, stitched by location | shift through every chain of the final netlist, no mismatch | `scripts/scan_shift.py` on r39 | met |
+| TopMetal2 spacing | 5 um beside lines wider than 5 um over 50 um | no violation among 2,558 shapes | `scripts/tm2_spacing.py` on r39 | met |
+| LVS | no error | 24 of 24 items | r39 sign-off lvs | met |
+| DRC | no marker, density on | 863 rules run, no marker | r39 sign-off drc | met |
+| power grid | every supply net fed and connected | 11 of 11 items | r39 sign-off grid | met |
+| top routing layer | signal wires up to Metal5 | the 59 port nets reach the bond pads on TopMetal2; no other signal wire above Metal5 | r39 sign-off routing, `scripts/check_floorplan.py` | open ('tool:' row) |
+| repeatable closure | every clean `make signoff` closes, with the ECO and at most one touch-up pass | r39 and r40 give the same databases and figures, and the ECO alone meets setup, hold, slew, capacitance and the antenna rule | r39, r40 | met |
+| setup room for a metal-only fix (this release) | at least +0.100 ns at slow in func and bist (the specification, Timing room for a metal-only fix) | +0.170 ns | r39 sign-off slack | met |
+| spare modules (this release) | every logic cell within 120 um of a spare NAND2, NOR2, inverter and flop; channel capture registers within 310 um; none lost | 78 modules, 936 spare cells; in the final database all 48,752 logic cells within 112.5 um and the 128 channel registers within 297.0 um; all 1,326 cells of the modules in the final database | `make spares` on r39, `make check-spare-grid` in CI | met |
+| decap (this release) | 200 pF, derived in the specification, Decoupling | 5,884 cells, 141.8 pF, the same count at the route stage and in the final database | r39 route summary, `make spares` | missed (see "What is open") |
+| entry buffers (this release) | each within 30 um of its pad's entry point | 15 buffers, at most 28.1 um; a buffer moved 100 um fails | r39 ECO, `make entry-fault` | met |
 
 ### Power and IR for each workload
 
-From the final netlist of r36 at the slow corner (1.08 V, 125 C), with the
-routed parasitics and the activity of each workload's window of the
-gate-level bench (`scripts/power_ratios.py`), and the static drop with the
-grid fed at the ten core pads (`scripts/workload_ir.py`). In mW, and drop in
-% of 1.08 V:
+From the final netlist of r39 at the slow corner (1.08 V, 125 C), spares
+and decap included, with the routed parasitics and the activity of each
+workload's window of the gate-level bench (`scripts/power_ratios.py`), and
+the static drop with the grid fed at the ten core pads
+(`scripts/workload_ir.py`). In mW, and drop in % of 1.08 V:
 
-| r36, slow corner | full load | one axis | idle |
+| r39, slow corner | full load | one axis | idle |
 |---|---|---|---|
-| clock tree buffers | 5.461 | 1.544 | 1.230 |
-| clock tree delay buffers | 1.211 | 0.241 | 0.164 |
-| clock gates | 0.231 | 0.190 | 0.187 |
-| flops | 5.342 | 1.228 | 0.893 |
-| logic | 5.345 | 0.460 | 0.072 |
-| standard-cell leakage | 0.052 | 0.053 | 0.052 |
-| standard cells | 17.643 | 3.716 | 2.598 |
+| clock tree buffers | 5.468 | 1.589 | 1.278 |
+| clock tree delay buffers | 1.133 | 0.202 | 0.130 |
+| clock gates | 0.234 | 0.191 | 0.187 |
+| flops | 5.339 | 1.228 | 0.893 |
+| logic | 5.354 | 0.459 | 0.071 |
+| standard-cell leakage | 0.054 | 0.054 | 0.054 |
+| standard cells | 17.582 | 3.723 | 2.611 |
 | SRAMs, with leakage | 3.510 | 0.013 | 0.006 |
 | pads | 1.600 | 1.500 | 1.570 |
-| total | 22.700 | 5.230 | 4.170 |
-| standard cells, % of full load | 100 | 21.06 | 14.72 |
-| IR drop VDD / VSS, % | 0.449 / 0.325 | 0.078 / 0.081 | 0.060 / 0.068 |
+| total | 22.700 | 5.240 | 4.180 |
+| standard cells, % of full load | 100 | 21.18 | 14.85 |
+| IR drop VDD / VSS, % | 0.470 / 0.341 | 0.072 / 0.073 | 0.063 / 0.065 |
 
-At 1.25 times full load (22.054 mW of standard cells) the drop is 0.562% on
-VDD and 0.406% on VSS, against 2%. Sign-off's own power check reads
-23.22 mW for the design. r37 gave the same table. Against release 1.0 (r23),
-the clock tree's delay buffers draw 0.416 mW more at full load and 0.098 mW
-more in idle, most of the 0.153 mW by which idle standard-cell power rose
-(14.25% to 14.72% of full load).
+At 1.25 times full load (21.978 mW of standard cells) the drop is 0.588% on
+VDD and 0.426% on VSS, against 2%. Sign-off's own power check reads
+23.16 mW for the design. r40 gave the same table. Against release 1.0.1
+(r36), idle rose by 0.013 mW, most of it the late gates' six always-running
+buffer stages (0.025 mW), and full load fell by 0.061 mW, since those gates'
+trees carry less balancing delay; spare and decap leakage is under 0.002 mW.
 
 ## History since RTL freeze
 
@@ -214,8 +206,10 @@ it read before (0.1.3) read r20's layout 0.19 ns better in setup and
 figures equal sign-off's.
 
 Release 1.0.1 changes no RTL. Its bench adds one check to the idle run
-(mcycle stands still across a WFI sleep), and its flow the changes listed
-under "What release 1.0.1 changes" above.
+(mcycle stands still across a WFI sleep), and its flow the closure changes
+of its run records (r26 to r37). Release 1.1 changes no RTL and keeps the
+locked testbench; its flow changes are listed under "What release 1.1
+changes" above.
 
 The RTL was frozen at commit `209917f`. Changes since then each have a
 reason from a report or a failing check, and the outline stays the frozen
@@ -258,7 +252,8 @@ bash .ci/run
 
 It runs `signoff run signoff/wigeon.toml --only lock,design,bench,coverage,mutants`, the
 flow from synthesis to global placement with its constraint checks and the
-held-cell check's fault test (`make ci-flow`), `signoff run signoff/wigeon.toml --early
+fault tests of the held-cell, spare-flop and spare-grid checks (`make
+ci-flow`), `signoff run signoff/wigeon.toml --early
 build/wigeon/3_place.odb`, and `scripts/check_floorplan.py`, which holds the
 placed design to the floorplan and scan targets.
 
@@ -279,10 +274,11 @@ read. Every call rebuilds all views (about three minutes). See the note
 | `wigeon_{slow,typ,fast}.spef` | parasitics at each corner |
 | `constraints/` | func, shift and bist SDC as sign-off reads them |
 
-It passed on r36's database (119 s): every view read back, the timing views
+It passed on r39's database (171 s): every view read back, the timing views
 agree with the netlist on all 27 output arcs within 0.02 ns at each corner,
 and each mode's SDC times the final netlist at slow with no violation. It
-passed before on r23's and r24's databases, for release 1.0.
+passed before on r36's database for release 1.0.1 and on r23's and r24's for
+release 1.0.
 
 ## Layout of the repository
 
