@@ -206,7 +206,6 @@ proc pad_input_nets {} {
 # Returns the count of buffers.
 proc pad_entry_buffers {protected margin} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
   set skip {}
   foreach net $protected {
     dict set skip [get_full_name $net] 1

@@ -34,15 +34,13 @@ set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 set band [expr {$::env(SPARE_BAND_ROWS) * $row_height}]
 set halo $::env(MACRO_HALO)
 set reach $::env(SPARE_REACH)
-set lattice $reach
 set inner [list [expr {$core_x0 + 4.0}] [expr {$core_y0 + 4.0}] [expr {$core_x1 - 4.0}] [expr {$core_y1 - 4.0}]]
 set edge_bands {}
 foreach inst [by_name [$block getInsts]] {
   if {[[$inst getMaster] getName] ne "sg13g2_IOPadIn" || [[$inst findITerm p2c] getNet] eq "NULL"} continue
   lassign [entry_point [$inst findITerm p2c]] ex ey
-  set half $band
-  lappend edge_bands [list [expr {[microns $ex] - $half}] [expr {[microns $ey] - $half}] \
-    [expr {[microns $ex] + $half}] [expr {[microns $ey] + $half}]]
+  lappend edge_bands [list [expr {[microns $ex] - $band}] [expr {[microns $ey] - $band}] \
+    [expr {[microns $ex] + $band}] [expr {[microns $ey] + $band}]]
 }
 set zones $edge_bands
 set pin_zones $edge_bands
@@ -64,12 +62,13 @@ foreach inst [by_name [$block getInsts]] {
       break
     }
   }
-  if {abs($pin_y - $my0) < abs($pin_y - $my1)} {
+  set pins_below [expr {abs($pin_y - $my0) < abs($pin_y - $my1)}]
+  if {$pins_below} {
     lappend pin_zones [list [expr {$mx0 - $halo}] [expr {$my0 - $keep}] [expr {$mx1 + $halo}] [expr {$my1 + $halo}]]
   } else {
     lappend pin_zones [list [expr {$mx0 - $halo}] [expr {$my0 - $halo}] [expr {$mx1 + $halo}] [expr {$my1 + $keep}]]
   }
-  lappend macro_boxes [list [$inst getName] $mx0 $my0 $mx1 $my1 $pin_y]
+  lappend macro_boxes [list [$inst getName] $mx0 $my0 $mx1 $my1 $pins_below]
 }
 set last_zones [lrange $pin_zones [llength $edge_bands] end]
 set ::spare_inner $inner
@@ -109,19 +108,18 @@ proc spare_nearest_allowed {x y limit zones {margin 25.0}} {
 # Fixed points first: each end of a channel between facing pin edges that
 # opens into the logic, points along every other pin edge, and one beside each
 # PWM axis's output registers, which stand between two macros' side edges.
-# The staggered grid then fills in, each point
-# moved out of a keep-out zone when one lies within reach, and dropped within
-# half a reach of a point already taken.
+# The staggered grid then fills in, each point moved out of a keep-out zone
+# when one lies within reach, and dropped within half a reach of a point
+# already taken.
 set fixed_points {}
 foreach one $macro_boxes {
-  lassign $one name x0 y0 x1 y1 pin_y
-  set pins_below [expr {abs($pin_y - $y0) < abs($pin_y - $y1)}]
+  lassign $one name x0 y0 x1 y1 pins_below
   set edge_y [expr {$pins_below ? $y0 : $y1}]
   set facing ""
   foreach other $macro_boxes {
-    lassign $other other_name ox0 oy0 ox1 oy1 other_pin_y
+    lassign $other other_name ox0 oy0 ox1 oy1 other_below
     if {$other_name eq $name} continue
-    set other_edge [expr {abs($other_pin_y - $oy0) < abs($other_pin_y - $oy1) ? $oy0 : $oy1}]
+    set other_edge [expr {$other_below ? $oy0 : $oy1}]
     if {abs($other_edge - $edge_y) <= 2 * $halo + 10 && $ox0 < $x1 && $x0 < $ox1} {
       set facing $other
     }
@@ -169,8 +167,8 @@ foreach point $fixed_points {
   }
   lappend points [list $kind {*}$moved]
 }
-set step_x [expr {sqrt(3.0) * $lattice}]
-set step_y [expr {1.5 * $lattice}]
+set step_x [expr {sqrt(3.0) * $reach}]
+set step_y [expr {1.5 * $reach}]
 proc spare_point_near {points x y distance} {
   foreach point $points {
     if {hypot([lindex $point 1] - $x, [lindex $point 2] - $y) < $distance} {
@@ -183,8 +181,8 @@ set row 0
 for {set y [expr {$core_y0 - $step_y / 2.0}]} {$y < $core_y1 + $step_y} {set y [expr {$y + $step_y}]} {
   set shift [expr {($row % 2) * $step_x / 2.0}]
   for {set x [expr {$core_x0 - $step_x + $shift}]} {$x < $core_x1 + $step_x} {set x [expr {$x + $step_x}]} {
-    set moved [spare_nearest_allowed $x $y $lattice $zones]
-    if {[llength $moved] && ![spare_point_near $points {*}$moved [expr {$lattice / 2.0}]]} {
+    set moved [spare_nearest_allowed $x $y $reach $zones]
+    if {[llength $moved] && ![spare_point_near $points {*}$moved [expr {$reach / 2.0}]]} {
       lappend points [list grid {*}$moved]
     }
   }
@@ -310,7 +308,6 @@ foreach point $points {
       }
     }
   }
-  set ties {}
   foreach {kind_name master port pins} [list lo $tie_low $low_port $low_pins hi $tie_high $high_port $high_pins] {
     for {set first 0} {$first < [llength $pins]} {incr first $spare_tie_loads} {
       set tie_name ${module}_tie${kind_name}_[expr {$first / $spare_tie_loads}]
