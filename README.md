@@ -37,7 +37,11 @@ ended with status 0. The two runs gave the same database at every stage,
 from placement to `6_final.odb`. `signoff run --release` on r39's build
 failed only routing, the open 'tool:' row, as the release bars require.
 `make handoff` on r39's build wrote every view and read each back (171 s).
-CI passed from a fresh clone of `942d0d1` with an empty HOME (883 s), and again at `4a55c86`, after the run records (792 s).
+CI passed from a fresh clone of `942d0d1` with an empty HOME (883 s), and again at `4a55c86`, after the run records (792 s). After the release,
+`8218b30` tidies the spare step and the ECO's entry-buffer step; replayed
+from r36's floorplan its placement database equals r39's byte for byte, and
+CI passed at it (1,291 s, with other runs on the machine). No clean `make
+signoff` was run at `8218b30`.
 
 Release 1.1 changes no function. It meets every target that release 1.0.1
 met, and has setup room for a metal-only fix: +0.170 ns at slow in func and
