@@ -18,7 +18,7 @@ SCAN_VARS      := SCAN_ENABLE_NET
 PDN_VARS       := SRAM_MACROS
 PLACE_VARS     := SPARE_REACH SPARE_BAND_ROWS MACRO_HALO TIEHI_CELL TIELO_CELL RESET_LEAF_SPAN REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT PLACE_DENSITY PIN_DIODE_CELL CAPTURE_BUFFER_CELL PAD_BUFFER_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
-.PHONY: all synth floorplan place image vectors ci-flow check-flow check-held check-spare-fault check-spare-grid check-floorplan signoff-early clean-flow FORCE
+.PHONY: all synth floorplan place image vectors ci-flow check-flow check-held check-spare-fault check-spare-grid check-sdc-outside check-floorplan signoff-early clean-flow FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -94,10 +94,15 @@ check-spare-fault: $(B)/3_place.odb
 check-spare-grid: $(B)/3_place.odb
 	python3 tests/flow/spare_fault.py $(B)/3_place.odb
 
+# Each mode's SDC must read alone, with common.tcl, outside the project.
+check-sdc-outside: $(B)/3_place.odb
+	$(OPENROAD) tests/flow/sdc_outside.tcl > $(LOG_DIR)/sdc_outside.log 2>&1 || { tail -20 $(LOG_DIR)/sdc_outside.log; exit 1; }
+	@grep '^delivered' $(LOG_DIR)/sdc_outside.log
+
 check-floorplan: $(B)/3_place.odb
 	python3 scripts/check_floorplan.py
 
-ci-flow: synth floorplan place check-flow check-held check-spare-fault check-spare-grid
+ci-flow: synth floorplan place check-flow check-held check-spare-fault check-spare-grid check-sdc-outside
 
 signoff-early: $(B)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(B)/3_place.odb

@@ -1,4 +1,4 @@
-source constraints/common.tcl
+source [file join [file dirname [info script]] common.tcl]
 
 # CLOCKS
 create_clock -name clk -period 8.695 [get_ports clk]
@@ -9,11 +9,13 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODES
-# BIST mode holds the MBIST instruction current and SCAN_MODE and the
-# scan-out select off, so the SPI clock mux stays on spi_sck and the macros
-# run from their BIST ports.
+# BIST mode holds the MBIST instruction current and SCAN_MODE and its stages
+# on clk off, so the SPI clock mux stays on spi_sck and the macros run from
+# their BIST ports.
 set_case_analysis 0 [register_output u_core.u_tap.scan_mode]
 set_case_analysis 0 [register_output u_core.scan_select]
+set_case_analysis 0 [register_output u_core.scan_bypass]
+set_case_analysis 0 [register_output u_core.scan_request]
 set_case_analysis 1 [register_output u_core.u_tap.mbist_mode]
 
 # BOARD
@@ -40,6 +42,11 @@ set_input_delay -clock spi_sck -max 22.0 $spi_inputs
 set_input_delay -clock spi_sck -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
+
+# spi_cs_n also enters clk through the wg_sync pair that shows the core side
+# an idle bus between frames. There it is asynchronous, like the pins below,
+# and its input delay on spi_sck has no meaning.
+set_false_path -from [get_ports spi_cs_n] -to [get_clocks clk]
 
 # ADC
 set_input_delay -clock adc_sclk -clock_fall -max 30.0 [get_ports adc_sdo*]

@@ -1,5 +1,3 @@
-source /opt/signoff/sdc.tcl
-
 # The output pin of the register behind a named net of the flattened netlist.
 proc register_output {net} {
   set pins [get_pins -of_objects [get_nets $net] -filter "direction == output"]

@@ -1,4 +1,4 @@
-source constraints/common.tcl
+source [file join [file dirname [info script]] common.tcl]
 
 # CLOCKS
 create_clock -name clk -period 40.0 [get_ports clk]
@@ -8,11 +8,13 @@ set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # TEST MODES
-# Shift mode holds SCAN_MODE current and the scan-out select and scan_en high.
-# The SPI flops then run from clk through the test clock mux and every clock
-# gate is open.
+# Shift mode holds SCAN_MODE, its stages on clk (scan-out select, reset bypass
+# and request) and scan_en high. The SPI flops then run from clk through the
+# test clock mux, every clock gate is open and rst_n drives both resets.
 set_case_analysis 1 [register_output u_core.u_tap.scan_mode]
 set_case_analysis 1 [register_output u_core.scan_select]
+set_case_analysis 1 [register_output u_core.scan_bypass]
+set_case_analysis 1 [register_output u_core.scan_request]
 set_case_analysis 0 [register_output u_core.u_tap.mbist_mode]
 set_case_analysis 1 [get_ports scan_en]
 

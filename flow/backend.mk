@@ -51,7 +51,7 @@ export ANTENNA_CELL      := sg13g2_antennanp
 # scripts/decap_capacitance.py. The shares go to the runs near the tree's
 # large buffers and root gates (1), behind the band beside the macros (2) and
 # around the datapath's registers (3).
-export DECAP_TARGET_PF   := 200
+export DECAP_TARGET_PF   := 250
 export DECAP_CELLS       := sg13g2_decap_8 35.47 sg13g2_decap_4 17.92
 export DECAP_SHARES      := 1 0.5 2 0.25 3 0.25
 export DECAP_CLOCK_RADIUS := 30

@@ -51,7 +51,7 @@ export CLOCK_GATE_CELL := sg13g2_slgcp_1
 export CLOCK_GATE_MIN_FLOPS := 4
 # Inferred gates take the core side of the scan_en pad as their test enable.
 export SYNTH_TEST_ENABLE_NET := core_scan_en
-export SYNTH_KEEP_NETS := u_core.u_tap.scan_mode u_core.u_tap.mbist_mode u_core.scan_select
+export SYNTH_KEEP_NETS := u_core.u_tap.scan_mode u_core.u_tap.mbist_mode u_core.scan_select u_core.scan_bypass u_core.scan_request
 export TIEHI_CELL      := sg13g2_tiehi L_HI
 export TIELO_CELL      := sg13g2_tielo L_LO
 

@@ -49,6 +49,17 @@ foreach stage [list $select_last $select_first] {
   dict set kept [$stage getName] select
 }
 
+# RESET BYPASS STAGES
+# SCAN_MODE's two later stages on clk steer both resets, so a shifted value
+# would reset the core in the middle of a test.
+foreach name {u_core.u_scan_bypass u_core.u_scan_request} {
+  set stage [$block findInst $name]
+  if {$stage eq "NULL"} {
+    error "no reset bypass stage $name"
+  }
+  dict set kept $name bypass
+}
+
 # SCAN-OUT STAGES
 # A scan-out stage that became a scan flop would be stitched into some chain,
 # away from its pin. Each one is found by name, and a missing one is an error.

@@ -17,7 +17,7 @@ hierarchy -check -top $::env(DESIGN_NAME)
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # NAMES
-# The constraints name the TAP's mode registers and the scan-out select by
+# The constraints name the TAP's mode registers and SCAN_MODE's stages on clk by
 # their output nets, so those nets keep their RTL names when their aliases are
 # merged.
 foreach name $::env(SYNTH_KEEP_NETS) {

@@ -27,6 +27,7 @@ module wg_bank_arb #(
   output logic [31:0]             host_rdata,
 
   input  logic                    bist_active,
+  input  logic                    periph_hold,   // a host access to the peripheral registers waits
   output logic                    hold_req,
 
   output logic [NUM_BANKS-1:0]    bank_clk_en,
@@ -152,7 +153,7 @@ module wg_bank_arb #(
       host_wait <= '0;
       hold_req  <= 1'b0;
     end else begin
-      hold_req <= hold_next;
+      hold_req <= hold_next | periph_hold;
 
       if (!adc_refused || hold_next) begin
         adc_wait <= '0;

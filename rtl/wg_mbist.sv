@@ -205,6 +205,9 @@ module wg_mbist #(
   end
 
   // STATUS
+  // The TAP captures the status on TCK without a synchronizer. done rises at
+  // the edge that enters LEAVE, a clk cycle before active falls, so a capture
+  // that meets either edge reads busy or done, never neither.
   logic done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,7 +215,7 @@ module wg_mbist #(
       done <= 1'b0;
     end else if (state == IDLE && start) begin
       done <= 1'b0;
-    end else if (state == LEAVE) begin
+    end else if (state == DRAIN && wait_count == 3'd2) begin
       done <= 1'b1;
     end
   end

@@ -14,6 +14,7 @@ module wg_motor_io (
   input  logic [9:0]  host_word,
   input  logic [31:0] host_wdata,
   output logic        host_ack,
+  output logic        host_hold,     // holds the core's next access for a waiting host
   output logic        host_rvalid,
   output logic [31:0] host_rdata,
   input  logic [31:0] mailbox_in,
@@ -24,7 +25,7 @@ module wg_motor_io (
   output logic        fault_n,
   output logic        drv_en,
   input  logic        outputs_off,
-  input  logic        adc_quiet,     // no new frame or serial clock edge
+  input  logic        quiet,         // the core reset follows in one cycle
   output logic [23:0] pwm,
   input  logic [3:0]  trip_n,
   input  logic [3:0]  enc_a,
@@ -97,8 +98,12 @@ module wg_motor_io (
 
   // ACCESS SELECT
 
-  // A host access is taken only in a cycle without a core access, so the two
-  // are applied in the order they reach the register file.
+  // A host access is taken in a cycle without a core access, so the two are
+  // applied in the order they reach the register file. After WAIT_LIMIT
+  // refusals the core's next access is held for one cycle, which bounds the
+  // host's wait to WAIT_LIMIT + 1 cycles.
+  localparam int WAIT_LIMIT = 8;
+
   logic        host_take;
   logic        access;
   logic        access_we;
@@ -110,6 +115,21 @@ module wg_motor_io (
 
   assign host_take = host_req & ~req;
   assign host_ack = host_take;
+
+  logic [2:0] host_wait;
+  logic       host_refused;
+
+  assign host_refused = host_req & req;
+  assign host_hold = host_refused & (host_wait == 3'(WAIT_LIMIT - 1));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      host_wait <= 3'd0;
+    end else if (!host_refused || host_hold) begin
+      host_wait <= 3'd0;
+    end else begin
+      host_wait <= host_wait + 3'd1;
+    end
   assign access = req | host_take;
   assign access_we = req ? we : host_we;
   assign access_be = req ? be : 4'hF;
@@ -164,7 +184,7 @@ module wg_motor_io (
       drv_ctrl <= 1'b0;
     end else begin
       if (lane_of(IRQ_ENABLE, 0)) irq_enable <= access_data[3:0];
-      if (lane_of(HOST_IRQ, 0)) host_irq <= access_data[0];
+      if (lane_of(HOST_IRQ, 0) & ~quiet) host_irq <= access_data[0];
       if (lane_of(DRV_CTRL, 0)) drv_ctrl <= access_data[0];
     end
 
@@ -181,12 +201,14 @@ module wg_motor_io (
   assign irq_pin = host_irq;
 
   // DRIVER ENABLE AND FAULT PINS
+  // fault_n and irq keep their level in the cycle before a test-mode reset,
+  // so that the reset cannot end a level that began at the same clk edge.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       fault_n <= 1'b1;
       drv_en <= 1'b0;
     end else begin
-      fault_n <= ~|fault_status;
+      if (!quiet) fault_n <= ~|fault_status;
       drv_en <= drv_ctrl & ~|fault_status & ~outputs_off;
     end
 
@@ -285,7 +307,7 @@ module wg_motor_io (
     .clk       (clk),
     .rst_n     (rst_n),
     .start     (adc_start),
-    .quiet     (adc_quiet),
+    .quiet     (quiet),
     .dest      (adc_dest),
     .adc_sclk  (adc_sclk),
     .adc_cs_n  (adc_cs_n),

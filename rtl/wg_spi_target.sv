@@ -41,15 +41,15 @@ module wg_spi_target (
   // status levels are synchronized without a reset. READY has its own
   // synchronizer on the hold reset, which drops it at once when a core reset
   // begins.
-  logic [4:0] status_sync;   // {TEST, MBIST, FAULT, WFI, HALTED}
+  logic [3:0] status_sync;   // {TEST, MBIST, FAULT, WFI}
   logic       ready_sync;
   logic       ack_sync;
   logic       ready;
 
-  wg_sync #(.WIDTH(5)) u_status_sync (
+  wg_sync #(.WIDTH(4)) u_status_sync (
     .clk   (sck),
     .rst_n (1'b1),
-    .d     (status[4:0]),
+    .d     (status[4:1]),
     .q     (status_sync)
   );
 
@@ -68,6 +68,15 @@ module wg_spi_target (
   );
 
   assign ready = ready_sync;
+
+  // HALTED goes out at the second SCK edge, when the synchronizer still holds
+  // the previous frame's sample. It is launched instead from a single stage
+  // that samples at the first edge, which leaves a whole SCK period to settle.
+  logic halted_sample;
+
+  always_ff @(posedge sck) begin
+    halted_sample <= status[0];
+  end
 
   // FRAME POSITION
   logic [4:0]  bit_count;    // rising edges seen in the header, then within each 32-bit slot
@@ -130,8 +139,8 @@ module wg_spi_target (
       word_addr <= next_addr;
     end
 
-  // A core reset that strikes after the status byte keeps the rest of the
-  // frame not ready, even once READY has come back.
+  // READY stays 0 from a core reset to the end of the frame, so a frame that
+  // a reset strikes issues nothing more.
   always_ff @(posedge sck or negedge frame_rst_n)
     if (!frame_rst_n) begin
       frame_ready <= 1'b0;
@@ -198,11 +207,11 @@ module wg_spi_target (
   always_comb begin
     case (bit_count)
       5'd0:    header_bit = 1'b1;
-      5'd1:    header_bit = status_sync[0];
-      5'd2:    header_bit = status_sync[1];
-      5'd3:    header_bit = status_sync[2];
-      5'd4:    header_bit = status_sync[3];
-      5'd5:    header_bit = status_sync[4];
+      5'd1:    header_bit = halted_sample;
+      5'd2:    header_bit = status_sync[0];
+      5'd3:    header_bit = status_sync[1];
+      5'd4:    header_bit = status_sync[2];
+      5'd5:    header_bit = status_sync[3];
       5'd6:    header_bit = ready;
       default: header_bit = 1'b0;
     endcase

@@ -1,6 +1,7 @@
 // 256x32 single-port SRAM with its clock gate and output capture register.
 module wg_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,       // system reset, for the assertion only
   input  logic        clk_en,
   input  logic        test_enable,
   input  logic        men,
@@ -61,7 +62,9 @@ module wg_sram_256x32 (
 
   // QUIET CYCLES
   // The macro's datasheet wants no access on either port in the cycle on
-  // either side of a change of A_BIST_EN.
-  assert property (@(posedge clk) $changed(bist_en) |-> !(men | bist_men) && !$past(men | bist_men));
+  // either side of a change of A_BIST_EN. A reset that cuts a run breaks the
+  // rule and leaves the contents undefined, so the check is off under reset.
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   $changed(bist_en) |-> !(men | bist_men) && !$past(men | bist_men));
 
 endmodule

@@ -109,9 +109,9 @@ module wg_tap (
   // DATA REGISTERS
   // One shift register serves every data register. Its length follows the
   // instruction, and tdi enters at the top bit of the selected length.
-  // mbist_status comes from the clk domain without a synchronizer. It is
-  // sampled only in Capture-DR, and it changes only while BIST is busy, while
-  // the host reads it after done, so a capture never sees it move.
+  // mbist_status comes from the clk domain without a synchronizer and is
+  // sampled only in Capture-DR. done rises a clk cycle before busy falls, so
+  // a capture that meets either edge still reads one of them set.
   logic [31:0] dr_shift;
   logic [31:0] dr_shifted;
 

@@ -69,21 +69,59 @@ module wigeon_core #(
     .gclk        (clk)
   );
 
+  // SCAN_MODE ON CLK
+  // The reset muxes, the output hold and the quiet cycles follow SCAN_MODE
+  // through a synchronizer and two more stages on clk, so that the resets
+  // switch only at clk edges. trst_n clears all four flops as it clears
+  // SCAN_MODE, and rst_n does not, because rst_n is pulsed during a scan test.
+  // The two later stages are kit cells kept off the chains.
+  logic scan_select;
+  logic scan_bypass;
+  logic scan_request;
+
+  wg_sync u_scan_select_sync (
+    .clk   (clk),
+    .rst_n (trst_n),
+    .d     (scan_mode),
+    .q     (scan_select)
+  );
+
+  (* keep *) sg13g2_dfrbpq_1 u_scan_bypass (
+    .CLK     (clk),
+    .RESET_B (trst_n),
+    .D       (scan_select),
+    .Q       (scan_bypass)
+  );
+
+  (* keep *) sg13g2_dfrbpq_1 u_scan_request (
+    .CLK     (clk),
+    .RESET_B (trst_n),
+    .D       (scan_bypass),
+    .Q       (scan_request)
+  );
+
   // RESETS
-  // The system reset serves the BIST sequencer and its controls. It is also
-  // held by SCAN_MODE, because those flops are on the scan chains and a shifted
-  // sequencer state can hold the core in reset until rst_n. The core reset is
-  // held by SCAN_MODE and MBIST. Both are released through their own
-  // synchronizers when the modes end, and in SCAN_MODE both come from the pin.
+  // The system reset serves the BIST sequencer, and the core reset also
+  // follows MBIST. Where SCAN_MODE begins or ends, the outputs keep their
+  // levels for one cycle and both resets are asserted at the next clk edge.
+  // From the cycle after that, both follow the rst_n pin for the rest of the
+  // mode, so the core runs while scan_en is low. After the mode they are
+  // released through their synchronizers. A mux switches only while its
+  // synchronizer holds its reset, so neither reset tree sees a hazard.
   logic sys_rst_request_n;
   logic sys_rst_sync_n;
   logic sys_rst_n;
   logic core_rst_request_n;
   logic core_rst_sync_n;
   logic core_rst_n;
+  logic reset_bypass;
   logic mbist_hold;
+  logic scan_quiet;
 
-  assign sys_rst_request_n = rst_n & ~scan_mode;
+  assign reset_bypass = scan_bypass & scan_request;
+  assign scan_quiet = scan_select ^ scan_bypass;
+
+  assign sys_rst_request_n = rst_n & ~scan_bypass & ~scan_request;
 
   wg_reset_sync u_sys_rst_sync (
     .clk        (clk),
@@ -91,20 +129,20 @@ module wigeon_core #(
     .rst_sync_n (sys_rst_sync_n)
   );
 
-  assign sys_rst_n = scan_mode ? rst_n : sys_rst_sync_n;
+  assign sys_rst_n = reset_bypass ? rst_n : sys_rst_sync_n;
 
   // MBIST takes the core reset one cycle after it holds the outputs, so that
   // no output flop is reset in the cycle it changes (a runt on the pin).
   logic mbist_hold_late;
 
-  always_ff @(posedge clk or negedge sys_rst_n)
-    if (!sys_rst_n) begin
+  always_ff @(posedge clk or negedge trst_n)
+    if (!trst_n) begin
       mbist_hold_late <= 1'b0;
     end else begin
       mbist_hold_late <= mbist_hold;
     end
 
-  assign core_rst_request_n = rst_n & ~scan_mode & ~mbist_hold_late;
+  assign core_rst_request_n = rst_n & ~scan_bypass & ~scan_request & ~mbist_hold_late;
 
   wg_reset_sync u_core_rst_sync (
     .clk        (clk),
@@ -112,9 +150,14 @@ module wigeon_core #(
     .rst_sync_n (core_rst_sync_n)
   );
 
-  assign core_rst_n = scan_mode ? rst_n : core_rst_sync_n;
+  assign core_rst_n = reset_bypass ? rst_n : core_rst_sync_n;
 
   // MEMORY BIST CONTROL
+  // The start detection and the MBIST level are cleared where the TAP's side
+  // is, by trst_n, so that rst_n neither starts a run nor releases the core
+  // while MBIST is current. Their scanned values cannot start a run either,
+  // because the end of SCAN_MODE holds the sequencer in reset until these
+  // flops have taken three clk edges from the TAP.
   logic       mbist_mode_sync;
   logic       mbist_toggle_sync;
   logic       mbist_toggle_late;
@@ -124,13 +167,13 @@ module wigeon_core #(
 
   wg_sync #(.WIDTH(2)) u_mbist_sync (
     .clk   (clk),
-    .rst_n (sys_rst_n),
+    .rst_n (trst_n),
     .d     ({mbist_mode, mbist_start_toggle}),
     .q     ({mbist_mode_sync, mbist_toggle_sync})
   );
 
-  always_ff @(posedge clk or negedge sys_rst_n) begin
-    if (!sys_rst_n) begin
+  always_ff @(posedge clk or negedge trst_n) begin
+    if (!trst_n) begin
       mbist_toggle_late <= 1'b0;
       mbist_toggle_seen <= 1'b0;
     end else begin
@@ -191,6 +234,7 @@ module wigeon_core #(
   logic [31:0] periph_rdata;
   logic        irq_core;
   logic        hold_req;
+  logic        periph_hold;
   logic        halt;
   logic        halted;
   logic        sleeping;
@@ -285,6 +329,7 @@ module wigeon_core #(
   // BIST keeps the macro clocks running through its own enable.
   wg_sram_512x32 u_imem0 (
     .clk         (root_clk),
+    .rst_n       (sys_rst_n),
     .clk_en      (imem_clk_en | bist_en[0]),
     .test_enable (test_enable),
     .men         (imem0_men),
@@ -301,6 +346,7 @@ module wigeon_core #(
 
   wg_sram_512x32 u_imem1 (
     .clk         (root_clk),
+    .rst_n       (sys_rst_n),
     .clk_en      (imem_clk_en | bist_en[1]),
     .test_enable (test_enable),
     .men         (imem1_men),
@@ -321,6 +367,7 @@ module wigeon_core #(
   // COEFFICIENT TABLES
   wg_sram_256x48 u_sintab (
     .clk         (root_clk),
+    .rst_n       (sys_rst_n),
     .clk_en      (sin_clk_en | bist_en[2]),
     .test_enable (test_enable),
     .men         (sin_men),
@@ -337,6 +384,7 @@ module wigeon_core #(
 
   wg_sram_256x48 u_atantab (
     .clk         (root_clk),
+    .rst_n       (sys_rst_n),
     .clk_en      (atan_clk_en | bist_en[3]),
     .test_enable (test_enable),
     .men         (atan_men),
@@ -396,6 +444,7 @@ module wigeon_core #(
     .host_rvalid (host_dmem_rvalid),
     .host_rdata  (host_dmem_rdata),
     .bist_active (mbist_hold),
+    .periph_hold (periph_hold),
     .hold_req    (hold_req),
     .bank_clk_en (bank_clk_en),
     .bank_men    (bank_men),
@@ -411,6 +460,7 @@ module wigeon_core #(
 
     wg_sram_256x32 u_dmem (
       .clk         (root_clk),
+      .rst_n       (sys_rst_n),
       .clk_en      (bank_clk_en[bank] | bist_en[SLOT]),
       .test_enable (test_enable),
       .men         (bank_men[bank]),
@@ -445,7 +495,7 @@ module wigeon_core #(
   logic        adc_cs_n_function;
   logic        outputs_off;
 
-  assign outputs_off = scan_mode | mbist_hold;
+  assign outputs_off = scan_select | mbist_hold;
 
   wg_motor_io u_motor_io (
     .clk           (clk),
@@ -462,6 +512,7 @@ module wigeon_core #(
     .host_word     (host_periph_word),
     .host_wdata    (host_periph_wdata),
     .host_ack      (host_periph_ack),
+    .host_hold     (periph_hold),
     .host_rvalid   (host_periph_rvalid),
     .host_rdata    (host_periph_rdata),
     .mailbox_in    (mailbox_in),
@@ -472,7 +523,7 @@ module wigeon_core #(
     .fault_n       (fault_n),
     .drv_en        (drv_en_function),
     .outputs_off   (outputs_off),
-    .adc_quiet     (mbist_hold),
+    .quiet         (mbist_hold | scan_quiet),
     .pwm           (pwm_function),
     .trip_n        (trip_n),
     .enc_a         (enc_a),
@@ -503,7 +554,6 @@ module wigeon_core #(
 
   logic [SCAN_CHAINS-1:0] scan_out;
   logic [SCAN_CHAINS-1:0] scan_out_held;
-  logic                   scan_select;
 
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
     (* keep *) sg13g2_buf_1 u_scan_out (
@@ -519,18 +569,9 @@ module wigeon_core #(
     );
   end
 
-  // The pins change over to the chains on a clk edge, from SCAN_MODE taken
-  // through a synchronizer. The core runs in SCAN_MODE with scan_en low, so a
-  // pin switched by the TCK edge would pass a chain end that changes at the
-  // next clk edge, a runt. trst_n clears the select as it clears SCAN_MODE,
-  // and rst_n does not, because rst_n is pulsed during a scan test. Both
-  // flops are kept off the chains.
-  wg_sync u_scan_select_sync (
-    .clk   (clk),
-    .rst_n (trst_n),
-    .d     (scan_mode),
-    .q     (scan_select)
-  );
+  // The pins change over to the chains on a clk edge, from scan_select. The
+  // core runs in SCAN_MODE with scan_en low, so a pin switched by the TCK edge
+  // would pass a chain end that changes at the next clk edge, a runt.
 
   // The output flops sit on the chains, so the pins are held inactive while
   // they shift, which keeps both switches of a half-bridge off. The hold
@@ -591,13 +632,45 @@ module wigeon_core #(
     .clk    (spi_clk)
   );
 
+  // A frame that a core reset strikes must stay not ready to its end, however
+  // short the reset. bus_busy keeps, through the reset, whether the frame
+  // that was open when it began is still open. The core reset clears
+  // frame_clean, and the release sets it again at once unless that frame is
+  // still open, or else once spi_cs_n is seen high, so READY stays 0 for the
+  // rest of a struck frame. Neither bus_busy nor the spi_cs_n synchronizer
+  // has a reset, because both must carry their values across it.
+  logic spi_idle;
+  logic bus_busy;
+  logic frame_clean;
+
+  wg_sync u_cs_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (spi_cs_n),
+    .q     (spi_idle)
+  );
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n | spi_idle) begin
+      bus_busy <= ~spi_idle;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_clean <= 1'b0;
+    end else if (spi_idle | ~bus_busy) begin
+      frame_clean <= 1'b1;
+    end
+  end
+
   // Each status bit leaves the core clock from a flop of its own, so that every
   // first synchronizer stage on the SPI side sees one clean signal.
   always_ff @(posedge clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       host_status <= '0;
     end else begin
-      host_status <= {core_rst_n, scan_mode | mbist_hold, mbist_active, ~fault_n, sleeping, halted};
+      host_status <= {core_rst_n & frame_clean, scan_mode | mbist_hold, mbist_active, ~fault_n, sleeping, halted};
     end
   end
 

@@ -38,17 +38,16 @@ if {[llength $stray] || $partial} {
 }
 
 # CONSTRAINTS
-# The copied SDC sources its helpers by a relative path, so it is read from
-# inside the handoff folder. For the comparison with a timing view, the
-# board driver and the OCV derates are left out, as write_timing_model
-# leaves them out of the view.
+# The SDC is read as an integrator would, from a folder outside the project,
+# and any file that it sources must be one of the delivered ones. For the
+# comparison with a timing view, the board driver and the OCV derates are
+# left out, as write_timing_model leaves them out of the view.
 set compare [expr {[info exists ::env(COMPARE)] && $::env(COMPARE)}]
 if {$compare} {
   proc set_driving_cell {args} {}
 }
-set ::clock_tree_built 1
-cd $handoff_dir
-read_sdc constraints/$mode.sdc
+source [file join [file dirname [info script]] read_delivered_sdc.tcl]
+read_delivered_sdc $handoff_dir/constraints $mode
 set_propagated_clock [all_clocks]
 if {$compare} {
   unset_timing_derate

@@ -94,7 +94,22 @@ from = ["scan_en"]
 modes = ["func", "bist"]
 reason = "scan_en changes only while the chip is idle under test, and switches the scan muxes alone"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_cs_sync.sync_meta"]
+modes = ["func", "bist"]
+reason = "an outside pin, through a wg_sync pair that shows the core side an idle bus between frames"
+
 # CLOCK CROSSINGS
+# HALTED leaves the status byte at the second SCK edge, so it is sampled once,
+# at the first.
+[[crossing]]
+scheme = "other"
+from = ["u_core.host_status"]
+to = ["u_core.u_spi_target.halted_sample"]
+reason = "HALTED is sampled by one flop at the frame's first SCK edge and launched on MISO at the second, a whole SCK period (50 ns) later, so the flop has that period to settle; a two-stage synchronizer would still hold the previous frame's sample"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.req_toggle", "u_core.ack_toggle", "u_core.mbist_start_toggle", "u_core.host_status"]
@@ -119,12 +134,12 @@ reason = "the core side's read-data register (merged by synthesis with equal wri
 scheme = "static"
 from = ["u_core.mbist_status", "u_core.u_mbist.done", "u_core.mbist_active"]
 to = ["u_core.u_tap.dr_shift"]
-reason = "MBIST_STATUS is captured in Capture-DR; its bits change only while BIST runs, and the host reads them after done"
+reason = "MBIST_STATUS is captured in Capture-DR without a synchronizer. done rises one clk cycle before busy falls and the fail bits are steady from before done, so a capture that meets either edge reads busy or done set, and a poll of busy ends with the run's result"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. It also clears the scan-out select's wg_sync pair on clk, whose input SCAN_MODE the same reset holds at 0, so its release changes neither flop. The scan-out stages on clk take the same reset; one may settle a cycle late after the release, but the cleared select keeps every stage off its pin until SCAN_MODE has passed the synchroniser"
+reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. On clk it clears SCAN_MODE's wg_sync pair and its two later stages, and the MBIST level and start-toggle pair with its two detection flops, whose inputs the same reset holds at 0, so their release changes no flop. The scan-out stages and the MBIST hold flop on clk take the same reset; one may settle a cycle late after the release, but the cleared select keeps every scan-out stage off its pin until SCAN_MODE has passed the synchroniser, and a late MBIST hold only holds the core reset a cycle longer while a run ends"
 
 # SCAN
 [[inserted]]

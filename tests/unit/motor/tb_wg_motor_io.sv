@@ -28,6 +28,8 @@ module tb_wg_motor_io;
   logic        fault_n;
   logic        drv_en;
   logic        outputs_off = 1'b0;
+  logic        quiet = 1'b0;
+  logic        host_hold;
   logic [23:0] pwm;
   logic [3:0]  trip_n = 4'hF;
   logic [3:0]  enc_a = 4'h0;

@@ -66,6 +66,7 @@ module tb_wg_bank_arb #(
     .host_rvalid (host_rvalid),
     .host_rdata  (host_rdata),
     .bist_active (bist_active),
+    .periph_hold (1'b0),
     .hold_req    (hold_req),
     .bank_clk_en (bank_clk_en),
     .bank_men    (bank_men),
@@ -78,7 +79,7 @@ module tb_wg_bank_arb #(
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     wg_sram_256x32 u_dmem (
-      .clk (clk), .clk_en (bank_clk_en[b]), .test_enable (1'b0),
+      .clk (clk), .rst_n (rst_n), .clk_en (bank_clk_en[b]), .test_enable (1'b0),
       .men (bank_men[b]), .wen (bank_wen[b]), .addr (bank_addr[b*8 +: 8]), .din (bank_din[b*32 +: 32]),
       .be (bank_be[b*4 +: 4]), .q (bank_q[b*32 +: 32]),
       .bist_en (1'b0), .bist_men (1'b0), .bist_wen (1'b0), .bist_addr (8'd0), .bist_din (32'd0));

@@ -46,22 +46,22 @@ module tb_wg_mbist #(
 
   // MACROS
   wg_sram_512x32 u_imem0 (
-    .clk (clk), .clk_en (func_clk_en), .test_enable (1'b0),
+    .clk (clk), .rst_n (rst_n), .clk_en (func_clk_en), .test_enable (1'b0),
     .men (func_men), .wen (1'b0), .addr (9'd0), .din (32'd0), .q (bist_q[0*48 +: 32]),
     .bist_en (bist_en[0]), .bist_men (bist_men[0]), .bist_wen (bist_wen[0]),
     .bist_addr (bist_addr[0*9 +: 9]), .bist_din (bist_din[0*48 +: 32]));
   wg_sram_512x32 u_imem1 (
-    .clk (clk), .clk_en (1'b0), .test_enable (1'b0),
+    .clk (clk), .rst_n (rst_n), .clk_en (1'b0), .test_enable (1'b0),
     .men (1'b0), .wen (1'b0), .addr (9'd0), .din (32'd0), .q (bist_q[1*48 +: 32]),
     .bist_en (bist_en[1]), .bist_men (bist_men[1]), .bist_wen (bist_wen[1]),
     .bist_addr (bist_addr[1*9 +: 9]), .bist_din (bist_din[1*48 +: 32]));
   wg_sram_256x48 u_sintab (
-    .clk (clk), .clk_en (1'b0), .test_enable (1'b0),
+    .clk (clk), .rst_n (rst_n), .clk_en (1'b0), .test_enable (1'b0),
     .men (1'b0), .wen (1'b0), .addr (8'd0), .din (48'd0), .q (bist_q[2*48 +: 48]),
     .bist_en (bist_en[2]), .bist_men (bist_men[2]), .bist_wen (bist_wen[2]),
     .bist_addr (bist_addr[2*9 +: 8]), .bist_din (bist_din[2*48 +: 48]));
   wg_sram_256x48 u_atantab (
-    .clk (clk), .clk_en (1'b0), .test_enable (1'b0),
+    .clk (clk), .rst_n (rst_n), .clk_en (1'b0), .test_enable (1'b0),
     .men (1'b0), .wen (1'b0), .addr (8'd0), .din (48'd0), .q (bist_q[3*48 +: 48]),
     .bist_en (bist_en[3]), .bist_men (bist_men[3]), .bist_wen (bist_wen[3]),
     .bist_addr (bist_addr[3*9 +: 8]), .bist_din (bist_din[3*48 +: 48]));
@@ -71,7 +71,7 @@ module tb_wg_mbist #(
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_dmem
     wg_sram_256x32 u_dmem (
-      .clk (clk), .clk_en (1'b0), .test_enable (1'b0),
+      .clk (clk), .rst_n (rst_n), .clk_en (1'b0), .test_enable (1'b0),
       .men (1'b0), .wen (1'b0), .addr (8'd0), .din (32'd0), .be (4'hF), .q (bist_q[(4+b)*48 +: 32]),
       .bist_en (bist_en[4+b]), .bist_men (bist_men[4+b]), .bist_wen (bist_wen[4+b]),
       .bist_addr (bist_addr[(4+b)*9 +: 8]), .bist_din (bist_din[(4+b)*48 +: 32]));
