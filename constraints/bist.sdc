@@ -43,11 +43,6 @@ set_input_delay -clock spi_sck -min 0.0 $spi_inputs
 set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
-# spi_cs_n also enters clk through the wg_sync pair that shows the core side
-# an idle bus between frames. There it is asynchronous, like the pins below,
-# and its input delay on spi_sck has no meaning.
-set_false_path -from [get_ports spi_cs_n] -to [get_clocks clk]
-
 # ADC
 set_input_delay -clock adc_sclk -clock_fall -max 30.0 [get_ports adc_sdo*]
 set_input_delay -clock adc_sclk -clock_fall -min 0.0 [get_ports adc_sdo*]

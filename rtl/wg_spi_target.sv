@@ -67,7 +67,23 @@ module wg_spi_target (
     .q     (ack_sync)
   );
 
-  assign ready = ready_sync;
+  // A core reset asserts the hold reset at once, and the hold reset stays
+  // low until two SCK edges after the reset ends. A frame that has seen it
+  // high at one of its edges and then sees it low was struck by a reset,
+  // however short, and stays not ready to its end.
+  logic hold_seen;
+  logic struck;
+
+  always_ff @(posedge sck or negedge frame_rst_n)
+    if (!frame_rst_n) begin
+      hold_seen <= 1'b0;
+      struck <= 1'b0;
+    end else begin
+      if (hold_rst_n) hold_seen <= 1'b1;
+      if (hold_seen & ~hold_rst_n) struck <= 1'b1;
+    end
+
+  assign ready = ready_sync & ~struck;
 
   // HALTED goes out at the second SCK edge, when the synchronizer still holds
   // the previous frame's sample. It is launched instead from a single stage

@@ -632,45 +632,13 @@ module wigeon_core #(
     .clk    (spi_clk)
   );
 
-  // A frame that a core reset strikes must stay not ready to its end, however
-  // short the reset. bus_busy keeps, through the reset, whether the frame
-  // that was open when it began is still open. The core reset clears
-  // frame_clean, and the release sets it again at once unless that frame is
-  // still open, or else once spi_cs_n is seen high, so READY stays 0 for the
-  // rest of a struck frame. Neither bus_busy nor the spi_cs_n synchronizer
-  // has a reset, because both must carry their values across it.
-  logic spi_idle;
-  logic bus_busy;
-  logic frame_clean;
-
-  wg_sync u_cs_sync (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (spi_cs_n),
-    .q     (spi_idle)
-  );
-
-  always_ff @(posedge clk) begin
-    if (core_rst_n | spi_idle) begin
-      bus_busy <= ~spi_idle;
-    end
-  end
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      frame_clean <= 1'b0;
-    end else if (spi_idle | ~bus_busy) begin
-      frame_clean <= 1'b1;
-    end
-  end
-
   // Each status bit leaves the core clock from a flop of its own, so that every
   // first synchronizer stage on the SPI side sees one clean signal.
   always_ff @(posedge clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
       host_status <= '0;
     end else begin
-      host_status <= {core_rst_n & frame_clean, scan_mode | mbist_hold, mbist_active, ~fault_n, sleeping, halted};
+      host_status <= {core_rst_n, scan_mode | mbist_hold, mbist_active, ~fault_n, sleeping, halted};
     end
   end
 

@@ -94,13 +94,6 @@ from = ["scan_en"]
 modes = ["func", "bist"]
 reason = "scan_en changes only while the chip is idle under test, and switches the scan muxes alone"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["spi_cs_n"]
-to = ["u_core.u_cs_sync.sync_meta"]
-modes = ["func", "bist"]
-reason = "an outside pin, through a wg_sync pair that shows the core side an idle bus between frames"
-
 # CLOCK CROSSINGS
 # HALTED leaves the status byte at the second SCK edge, so it is sampled once,
 # at the first.
