@@ -98,6 +98,11 @@ export RESET_LEAF_SPAN     := 150
 export SPARE_REACH         := 100
 export SPARE_KIND_REACH    := 120
 export SPARE_BAND_ROWS     := 6
+# Free rows kept this far each way from the entry point of these pads, which
+# they share, until the ECO puts their entry buffers there (five
+# sg13g2_buf_8, 31 um of row).
+export ENTRY_ROOM          := 15
+export ENTRY_ROOM_PADS     := u_pad_enc1_b u_pad_enc2_a u_pad_enc2_b u_pad_enc3_a u_pad_enc3_b
 export SETUP_UNCERTAINTY := 0.25
 export HOLD_UNCERTAINTY  := 0.05
 export OCV_DERATE        := 0.05

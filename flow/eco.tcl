@@ -633,6 +633,10 @@ set protected [port_path_nets]
 # the pad, which takes every load and diode of the net. Pad nets are then
 # dont_touch during hold repair, so delay cells go behind the buffer. Pad nets
 # on a port path are left alone, as hold repair leaves them alone.
+# The placement's entry rooms are freed for the entry buffers.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 set port_hold_margin 0.25
 set entry_buffers [pad_entry_buffers $protected $port_hold_margin]
 lappend summary [format "input pad nets given an entry buffer %d" $entry_buffers]

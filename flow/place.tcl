@@ -398,6 +398,37 @@ dict for {name value} $fixed_size {
   [$block findInst $name] setDoNotTouch 1
 }
 
+# ENTRY ROOM
+# The pads of ENTRY_ROOM_PADS, the five encoder pads in front of the first
+# data bank, share one entry point, the corner of the bank's halo at the
+# core's edge. A placement blockage reaching ENTRY_ROOM um each way from it,
+# on whole sites and rows, keeps those rows free of every cell until the ECO
+# removes it and puts the pads' entry buffers there. Without it the bank's
+# clock tree took the corner, and the ECO's legalizer put three of the five
+# buffers 36 to 47 um from the point.
+set first_row [lindex [$block getRows] 0]
+set site_width [[$first_row getSite] getWidth]
+set site_height [[$first_row getSite] getHeight]
+lassign [$first_row getOrigin] row_x row_y
+set room [dbu $::env(ENTRY_ROOM)]
+set rooms {}
+foreach name $::env(ENTRY_ROOM_PADS) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "entry room: no pad $name"
+  }
+  dict lappend rooms [entry_point [$inst findITerm p2c]] $name
+}
+dict for {point pads} $rooms {
+  lassign $point x y
+  set x0 [expr {$row_x + (($x - $room - $row_x) / $site_width) * $site_width}]
+  set x1 [expr {$row_x + (($x + $room - $row_x + $site_width - 1) / $site_width) * $site_width}]
+  set y0 [expr {$row_y + (($y - $room - $row_y) / $site_height) * $site_height}]
+  set y1 [expr {$row_y + (($y + $room - $row_y + $site_height - 1) / $site_height) * $site_height}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  puts [format "entry room (%.2f %.2f) to (%.2f %.2f): %s" [microns $x0] [microns $y0] [microns $x1] [microns $y1] [join $pads]]
+}
+
 # GLOBAL PLACEMENT
 # Ports stay unbuffered: every port is a pad cell's core pin.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \

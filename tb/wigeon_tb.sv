@@ -177,12 +177,9 @@ module wigeon_tb;
     spi_cs_n = 1'b0;
   endtask
 
-  // The time is taken here as well, because a spi_select right after this
-  // task would run before an always block on the same edge.
   task automatic spi_deselect();
     #(random_ns(0.0, 5.0));
     spi_cs_n = 1'b1;
-    cs_high_since = $realtime;
     spi_mosi = 1'b0;
   endtask
 
@@ -1615,8 +1612,6 @@ module wigeon_tb;
             spi_deselect();
           end
           begin
-            // sck_edges still counts the last frame until spi_select clears it
-            wait (spi_cs_n == 1'b0);
             wait (sck_edges == 56);
             repeat (delay) @(posedge clk);
             #(random_ns(0.5, 8.0)) rst_n = 1'b0;
