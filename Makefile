@@ -197,8 +197,8 @@ $(REPORT_DIR)/exception_counts.txt: $(B)/6_final.odb scripts/exception_counts.tc
 # power ratios followed by the IR drop of each workload (4, the longest of the
 # checks: two netlist builds and three simulations), and the other project
 # checks (4) run side by side.
-.PHONY: signoff
-signoff: gds
+.PHONY: signoff chip-bench
+signoff: gds chip-bench
 	@status=0; \
 	$(MAKE) clock-report || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --record > $(LOG_DIR)/signoff_run.log 2>&1 & run=$$!; \
@@ -208,6 +208,12 @@ signoff: gds
 	wait $$run || status=1; \
 	cat $(LOG_DIR)/signoff_run.log; \
 	exit $$status
+
+# CHIP BENCH
+# The sign-off bench with the chip-level runs added, which sign-off reads as
+# its extra bench (build/chip/chip_tb.sv).
+chip-bench:
+	$(MAKE) -C tests/chip bench REPO=$(CURDIR) BUILD=$(CURDIR)/build/chip
 
 # TEST VECTORS
 vectors:

@@ -64,8 +64,10 @@ The core leaves reset 3 cycles after rst_n rises, with HALT set and the PC at
 0. rst_n leaves the contents of all six memories undefined, because the
 macros' pins can change inside their hold window when the reset strikes. The
 host must reload program memory and the tables after any rst_n before it
-clears HALT. The SPI side treats a frame that spans a core reset as not
-ready from the first word after the reset begins.
+clears HALT. A frame whose status byte reads READY = 0 drops all its words.
+A core reset that begins while spi_cs_n is low holds READY at 0 until
+spi_cs_n rises, so the frame issues no word after the reset begins. A frame
+that begins during a core reset is judged by its status byte alone.
 
 SPI host port
 -------------
@@ -98,8 +100,11 @@ other     STATUS      the status byte only; the rest of the frame is ignored
 
 Status bits, in MISO bit times 2 to 8: 2 is always 1, 3 HALTED, 4 WFI (core
 asleep), 5 FAULT (a trip is latched), 6 MBIST busy, 7 TEST (SCAN_MODE or
-MBIST), 8 READY (the core is out of reset). A word that completes while READY
-is 0 is dropped, and a read that cannot complete returns 0. A frame cut short
+MBIST), 8 READY (the core is out of reset, and no core reset has begun since
+spi_cs_n fell). Each bit shows the core's state at a rising SCK edge of the same
+frame: HALTED at edge 1, and bit k (4 to 8) at edge k - 3. A word that
+completes while READY is 0 is dropped, and a read that cannot complete
+returns 0. A frame cut short
 by spi_cs_n rising drops the partial word.
 
 Host address map
@@ -251,15 +256,23 @@ MBIST_STATUS  0110  16 bits       bit 0 done, 1 busy, 2 - 15 fail of imem0,
 BYPASS        1111  1 bit         all other codes too
 ============  ====  ============  ==============================================
 
-SCAN_MODE and MBIST each hold the core domain in reset, force drv_en and the
-PWM outputs low, and release the core through the reset synchronizer when the
-instruction changes. SCAN_MODE also holds adc_cs_n high, because the ADC
-interface's flops are on the scan chains and would otherwise start frames
-while they shift. A run starts when MBIST is loaded by Update-IR; a TAP
+MBIST holds the core domain in reset, forces drv_en and the PWM outputs low,
+and releases the core through the reset synchronizer when the instruction
+changes. SCAN_MODE, two clk cycles after the TCK edge that loads it, holds
+the outputs for one cycle and then resets the core and the BIST sequencer
+at a clk edge. From the next cycle both follow rst_n, so the core runs while
+scan_en is low. drv_en and the PWM outputs stay low and adc_cs_n high for the
+whole mode, because the ADC interface's flops are on the scan chains and
+would otherwise start frames while they shift. Two clk cycles after the TCK
+edge that ends the mode, the outputs hold for one cycle, both resets are
+asserted at the next clk edge and released through their synchronizers, as
+after rst_n. Every output therefore changes at clk edges and keeps each
+level for whole clk periods at both ends of the mode. A run starts when MBIST is loaded by Update-IR; a TAP
 reset never starts one. In SCAN_MODE the SPI target is clocked from clk for scan,
 so it does not answer the host; the host sees TEST in the status byte only
-during MBIST. MBIST takes about 5,200 cycles. Its status stays readable
-until the next MBIST, SCAN_MODE or rst_n. While MBIST runs, host and ADC bank requests
+during MBIST. MBIST takes about 5,200 cycles. done rises one clk cycle before busy falls,
+so a poll of busy through MBIST_STATUS ends with done set. The status stays
+readable until the next MBIST, SCAN_MODE or rst_n. While MBIST runs, host and ADC bank requests
 are refused, so host reads return 0 and host writes are dropped.
 
 Where requests meet
@@ -279,10 +292,12 @@ register                                     same register waits for the older r
 interrupt while WFI is entered               the core does not sleep
 trip during a PWM update                     outputs low by the fifth edge; the update is kept
 host and core write one peripheral           the host waits for a cycle with no core access,
-register                                     so the later write wins
+register                                     at most 9 cycles: after 8 refusals the core's
+                                             next access waits one cycle; the later write
+                                             wins
 pending bit set and cleared in one cycle     stays set
-rst_n in mid-frame                           the word in progress is dropped; status READY = 0
-                                             until the reset has ended
+rst_n in mid-frame                           the word in progress and the rest of the frame
+                                             are dropped; READY = 0 until spi_cs_n rises
 spi_cs_n rises before a word's 32nd bit      the partial word is dropped
 host halt while the core runs                fetch stops; on release the core refetches from
                                              HOST_PC, so patched program words are seen

@@ -287,19 +287,35 @@ trst_n     TAP, scan-out select and   2 tck periods    immediate
            stages
 =========  =========================  ===============  ====================================
 
-The core domain reset is also asserted while the TAP holds SCAN_MODE or MBIST.
-It is released through the reset synchronizer when those end. The SPI-side
-word, address and request toggle are cleared by that complete core reset (not
-by rst_n alone), so no stale or scanned request survives a test mode. What
-each port does during each reset is in the interface note.
+The core domain reset is also asserted while the TAP holds MBIST, and both
+the core and the system reset are asserted where SCAN_MODE begins and where
+it ends. The SPI-side word, address and request toggle are cleared by the
+complete core reset (not by rst_n alone), so no stale or scanned request
+survives a test mode. What each port does during each reset is in the
+interface note.
 
-SCAN_MODE also holds the system reset, which serves the BIST sequencer, its
-start synchronizer and the registered status levels, and releases it through
-that reset's own synchronizer. This is a post-freeze change. Those flops are on
-the scan chains, and gate-level simulation of the scanned netlist showed them
-keeping shifted values after SCAN_MODE: the sequencer was left busy with no
-state bit set, which held the core in reset until rst_n. The MBIST status
-therefore reads 0 after SCAN_MODE.
+SCAN_MODE reaches the resets through its ``wg_sync`` pair on clk and two
+more kit flops (``u_scan_bypass``, ``u_scan_request``), all cleared by trst_n
+and kept off the chains. In the cycle after the pair changes, the outputs
+keep their levels (the ADC starts no frame and stops its serial clock,
+fault_n and irq hold, drv_en and the PWM outputs go low from the synchronized
+mode). At the next clk edge both resets are asserted, so no output flop is
+reset in the cycle in which it changes. Inside the mode both resets follow
+the rst_n pin from the following cycle on, so the core runs while scan_en is
+low and a scan test drives every asynchronous reset from the pin. After the
+mode both are released through their synchronizers. The reset muxes switch
+only while their synchronizers hold reset, so neither reset tree sees its
+select and its data change together. The system reset serves the BIST
+sequencer and its status, which are on the scan chains. Its assertion at the
+end of the mode clears their scanned values, and the MBIST status therefore
+reads 0 after SCAN_MODE.
+
+The MBIST level and start-toggle synchronizer on clk, its two detection
+flops and the MBIST hold flop are cleared by trst_n, as the TAP's side of
+them is, so that rst_n neither starts a run nor releases the core while MBIST
+is current. They are on the chains, and their scanned values are flushed by
+the three clk edges from the end of SCAN_MODE to the release of the system
+reset, while the reset holds the sequencer.
 
 The pins that a test mode holds inactive (adc_cs_n high, drv_en and the PWM
 outputs low) are gated by the output of the core reset synchronizer, not by
@@ -531,24 +547,25 @@ which is 1.6% (17 mV at 1.08 V) at the full-load power that sign-off measures.
 Decoupling
 ~~~~~~~~~~
 
-At full load the core draws 17.6 mW, which is 128 pC from the 1.2 V supply in
-each 8.695 ns cycle. The clock tree's 6.7 mW of it, 49 pC, is drawn within
-about a nanosecond of each rising edge, too fast for the pads and the package
-to supply. We take half of that edge charge from decap cells beside the tree
-and hold the local droop to 10% of the supply (120 mV), which needs
+At full load the core draws 17.6 mW at the slow corner, whose supply is
+1.08 V, which is 142 pC in each 8.695 ns cycle. The clock tree's 6.7 mW of
+it, 54 pC, is drawn within about a nanosecond of each rising edge, too fast
+for the pads and the package to supply. We take half of that edge charge
+from decap cells beside the tree and hold the local droop to 10% of the
+supply (108 mV), which needs
 
-  C = 0.5 x 49 pC / 0.12 V = 200 pF.
+  C = 0.5 x 54 pC / 0.108 V = 250 pF.
 
 The logic's own capacitance between the rails and the rest of the edge charge
 come on top, and are not counted. The kit's decap cells measure 35.47 fF
 (sg13g2_decap_8) and 17.92 fF (sg13g2_decap_4) between VDD and VSS at
 typical, from an AC analysis of the kit's transistor netlists with its
 typical models (``scripts/decap_capacitance.py``). They are thin-oxide
-capacitors with 0.2 nW of leakage each at slow, so 200 pF adds about 1 uW.
+capacitors with 0.2 nW of leakage each at slow, so 250 pF adds about 1.5 uW.
 
 The route stage places the decap in free sites before detailed routing,
 since decap placed after routing breaks the kit's Metal1 rule M1.b. Half of
-the 200 pF goes within 30 um of the tree's sg13g2_buf_8 and sg13g2_buf_16
+the 250 pF goes within 30 um of the tree's sg13g2_buf_8 and sg13g2_buf_16
 buffers and the root-level gates, a quarter in a 60 um strip behind the band
 beside each macro, and a quarter within 25 um of the registers of the FMA,
 trig, divide and execute units. A free run of sites gets decap over at most
@@ -623,7 +640,11 @@ squeezed between the trig table's halo and the core's west edge, is served
 from one module by its input pads' entry points, the only place within reach.
 
 Every entry buffer must stand within 30 um of its entry point, which the ECO
-checks after routing. In release 1.0.1 the ECO put each buffer under its
+checks after routing. The five encoder pads in front of the first data bank
+share one entry point, the corner of the bank's halo at the core's edge; a
+placement blockage of 15 um each way from it, on whole sites and rows, keeps
+every cell out of those rows from placement until the ECO removes it and puts
+the five entry buffers there. In release 1.0.1 the ECO put each buffer under its
 pad's pin, clamped into the core, and the legalizer moved the buffers of the
 encoder pads in front of the data banks, whose macro stands on the core's
 edge, up to 490 um away.

@@ -60,6 +60,18 @@ foreach name {u_core.u_scan_bypass u_core.u_scan_request} {
   dict set kept $name bypass
 }
 
+# FRAME STRUCK FLOPS
+# The SPI target's two flops with set and reset, which the core reset and
+# spi_cs_n set and clear, hold their state by D = Q and are no scan flops of
+# the flow.
+foreach name {u_core.u_spi_target.u_up_pending u_core.u_spi_target.u_frame_struck} {
+  set stage [$block findInst $name]
+  if {$stage eq "NULL"} {
+    error "no frame struck flop $name"
+  }
+  dict set kept $name struck
+}
+
 # SCAN-OUT STAGES
 # A scan-out stage that became a scan flop would be stitched into some chain,
 # away from its pin. Each one is found by name, and a missing one is an error.
@@ -79,20 +91,26 @@ puts "kept off the chains: [dict size $kept]"
 # SCAN FLOPS
 # scan_replace would crash once the power grid is built, so it runs here.
 # The kept cells are marked in the database, because get_cells takes a
-# name with escaped brackets (a generate block's) as a pattern and misses it.
+# name with escaped brackets (a generate block's) as a pattern and misses it,
+# and carry the property scan_kept, which the stitching reads: a kept cell
+# that is a scan flop of the kit (the SPI target's flop with set and reset)
+# keeps its scan pins as the RTL ties them.
 set kept_cells {}
+set kept_masters {}
 foreach name [dict keys $kept] {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     error "no instance $name to keep off the chains"
   }
   $inst setDoNotTouch 1
+  odb::dbStringProperty_create $inst scan_kept [dict get $kept $name]
+  dict set kept_masters $name [[$inst getMaster] getName]
   lappend kept_cells $inst
 }
 scan_replace
 foreach inst $kept_cells {
   $inst setDoNotTouch 0
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getName] ne [dict get $kept_masters [$inst getName]]} {
     error "[$inst getName] was kept off the chains but replaced"
   }
 }
@@ -118,7 +136,7 @@ set scan_count 0
 set flop_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match sg13g2_sdf* $master] && [odb::dbStringProperty_find $inst scan_kept] eq "NULL"} {
     [$inst findITerm SCE] connect $enable
     [$inst findITerm SCD] connect [[$inst findITerm Q] getNet]
     incr scan_count

@@ -62,6 +62,7 @@ set flops {}
 set falling_count 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[odb::dbStringProperty_find $inst scan_kept] ne "NULL"} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]

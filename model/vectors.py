@@ -396,6 +396,7 @@ PROGRAMS = [
     ("bench_host", None),
     ("bench_hazard", None),
     ("bench_sleep", None),
+    ("bench_stores", None),
 ]
 
 

@@ -67,21 +67,45 @@ module wg_spi_target (
     .q     (ack_sync)
   );
 
-  // A core reset asserts the hold reset at once, and the hold reset stays
-  // low until two SCK edges after the reset ends. A frame that has seen it
-  // high at one of its edges and then sees it low was struck by a reset,
-  // however short, and stays not ready to its end.
-  logic hold_seen;
+  // A core reset that begins after spi_cs_n falls strikes the frame, which
+  // then stays not ready to its end; a reset already under way when
+  // spi_cs_n falls does not, and READY in the status byte judges that frame.
+  // Both flops are the kit's flop with set and reset, set first, with D = Q,
+  // so a release of either pin close to an SCK edge leaves Q as it is.
+  // up_pending is set while spi_cs_n is high and cleared once the frame has
+  // seen the core out of reset; struck is cleared while spi_cs_n is high and
+  // set when the core reset is active after up_pending has cleared. When the
+  // reset ends, core_rst_n rises before up_pending falls, so struck's set pin
+  // does not pulse.
+  logic up_pending;
   logic struck;
+  logic core_rst;
+  logic struck_set_n;
 
-  always_ff @(posedge sck or negedge frame_rst_n)
-    if (!frame_rst_n) begin
-      hold_seen <= 1'b0;
-      struck <= 1'b0;
-    end else begin
-      if (hold_rst_n) hold_seen <= 1'b1;
-      if (hold_seen & ~hold_rst_n) struck <= 1'b1;
-    end
+  assign core_rst = ~core_rst_n;
+  assign struck_set_n = up_pending | core_rst_n;
+
+  (* keep *) sg13g2_sdfbbp_1 u_up_pending (
+    .CLK     (sck),
+    .D       (up_pending),
+    .SCD     (1'b0),
+    .SCE     (1'b0),
+    .SET_B   (frame_rst_n),
+    .RESET_B (core_rst),
+    .Q       (up_pending),
+    .Q_N     ()
+  );
+
+  (* keep *) sg13g2_sdfbbp_1 u_frame_struck (
+    .CLK     (sck),
+    .D       (struck),
+    .SCD     (1'b0),
+    .SCE     (1'b0),
+    .SET_B   (struck_set_n),
+    .RESET_B (frame_rst_n),
+    .Q       (struck),
+    .Q_N     ()
+  );
 
   assign ready = ready_sync & ~struck;
 

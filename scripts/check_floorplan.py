@@ -481,7 +481,9 @@ flops = [inst.getMaster().getName() for inst in insts if re.match(r"sg13g2_s?df"
          and inst.getName() not in module_of]
 spare_flops = sum(bool(re.match(r"sg13g2_s?df", inst.getMaster().getName())) for inst in insts
                   if inst.getName() in module_of)
-scan = sum(name.startswith("sg13g2_sdf") for name in flops)
+# A cell kept off the chains (the property scan_kept) counts as a plain flop.
+scan = sum(inst.getMaster().getName().startswith("sg13g2_sdf") and not odb.dbStringProperty.find(inst, "scan_kept")
+           for inst in insts if re.match(r"sg13g2_s?df", inst.getMaster().getName()) and inst.getName() not in module_of)
 share = scan / len(flops) if flops else 0.0
 print(f"  {spare_flops} spare flops, not counted below")
 check(share >= SCAN_SHARE, f"scan flops {scan} of {len(flops)} flops ({100 * share:.1f}%, at least {100 * SCAN_SHARE:g}%)")

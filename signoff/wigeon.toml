@@ -104,6 +104,12 @@ to = ["u_core.u_spi_target.halted_sample"]
 reason = "HALTED is sampled by one flop at the frame's first SCK edge and launched on MISO at the second, a whole SCK period (50 ns) later, so the flop has that period to settle; a two-stage synchronizer would still hold the previous frame's sample"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.core_rst_sync_n"]
+to = ["u_core.u_spi_target.u_up_pending", "u_core.u_spi_target.u_frame_struck"]
+reason = "the core reset drives only the set and reset pins of the SPI target's two frame flops, whose D is their own Q, so a release close to an SCK edge leaves each flop as it is; what they hold is tested at the pins by the chip bench's frame_reset run"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.req_toggle", "u_core.ack_toggle", "u_core.mbist_start_toggle", "u_core.host_status"]
 reason = "the host request and acknowledge toggles, the TAP's BIST start toggle and the registered status levels, each from one flop into a wg_sync pair"
@@ -140,3 +146,13 @@ hold = { scan_en = 0, "u_core.g_scan_out*.u_scan_out/A" = 0 }
 ports = []
 stage = "layout"
 reason = "the chains are stitched after placement: with scan_en low every flop takes D, and the scan-out buffers, whose inputs the RTL ties low, reach the PWM pins through their output stages only while the scan-out select, SCAN_MODE synchronized to clk, is set"
+
+# CHIP-LEVEL RUNS
+# The fault cases of the host port and the test logic, at the pins: the
+# sign-off bench with the runs of tests/chip/chip_runs.patch added, which
+# `make chip-bench` writes to build/chip/chip_tb.sv. Sign-off counts it in
+# coverage and mutants, but not at a release.
+[[extra_bench]]
+top = "wigeon_chip_tb"
+files = ["tb/wg_tb_pkg.sv", "tb/wg_tb_adc.sv", "build/chip/chip_tb.sv"]
+plusargs = ["+test=frame_reset", "+test=host_starve", "+test=status_halted", "+test=mbist_rst", "+test=bist_cut", "+test=scan_exit"]

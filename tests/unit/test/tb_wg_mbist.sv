@@ -115,6 +115,40 @@ module tb_wg_mbist #(
     end
   end
 
+  // DONE AHEAD OF BUSY
+  // The TAP captures the status in TCK without a synchronizer, so a poll of
+  // busy must never find done and busy low together. done rises at least one
+  // clk cycle before busy falls, and reads 0 while the run still uses the
+  // macros.
+  bit run_seen_bist = 1'b0;
+  int done_lead = 0;                        // samples with done and busy both high
+  int runs_ended = 0;
+  logic busy_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if (status[1] && !busy_last) begin
+        run_seen_bist = 1'b0;
+        done_lead = 0;
+      end
+      if (status[1]) begin
+        if (bist_en[0]) run_seen_bist = 1'b1;
+        if (status[0]) begin
+          if (!run_seen_bist || bist_en[0])
+            check(1'b0, "done high while the run still uses the macros");
+          done_lead++;
+        end else if (done_lead > 0)
+          check(1'b0, "done fell again before busy");
+      end
+      if (!status[1] && busy_last) begin
+        runs_ended++;
+        check(done_lead >= 1 && status[0],
+              $sformatf("done rose %0d clk cycles before busy fell, at least 1 wanted (status %04h)", done_lead, status));
+      end
+    end
+    busy_last = status[1];
+  end
+
   // ONE RUN
   task automatic run(input string name, input logic [15:0] expected, output int cycles);
     int active_cycles;
@@ -207,7 +241,9 @@ module tb_wg_mbist #(
       func_men    = 1'b0;
     end
 
+    @(negedge clk);
     check(bist_en_changes == ($test$plusargs("disturb") ? 12 : 10), $sformatf("%0d bist_en changes", bist_en_changes));
+    check(runs_ended == ($test$plusargs("disturb") ? 6 : 5), $sformatf("%0d runs ended", runs_ended));
     errors += quiet_violations;
     $display("tb_wg_mbist NUM_BANKS=%0d: %0d quiet-cycle violations, %0d errors", NUM_BANKS, quiet_violations, errors);
     if (errors == 0) $display("PASS tb_wg_mbist");
