@@ -1,50 +1,54 @@
 Surviving mutants
 =================
 
-The sign-off mutant check runs the twelve bench runs against single-bit
-changes of the RTL. Its latest draw left six survivors, four of the 30 drawn
-over all modules and two of the 20 in control logic. The pipeline root gate
-(99) is now caught by the idle run. For the other five we found no input
-sequence that changes a pin or a value that the host can read, and we argue
-each below. Two of them (32 and 30) are equivalent. The other three change
-macro pins only. The bench may not reach inside the design (sign-off's bench
-rules, and Verification in the specification), so the project check
-``sram_enables`` holds the macros' enables and the banks' clocks instead, and
-catches all three. Sign-off's mutant check runs the bench alone, so they stay
-on its list of survivors.
+The sign-off mutant check runs the twelve bench runs and the six runs of the
+chip bench (sign-off's extra bench, the bench with the chip-level runs added)
+against single-bit changes of the RTL. At a release sign-off counts the
+bench alone. The draw of the RTL at ``22847db`` (run ``xb-ci``, ``signoff
+run --only lock,design,bench,coverage,mutants`` on a copy of the working
+tree that equals that commit) caught 26 of the 30 drawn over all modules and
+19 of the 20 in control logic. The bench alone caught 25 of 30 (83.3%,
+under the 85% bar that binds at a release) and 19 of 20: mutant 17, the reset
+bypass of SCAN_MODE stuck at 0, is caught only by the chip bench's
+scan_exit run, because the bench, whose text is locked, does not watch
+adc_sclk while SCAN_MODE holds with scan_en low. This is listed as a miss of
+the release bar. Five survive both benches, 8, 20, 26 and 30 of all modules
+and 103 in control logic. No input sequence was found that changes a pin or
+a value that the host can read for any of them, and each is argued below.
+Two (8 and 30) are argued equivalent. The other three change macro pins
+only. The bench may not reach inside the design (sign-off's bench rules, and
+Verification in the specification), so the project check ``sram_enables``
+holds the macros' enables and the banks' clocks instead, and catches all
+three.
 
 Latest draw
 -----------
 
-Each mutant was applied by hand to its own copy of the repository with the
-current bench, and each copy and one unchanged copy were run with
-``signoff run signoff/wigeon.toml -j 2 --only design,bench``. The mutants
-of one instance were applied to that instance alone: 26 through bank 0's
-``clk_en``, 30 and 103 through a copy of the module used only by QEI axis 3
-and by the sine table. The unchanged copy passed every run. On the working
-tree with the new check, ``signoff run signoff/wigeon.toml -j 8 --only
-lock,design,bench,coverage,mutants`` caught 26 of 30 over all modules and 19
-of 20 in control logic, with survivors 19, 26, 30, 32 and 103.
-
 ===  =============================================  =====================  ===========================================
-no.  change                                         bench with the mutant  verdict
+no.  change                                         benches with mutant    verdict
 ===  =============================================  =====================  ===========================================
-99   ``wg_cpu.sv`` 283, ``pipe_enable`` stuck at 1  fails (idle run)       caught: mcycle counts 2,688 cycles over
-                                                                           a WFI sleep of 2,000, at most 100 allowed
-19   ``wg_cpu_fetch.sv`` 69, imem1 fetch enable     passes                 caught by ``sram_enables``, not by the
+17   ``wigeon_core.sv`` 121, ``reset_bypass``       bench passes; chip     caught by the chip bench alone: the core
+     stuck at 0                                     bench fails            stays in reset in SCAN_MODE, adc_sclk stops
+20   ``wg_cpu_fetch.sv`` 69, imem1 fetch enable     pass                   caught by ``sram_enables``, not by a
      stuck at 1                                                            bench: imem1 reads while code runs from
                                                                            imem0, macro pins only
-26   ``wg_sram_256x32.sv`` 28, dmem0 ``bist_en``    passes                 caught by ``sram_enables``, not by the
+26   ``wg_sram_256x32.sv`` 29, dmem0 ``bist_en``    pass                   caught by ``sram_enables``, not by a
      inverted in the clock enable                                          bench: dmem0's clock runs in every
                                                                            cycle, macro pins only
-103  ``wg_sram_256x48.sv`` 49, sine table           passes                 caught by ``sram_enables``, not by the
+103  ``wg_sram_256x48.sv`` 50, sine table           pass                   caught by ``sram_enables``, not by a
      ``~bist_wen`` stuck at 1 in A_BIST_REN                                bench: writes through during BIST,
                                                                            macro pins only
-30   ``wg_sync.sv`` 14, QEI axis 3 ``sync_meta``    passes                 equivalent
+30   ``wg_sync.sv`` 14, QEI axis 3 ``sync_meta``    pass                   equivalent (argued)
      without reset
-32   ``wg_clock_gate.sv`` 9, ``scan_mode`` stuck    passes                 equivalent
-     at 0 on SCE of ``u_cg_free``
+8    ``wg_mbist.sv`` 86, SETTLE match inverted for  pass                   equivalent (argued)
+     ``write_phase``
 ===  =============================================  =====================  ===========================================
+
+The arguments for 20, 26, 103 and 30 below were written for the draw of
+release 1.1, in which 20 was numbered 19 and stood at the same line; the
+lines and logic they rest on are unchanged. 32 of that draw (``scan_mode``
+stuck at 0 on SCE of ``u_cg_free``) and 99 (the pipeline root gate, caught
+by the idle run) are not in this draw; their sections are kept below.
 
 Pipeline root gate
 ------------------
@@ -158,8 +162,8 @@ Earlier draw
 In run r12 seven draws survived. The two in the bank arbiter's starvation
 hold are caught by the host run. For 106 we tried the whole compare and its
 low bit stuck at 1 (a hold one refusal early), and both fail. The MBIST
-SETTLE change is argued below. The other four were 19, 26 and 30 of the
-latest draw, and 101, the sine table change that is now 103.
+SETTLE change is argued below. The other four were 19, 26 and 30 of
+release 1.1's draw (20, 26 and 30 of the latest), and 101, the sine table change that is now 103.
 
 ===  ==============================================  =====================  ==========================================
 no.  change                                          bench with the mutant  verdict
@@ -208,7 +212,8 @@ Macro enable check
 ------------------
 
 The project check ``sram_enables`` (``make sram-enables``, part of ``make
-checks``) catches 19, 26 and 103. It is not a bench run. Its own harness
+checks``) catches 20 (19 in the draw of release 1.1), 26 and 103. It is not
+a bench run. Its own harness
 copies the macro pins, HALT, the core reset, the WFI sleep flag and the host's
 program memory requests into a trace, and it runs workload, isa and tap_bist
 on the RTL. For each run it prints one line per macro with the counts and the
@@ -218,7 +223,7 @@ bar.
   none reaches past word 399, two words of fetch-ahead included, so nothing
   is fetched from imem1. imem1's A_MEN must stay low while the core is out of
   reset and not halted. While halted, each program macro's A_MEN must match
-  the host's requests to it. With 19, imem1's A_MEN is high in every cycle
+  the host's requests to it. With 20, imem1's A_MEN is high in every cycle
   with the core on: 46,321 in workload, 27,874 in isa and 34,071 in tap_bist.
 * Bank and table clocks. While the core is halted, asleep or in reset, a
   macro's gated clock may run only at an access, in the cycle after it, or

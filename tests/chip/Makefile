@@ -18,7 +18,7 @@ MODELS  := $(CURDIR)/pads.sv \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-VFLAGS  := --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+VFLAGS  := --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
            -Wno-TIMESCALEMOD -Wno-ZERODLY --output-groups 4 --output-split-cfuncs 1000 --timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY=
 
 .PHONY: all bench $(RUNS)

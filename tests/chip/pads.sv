@@ -46,12 +46,15 @@ module sg13g2_slgcp_1 (output logic GCLK, input logic GATE, input logic CLK, inp
   assign GCLK = CLK & enable;
 endmodule
 
-// Scan flop with set and reset, set first, as the kit's model.
+// Scan flop with set and reset, set first, as the kit's model: the level of
+// SET_B and RESET_B rules, so a reset still asserted when the set releases
+// takes the flop at that moment.
 module sg13g2_sdfbbp_1 (output logic Q, output logic Q_N, input logic CLK, input logic D, input logic RESET_B,
                         input logic SCD, input logic SCE, input logic SET_B);
-  always_ff @(posedge CLK or negedge SET_B or negedge RESET_B)
+  always @(posedge CLK)
+    if (SET_B && RESET_B) Q <= SCE ? SCD : D;
+  always @(SET_B or RESET_B)
     if (!SET_B) Q <= 1'b1;
     else if (!RESET_B) Q <= 1'b0;
-    else Q <= SCE ? SCD : D;
   assign Q_N = ~Q;
 endmodule
