@@ -44,11 +44,18 @@ no.  change                                         benches with mutant    verdi
      ``write_phase``
 ===  =============================================  =====================  ===========================================
 
+The set-aside analysis does not always finish in its time: in the CI run at
+``22847db`` (a fresh clone, empty HOME) mutant 8 was set aside and redrawn,
+and 32 of release 1.1's draw (``scan_mode`` stuck at 0 on SCE of
+``u_cg_free``, argued equivalent below) came in and survived; the counts
+were the same (26 of 30 with the chip bench, 25 of 30 by the bench alone,
+19 of 20 in control logic).
+
 The arguments for 20, 26, 103 and 30 below were written for the draw of
 release 1.1, in which 20 was numbered 19 and stood at the same line; the
-lines and logic they rest on are unchanged. 32 of that draw (``scan_mode``
-stuck at 0 on SCE of ``u_cg_free``) and 99 (the pipeline root gate, caught
-by the idle run) are not in this draw; their sections are kept below.
+lines and logic they rest on are unchanged, as are those of 32. 99 (the
+pipeline root gate, caught by the idle run) is not in this draw; its section
+is kept below.
 
 Pipeline root gate
 ------------------

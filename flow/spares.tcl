@@ -204,6 +204,22 @@ foreach inst [by_name [$block getInsts]] {
     lappend uncovered [list $x $y]
   }
 }
+# An entry room (place.tcl) holds no cell yet, but after the ECO it holds
+# the entry buffers and has the cells that it pushed aside around it: in r46
+# the first data bank's clock buffers stood beside the room, 121 to 140 um
+# from a spare NOR2. Points on a 10 um lattice over each room and 25 um
+# beyond it count as logic cells.
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  for {set x [expr {[microns [$box xMin]] - 25.0}]} {$x <= [microns [$box xMax]] + 25.0} {set x [expr {$x + 10.0}]} {
+    for {set y [expr {[microns [$box yMin]] - 25.0}]} {$y <= [microns [$box yMax]] + 25.0} {set y [expr {$y + 10.0}]} {
+      if {[in_boxes [list $::spare_inner] $x $y] && ![spare_point_near $points $x $y $reach]} {
+        lappend uncovered [list $x $y]
+      }
+    }
+  }
+}
+
 # Candidates are the centres of 50 um buckets that hold uncovered cells, each
 # moved to its nearest allowed point; the one that covers most cells is taken,
 # until no candidate covers any.
