@@ -338,7 +338,11 @@ by 0.069 ns. The flops are kit cells in the RTL, because synthesis merges
 equal registers.
 
 The scan-out pins are switched by a copy of SCAN_MODE taken into clk through
-a ``wg_sync`` pair, and no longer by the TAP register itself. This is a
+a ``wg_sync`` pair and the two reset bypass flops (``u_scan_request``), and
+no longer by the TAP register itself. They take the chains one clk edge
+after the core reset has taken every PWM pin low, and give them back while
+the pins are still held, so the other switch of a scan pin's half-bridge is
+never on with it. This is a
 post-freeze change, made because gate-level simulation of the stitched
 netlist showed pwm1_uh taking its chain's last flop at the Update-IR edge of
 TCK and changing 1.712 ns later, at the next clk edge (tap_bist, every seed).

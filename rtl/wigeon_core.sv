@@ -569,9 +569,13 @@ module wigeon_core #(
     );
   end
 
-  // The pins change over to the chains on a clk edge, from scan_select. The
+  // The pins change over to the chains on a clk edge, from scan_request. The
   // core runs in SCAN_MODE with scan_en low, so a pin switched by the TCK edge
   // would pass a chain end that changes at the next clk edge, a runt.
+  // scan_request rises two clk edges after scan_select, one after the core
+  // reset has taken every PWM pin low, so no scan pin carries a chain end
+  // while the other switch of its half-bridge still follows the PWM; and it
+  // falls two edges after scan_select, while the pins are still held.
 
   // The output flops sit on the chains, so the pins are held inactive while
   // they shift, which keeps both switches of a half-bridge off. The hold
@@ -599,7 +603,7 @@ module wigeon_core #(
     for (int axis = 0; axis < 4; axis++) begin
       pwm[6*axis +: 6] = pwm_function[6*axis +: 6] & {6{pwm_hold_n[axis]}};
     end
-    if (scan_select) begin
+    if (scan_request) begin
       pwm[0]  = scan_out_held[0];
       pwm[2]  = scan_out_held[1];
       pwm[6]  = scan_out_held[2];

@@ -26,6 +26,21 @@ module sg13g2_dfrbpq_1 (input wire CLK, input wire D, input wire RESET_B, output
   assign Q = state;
 endmodule
 
+// The SPI target's frame flops: the kit's scan flop with set and reset, set
+// first. The levels of SET_B and RESET_B rule, so a reset still asserted when
+// the set releases takes the flop at that moment.
+module sg13g2_sdfbbp_1 (input wire CLK, input wire D, input wire SCD, input wire SCE, input wire SET_B,
+                        input wire RESET_B, output wire Q, output wire Q_N);
+  reg state;
+  always @(posedge CLK)
+    if (SET_B && RESET_B) state <= SCE ? SCD : D;
+  always @(SET_B or RESET_B)
+    if (!SET_B) state <= 1'b1;
+    else if (!RESET_B) state <= 1'b0;
+  assign Q = state;
+  assign Q_N = ~state;
+endmodule
+
 // PADS
 module sg13g2_IOPadIn (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss, input wire pad, output wire p2c);
   assign p2c = pad;

@@ -3,7 +3,8 @@ RTL ?= $(REPO)/rtl
 WRAPPERS ?= $(RTL)
 BUILD ?= $(REPO)/build/periph/host
 
-SOURCES = $(RTL)/wg_spi_target.sv $(RTL)/wg_host_port.sv $(WRAPPERS)/wg_sync.sv $(WRAPPERS)/wg_reset_sync.sv
+SOURCES = $(RTL)/wg_spi_target.sv $(RTL)/wg_host_port.sv $(WRAPPERS)/wg_sync.sv $(WRAPPERS)/wg_reset_sync.sv \
+          $(REPO)/tests/power/cells.v
 
 .PHONY: run clean
 
