@@ -36,12 +36,15 @@ proc dbu {microns} {
 }
 
 # Outputs of the registers that the SDC holds at 0 by case analysis (the TAP's
-# mode registers and the scan-out select). repair_design leaves a net under
-# case analysis alone, so each repair lifts it for a while. In r18 the select's
-# inverter drove the 17 PWM muxes across the core at 3.52 ns of slew.
+# mode registers, the scan-out select and SCAN_MODE's two reset bypass
+# stages). repair_design leaves a net under case analysis alone, so each
+# repair lifts it for a while. In r18 the select's inverter drove the 17 PWM
+# muxes across the core at 3.52 ns of slew, and in r48, where scan_request
+# had become the select, its inverter drove them at 4.28 ns.
 proc mode_registers {} {
   return [list [register_output u_core.u_tap.scan_mode] [register_output u_core.u_tap.mbist_mode] \
-    [register_output u_core.scan_select]]
+    [register_output u_core.scan_select] [register_output u_core.scan_bypass] \
+    [register_output u_core.scan_request]]
 }
 
 
