@@ -49,7 +49,8 @@ The set-aside analysis does not always finish in its time: in the CI run at
 and 32 of release 1.1's draw (``scan_mode`` stuck at 0 on SCE of
 ``u_cg_free``, argued equivalent below) came in and survived; the counts
 were the same (26 of 30 with the chip bench, 25 of 30 by the bench alone,
-19 of 20 in control logic).
+19 of 20 in control logic). The CI run at ``7348c01`` drew the same way as
+that one.
 
 The arguments for 20, 26, 103 and 30 below were written for the draw of
 release 1.1, in which 20 was numbered 19 and stood at the same line; the

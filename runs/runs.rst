@@ -49,6 +49,12 @@ r37    09bc63a    routed      +0.012       -         +0.051    0           0    
 r38    (r)        routed      +0.140       -         +0.040    0           0             -          late gates, spares, decap: pilot
 r39    942d0d1    routed      +0.170       -         +0.035    0           0             794,890    release 1.1; SIGNOFF OPEN
 r40    942d0d1    routed      +0.170       -         +0.035    0           0             794,890    r39 again, the same databases
+r43    ae4c3e3    routing     -0.276 (e)   -         -         0           0 (router)    -          ECO stopped: entry buffers 36 to 47 um
+r44    ae4c3e3    routing     -0.276 (e)   -         -         0           0 (router)    -          r43 again, the same stop
+r45    d091ec2    routed (s)  +0.212       -         +0.027    0           0 (router)    -          entry room: buffers within 9.2 um
+r46    22847db    routed      +0.218       -         +0.045    0           0             793,005    gate-level tap_bist; spares at the room
+r47    747f653    routing     -            -         -         -           -             -          stopped (r46 fault found)
+r48    7348c01    routed (t)  +0.034 (t)   -         +0.028    0           0 (router)    -          scan_request slew 4.28 ns; not closed
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -77,7 +83,10 @@ working tree between ``dc9e77d`` and ``8e6184e``, from r24's floorplan
 database. (q) The ECO of ``6cb278c`` on r31's routed database, in a copy
 of the project; the ECO's own extraction. (r) The working tree before
 ``942d0d1``, from r36's floorplan database, with an older spare grid and
-entry-buffer step; sign-off's figures after a touch-up pass. From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+entry-buffer step; sign-off's figures after a touch-up pass. (s) r45's
+ECO, finished by hand in its folder after its ``make`` was stopped; the
+ECO's own extraction. (t) The ECO's own extraction after its third pass.
+r43 to r48 are recorded together in "r43 to r48: release 1.2 work". From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.
 

@@ -21,6 +21,12 @@ modules (yellow) and its decap cells (green).
 
 ## Status
 
+**Release 1.1 (`942d0d1`) is the current release.** The sources at the head
+of this branch carry the functional fixes meant for release 1.2, but no
+layout of them has yet met every target of release 1.1, so they are not
+released; see "Release 1.2 work, not released" below. Every figure in this
+README's Targets section is release 1.1's.
+
 **Release 1.1 is commit `942d0d1`.** The design is not signed off: the
 routing 'tool:' row stays open, as it did for releases 1.0 and 1.0.1. Runs
 r39 and r40, each `make signoff` from an empty build folder in a fresh
@@ -52,6 +58,82 @@ full load against 14.72% (limit 15%).
 Release 1.0.1 stays buildable from `09bc63a` and release 1.0 from
 `0b737aa` (`git checkout`, then `make signoff`; r36 and r24 are their
 clean runs).
+
+### Release 1.2 work, not released
+
+The head of the branch mends faults of function found at the pins after
+release 1.1. Each change is listed with its reason under "History since RTL
+freeze"; in short:
+
+- a core reset that begins while spi_cs_n is low drops the rest of the
+  frame, before its first SCK edge too (two kit flops with set and reset in
+  the SPI target);
+- the host waits at most 9 cycles for a peripheral register: after 8
+  refusals the CPU's next access waits one cycle;
+- rst_n while MBIST is current starts no run and keeps the core in reset
+  (the MBIST start detection is cleared by trst_n);
+- the SRAM wrappers' quiet-cycle assertion is off while the system reset is
+  asserted;
+- SCAN_MODE asserts both resets at a clk edge after one quiet cycle, at its
+  start and its end, so no output has a runt where it ends;
+- the scan-out pins take the chains two clk edges after SCAN_MODE's
+  synchronizer, one after the PWM hold;
+- HALTED in the status byte is sampled at the frame's first SCK edge;
+- MBIST raises done one clk cycle before busy falls;
+- the hand-off SDC sources only the delivered common file, by a path from
+  its own folder, and the hand-off reads it back from outside the project;
+- the flow's decap target is 250 pF, from the corrected derivation in the
+  specification (Decoupling);
+- a placement blockage keeps the rows at the encoder pads' shared entry
+  point free until the ECO puts their entry buffers there (r43 and r44, at
+  `ae4c3e3`, stopped in the ECO on three buffers 36 to 47 um away).
+
+The locked testbench is unchanged. The chip bench (`tests/chip`) adds six
+chip-level runs, one for each fault at the pins, to a copy of it
+(`tests/chip/chip_runs.patch`, written to `build/chip/chip_tb.sv` by `make
+chip-bench`); sign-off runs it as its extra bench in coverage and mutants.
+Each of the six runs, the MBIST unit bench's new check and `make
+check-sdc-outside` failed on release 1.1's sources and pass on `22847db`
+(see the run record "r43 to r48: release 1.2 work"). CI passed at
+`7348c01` from a fresh clone with an empty HOME (16 min), and at `22847db`.
+
+The layout is not closed. r48, `make signoff` at `7348c01` from an empty
+build folder in a fresh clone, needed all three ECO passes and ended them at
++0.034 ns of setup at slow (release 1.1: +0.170 ns, bar +0.100 ns) with 21
+slew misses: scan_request, now the scan-out select, is under case analysis,
+so repair left its inverter driving the scan-out muxes across the core at
+4.28 ns of slew, as the select's did in r18. `flow/common.tcl` now lists
+SCAN_MODE's two reset bypass stages with the mode registers that repair
+lifts from case analysis; that change has had a placement run only, no full
+layout. The earlier layouts of this work each stopped on one
+fault, mended since: r43 and r44 (`ae4c3e3`) on entry buffers 36 to 47 um
+from their entry point, r46 (`22847db`) on sign-off's gate-level tap_bist
+(both switches of four half-bridges high where SCAN_MODE began) and on the
+spare grid at the entry room. No earlier ECO or metal change script exists
+that a new layout would no longer need.
+
+Also open in this work:
+
+- Decap: r48's route stage placed 6,765 cells, 168.1 pF, against the
+  250 pF that the specification now derives (Decoupling), about 161 mV of
+  droop, 14.9% of 1.08 V; placing more decap was not part of this work.
+- Mutants at a release: sign-off counts the locked bench alone there, which
+  catches 25 of the 30 mutants drawn over all modules (83.3%, bar 85%), 26
+  with the chip bench. Mutant 17, the SCAN_MODE reset bypass stuck at 0, is
+  caught only by the chip bench's scan_exit run, because the locked bench
+  does not watch adc_sclk while SCAN_MODE holds with scan_en low (see the
+  mutant note). Release 1.1 met the bar with the bench alone, on another
+  draw.
+- A frame that begins while a core reset is under way is judged by its
+  status byte alone, as the locked bench's "write starting as rst_n ends"
+  check requires; the interface note says so.
+- The chip bench's bist_cut run passes partly because the wrappers'
+  assertion is off while the system reset is asserted; without that, its
+  SCAN_MODE part failed on `ae4c3e3` 33 ns after the mode began. The
+  interface note accepts undefined memories after SCAN_MODE, as after
+  rst_n.
+- `tb/vectors/README.rst`, a locked file, does not list the chip bench's
+  program `bench_stores`.
 
 ### What release 1.1 changes
 
@@ -238,6 +320,32 @@ fixed figures:
   only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
   (gate-level tap_bist on r19 and r20).
 
+The sources after release 1.1 change the RTL for faults found at the pins,
+each with a chip-level or unit test that failed on `bf0bdb7` and passes now
+(run record "r43 to r48: release 1.2 work"); no layout of them is released
+yet:
+
+- the SPI target drops the rest of a frame in which a core reset begins,
+  before the first SCK edge too, with two kit flops with set and reset
+  (a write frame struck after its first SCK edge still wrote its word;
+  an SCK-side memory tried first missed a reset before the first edge);
+- the host's wait on a peripheral register is bounded at 9 cycles by a hold
+  of the CPU's next access after 8 refusals (reads returned 0 and writes
+  were lost under continuous core stores);
+- MBIST's start detection and level synchronizer are cleared by trst_n
+  (rst_n with MBIST current started a run and released the core for three
+  cycles);
+- the SRAM wrappers' quiet-cycle assertion is off under the system reset
+  (it fired when rst_n cut a BIST run);
+- SCAN_MODE asserts the core and system resets at a clk edge after one
+  quiet cycle at its start and end, through two kit flops on clk (adc_sclk
+  fell at the TCK edge that ended the mode, a runt);
+- the scan-out pins take the chains two clk edges after SCAN_MODE's
+  synchronizer (r46's gate-level tap_bist: both switches of four
+  half-bridges high in the cycle where SCAN_MODE began);
+- HALTED is sampled at the frame's first SCK edge (it was one frame old);
+- MBIST raises done a cycle before busy falls (a poll could read both low).
+
 ## Required tools
 
 - `signoff`, the machine's sign-off command. Only its `SIGNOFF PASS` verdict
@@ -245,8 +353,9 @@ fixed figures:
 - Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog and
   KLayout, as installed with OpenROAD-flow-scripts, and the IHP SG13G2 PDK in
   `$PDK_ROOT`.
-- Python 3 (standard library) for the model, the vectors and the checks, and
-  `llvm-14` and `lld-14` to assemble the test programs.
+- Python 3 (standard library) for the model, the vectors and the checks,
+  `llvm-14` and `lld-14` to assemble the test programs, and `patch` to write
+  the chip bench.
 
 ## Test command
 
@@ -254,7 +363,9 @@ fixed figures:
 bash .ci/run
 ```
 
-It runs `signoff run signoff/wigeon.toml --only lock,design,bench,coverage,mutants`, the
+It writes the chip bench (`make chip-bench`), runs `signoff run
+signoff/wigeon.toml --only lock,design,bench,coverage,mutants` (the chip
+bench is sign-off's extra bench there), the
 flow from synthesis to global placement with its constraint checks and the
 fault tests of the held-cell, spare-flop and spare-grid checks (`make
 ci-flow`), `signoff run signoff/wigeon.toml --early
@@ -292,7 +403,7 @@ release 1.0.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Python reference model and vector generator |
 | `tb/` | top-level testbench and its generated vectors |
-| `tests/` | test programs (`cases/`), unit benches, model tests |
+| `tests/` | test programs (`cases/`), unit benches, the chip bench's runs (`chip/`), model tests |
 | `constraints/` | one SDC per mode |
 | `flow/` | Tcl flow, driven by the Makefile |
 | `scripts/` | the project's own checks |
