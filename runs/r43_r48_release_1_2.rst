@@ -44,8 +44,20 @@ yet met every target of release 1.1, so release 1.2 is not made.
   as it did the select's in r18. ``flow/common.tcl`` now lists
   ``scan_bypass`` and ``scan_request`` with the mode registers that the
   flow's repairs lift from case analysis; a placement of that change
-  (``make place`` with the RTL of ``7348c01``) ran clean, at -0.079 ns of setup on the placement estimate, and no
-  full layout of it has run.
+  (``make place`` with the RTL of ``7348c01``) ran clean, at -0.079 ns of
+  setup on the placement estimate, and no full layout of it has run.
+  r48's sign-off: ``SIGNOFF FAIL wigeon (not signed off): 24 passed;
+  failed: gatesim, clocks, electrical; open: routing``. electrical is that
+  inverter's 21 loads (4.29 ns at slow); clocks is one clock pin at
+  153.65 ps at typical (``u_core.pwm_function[1]$_DFF_PN0_/CLK``, limit
+  150 ps); gatesim is tap_bist on the final netlist at every start, now a
+  1.304 ns pulse on pwm0_uh (pin 0, a scan-out pin) at 204.918 us, where
+  SCAN_MODE begins, instead of r46's shoot-through. Its cause was not found
+  before the session ended. Every project check that ran passed: clock
+  tree, reset X check, gate share, SRAM idle and enables (with the new
+  model), scan shift, PWM matching, the spare grid on the final database
+  (48,640 logic cells within 120 um, worst 110.0 um) and the entry buffers.
+  Sign-off's power check passed.
 
 Changes of the RTL
 ------------------

@@ -95,7 +95,8 @@ chip-bench`); sign-off runs it as its extra bench in coverage and mutants.
 Each of the six runs, the MBIST unit bench's new check and `make
 check-sdc-outside` failed on release 1.1's sources and pass on `22847db`
 (see the run record "r43 to r48: release 1.2 work"). CI passed at
-`7348c01` from a fresh clone with an empty HOME (16 min), and at `22847db`.
+`1d97b69` from a fresh clone with an empty HOME (18 min), and before at
+`7348c01` and `22847db`.
 
 The layout is not closed. r48, `make signoff` at `7348c01` from an empty
 build folder in a fresh clone, needed all three ECO passes and ended them at
@@ -105,7 +106,16 @@ so repair left its inverter driving the scan-out muxes across the core at
 4.28 ns of slew, as the select's did in r18. `flow/common.tcl` now lists
 SCAN_MODE's two reset bypass stages with the mode registers that repair
 lifts from case analysis; that change has had a placement run only, no full
-layout. The earlier layouts of this work each stopped on one
+layout. r48's sign-off ended `SIGNOFF FAIL wigeon (not signed off): 24
+passed; failed: gatesim, clocks, electrical; open: routing`: electrical is
+that inverter; clocks is one clock pin at 153.65 ps of slew at typical
+(`u_core.pwm_function[1]`, limit 150 ps); and gate-level tap_bist on the
+final netlist now fails at every start on a 1.304 ns pulse on pwm0_uh, a
+scan-out pin, at 204.918 us, where SCAN_MODE begins. The cause of that
+pulse was not found before this session ended; the shoot-through that r46
+showed there is gone. Its project checks that ran (clock tree, reset X
+check, gate share, SRAM idle and enables, scan shift, PWM matching, spare
+grid, entry buffers) passed. The earlier layouts of this work each stopped on one
 fault, mended since: r43 and r44 (`ae4c3e3`) on entry buffers 36 to 47 um
 from their entry point, r46 (`22847db`) on sign-off's gate-level tap_bist
 (both switches of four half-bridges high where SCAN_MODE began) and on the
