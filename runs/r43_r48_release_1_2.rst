@@ -57,7 +57,8 @@ yet met every target of release 1.1, so release 1.2 is not made.
   tree, reset X check, gate share, SRAM idle and enables (with the new
   model), scan shift, PWM matching, the spare grid on the final database
   (48,640 logic cells within 120 um, worst 110.0 um) and the entry buffers.
-  Sign-off's power check passed.
+  Sign-off's power check passed. Its routed layout is
+  ``runs/r48_layout.png``, and signoff/pending lists its three failed checks.
 
 Changes of the RTL
 ------------------
@@ -109,8 +110,8 @@ that failed on release 1.1's RTL (``bf0bdb7``) and passes on ``22847db``
 Flow, constraints and configuration
 -----------------------------------
 
-8. The constraints' common file no longer sources sign-off's helper; each
-   mode's SDC sources it from its own folder.
+8. The constraints' common file sources nothing from outside the delivered
+   constraints; each mode's SDC sources it from its own folder.
    ``scripts/read_delivered_sdc.tcl`` reads a delivered SDC from a fresh
    folder outside the project and rejects a sourced file outside the
    delivered ones; the hand-off and ``make check-sdc-outside`` (CI) use it.
@@ -186,7 +187,8 @@ began, where the
 mend resets the sequencer at a clk edge under running macros. The interface
 note accepts undefined memory contents after SCAN_MODE as after rst_n, and
 that is not tested further. The chip bench's standalone targets
-(``make -C tests/chip``, own models of the five kit cells) build in about four minutes at -O0 and
+(``make -C tests/chip``, with the kit-cell and pad models of
+``tests/power/cells.v``) build in about four minutes at -O0 and
 pass all six runs on ``7348c01``; an edge-sensitive model of the flop with
 set and reset first made frame_reset fail there, a fault of the model.
 

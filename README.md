@@ -115,7 +115,9 @@ scan-out pin, at 204.918 us, where SCAN_MODE begins. The cause of that
 pulse was not found before this session ended; the shoot-through that r46
 showed there is gone. Its project checks that ran (clock tree, reset X
 check, gate share, SRAM idle and enables, scan shift, PWM matching, spare
-grid, entry buffers) passed. The earlier layouts of this work each stopped on one
+grid, entry buffers) passed. signoff/pending lists r48's three failed
+checks with their figures and causes. `runs/r48_layout.png` is r48's routed
+layout. The earlier layouts of this work each stopped on one
 fault, mended since: r43 and r44 (`ae4c3e3`) on entry buffers 36 to 47 um
 from their entry point, r46 (`22847db`) on sign-off's gate-level tap_bist
 (both switches of four half-bridges high where SCAN_MODE began) and on the
