@@ -189,7 +189,9 @@ note accepts undefined memory contents after SCAN_MODE as after rst_n, and
 that is not tested further. The chip bench's standalone targets
 (``make -C tests/chip``, with the kit-cell and pad models of
 ``tests/power/cells.v``) build in about four minutes at -O0 and
-pass all six runs on ``7348c01``; an edge-sensitive model of the flop with
+pass all six runs on ``7348c01`` (with ``tests/power/cells.v`` since
+``e555825``'s successor; before, with a copy of the same models of its own);
+an edge-sensitive model of the flop with
 set and reset first made frame_reset fail there, a fault of the model.
 
 No layout of this work is closed, so it has no targets table; the figures

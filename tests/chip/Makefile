@@ -3,7 +3,8 @@
 # specification's limits cap. The chip bench is the sign-off bench with the
 # runs of chip_runs.patch added; the patch must apply to the bench as it
 # stands, or the build fails. Sign-off runs it as its extra bench (coverage
-# and mutants); these targets run it alone, with own models of the kit cells.
+# and mutants); these targets run it alone, with the functional models of
+# the kit cells and pads in tests/power/cells.v.
 # Usage: make [bench | all | NAME ...], NAME one of $(RUNS)
 
 REPO    ?= $(abspath ../..)
@@ -13,7 +14,7 @@ RUNS    := frame_reset host_starve status_halted mbist_rst bist_cut scan_exit
 
 DESIGN  := $(shell python3 -c 'import json; print(" ".join("$(REPO)/" + f for f in json.load(open("$(REPO)/design.json"))["files"]))')
 BENCH   := $(REPO)/tb/wg_tb_pkg.sv $(REPO)/tb/wg_tb_adc.sv $(BUILD)/chip_tb.sv
-MODELS  := $(CURDIR)/pads.sv \
+MODELS  := $(REPO)/tests/power/cells.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
@@ -32,7 +33,7 @@ $(BUILD)/chip_tb.sv: $(REPO)/tb/wigeon_tb.sv chip_runs.patch
 	mkdir -p $(BUILD)
 	patch --quiet --output=$@ $(REPO)/tb/wigeon_tb.sv chip_runs.patch
 
-$(BUILD)/Vwigeon_chip_tb: $(DESIGN) $(BENCH) pads.sv
+$(BUILD)/Vwigeon_chip_tb: $(DESIGN) $(BENCH) $(REPO)/tests/power/cells.v
 	verilator $(VFLAGS) --top-module wigeon_chip_tb -Mdir $(BUILD) -I$(REPO)/tb -I$(REPO)/rtl $(MODELS) $(DESIGN) $(BENCH) \
 	  > $(BUILD)/build.log 2>&1 || { tail -20 $(BUILD)/build.log; exit 1; }
 
