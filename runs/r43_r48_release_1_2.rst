@@ -189,8 +189,9 @@ note accepts undefined memory contents after SCAN_MODE as after rst_n, and
 that is not tested further. The chip bench's standalone targets
 (``make -C tests/chip``, with the kit-cell and pad models of
 ``tests/power/cells.v``) build in about four minutes at -O0 and
-pass all six runs on ``7348c01`` (with ``tests/power/cells.v`` since
-``e555825``'s successor; before, with a copy of the same models of its own);
+pass all six runs on ``7348c01``, first with a copy of those models of
+their own and, from ``ab89ead``, with ``tests/power/cells.v`` (the copy was
+deleted one commit early, in ``e555825``);
 an edge-sensitive model of the flop with
 set and reset first made frame_reset fail there, a fault of the model.
 
