@@ -283,7 +283,8 @@ rst_n      core domain, SPI-side      16 clk periods   core: two-flop synchroniz
            request registers                           SPI side: two SCK edges
 spi_cs_n   SPI frame logic            4 clk periods    immediate (next SCK edge)
 (high)                                between frames
-trst_n     TAP, scan-out select and   2 tck periods    immediate
+trst_n     TAP; with rst_n also low,  2 tck periods    immediate
+           the scan-out select and
            stages
 =========  =========================  ===============  ====================================
 
@@ -295,8 +296,10 @@ survives a test mode. What each port does during each reset is in the
 interface note.
 
 SCAN_MODE reaches the resets through its ``wg_sync`` pair on clk and two
-more kit flops (``u_scan_bypass``, ``u_scan_request``), all cleared by trst_n
-and kept off the chains. In the cycle after the pair changes, the outputs
+more kit flops (``u_scan_bypass``, ``u_scan_request``), kept off the chains
+and cleared only where rst_n and trst_n are low together, as at power-up.
+trst_n ends SCAN_MODE in the TAP, and these flops follow at clk edges as they
+do after Update-IR, so that no pin changes between clk edges. In the cycle after the pair changes, the outputs
 keep their levels (the ADC starts no frame and stops its serial clock,
 fault_n and irq hold, drv_en and the PWM outputs go low from the synchronized
 mode). At the next clk edge both resets are asserted, so no output flop is
@@ -348,8 +351,9 @@ netlist showed pwm1_uh taking its chain's last flop at the Update-IR edge of
 TCK and changing 1.712 ns later, at the next clk edge (tap_bist, every seed).
 The core runs in SCAN_MODE while scan_en is low, so the chain ends change on
 clk. The select now changes on a clk edge as well, the same edge on which
-the chain ends change. trst_n clears the select together with SCAN_MODE. rst_n does not, because it is
-pulsed during a scan test.
+the chain ends change. The select falls two clk edges after SCAN_MODE,
+whether Update-IR or trst_n ends the mode. Neither rst_n alone, which is
+pulsed during a scan test, nor trst_n alone clears it.
 
 MBIST asserts the core reset one clk cycle after it holds the outputs. In the
 first cycle of the hold the ADC starts no frame and stops its serial clock,
@@ -684,10 +688,12 @@ scan-out select and the eight scan-out stages is on one of eight scan chains
 of about 550 flops, stitched by location. No chain ends on a synchronizer's
 first stage. In test mode the eight encoder inputs carry scan_in[7:0] and
 pwm0_uh, pwm0_vh, pwm1_uh, pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh and pwm3_vh
-carry scan_out[7:0]. Each of these pins is taken from a flop on clk that only
-trst_n resets, so that it changes only at clk edges when SCAN_MODE ends, even
-though the system reset then clears the chain's last flop on a TCK edge. A
-chain therefore shows one stage more at its pin than it has scan flops. SCAN_MODE
+carry scan_out[7:0]. Each of these pins is taken from a flop on clk that
+passes its chain only while the reset bypass is on and holds 0 otherwise, so
+that the select never changes with its data, and the pin changes only at clk
+edges when SCAN_MODE ends, even though the system reset then clears the
+chain's last flop between clk edges. A chain therefore shows one stage more
+at its pin than it has scan flops. SCAN_MODE
 takes effect at these pins two to three clk cycles after Update-IR, on entry
 and on exit, so a scan test starts to shift no earlier than three clk cycles
 after Update-IR. Clock gates use the test-enable cell

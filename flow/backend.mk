@@ -32,9 +32,13 @@ export ECO_DONT_USE      := sg13g2_buf_2
 # slow, so that the routed nets keep some margin: on the same run dmem1's
 # A_BIST_ADDR[2], under 0.5 ns when buffered, read 0.649 ns once rerouted.
 export ECO_MACRO_SLEW    := 0.4
-# Slow-corner slew at a clock pin above which the ECO upsizes the net's
-# driver: sign-off's 150 ps at typical is about 0.23 ns at slow, less margin.
-export ECO_CLOCK_SLEW    := 0.21
+# Slow-corner slews at a clock pin above which the ECO mends its net: near
+# the driver, where sign-off's 150 ps at typical is about 0.23 ns at slow, and
+# farther than ECO_CLOCK_REACH (um), where a wire-dominated leaf gives about
+# 0.19 ns (r48: 1.29 times the typical slew); each less margin.
+export ECO_CLOCK_SLEW     := 0.21
+export ECO_CLOCK_FAR_SLEW := 0.19
+export ECO_CLOCK_REACH    := 300
 # An input pad's entry buffer stands at most this far from its entry point,
 # the point of the core nearest the pad's pin outside every macro halo.
 export ENTRY_BUFFER_REACH := 30
@@ -70,7 +74,7 @@ CTS_VARS   := SLOW_LIBS FAST_LIBS DONT_USE_CELLS REPAIR_DONT_USE CAPTURE_HPWL_LI
 ROUTE_VARS := SLOW_LIBS FAST_LIBS DONT_USE_CELLS REPAIR_DONT_USE CAPTURE_HPWL_LIMIT CAPTURE_CAP_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS FILL_CELLS \
               ANTENNA_CELL DECAP_TARGET_PF DECAP_CELLS DECAP_SHARES DECAP_CLOCK_RADIUS DECAP_MACRO_STRIP DECAP_DATAPATH_RADIUS DECAP_DATAPATH \
               SPARE_BAND_ROWS MACRO_HALO CLOCK_GATE_CELL TNS_END_PERCENT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN RCX_RULES SLOW_C_FACTOR FAST_C_FACTOR
-ECO_VARS   := $(ROUTE_VARS) ENTRY_BUFFER_REACH ECO_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW ECO_CLOCK_SLEW
+ECO_VARS   := $(ROUTE_VARS) ENTRY_BUFFER_REACH ECO_DONT_USE ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_MACRO_SLEW ECO_CLOCK_SLEW ECO_CLOCK_FAR_SLEW ECO_CLOCK_REACH
 GDS_VARS   := GDS_FILES TECH_LEF LEF_FILES
 CLOCK_VARS := SLOW_LIBS TYP_LIBS FAST_LIBS SLOW_C_FACTOR TYP_C_FACTOR FAST_C_FACTOR RCX_RULES CLOCK_GATE_CELL CLOCK_INSERTION_LIMIT CLOCK_SKEW_LIMIT
 

@@ -427,54 +427,87 @@ if {[llength $old_cells]} {
 global_route -start_incremental
 
 # CLOCK PIN SLEW
-# Sign-off holds every clock pin to 150 ps at typical. On r18's routed tree
-# one leaf net reached 151.78 ps there (four MBIST register flops), and no
-# stage after the tree looks at clock slew. The kit's buffers are about 1.54
-# times slower at slow than at typical (sg13g2_buf_8's transition table), so
-# the driver of every clock net whose slowest clock pin (a load that is not a
-# tree buffer) passes ECO_CLOCK_SLEW at slow on the routed extraction goes one
-# size up. On r19's tree-stage estimate the slowest such leaves were the last
-# buf_4 stages of balancing chains (0.211 ns at slow); trunk nets, which
-# drive only buffers, reach 0.53 ns there and are left to the tree stage. The
-# slews are all read before the first change.
+# Sign-off holds every clock pin to 150 ps at typical, and no stage after the
+# tree looks at clock slew. Every clock net with a clock pin (a load that is
+# not a tree buffer) over its limit at slow on the routed extraction is
+# mended, with all slews read before the first change. Trunk nets, which drive
+# only buffers, are left to the tree stage.
+# - A pin within ECO_CLOCK_REACH of its driver and over ECO_CLOCK_SLEW has its
+#   driver one size up. Near the driver the slew comes from the buffer, about
+#   1.54 times slower at slow than at typical (sg13g2_buf_8's transition
+#   table); on r18's routed tree one such leaf reached 151.78 ps at typical.
+# - A register or gate pin farther away and over ECO_CLOCK_FAR_SLEW gets a
+#   buffer of its own beside it (a macro's clock is set by the next step). Its slew comes from the wire, which a larger driver does not
+#   shorten, and the wire's resistance differs less between the corners than
+#   the cells do: in r48 a balancing stage's leaf reached pwm_function[1],
+#   800 um away, at 0.198 ns at slow behind the kit's largest buffer and at
+#   0.154 ns at typical, 1.29 times less.
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_reach [dbu $::env(ECO_CLOCK_REACH)]
 set slow_leaves {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
     continue
   }
-  set slew 0
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set near_slew 0
+  set far_pins {}
   foreach iterm [net_loads $net] {
     set load_master [[[$iterm getInst] getMaster] getName]
     if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master]} {
       continue
     }
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin ne "NULL" && $pin ne ""} {
-      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set pin_slew [get_property $pin slew_max]
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $clock_reach && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {$pin_slew > $::env(ECO_CLOCK_FAR_SLEW)} {
+        lappend far_pins [list $iterm $name $x $y $pin_slew $distance]
+      }
+    } elseif {$pin_slew > $::env(ECO_CLOCK_SLEW)} {
+      set near_slew [expr {max($near_slew, $pin_slew)}]
     }
   }
-  if {$slew > $::env(ECO_CLOCK_SLEW)} {
-    lappend slow_leaves [list [$driver getInst] [$net getName] $slew]
+  if {$near_slew > 0 || [llength $far_pins]} {
+    lappend slow_leaves [list [$driver getInst] [$net getName] $near_slew $far_pins]
   }
 }
 set clock_upsized 0
+set clock_split 0
 foreach item $slow_leaves {
-  lassign $item inst net_name slew
+  lassign $item inst net_name near_slew far_pins
+  foreach far $far_pins {
+    lassign $far iterm name x y pin_slew distance
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
+      -location [list [microns $x] [microns $y]] -buffer_name clkbuf_slew_${::eco_name}_[incr clock_split] \
+      -net_name clkbuf_slew_${::eco_name}_${clock_split}_net
+    set new_net [$iterm getNet]
+    $new_net setSigType CLOCK
+    puts [format "clock net %s: %s at %.3f ns at slow, %.0f um from its driver, now behind %s" \
+      $net_name $name $pin_slew [microns $distance] [[[$new_net getFirstOutput] getInst] getName]]
+  }
+  if {$near_slew == 0} {
+    continue
+  }
   set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
   if {$size >= 0 && $size < [llength $buffer_sizes] - 1} {
     set master [lindex $buffer_sizes [expr {$size + 1}]]
     $inst swapMaster [[ord::get_db] findMaster $master]
     incr clock_upsized
-    puts [format "clock net %s: %.3f ns at slow, %s now %s" $net_name $slew [$inst getName] $master]
+    puts [format "clock net %s: %.3f ns at slow, %s now %s" $net_name $near_slew [$inst getName] $master]
   } else {
     puts [format "clock net %s: %.3f ns at slow, driver %s (%s) not resized" \
-      $net_name $slew [$inst getName] [[$inst getMaster] getName]]
+      $net_name $near_slew [$inst getName] [[$inst getMaster] getName]]
   }
 }
-lappend summary [format "clock nets over %.2f ns at slow %d, drivers upsized %d" \
-  $::env(ECO_CLOCK_SLEW) [llength $slow_leaves] $clock_upsized]
+lappend summary [format "clock nets over %.2f ns (near) or %.2f ns (far) at slow %d, drivers upsized %d, far pins buffered %d" \
+  $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_FAR_SLEW) [llength $slow_leaves] $clock_upsized $clock_split]
 
 # MACRO CLOCKS
 # The tree stage hangs each macro's clock pins on a buffer beside a leaf of

@@ -72,30 +72,36 @@ module wigeon_core #(
   // SCAN_MODE ON CLK
   // The reset muxes, the output hold and the quiet cycles follow SCAN_MODE
   // through a synchronizer and two more stages on clk, so that the resets
-  // switch only at clk edges. trst_n clears all four flops as it clears
-  // SCAN_MODE, and rst_n does not, because rst_n is pulsed during a scan test.
-  // The two later stages are kit cells kept off the chains.
+  // switch only at clk edges. SCAN_MODE ends alike by Update-IR and by
+  // trst_n, which clears it in the TAP: these flops follow at clk edges. They
+  // are cleared only where trst_n and rst_n are low together, at power-up, so
+  // that neither a TCK edge nor a trst_n pulse in the mode, nor rst_n pulsed
+  // during a scan test, changes a pin between clk edges. The two later stages
+  // are kit cells kept off the chains.
   logic scan_select;
   logic scan_bypass;
   logic scan_request;
+  logic scan_clear_n;
+
+  assign scan_clear_n = rst_n | trst_n;
 
   wg_sync u_scan_select_sync (
     .clk   (clk),
-    .rst_n (trst_n),
+    .rst_n (scan_clear_n),
     .d     (scan_mode),
     .q     (scan_select)
   );
 
   (* keep *) sg13g2_dfrbpq_1 u_scan_bypass (
     .CLK     (clk),
-    .RESET_B (trst_n),
+    .RESET_B (scan_clear_n),
     .D       (scan_select),
     .Q       (scan_bypass)
   );
 
   (* keep *) sg13g2_dfrbpq_1 u_scan_request (
     .CLK     (clk),
-    .RESET_B (trst_n),
+    .RESET_B (scan_clear_n),
     .D       (scan_bypass),
     .Q       (scan_request)
   );
@@ -543,17 +549,23 @@ module wigeon_core #(
   // phases U and V. The buffers are the hooks that the stitching step drives
   // from the last flop of each chain, so in the RTL their inputs are low.
   //
-  // Each pin takes its chain through one more flop on clk, reset by trst_n
-  // alone. Where SCAN_MODE ends, the system reset clears the chain's last flop
-  // on the TCK edge while the select still passes the chain, and a pin driven
-  // by that flop would fall less than a clk period after its last change. The
-  // stage holds the pin until the next clk edge, and a chain shows one more
-  // stage at its pin. The stages are kit cells, because synthesis merges equal
-  // registers, and they are kept off the chains.
+  // Each pin takes its chain through one more flop on clk, cleared with the
+  // SCAN_MODE stages, which passes the chain only while the reset bypass is
+  // on and holds 0 otherwise. Where SCAN_MODE ends, the reset bypass falls a
+  // clk edge before the select, and the system reset then clears the chain's
+  // last flop between clk edges; the stage keeps the pin until the next clk
+  // edge, where stage and select both fall. Where SCAN_MODE begins, the stage
+  // holds 0 at the edge on which the select rises, so the select never
+  // changes together with its data. A chain shows one more stage at its pin.
+  // The stages are kit cells, because synthesis merges equal registers, and
+  // they are kept off the chains.
   localparam int SCAN_CHAINS = 8;
 
   logic [SCAN_CHAINS-1:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_out_gated;
   logic [SCAN_CHAINS-1:0] scan_out_held;
+
+  assign scan_out_gated = scan_out & {SCAN_CHAINS{reset_bypass}};
 
   for (genvar chain = 0; chain < SCAN_CHAINS; chain++) begin : g_scan_out
     (* keep *) sg13g2_buf_1 u_scan_out (
@@ -563,8 +575,8 @@ module wigeon_core #(
 
     (* keep *) sg13g2_dfrbpq_1 u_stage (
       .CLK     (clk),
-      .RESET_B (trst_n),
-      .D       (scan_out[chain]),
+      .RESET_B (scan_clear_n),
+      .D       (scan_out_gated[chain]),
       .Q       (scan_out_held[chain])
     );
   end

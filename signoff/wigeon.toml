@@ -66,6 +66,13 @@ reason = "the output pads' Liberty caps the load at 0.7 to 2.6 pF, below the 10 
 
 # ASYNCHRONOUS INPUTS
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_scan_select_sync.*", "u_core.u_scan_bypass", "u_core.u_scan_request", "u_core.g_scan_out*.u_stage"]
+modes = ["func", "bist"]
+reason = "SCAN_MODE's wg_sync pair on clk, its two later stages and the scan-out stages are cleared where rst_n and trst_n are low together (an OR gate), which the boot sequence gives at power-up; rst_n alone leaves them. Released by the later of the two pins, each flop then holds 0 at its input (SCAN_MODE is cleared with the TAP, and a scan-out stage takes its chain only while the reset bypass is on), so the release changes no flop"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
@@ -138,14 +145,14 @@ reason = "MBIST_STATUS is captured in Capture-DR without a synchronizer. done ri
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. On clk it clears SCAN_MODE's wg_sync pair and its two later stages, and the MBIST level and start-toggle pair with its two detection flops, whose inputs the same reset holds at 0, so their release changes no flop. The scan-out stages and the MBIST hold flop on clk take the same reset; one may settle a cycle late after the release, but the cleared select keeps every scan-out stage off its pin until SCAN_MODE has passed the synchroniser, and a late MBIST hold only holds the core reset a cycle longer while a run ends"
+reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. On clk it clears the MBIST level and start-toggle pair with its two detection flops and the MBIST hold flop, whose inputs the same reset holds at 0, so their release changes no flop; a late MBIST hold only holds the core reset a cycle longer while a run ends. SCAN_MODE's wg_sync pair on clk, its two later stages and the scan-out stages take trst_n only together with rst_n (the entry above), so that trst_n ends SCAN_MODE through the TAP and the pins follow at clk edges"
 
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, "u_core.g_scan_out*.u_scan_out/A" = 0 }
 ports = []
 stage = "layout"
-reason = "the chains are stitched after placement: with scan_en low every flop takes D, and the scan-out buffers, whose inputs the RTL ties low, reach the PWM pins through their output stages only while the scan-out select, SCAN_MODE synchronized to clk, is set"
+reason = "the chains are stitched after placement: with scan_en low every flop takes D, and the scan-out buffers, whose inputs the RTL ties low, reach the PWM pins through their output stages only while the reset bypass and the scan-out select, SCAN_MODE synchronized to clk, are set"
 
 # CHIP-LEVEL RUNS
 # The fault cases of the host port and the test logic, at the pins: the
@@ -155,4 +162,4 @@ reason = "the chains are stitched after placement: with scan_en low every flop t
 [[extra_bench]]
 top = "wigeon_chip_tb"
 files = ["tb/wg_tb_pkg.sv", "tb/wg_tb_adc.sv", "build/chip/chip_tb.sv"]
-plusargs = ["+test=frame_reset", "+test=host_starve", "+test=status_halted", "+test=mbist_rst", "+test=bist_cut", "+test=scan_exit"]
+plusargs = ["+test=frame_reset", "+test=host_starve", "+test=status_halted", "+test=mbist_rst", "+test=bist_cut", "+test=scan_exit", "+test=scan_trst"]
