@@ -35,10 +35,12 @@ export ECO_MACRO_SLEW    := 0.4
 # Slow-corner slews at a clock pin above which the ECO mends its net: near
 # the driver, where sign-off's 150 ps at typical is about 0.23 ns at slow, and
 # farther than ECO_CLOCK_REACH (um), where a wire-dominated leaf gives about
-# 0.19 ns (r48: 1.29 times the typical slew); each less margin.
+# 0.19 ns (r48: 1.29 times the typical slew, 800 um away); each less margin.
+# Balancing leaves span up to about 360 um (r48's MBIST registers at 0.22 to
+# 0.25 ns behind sg13g2_buf_4), which a larger driver mends.
 export ECO_CLOCK_SLEW     := 0.21
 export ECO_CLOCK_FAR_SLEW := 0.19
-export ECO_CLOCK_REACH    := 300
+export ECO_CLOCK_REACH    := 500
 # An input pad's entry buffer stands at most this far from its entry point,
 # the point of the core nearest the pad's pin outside every macro halo.
 export ENTRY_BUFFER_REACH := 30

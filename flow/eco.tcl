@@ -429,7 +429,7 @@ global_route -start_incremental
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 150 ps at typical, and no stage after the
 # tree looks at clock slew. Every clock net with a clock pin (a load that is
-# not a tree buffer) over its limit at slow on the routed extraction is
+# neither a tree buffer nor an antenna diode) over its limit at slow on the routed extraction is
 # mended, with all slews read before the first change. Trunk nets, which drive
 # only buffers, are left to the tree stage.
 # - A pin within ECO_CLOCK_REACH of its driver and over ECO_CLOCK_SLEW has its
@@ -455,7 +455,8 @@ foreach net [$block getNets] {
   set far_pins {}
   foreach iterm [net_loads $net] {
     set load_master [[[$iterm getInst] getMaster] getName]
-    if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master]} {
+    if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master] ||
+        [string match sg13g2_antenna* $load_master]} {
       continue
     }
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
