@@ -264,7 +264,7 @@ at a clk edge. From the next cycle both follow rst_n, so the core runs while
 scan_en is low. drv_en and the PWM outputs stay low and adc_cs_n high for the
 whole mode, because the ADC interface's flops are on the scan chains and
 would otherwise start frames while they shift. Two clk cycles after the TCK
-edge that ends the mode, the outputs hold for one cycle, both resets are
+edge that ends the mode, or after trst_n falls, the outputs hold for one cycle, both resets are
 asserted at the next clk edge and released through their synchronizers, as
 after rst_n. Every output therefore changes at clk edges and keeps each
 level for whole clk periods at both ends of the mode. A run starts when MBIST is loaded by Update-IR; a TAP
