@@ -187,7 +187,7 @@ Stages and latency
 
 ``write_in`` counts the cycles to the write. It is 31 when the divider is
 idle, 17 in the cycle after E and 0 in the write cycle E+18. ``busy`` is
-high from E+1 to E+18, so the next operation can enter E in E+19.
+high from E+1 to E+18, so the next operation can enter E in E+20.
 
 =========  ========  =========================================================
 cycle      write_in  work

@@ -51,7 +51,7 @@ Each corner is written in an OpenROAD session that has loaded only that
 corner's Liberty and SPEF, because with several corners loaded
 write_timing_model gives the fast view the slow corner's clock-to-output.
 
-We write the views from func.sdc with set_driving_cell left out, because
+The views are written from func.sdc with set_driving_cell left out, because
 write_timing_model counts the board driver on clk into every arc. Note that
 the views also carry no OCV derate, since write_timing_model ignores the
 SDC's set_timing_derate. A user of the views must apply the 5% derate of the

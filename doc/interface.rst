@@ -26,12 +26,16 @@ tdo                out     test data out, high impedance outside Shift-DR and
 trst_n             in      TAP reset, active low; must be low at power-up and
                            change only while tck is low and stopped
 scan_en            in      scan shift enable (test mode only)
-pwm_sync           in      external PWM period sync, rising edge, asynchronous
+pwm_sync           in      external PWM period sync, rising edge, asynchronous;
+                           high for at least 12 ns is always seen, a shorter
+                           pulse may be missed
 irq                out     interrupt to the host, active high
 fault_n            out     low while any axis has a latched trip
 drv_en             out     gate-driver enable, active high
 encN_a, encN_b     in      quadrature encoder of axis N (0 to 3), asynchronous
-tripN_n            in      trip of axis N, active low, asynchronous
+tripN_n            in      trip of axis N, active low, asynchronous; low for at
+                           least 12 ns is always seen, a shorter pulse may be
+                           missed
 pwmN_uh ... _wl    out     the six gate signals of axis N (uh, ul, vh, vl, wh,
                            wl), active high
 =================  ======  =====================================================
@@ -64,7 +68,8 @@ The core leaves reset 3 cycles after rst_n rises, with HALT set and the PC at
 0. rst_n leaves the contents of all six memories undefined, because the
 macros' pins can change inside their hold window when the reset strikes. The
 host must reload program memory and the tables after any rst_n before it
-clears HALT. A frame whose status byte reads READY = 0 drops all its words.
+clears HALT. SCAN_MODE and MBIST also leave all memories undefined; reload
+them as after rst_n. A frame whose status byte reads READY = 0 drops all its words.
 A core reset that begins while spi_cs_n is low holds READY at 0 until
 spi_cs_n rises, so the frame issues no word after the reset begins. A frame
 that begins during a core reset is judged by its status byte alone.
@@ -116,7 +121,8 @@ word address       contents                                                acces
 0x0000 - 0x03FF    program memory                                          read, write while halted
 0x1000 - ...       data memory (NUM_BANKS x 256 words)                     read, write
 0x2000 - 0x21FF    sine table: word 2i holds entry bits 31:0, word 2i + 1  read, write while halted
-                   entry bits 47:32 in bits 15:0
+                   entry bits 47:32 in bits 15:0; bits 31:16 read 0 and
+                   are ignored on write
 0x2200 - 0x23FF    arctangent table, laid out alike                        read, write while halted
 0x3000             HOST_CTRL: bit 0 HALT (1 after reset)                   read, write
 0x3001             HOST_STATUS: bit 0 halted, 1 WFI, 2 fault, 3 MBIST      read
@@ -137,7 +143,8 @@ Core peripheral registers
 
 All registers are 32 bits at core address 0x2000_0000 + offset, and accessed
 by word (byte and halfword stores write the whole word with the stored lanes;
-other lanes keep their values).
+other lanes keep their values). Bits outside a register's fields read 0 and
+are ignored on write.
 
 System
 ~~~~~~
@@ -167,14 +174,16 @@ PWM
 ======  =============  =====  =================================================
 offset  name           reset  fields
 ======  =============  =====  =================================================
-0x100   PWM_PERIOD     2874   counter top; period = PWM_PERIOD + 1 cycles
+0x100   PWM_PERIOD     2874   bits 11:0 counter top; period = PWM_PERIOD + 1
+                              cycles
 0x104   PWM_CTRL       0      bits 3:0 axis enable, bit 8 external sync enable
-0x108   PWM_DEADTIME   23     dead time in cycles (23 = 200 ns)
+0x108   PWM_DEADTIME   23     bits 7:0 dead time in cycles (23 = 200 ns)
 0x10C   PWM_COUNT      -      counter value (read-only)
-0x140   DUTY0_U        0      axis 0 phase U compare value
+0x140   DUTY0_U        0      bits 11:0 axis 0 phase U compare value
 0x144   DUTY0_V        0      axis 0 phase V
 0x148   DUTY0_W        0      axis 0 phase W
-0x150   DUTY1_U ...    0      axis 1, then axis 2 at 0x160 and axis 3 at 0x170
+0x150   DUTY1_U ...    0      axis 1, then axis 2 at 0x160 and axis 3 at 0x170,
+                              each bits 11:0
 ======  =============  =====  =================================================
 
 One counter serves all axes. It counts from 0 to PWM_PERIOD and wraps. The
@@ -185,9 +194,13 @@ shadow duty. The high output follows the raw state and the low output its
 complement, each turning on only once its raw state has held for PWM_DEADTIME
 cycles, so the two outputs of a phase are never high together. The outputs of
 an axis are low while it is disabled, tripped, or drv_en is low, and in test
-modes. A trip input passes a two-flop synchronizer and the fault latch, so the
-outputs of its axis are low from the fifth clk edge after the pin falls (at
-most 43.5 ns). A trip that arrives during a duty update forces the outputs low; the
+modes. The dead-time count runs whatever the enables, so an output that is
+allowed again turns on at once if its raw state has held PWM_DEADTIME cycles.
+A count at or above a newly written PWM_PERIOD wraps at the next edge. A trip
+input passes a two-flop synchronizer and the fault latch, so the outputs of
+its axis are low from the fifth clk edge after the pin falls (at most
+43.5 ns); fault_n and drv_en go low one clk edge later, and the other axes'
+outputs one edge after drv_en. A trip that arrives during a duty update forces the outputs low; the
 new duty is loaded at the wrap as usual and takes effect once the trip is
 cleared. Each output is driven from a flop beside its pad and is valid at the
 pin within 12 ns of the clk edge.
@@ -201,7 +214,8 @@ offset  name        reset  fields
 0x200   QEI_POS0    0      signed position of axis 0, four counts per line;
                            write to set. Axes 1 to 3 at 0x204, 0x208, 0x20C
 0x210   QEI_ERR     0      byte N counts illegal transitions of axis N,
-                           saturating; write to clear
+                           saturating; a write clears each byte that it
+                           writes, whatever its value
 ======  ==========  =====  ====================================================
 
 Each input passes a two-flop synchronizer and then a filter that takes a new
@@ -217,7 +231,8 @@ offset  name        reset  fields
 ======  ==========  =====  ====================================================
 0x300   ADC_CTRL    0      bit 0 start a frame at each PWM wrap; bit 1 start
                            one frame now (reads 0)
-0x304   ADC_DEST    0      data-memory word index of the first result word
+0x304   ADC_DEST    0      bits 10:0 data-memory word index of the first
+                           result word
 0x308   ADC_STATUS  0      bits 15:0 completed frames, bit 16 busy
 ======  ==========  =====  ====================================================
 
@@ -225,7 +240,9 @@ adc_sclk runs at clk / 8 (4 cycles high, 4 low). A frame lowers adc_cs_n on a
 falling edge of adc_sclk for 32 periods. The ADC launches each bit on a falling
 edge, and the chip samples each lane one clk cycle before the next falling
 edge, so data must be valid from 30 ns after a falling edge to the next one.
-The first 16 bits of a lane are channel A and the last 16 channel B. After the
+The first 16 bits of a lane are channel A and the last 16 channel B. Each
+channel comes MSB first; the first bit is launched on the falling edge at
+which adc_cs_n falls. After the
 frame, lane N is written as one word {B, A} to data-memory word ADC_DEST + N,
 for N = 0 to 4, through the bank arbiter, and IRQ_PENDING bit 1 is set once all
 five words are written. A start while a frame runs is ignored. Lanes 0 to 3
@@ -236,7 +253,9 @@ Interrupts and WFI
 
 The core has one interrupt, MEIP, from IRQ_PENDING and IRQ_ENABLE. An
 interrupt that becomes pending while WFI is being decoded wakes the core at
-once. Host writes to MAILBOX_IN set IRQ_PENDING bit 3.
+once. Host writes to MAILBOX_IN set IRQ_PENDING bit 3. An interrupt can
+still be taken right after a store that clears or disables the last pending
+source; the handler then finds no enabled bit pending.
 
 Test access port
 ----------------
