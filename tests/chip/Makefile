@@ -4,7 +4,9 @@
 # runs of chip_runs.patch added; the patch must apply to the bench as it
 # stands, or the build fails. Sign-off runs it as its extra bench (coverage
 # and mutants); these targets run it alone, with the functional models of
-# the kit cells and pads in tests/power/cells.v.
+# the kit cells and pads in tests/power/cells.v, and with CHIP_CHAIN_ENDS
+# defined, so that scan_trst drives the chain ends that the RTL ties low.
+# CI runs scan_trst here, since sign-off's build leaves the ends low.
 # Usage: make [bench | all | NAME ...], NAME one of $(RUNS)
 
 REPO    ?= $(abspath ../..)
@@ -19,7 +21,7 @@ MODELS  := $(REPO)/tests/power/cells.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
            $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
-VFLAGS  := --binary --timing -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+VFLAGS  := --binary --timing -j 4 -DCHIP_CHAIN_ENDS -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
            -Wno-TIMESCALEMOD -Wno-ZERODLY --output-groups 4 --output-split-cfuncs 1000 --timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY=
 
 .PHONY: all bench $(RUNS)

@@ -377,7 +377,8 @@ bash .ci/run
 
 It writes the chip bench (`make chip-bench`), runs `signoff run
 signoff/wigeon.toml --only lock,design,bench,coverage,mutants` (the chip
-bench is sign-off's extra bench there), the
+bench is sign-off's extra bench there), the chip bench's scan_trst run
+alone with the scan chains' ends driven (`make -C tests/chip scan_trst`), the
 flow from synthesis to global placement with its constraint checks and the
 fault tests of the held-cell, spare-flop and spare-grid checks (`make
 ci-flow`), `signoff run signoff/wigeon.toml --early
