@@ -121,11 +121,11 @@ $(B)/6_eco.odb: $(B)/6_eco.stamp $(B)/5_route.odb
 # already meets, and only the nets that change are routed again. A third
 # pass runs on the second's result only where the second's final extraction
 # still misses (a negative figure on a "final" line of its summary, or a
-# count on its "final electrical" line).
+# count on its "final electrical" or "final clock nets" line).
 touchup: $(B)/6_final.odb
 
 # A pass's summary line that marks a miss
-PASS_MISSES := '^final .*(setup|hold) +-[0-9]|^final electrical .*misses [1-9]'
+PASS_MISSES := '^final .*(setup|hold) +-[0-9]|^final (electrical|clock nets) .*misses [1-9]'
 
 $(B)/6_touchup.stamp: $(B)/6_eco.odb FORCE
 	@$(STAMP) $@ "$(ECO_VARS)" $(B)/6_eco.odb flow/common.tcl flow/rc.tcl flow/backend.tcl flow/eco.tcl flow/touchup.tcl $(wildcard constraints/*)

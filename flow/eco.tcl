@@ -429,60 +429,85 @@ global_route -start_incremental
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 150 ps at typical, and no stage after the
 # tree looks at clock slew. Every clock net with a clock pin (a load that is
-# neither a tree buffer nor an antenna diode) over its limit at slow on the routed extraction is
-# mended, with all slews read before the first change. Trunk nets, which drive
-# only buffers, are left to the tree stage.
+# neither a tree buffer nor an antenna diode) over its limit at slow on the
+# routed extraction is mended, with all slews read before the first change.
+# Trunk nets, which drive only buffers, are left to the tree stage.
 # - A pin within ECO_CLOCK_REACH of its driver and over ECO_CLOCK_SLEW has its
 #   driver one size up. Near the driver the slew comes from the buffer, about
 #   1.54 times slower at slow than at typical (sg13g2_buf_8's transition
 #   table); on r18's routed tree one such leaf reached 151.78 ps at typical.
-# - A register or gate pin farther away and over ECO_CLOCK_FAR_SLEW gets a
-#   buffer of its own beside it (a macro's clock is set by the next step). Its slew comes from the wire, which a larger driver does not
-#   shorten, and the wire's resistance differs less between the corners than
-#   the cells do: in r48 a balancing stage's leaf reached pwm_function[1],
-#   800 um away, at 0.198 ns at slow behind the kit's largest buffer and at
-#   0.154 ns at typical, 1.29 times less.
+# - A register or gate pin farther away and over ECO_CLOCK_FAR_SLEW has its
+#   driver made the kit's largest buffer. The wire's resistance differs less
+#   between the corners than the cells do, so such a slew is only about 1.29
+#   times less at typical (r48, pwm_function[1] 800 um from its leaf), and the
+#   driver still sets much of it: on r51's route a far pin behind
+#   sg13g2_buf_4 read 0.214 ns at typical, 0.118 ns with sg13g2_buf_16.
+# - Only behind the largest buffer does a far pin get a buffer of its own
+#   beside it (a macro's clock is set by the next step). That buffer makes
+#   the pin late by a whole stage: on r51, where both far pins got one, a
+#   bank capture register came 0.37 ns after its leaf and the register skew
+#   reached 0.927 ns.
 set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set clock_reach [dbu $::env(ECO_CLOCK_REACH)]
-set slow_leaves {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set near_slew 0
-  set far_pins {}
-  foreach iterm [net_loads $net] {
-    set load_master [[[$iterm getInst] getMaster] getName]
-    if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master] ||
-        [string match sg13g2_antenna* $load_master]} {
+
+# Clock nets with a pin over its limit: driver, net, worst near slew, far pins
+proc slow_clock_nets {} {
+  set block [ord::get_db_block]
+  set reach [dbu $::env(ECO_CLOCK_REACH)]
+  set slow_nets {}
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
       continue
     }
-    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} {
-      continue
-    }
-    set pin_slew [get_property $pin slew_max]
-    lassign [$iterm getAvgXY] found x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$distance > $clock_reach && ![[[$iterm getInst] getMaster] isBlock]} {
-      if {$pin_slew > $::env(ECO_CLOCK_FAR_SLEW)} {
-        lappend far_pins [list $iterm $name $x $y $pin_slew $distance]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set near_slew 0
+    set far_pins {}
+    foreach iterm [net_loads $net] {
+      set load_master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master] ||
+          [string match sg13g2_antenna* $load_master]} {
+        continue
       }
-    } elseif {$pin_slew > $::env(ECO_CLOCK_SLEW)} {
-      set near_slew [expr {max($near_slew, $pin_slew)}]
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
+      set pin_slew [get_property $pin slew_max]
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach && ![[[$iterm getInst] getMaster] isBlock]} {
+        if {$pin_slew > $::env(ECO_CLOCK_FAR_SLEW)} {
+          lappend far_pins [list $iterm $name $x $y $pin_slew $distance]
+        }
+      } elseif {$pin_slew > $::env(ECO_CLOCK_SLEW)} {
+        set near_slew [expr {max($near_slew, $pin_slew)}]
+      }
+    }
+    if {$near_slew > 0 || [llength $far_pins]} {
+      lappend slow_nets [list [$driver getInst] [$net getName] $near_slew $far_pins]
     }
   }
-  if {$near_slew > 0 || [llength $far_pins]} {
-    lappend slow_leaves [list [$driver getInst] [$net getName] $near_slew $far_pins]
-  }
+  return $slow_nets
 }
+
+set slow_leaves [slow_clock_nets]
 set clock_upsized 0
 set clock_split 0
+set largest [lindex $buffer_sizes end]
 foreach item $slow_leaves {
   lassign $item inst net_name near_slew far_pins
+  set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
+  if {[llength $far_pins] && $size >= 0 && $size < [llength $buffer_sizes] - 1} {
+    $inst swapMaster [[ord::get_db] findMaster $largest]
+    incr clock_upsized
+    foreach far $far_pins {
+      lassign $far iterm name x y pin_slew distance
+      puts [format "clock net %s: %s at %.3f ns at slow, %.0f um from its driver, %s now %s" \
+        $net_name $name $pin_slew [microns $distance] [$inst getName] $largest]
+    }
+    continue
+  }
   foreach far $far_pins {
     lassign $far iterm name x y pin_slew distance
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [sta::find_pin $name]] \
@@ -496,7 +521,6 @@ foreach item $slow_leaves {
   if {$near_slew == 0} {
     continue
   }
-  set size [lsearch $buffer_sizes [[$inst getMaster] getName]]
   if {$size >= 0 && $size < [llength $buffer_sizes] - 1} {
     set master [lindex $buffer_sizes [expr {$size + 1}]]
     $inst swapMaster [[ord::get_db] findMaster $master]
@@ -892,6 +916,19 @@ foreach line [split [read $file] "\n"] {
 close $file
 lappend summary [format "final electrical slew misses %d, capacitance misses %d" \
   [dict get $misses slew] [dict get $misses capacitance]]
+
+# Clock pins over the step's limits on the final extraction. The route of a
+# changed clock net can undo the step: on r51 a leaf that had one far pin
+# over its limit reached 0.326 ns at slow on all four pins once rerouted.
+# make reads this line too, and a touch-up pass mends such a net.
+set clock_misses 0
+foreach item [slow_clock_nets] {
+  lassign $item inst net_name near_slew far_pins
+  puts [format "final clock net %s: near %.3f ns, far pins %d" $net_name $near_slew [llength $far_pins]]
+  incr clock_misses
+}
+lappend summary [format "final clock nets over %.2f ns (near) or %.2f ns (far) at slow, misses %d" \
+  $::env(ECO_CLOCK_SLEW) $::env(ECO_CLOCK_FAR_SLEW) $clock_misses]
 log_step "extraction"
 
 set file [open $report_dir/${::eco_name}_summary.txt w]

@@ -68,7 +68,7 @@ reason = "the output pads' Liberty caps the load at 0.7 to 2.6 pF, below the 10 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_core.u_scan_select_sync.*", "u_core.u_scan_bypass", "u_core.u_scan_request", "u_core.g_scan_out*.u_stage"]
+to = ["u_core.u_scan_select_sync.*", "u_core.scan_select*", "u_core.u_scan_bypass", "u_core.u_scan_request", "u_core.g_scan_out*.u_stage"]
 modes = ["func", "bist"]
 reason = "SCAN_MODE's wg_sync pair on clk, its two later stages and the scan-out stages are cleared where rst_n and trst_n are low together (an OR gate), which the boot sequence gives at power-up; rst_n alone leaves them. Released by the later of the two pins, each flop then holds 0 at its input (SCAN_MODE is cleared with the TAP, and a scan-out stage takes its chain only while the reset bypass is on), so the release changes no flop"
 
