@@ -426,6 +426,60 @@ if {[llength $old_cells]} {
 }
 global_route -start_incremental
 
+# ALWAYS-RUNNING CLOCK BUFFERS
+# The trunk to the root-level gates and the free-running gate's tree switch
+# in idle. The tree stage sizes them for ALWAYS_SLEW on the placement
+# estimate, which on r51's route left buf_16 stages at 0.07 to 0.10 ns at
+# their loads: their own internal power is most of the difference between
+# sizes (about 13.5 uW for sg13g2_buf_16, 6.8 uW for sg13g2_buf_8 and 3.5 uW
+# for sg13g2_buf_4 in idle, at slow). Each is taken one size down, as long as
+# every load stays within ECO_ALWAYS_SLEW at slow on the routed extraction,
+# below the clock-pin limits of the step after. The later repairs see the
+# new arrivals. On r51's final database this took 15 stages down and idle
+# from 2.795 to 2.713 mW (slow extraction, the idle run's activity).
+proc always_running {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[always_running [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+proc load_slew {inst} {
+  set slew 0
+  foreach iterm [net_loads [[$inst findITerm X] getNet]] {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
+set always_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set always_roots [list [[[$block findInst clkbuf_root] findITerm X] getNet] \
+  [[[$block findInst u_core.u_cg_free.u_cell] findITerm GCLK] getNet]]
+set always_down 0
+foreach inst [by_name [concat {*}[lmap net $always_roots {always_running $net}]]] {
+  while {[set size [lsearch $always_sizes [[$inst getMaster] getName]]] > 0} {
+    set before [load_slew $inst]
+    set master [lindex $always_sizes [expr {$size - 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    set after [load_slew $inst]
+    if {$after > $::env(ECO_ALWAYS_SLEW)} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $always_sizes $size]]
+      break
+    }
+    puts [format "always-running %s now %s, loads %.3f to %.3f ns at slow" [$inst getName] $master $before $after]
+    incr always_down
+  }
+}
+lappend summary [format "always-running clock buffers one size down at %.2f ns at slow: %d" \
+  $::env(ECO_ALWAYS_SLEW) $always_down]
+
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 150 ps at typical, and no stage after the
 # tree looks at clock slew. Every clock net with a clock pin (a load that is
