@@ -583,14 +583,14 @@ are LOCKED, which the ECO's remove_fillers leaves alone, and every ECO pass
 fails if its decap count changes. Plain fill takes the rest of the free
 sites after routing.
 
-In run r48 (``7348c01``, not released) the route stage placed 6,765 decap cells (2,669
-sg13g2_decap_8 and 4,096 sg13g2_decap_4), 168.1 pF: 117.0 pF by the tree,
-17.8 pF beside the macros and 33.3 pF around the datapath. That is short of
-the 250 pF above, because the half-run rule and the cells' widths cap the
-macro strips and the datapath regions below their shares, and their
-shortfall is not passed on to the tree's region. The droop from the same
-edge charge is then about 0.5 x 54 pC / 168.1 pF = 161 mV, 14.9% of the
-supply instead of 10%.
+In run r53 (``3608190``, not released) the route stage placed 6,194 decap
+cells (2,199 sg13g2_decap_8 and 3,995 sg13g2_decap_4), 149.6 pF: 116.7 pF
+by the tree, 11.0 pF beside the macros and 21.9 pF around the datapath.
+That is short of the 250 pF above, because the half-run rule and the cells'
+widths cap the macro strips and the datapath regions below their shares,
+and their shortfall is not passed on to the tree's region. The droop from
+the same edge charge is then about 0.5 x 54 pC / 149.6 pF = 180 mV, 16.7%
+of the supply instead of 10%.
 
 Spare cells
 -----------

@@ -55,6 +55,12 @@ r45    d091ec2    routed (s)  +0.212       -         +0.027    0           0 (ro
 r46    22847db    routed      +0.218       -         +0.045    0           0             793,005    gate-level tap_bist; spares at the room
 r47    747f653    routing     -            -         -         -           -             -          stopped (r46 fault found)
 r48    7348c01    routed (t)  +0.034 (t)   -         +0.028    0           0 (router)    -          scan_request slew 4.28 ns; not closed
+r49    c1d5d2f    routing     -            -         -         -           -             -          lost with the machine in its ECO
+r50    2c924f3    routing     -            -         -         -           -             -          lost with the machine in routing
+r51    ffcf7eb    routed      +0.113       -         +0.033    0           0             797,480    ECO buffer skew 0.927 ns; idle 15.08%
+r52    ffcf7eb    routing     -            -         -         -           -             -          r51's twin, stopped for the machine
+r53    3608190    routed      +0.255       -         +0.042    0           0             799,480    sign-off OPEN; register skew 0.842 ns
+r54    3608190    routed (u)  +0.251 (u)   -         +0.047    0           0 (router)    -          r53's ECO ahead of it, on r51's route
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -86,7 +92,10 @@ of the project; the ECO's own extraction. (r) The working tree before
 entry-buffer step; sign-off's figures after a touch-up pass. (s) r45's
 ECO, finished by hand in its folder after its ``make`` was stopped; the
 ECO's own extraction. (t) The ECO's own extraction after its third pass.
-r43 to r48 are recorded together in "r43 to r48: release 1.2 work". From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+(u) The ECO of ``3608190`` on a copy of r51's build folder to its route
+stage; the ECO's own extraction after its first pass. r43 to r48 are
+recorded together in "r43 to r48: release 1.2 work", r49 to r54 in "r49 to
+r54: release 1.2 work, continued". From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.
 

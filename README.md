@@ -87,6 +87,12 @@ freeze"; in short:
 - a placement blockage keeps the rows at the encoder pads' shared entry
   point free until the ECO puts their entry buffers there (r43 and r44, at
   `ae4c3e3`, stopped in the ECO on three buffers 36 to 47 um away).
+- the ECO takes the always-running clock buffers (the trunk to the
+  root-level gates and the free-running gate's tree) one size down where
+  every load stays within 0.18 ns at slow on the routed extraction (r51 read
+  idle at 15.08% of full load; r53 14.64%), and gives a far clock pin the
+  kit's largest buffer as its driver rather than a buffer of its own (r51's
+  register skew, 0.927 ns).
 
 The locked testbench is unchanged. The chip bench (`tests/chip`) adds six
 chip-level runs, one for each fault at the pins, to a copy of it
@@ -98,37 +104,36 @@ check-sdc-outside` failed on release 1.1's sources and pass on `22847db`
 `1d97b69` from a fresh clone with an empty HOME (18 min), and before at
 `7348c01` and `22847db`.
 
-The layout is not closed. r48, `make signoff` at `7348c01` from an empty
-build folder in a fresh clone, needed all three ECO passes and ended them at
-+0.034 ns of setup at slow (release 1.1: +0.170 ns, bar +0.100 ns) with 21
-slew misses: scan_request, now the scan-out select, is under case analysis,
-so repair left its inverter driving the scan-out muxes across the core at
-4.28 ns of slew, as the select's did in r18. `flow/common.tcl` now lists
-SCAN_MODE's two reset bypass stages with the mode registers that repair
-lifts from case analysis; that change has had a placement run only, no full
-layout. r48's sign-off ended `SIGNOFF FAIL wigeon (not signed off): 24
-passed; failed: gatesim, clocks, electrical; open: routing`: electrical is
-that inverter; clocks is one clock pin at 153.65 ps of slew at typical
-(`u_core.pwm_function[1]`, limit 150 ps); and gate-level tap_bist on the
-final netlist now fails at every start on a 1.304 ns pulse on pwm0_uh, a
-scan-out pin, at 204.918 us, where SCAN_MODE begins. The cause of that
-pulse was not found before this session ended; the shoot-through that r46
-showed there is gone. Its project checks that ran (clock tree, reset X
-check, gate share, SRAM idle and enables, scan shift, PWM matching, spare
-grid, entry buffers) passed. signoff/pending lists r48's three failed
-checks with their figures and causes. `runs/r48_layout.png` is r48's routed
-layout. The earlier layouts of this work each stopped on one
-fault, mended since: r43 and r44 (`ae4c3e3`) on entry buffers 36 to 47 um
-from their entry point, r46 (`22847db`) on sign-off's gate-level tap_bist
-(both switches of four half-bridges high where SCAN_MODE began) and on the
-spare grid at the entry room. No earlier ECO or metal change script exists
-that a new layout would no longer need.
+The layout is not closed. The latest run, r53 (`make signoff` at
+`3608190` from an empty build folder in a fresh clone), ended in
+`SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing`, the
+'tool:' row alone: gatesim, crossings, clocks, electrical, slack, mutants
+and the rest passed. Against release 1.1 it reads setup +0.255 ns at slow
+(+0.170), hold +0.042 ns at fast (+0.035), idle 14.64% of full load
+(14.85%) and one axis 20.99%, and every project check passed but one: the
+register skew at slow is 0.842 ns against the 0.7 ns limit (release 1.1:
+0.507 ns), so its `make` ended with status 2 and release 1.2 is not made.
+The sinks at either end of that span were not read. The mutant bar at a
+release (26 of 30 by the locked bench alone) is also missed: 25 of 30 (see
+below). See the run record "r49 to r54: release 1.2 work, continued";
+`runs/signoff.csv` holds r53's figures. The earlier layouts of this work
+each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
+buffers 36 to 47 um from their entry point; r46 (`22847db`) on sign-off's
+gate-level tap_bist (both switches of four half-bridges high where
+SCAN_MODE began) and on the spare grid at the entry room; r48 (`7348c01`)
+on the scan_request inverter's slew, one clock pin at 153.65 ps at typical
+and a pulse on pwm0_uh at gate level; r51 (`ffcf7eb`) on the register skew
+that an ECO buffer caused (0.927 ns), idle at 15.08% and the name of a
+synchronizer stage in the crossings configuration. No earlier ECO or metal
+change script exists that a new layout would no longer need.
 
 Also open in this work:
 
-- Decap: r48's route stage placed 6,765 cells, 168.1 pF, against the
-  250 pF that the specification now derives (Decoupling), about 161 mV of
-  droop, 14.9% of 1.08 V; placing more decap was not part of this work.
+- Register skew: 0.842 ns at slow on r53 against 0.7 ns (the project's
+  clock tree report); not yet analysed.
+- Decap: r53's route stage placed 6,194 cells, 149.6 pF, against the
+  250 pF that the specification now derives (Decoupling); placing more
+  decap was not part of this work.
 - Mutants at a release: sign-off counts the locked bench alone there, which
   catches 25 of the 30 mutants drawn over all modules (83.3%, bar 85%), 26
   with the chip bench. Mutant 17, the SCAN_MODE reset bypass stuck at 0, is
