@@ -56,8 +56,9 @@ write_timing_model counts the board driver on clk into every arc. Note that
 the views also carry no OCV derate, since write_timing_model ignores the
 SDC's set_timing_derate. A user of the views must apply the 5% derate of the
 sign-off constraints. The clock tree's insertion is given on clk as min and
-max clock tree path arcs (2.56 to 3.41 ns at the slow corner), which count
-only with a propagated clock.
+max clock tree path arcs (r53: 2.22 to 3.10 ns on a rising clk, 2.59 to
+3.40 ns on a falling one, at the slow corner), which count only with a
+propagated clock.
 
 Read-back
 ---------
