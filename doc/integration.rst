@@ -118,10 +118,10 @@ and the scan-out stages is on one of eight scan chains (526 or 527 flops each
 in run r23). Each scan-out pin takes its chain through one more flop on clk,
 so a chain is one stage longer at its pin than in the chain report. For scan, load SCAN_MODE, hold rst_n high and spi_cs_n low,
 drive scan_en high and shift at a 40 ns clk period.
-The scan-out pins below follow SCAN_MODE two to three clk cycles after
+The scan-out pins below follow SCAN_MODE three to four clk cycles after
 Update-IR, when it is set and when it is cleared, so clk must run and
-shifting must wait at least three clk cycles after Update-IR. trst_n ends
-SCAN_MODE in the same way: the pins return to the PWM outputs two to three
+shifting must wait at least four clk cycles after Update-IR. trst_n ends
+SCAN_MODE in the same way: the pins return to the PWM outputs three to four
 clk cycles after trst_n falls, with clk running.
 
 =====  ========  ========

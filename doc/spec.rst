@@ -351,8 +351,9 @@ netlist showed pwm1_uh taking its chain's last flop at the Update-IR edge of
 TCK and changing 1.712 ns later, at the next clk edge (tap_bist, every seed).
 The core runs in SCAN_MODE while scan_en is low, so the chain ends change on
 clk. The select now changes on a clk edge as well, the same edge on which
-the chain ends change. The select falls two clk edges after SCAN_MODE,
-whether Update-IR or trst_n ends the mode. Neither rst_n alone, which is
+the chain ends change. The select falls two clk edges after the
+synchronized copy of SCAN_MODE falls (the fourth clk edge after the TCK edge
+or trst_n), whether Update-IR or trst_n ends the mode. Neither rst_n alone, which is
 pulsed during a scan test, nor trst_n alone clears it.
 
 MBIST asserts the core reset one clk cycle after it holds the outputs. In the
@@ -691,12 +692,12 @@ pwm0_uh, pwm0_vh, pwm1_uh, pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh and pwm3_vh
 carry scan_out[7:0]. Each of these pins is taken from a flop on clk that
 passes its chain only while the reset bypass is on and holds 0 otherwise, so
 that the select never changes with its data, and the pin changes only at clk
-edges when SCAN_MODE ends, even though the system reset then clears the
-chain's last flop between clk edges. A chain therefore shows one stage more
+edges when SCAN_MODE ends, where the system reset clears the chain's last
+flop at a clk edge. A chain therefore shows one stage more
 at its pin than it has scan flops. SCAN_MODE
-takes effect at these pins two to three clk cycles after Update-IR, on entry
-and on exit, so a scan test starts to shift no earlier than three clk cycles
-after Update-IR. Clock gates use the test-enable cell
+takes effect at these pins three to four clk cycles after Update-IR, on
+entry and on exit, so a scan test starts to shift no earlier than four clk
+cycles after Update-IR. Clock gates use the test-enable cell
 (sg13g2_slgcp_1). The RTL's unit and macro gates take the SCAN_MODE bit as
 their test enable. The gates that synthesis infers take scan_en, so that in
 SCAN_MODE with scan_en low they follow their enables as the RTL's enable

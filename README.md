@@ -331,14 +331,16 @@ fixed figures:
   report, where balancing delay chains drew 1.461 mW of 3.727 mW in idle);
 - the divider's special-case register keeps its two RTL bits (sign-off's RTL
   comparison);
-- SCAN_MODE holds the system reset, and the scan-out pins follow SCAN_MODE
-  through a synchronizer on clk (gate-level tap_bist on r13 and r14);
+- SCAN_MODE resets the BIST sequencer, and the scan-out pins follow
+  SCAN_MODE through a synchronizer on clk (gate-level tap_bist on r13 and
+  r14); how the mode reaches both resets now is the entry on SCAN_MODE's
+  clk stages below;
 - each PWM axis has a kit flop of its own beside its pads, reset by the core
   reset synchronizer, that holds that axis's six pins inactive (r14's PWM
   matching, 1.707 ns against 1.5 ns);
-- each scan-out pin takes its chain through a flop of its own on clk, reset
-  only by trst_n, so that it changes only at clk edges when SCAN_MODE ends
-  (gate-level tap_bist on r19 and r20).
+- each scan-out pin takes its chain through a flop of its own on clk, so
+  that it changes only at clk edges when SCAN_MODE ends (gate-level
+  tap_bist on r19 and r20).
 
 The sources after release 1.1 change the RTL for faults found at the pins,
 each with a chip-level or unit test that failed on `bf0bdb7` and passes now
@@ -363,6 +365,11 @@ yet:
 - the scan-out pins take the chains two clk edges after SCAN_MODE's
   synchronizer (r46's gate-level tap_bist: both switches of four
   half-bridges high in the cycle where SCAN_MODE began);
+- each scan-out stage passes its chain only under the reset bypass, and
+  SCAN_MODE's clk stages and the scan-out stages are cleared only where
+  rst_n and trst_n are low together, so that trst_n ends SCAN_MODE through
+  the TAP and changes no pin between clk edges (the chip bench's scan_trst
+  run failed 34 of 2,894 checks on the RTL of `c1d5d2f`);
 - HALTED is sampled at the frame's first SCK edge (it was one frame old);
 - MBIST raises done a cycle before busy falls (a poll could read both low).
 
