@@ -93,8 +93,9 @@ spi_cs_n   high for 4 clk periods      between frames, resets the SPI frame logi
            (35 ns)
 =========  ==========================  ====================================================
 
-SCAN_MODE and MBIST hold the core in reset and release it through the reset
-synchronizer when the TAP leaves them.
+MBIST holds the core in reset and releases it through the reset
+synchronizer when the TAP leaves it. What SCAN_MODE does to the core and
+system resets is in the interface note, Test access port.
 
 Test access
 -----------
@@ -113,8 +114,10 @@ MBIST_STATUS  0110  16-bit status: bit 0 done, bit 1 busy, bits 2 - 7 fail of im
 BYPASS        1111  all other codes too
 ============  ====  ==================================================================
 
-Every flop except the TAP's, the reset synchronizers', the scan-out select's
-and the scan-out stages is on one of eight scan chains (526 or 527 flops each
+Every flop except the TAP's, the reset synchronizers', the scan-out select's,
+SCAN_MODE's two reset bypass stages (``u_scan_bypass``, ``u_scan_request``),
+the SPI target's two frame flops (``u_up_pending``, ``u_frame_struck``) and
+the scan-out stages is on one of eight scan chains (526 or 527 flops each
 in run r23). Each scan-out pin takes its chain through one more flop on clk,
 so a chain is one stage longer at its pin than in the chain report. For scan, load SCAN_MODE, hold rst_n high and spi_cs_n low,
 drive scan_en high and shift at a 40 ns clk period.

@@ -685,7 +685,9 @@ Test
 ----
 
 Every flop except the TAP's, the reset synchronizers', the two of the
-scan-out select and the eight scan-out stages is on one of eight scan chains
+scan-out select, SCAN_MODE's two reset bypass stages (``u_scan_bypass``,
+``u_scan_request``), the SPI target's two frame flops (``u_up_pending``,
+``u_frame_struck``) and the eight scan-out stages is on one of eight scan chains
 of about 550 flops, stitched by location. No chain ends on a synchronizer's
 first stage. In test mode the eight encoder inputs carry scan_in[7:0] and
 pwm0_uh, pwm0_vh, pwm1_uh, pwm1_vh, pwm2_uh, pwm2_vh, pwm3_uh and pwm3_vh
