@@ -118,8 +118,8 @@ release (26 of 30 by the locked bench alone) is also missed: 25 of 30 (see
 below). See the run record "r49 to r54: release 1.2 work, continued";
 `runs/signoff.csv` holds r53's figures. `make handoff` on r53's build wrote every view and read each back
 (161 s; 27 output arcs within 0.02 ns of the netlist at each corner). `runs/r53_layout.png` is
-r53's routed layout. CI passed at `2dac556` from a fresh clone with an
-empty HOME (1,122 s). The earlier layouts of this work
+r53's routed layout. CI passed at `2dac556` and `805abd7` from fresh clones with an
+empty HOME (1,122 s and 1,021 s). The earlier layouts of this work
 each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
 buffers 36 to 47 um from their entry point; r46 (`22847db`) on sign-off's
 gate-level tap_bist (both switches of four half-bridges high where
