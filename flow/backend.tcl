@@ -23,6 +23,23 @@ proc net_loads {net} {
   return $loads
 }
 
+proc is_buffer {iterm} {
+  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+}
+
+# Every buffer of the clock tree below a net, the tree stage's and the ECO's
+# always-running buffers among them.
+proc tree_buffers {net} {
+  set found {}
+  foreach iterm [net_loads $net] {
+    if {[is_buffer $iterm]} {
+      set inst [$iterm getInst]
+      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
 # HELD CELLS
 # Placement holds the capture and PWM cells FIRM, marks each with the
 # property "held" and records its place (held_at). A repair that resizes one,

@@ -26,10 +26,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc is_buffer {iterm} {
-  return [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
-}
-
 # TRUNK SPLIT
 # Every clock gate hangs on the clock root: the unit, macro and free-running
 # gates of the RTL (wg_clock_gate) and the enable gates that synthesis folded
@@ -347,16 +343,6 @@ estimate_parasitics -placement
 # The trunk and the tree of the free-running gate switch in idle, so their
 # buffers are cut to the smallest size that keeps the slew at their loads
 # within ALWAYS_SLEW at the slow corner. Balancing then sees the new arrivals.
-proc tree_buffers {net} {
-  set found {}
-  foreach iterm [net_loads $net] {
-    if {[is_buffer $iterm]} {
-      set inst [$iterm getInst]
-      lappend found $inst {*}[tree_buffers [[$inst findITerm X] getNet]]
-    }
-  }
-  return $found
-}
 
 # The tree builder's repeaters every CTS_BUF_DISTANCE are taken out of the
 # free tree where a buffer drives a single buffer, and the resizing below

@@ -432,22 +432,12 @@ global_route -start_incremental
 # estimate, which on r51's route left buf_16 stages at 0.07 to 0.10 ns at
 # their loads: their own internal power is most of the difference between
 # sizes (about 13.5 uW for sg13g2_buf_16, 6.8 uW for sg13g2_buf_8 and 3.5 uW
-# for sg13g2_buf_4 in idle, at slow). Each is taken one size down, as long as
-# every load stays within ECO_ALWAYS_SLEW at slow on the routed extraction,
-# below the clock-pin limits of the step after. The later repairs see the
-# new arrivals. On r51's final database this took 15 stages down and idle
-# from 2.795 to 2.713 mW (slow extraction, the idle run's activity).
-proc always_running {net} {
-  set found {}
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend found $inst {*}[always_running [[$inst findITerm X] getNet]]
-    }
-  }
-  return $found
-}
-
+# for sg13g2_buf_4 in idle, at slow). Each is taken down a size at a time,
+# down to sg13g2_buf_4, as long as every load stays within ECO_ALWAYS_SLEW at
+# slow on the routed extraction, below the clock-pin limits of the step
+# after. The later repairs see the new arrivals. On r51's final database this
+# took 15 size steps and idle from 2.795 to 2.713 mW (slow extraction, the
+# idle run's activity).
 proc load_slew {inst} {
   set slew 0
   foreach iterm [net_loads [[$inst findITerm X] getNet]] {
@@ -463,7 +453,7 @@ set always_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set always_roots [list [[[$block findInst clkbuf_root] findITerm X] getNet] \
   [[[$block findInst u_core.u_cg_free.u_cell] findITerm GCLK] getNet]]
 set always_down 0
-foreach inst [by_name [concat {*}[lmap net $always_roots {always_running $net}]]] {
+foreach inst [by_name [concat {*}[lmap net $always_roots {tree_buffers $net}]]] {
   while {[set size [lsearch $always_sizes [[$inst getMaster] getName]]] > 0} {
     set before [load_slew $inst]
     set master [lindex $always_sizes [expr {$size - 1}]]
@@ -477,7 +467,7 @@ foreach inst [by_name [concat {*}[lmap net $always_roots {always_running $net}]]
     incr always_down
   }
 }
-lappend summary [format "always-running clock buffers one size down at %.2f ns at slow: %d" \
+lappend summary [format "always-running clock buffers, size steps down within %.2f ns at slow: %d" \
   $::env(ECO_ALWAYS_SLEW) $always_down]
 
 # CLOCK PIN SLEW
