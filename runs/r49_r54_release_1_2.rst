@@ -38,7 +38,7 @@ None of them met every target of release 1.1, so release 1.2 is not made.
   its route stage, with ``make touchup``, to judge the ECO's new step before
   r53 reached it. Synthesis to routing is the same file in r51 and r53
   (``3_place.odb`` and ``4_cts.odb`` compared by digest), so r54's ECO is
-  r53's: 16 stages one size down, setup +0.251 ns and hold +0.047 ns after
+  r53's: 16 size steps down on 15 stages, setup +0.251 ns and hold +0.047 ns after
   the first pass, one near clock pin over 0.21 ns at slow, mended by the
   touch-up pass.
 - r53: ``make signoff`` at ``3608190`` from an empty build folder in a fresh
@@ -57,7 +57,7 @@ Changes
   instead of a buffer of its own (r51's skew), and a clock net over the
   ECO's limits on the final extraction sends the ECO to its touch-up pass.
 - ``3608190``: the ECO takes the always-running clock buffers (the trunk to
-  the root-level gates and the free-running gate's tree) one size down where
+  the root-level gates and the free-running gate's tree) down a size at a time while
   every load stays within 0.18 ns at slow on the routed extraction. The tree
   stage sizes them on the placement estimate, which on r51's route had left
   sg13g2_buf_16 stages at 0.07 to 0.10 ns at their loads. Tried on r51's

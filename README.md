@@ -88,7 +88,7 @@ freeze"; in short:
   point free until the ECO puts their entry buffers there (r43 and r44, at
   `ae4c3e3`, stopped in the ECO on three buffers 36 to 47 um away).
 - the ECO takes the always-running clock buffers (the trunk to the
-  root-level gates and the free-running gate's tree) one size down where
+  root-level gates and the free-running gate's tree) down a size at a time while
   every load stays within 0.18 ns at slow on the routed extraction (r51 read
   idle at 15.08% of full load; r53 14.64%), and gives a far clock pin the
   kit's largest buffer as its driver rather than a buffer of its own (r51's
@@ -119,7 +119,9 @@ below). See the run record "r49 to r54: release 1.2 work, continued";
 `runs/signoff.csv` holds r53's figures. `make handoff` on r53's build wrote every view and read each back
 (161 s; 27 output arcs within 0.02 ns of the netlist at each corner). `runs/r53_layout.png` is
 r53's routed layout. CI passed at `2dac556` and `805abd7` from fresh clones with an
-empty HOME (1,122 s and 1,021 s). The earlier layouts of this work
+empty HOME (1,122 s and 1,021 s). The commits after `3608190` change documents, records and
+the pending list, and `c7e3c83` moves one flow procedure into the shared backend
+file with no change of behaviour; no layout run was made at them. The earlier layouts of this work
 each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
 buffers 36 to 47 um from their entry point; r46 (`22847db`) on sign-off's
 gate-level tap_bist (both switches of four half-bridges high where
