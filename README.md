@@ -118,8 +118,8 @@ release (26 of 30 by the locked bench alone) is also missed: 25 of 30 (see
 below). See the run record "r49 to r54: release 1.2 work, continued";
 `runs/signoff.csv` holds r53's figures. `make handoff` on r53's build wrote every view and read each back
 (161 s; 27 output arcs within 0.02 ns of the netlist at each corner). `runs/r53_layout.png` is
-r53's routed layout. CI passed at `2dac556` and `805abd7` from fresh clones with an
-empty HOME (1,122 s and 1,021 s). The commits after `3608190` change documents, records and
+r53's routed layout. CI passed at `2dac556`, `805abd7` and `48c9fc8` from fresh
+clones with an empty HOME (1,122, 1,021 and 1,131 s). The commits after `3608190` change documents, records and
 the pending list, and `c7e3c83` moves one flow procedure into the shared backend
 file with no change of behaviour; no layout run was made at them. The earlier layouts of this work
 each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
