@@ -287,10 +287,12 @@ edge that ends the mode, or after trst_n falls, the outputs hold for one cycle, 
 asserted at the next clk edge and released through their synchronizers, as
 after rst_n. Every output therefore changes at clk edges and keeps each
 level for whole clk periods at both ends of the mode. A run starts when MBIST is loaded by Update-IR; a TAP
-reset never starts one. In SCAN_MODE the SPI target is clocked from clk for scan,
+reset never starts one. A load that meets the system reset (the end of
+SCAN_MODE, or rst_n low) starts its run when that reset is released. In SCAN_MODE the SPI target is clocked from clk for scan,
 so it does not answer the host; the host sees TEST in the status byte only
-during MBIST. MBIST takes about 5,200 cycles. done rises one clk cycle before busy falls,
-so a poll of busy through MBIST_STATUS ends with done set. The status stays
+during MBIST. MBIST takes about 5,200 cycles. The fail bits are final one clk cycle
+before done rises, and done rises one clk cycle before busy falls, so a poll
+of busy or of done through MBIST_STATUS ends with the run's result. The status stays
 readable until the next MBIST, SCAN_MODE or rst_n. While MBIST runs, host and ADC bank requests
 are refused, so host reads return 0 and host writes are dropped.
 

@@ -314,11 +314,18 @@ end of the mode clears their scanned values, and the MBIST status therefore
 reads 0 after SCAN_MODE.
 
 The MBIST level and start-toggle synchronizer on clk, its two detection
-flops and the MBIST hold flop are cleared by trst_n, as the TAP's side of
-them is, so that rst_n neither starts a run nor releases the core while MBIST
-is current. They are on the chains, and their scanned values are flushed by
-the three clk edges from the end of SCAN_MODE to the release of the system
-reset, while the reset holds the sequencer.
+flops, the pending-start flop and the MBIST hold flop are cleared by trst_n,
+as the TAP's side of them is, so that rst_n neither starts a run nor releases
+the core while MBIST is current. A detected start is held in the
+pending-start flop until the sequencer takes it or MBIST stops being
+current, because the sequencer is cleared by the system reset: when MBIST is
+loaded by the Update-IR that ends SCAN_MODE, the start is detected while the
+end of the mode holds that reset, and the run begins when it is released. A
+load while rst_n is low likewise starts its run when the system reset is
+released. The flops are on the chains, and their scanned values are flushed
+by the three clk edges from the end of SCAN_MODE to the release of the system
+reset, while the reset holds the sequencer. A scanned pending start is
+cleared two clk edges after the TAP leaves MBIST, so it starts no run.
 
 The pins that a test mode holds inactive (adc_cs_n high, drv_en and the PWM
 outputs low) are gated by the output of the core reset synchronizer, not by

@@ -111,11 +111,14 @@ module wg_mbist #(
           end
         end
 
-        // The last read is compared two cycles after it is issued, and the
-        // gated macro clocks must still run for its capture.
+        // The last read is compared two cycles after it is issued and sets
+        // its fail bit at the clk edge that leaves DRAIN's third cycle; the
+        // gated macro clocks must still run for its capture. done rises one
+        // edge later, with LEAVE, so every fail bit is final a clk cycle
+        // before done.
         DRAIN: begin
           wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd2) begin
+          if (wait_count == 3'd3) begin
             state     <= LEAVE;
             bist_en_q <= 1'b0;
           end
@@ -205,9 +208,11 @@ module wg_mbist #(
   end
 
   // STATUS
-  // The TAP captures the status on TCK without a synchronizer. done rises at
-  // the edge that enters LEAVE, a clk cycle before active falls, so a capture
-  // that meets either edge reads busy or done, never neither.
+  // The TAP captures the status on TCK without a synchronizer. The fail bits
+  // are final one clk cycle before done rises, and done rises at the edge
+  // that enters LEAVE, a clk cycle before active falls, so a capture that
+  // meets either edge reads busy or done, never neither, and a capture that
+  // reads done reads the run's final fail bits.
   logic done;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -215,7 +220,7 @@ module wg_mbist #(
       done <= 1'b0;
     end else if (state == IDLE && start) begin
       done <= 1'b0;
-    end else if (state == DRAIN && wait_count == 3'd2) begin
+    end else if (state == DRAIN && wait_count == 3'd3) begin
       done <= 1'b1;
     end
   end

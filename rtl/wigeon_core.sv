@@ -161,14 +161,19 @@ module wigeon_core #(
   // MEMORY BIST CONTROL
   // The start detection and the MBIST level are cleared where the TAP's side
   // is, by trst_n, so that rst_n neither starts a run nor releases the core
-  // while MBIST is current. Their scanned values cannot start a run either,
-  // because the end of SCAN_MODE holds the sequencer in reset until these
-  // flops have taken three clk edges from the TAP.
+  // while MBIST is current. The sequencer is cleared by the system reset,
+  // which the end of SCAN_MODE asserts at about the clk edge where a start
+  // from the same TCK edge is detected, and which rst_n may hold. A detected
+  // start is therefore kept in a flop of the detection's side until the
+  // sequencer takes it (active) or MBIST stops being current. Scanned values
+  // start no run: the pending start is cleared two clk edges after the TAP
+  // leaves MBIST, and the end of SCAN_MODE resets the sequencer at the third.
   logic       mbist_mode_sync;
   logic       mbist_toggle_sync;
   logic       mbist_toggle_late;
   logic       mbist_toggle_seen;
   logic       mbist_start;
+  logic       mbist_start_pending;
   logic       mbist_active;
 
   wg_sync #(.WIDTH(2)) u_mbist_sync (
@@ -191,7 +196,17 @@ module wigeon_core #(
   // trst_n clears the toggle and the mode level together, and that must not
   // start a run. The toggle takes one flop more than the level, so its change
   // is never seen before the level it came with.
-  assign mbist_start = (mbist_toggle_late ^ mbist_toggle_seen) & mbist_mode_sync;
+  always_ff @(posedge clk or negedge trst_n) begin
+    if (!trst_n) begin
+      mbist_start_pending <= 1'b0;
+    end else if ((mbist_toggle_late ^ mbist_toggle_seen) & mbist_mode_sync) begin
+      mbist_start_pending <= 1'b1;
+    end else if (mbist_active | ~mbist_mode_sync) begin
+      mbist_start_pending <= 1'b0;
+    end
+  end
+
+  assign mbist_start = mbist_start_pending & mbist_mode_sync;
 
   assign mbist_hold = mbist_mode_sync | mbist_active;
 

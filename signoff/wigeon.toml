@@ -140,12 +140,12 @@ reason = "the core side's read-data register (merged by synthesis with equal wri
 scheme = "static"
 from = ["u_core.mbist_status", "u_core.u_mbist.done", "u_core.mbist_active"]
 to = ["u_core.u_tap.dr_shift"]
-reason = "MBIST_STATUS is captured in Capture-DR without a synchronizer. done rises one clk cycle before busy falls and the fail bits are steady from before done, so a capture that meets either edge reads busy or done set, and a poll of busy ends with the run's result"
+reason = "MBIST_STATUS is captured in Capture-DR without a synchronizer. the fail bits are final one clk cycle before done rises, and done rises one clk cycle before busy falls, so a capture that meets either edge reads busy or done set, and a capture that reads done reads the run's final fail bits"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. On clk it clears the MBIST level and start-toggle pair with its two detection flops and the MBIST hold flop, whose inputs the same reset holds at 0, so their release changes no flop; a late MBIST hold only holds the core reset a cycle longer while a run ends. SCAN_MODE's wg_sync pair on clk, its two later stages and the scan-out stages take trst_n only together with rst_n (the entry above), so that trst_n ends SCAN_MODE through the TAP and the pins follow at clk edges"
+reason = "the IEEE 1149.1 TAP reset acts on the TAP flops directly; it is asserted and released while TCK is stopped. On clk it clears the MBIST level and start-toggle pair with its two detection flops, the pending-start flop and the MBIST hold flop, whose inputs the same reset holds at 0, so their release changes no flop; a late MBIST hold only holds the core reset a cycle longer while a run ends. SCAN_MODE's wg_sync pair on clk, its two later stages and the scan-out stages take trst_n only together with rst_n (the entry above), so that trst_n ends SCAN_MODE through the TAP and the pins follow at clk edges"
 
 # SCAN
 [[inserted]]
