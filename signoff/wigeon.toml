@@ -162,4 +162,4 @@ reason = "the chains are stitched after placement: with scan_en low every flop t
 [[extra_bench]]
 top = "wigeon_chip_tb"
 files = ["tb/wg_tb_pkg.sv", "tb/wg_tb_adc.sv", "build/chip/chip_tb.sv"]
-plusargs = ["+test=frame_reset", "+test=host_starve", "+test=status_halted", "+test=mbist_rst", "+test=bist_cut", "+test=scan_exit", "+test=scan_trst"]
+plusargs = ["+test=frame_reset", "+test=host_starve", "+test=status_halted", "+test=mbist_rst", "+test=bist_cut", "+test=scan_exit", "+test=scan_trst", "+test=mbist_scan"]

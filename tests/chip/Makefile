@@ -12,7 +12,7 @@
 REPO    ?= $(abspath ../..)
 BUILD   ?= $(REPO)/build/chip
 KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-RUNS    := frame_reset host_starve status_halted mbist_rst bist_cut scan_exit scan_trst
+RUNS    := frame_reset host_starve status_halted mbist_rst bist_cut scan_exit scan_trst mbist_scan
 
 DESIGN  := $(shell python3 -c 'import json; print(" ".join("$(REPO)/" + f for f in json.load(open("$(REPO)/design.json"))["files"]))')
 BENCH   := $(REPO)/tb/wg_tb_pkg.sv $(REPO)/tb/wg_tb_adc.sv $(BUILD)/chip_tb.sv

@@ -149,6 +149,25 @@ module tb_wg_mbist #(
     busy_last = status[1];
   end
 
+  // FAIL BITS FINAL BEFORE DONE
+  // A capture that reads done must also read the run's final fail bits, so
+  // no fail bit may change at the clk edge where done rises, nor while done
+  // stays high.
+  logic [NUM_MACROS-1:0] fail_last = '0;
+  logic done_last = 1'b0;
+  int done_rises = 0;
+
+  always @(negedge clk) begin
+    if (rst_n && status[0]) begin
+      if (!done_last) done_rises++;
+      if (status[2 +: NUM_MACROS] != fail_last)
+        check(1'b0, $sformatf("fail bits %b with done high, %b one clk edge before (done %b then)",
+                              status[2 +: NUM_MACROS], fail_last, done_last));
+    end
+    done_last = status[0];
+    fail_last = status[2 +: NUM_MACROS];
+  end
+
   // ONE RUN
   task automatic run(input string name, input logic [15:0] expected, output int cycles);
     int active_cycles;
@@ -229,6 +248,26 @@ module tb_wg_mbist #(
       end
     join
 
+    // FAULT IN THE LAST READ
+    // A 1 is forced into the capture registers of imem0 and the last data
+    // bank while they hold the run's last read, down r0 at address 0, so
+    // that the last compare of the run sets both fail bits.
+    fork
+      run("last read, imem0 and last dmem", done_status | 16'h0001 << 2 | 16'h0001 << (2 + 4 + NUM_BANKS - 1), cycles);
+      begin
+        @(negedge clk iff (bist_men[0] && !bist_wen[0] && bist_addr[0 +: 9] == 9'd0 && dut.element == 3'd5));
+        @(posedge clk);
+        @(posedge clk);
+        #1;
+        force u_imem0.q[0] = 1'b1;
+        force g_dmem[NUM_BANKS-1].u_dmem.q[31] = 1'b1;
+        @(posedge clk);
+        #1;
+        release u_imem0.q[0];
+        release g_dmem[NUM_BANKS-1].u_dmem.q[31];
+      end
+    join
+
     // CLEAN AGAIN, FAIL BITS CLEARED BY START
     run("clean again", done_status, cycles);
 
@@ -242,8 +281,9 @@ module tb_wg_mbist #(
     end
 
     @(negedge clk);
-    check(bist_en_changes == ($test$plusargs("disturb") ? 12 : 10), $sformatf("%0d bist_en changes", bist_en_changes));
-    check(runs_ended == ($test$plusargs("disturb") ? 6 : 5), $sformatf("%0d runs ended", runs_ended));
+    check(bist_en_changes == ($test$plusargs("disturb") ? 14 : 12), $sformatf("%0d bist_en changes", bist_en_changes));
+    check(runs_ended == ($test$plusargs("disturb") ? 7 : 6), $sformatf("%0d runs ended", runs_ended));
+    check(done_rises == runs_ended, $sformatf("done rose in %0d of %0d runs", done_rises, runs_ended));
     errors += quiet_violations;
     $display("tb_wg_mbist NUM_BANKS=%0d: %0d quiet-cycle violations, %0d errors", NUM_BANKS, quiet_violations, errors);
     if (errors == 0) $display("PASS tb_wg_mbist");
