@@ -438,6 +438,12 @@ global_route -start_incremental
 # after. The later repairs see the new arrivals. On r51's final database this
 # took 15 size steps and idle from 2.795 to 2.713 mW (slow extraction, the
 # idle run's activity).
+# A smaller buffer makes every register below it later. In r53 the trunk
+# stages above the pipeline's gate took the latest registers from 2.96 to
+# 3.35 ns while the free-running gate's flops stayed near 2.5 ns, a register
+# skew of 0.842 ns. A step is therefore kept only where no register below
+# the buffer becomes later than the latest register arrival before the step.
+# On r53's route this took 9 of those 16 steps and refused 7 trunk stages.
 proc load_slew {inst} {
   set slew 0
   foreach iterm [net_loads [[$inst findITerm X] getNet]] {
@@ -449,11 +455,51 @@ proc load_slew {inst} {
   return $slew
 }
 
+# Flop and macro clock pins below a clock net, through buffers and gates
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[is_buffer $iterm]} {
+      lappend pins {*}[register_clock_pins [[$inst findITerm X] getNet]]
+    } elseif {$name eq $::env(CLOCK_GATE_CELL)} {
+      lappend pins {*}[register_clock_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isBlock] || [string match sg13g2_*df* $name]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $pins
+}
+
+# Latest arrival of the clk rising edge at the pins, in any scene. Other
+# tags (the shift mode's slower clk, its falling edge) are left out. The
+# arrivals are stale after a resize until the timing is updated.
+proc latest_clock {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set paths [[lindex [[sta::find_pin $pin] vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ \S+ \S+ clk \^ \(clock prop\)} [$path tag]]} {
+        set latest [expr {max($latest, [$path arrival])}]
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
 set always_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set always_roots [list [[[$block findInst clkbuf_root] findITerm X] getNet] \
   [[[$block findInst u_core.u_cg_free.u_cell] findITerm GCLK] getNet]]
+sta::find_timing_cmd 0
+set always_latest [latest_clock [register_clock_pins [lindex $always_roots 0]]]
 set always_down 0
+set always_kept 0
 foreach inst [by_name [concat {*}[lmap net $always_roots {tree_buffers $net}]]] {
+  set below [register_clock_pins [[$inst findITerm X] getNet]]
   while {[set size [lsearch $always_sizes [[$inst getMaster] getName]]] > 0} {
     set before [load_slew $inst]
     set master [lindex $always_sizes [expr {$size - 1}]]
@@ -463,12 +509,22 @@ foreach inst [by_name [concat {*}[lmap net $always_roots {tree_buffers $net}]]] 
       $inst swapMaster [[ord::get_db] findMaster [lindex $always_sizes $size]]
       break
     }
-    puts [format "always-running %s now %s, loads %.3f to %.3f ns at slow" [$inst getName] $master $before $after]
+    sta::find_timing_cmd 0
+    set latest [latest_clock $below]
+    if {$latest > $always_latest} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $always_sizes $size]]
+      puts [format "always-running %s kept at %s: a register below at %.3f ns, latest %.3f ns" \
+        [$inst getName] [lindex $always_sizes $size] [expr {$latest * 1e9}] [expr {$always_latest * 1e9}]]
+      incr always_kept
+      break
+    }
+    puts [format "always-running %s now %s, loads %.3f to %.3f ns at slow, latest register below %.3f ns" \
+      [$inst getName] $master $before $after [expr {$latest * 1e9}]]
     incr always_down
   }
 }
-lappend summary [format "always-running clock buffers, size steps down within %.2f ns at slow: %d" \
-  $::env(ECO_ALWAYS_SLEW) $always_down]
+lappend summary [format "always-running clock buffers, size steps down within %.2f ns at slow and the latest register arrival (%.3f ns): %d, %d kept by the arrival" \
+  $::env(ECO_ALWAYS_SLEW) [expr {$always_latest * 1e9}] $always_down $always_kept]
 
 # CLOCK PIN SLEW
 # Sign-off holds every clock pin to 150 ps at typical, and no stage after the
