@@ -448,6 +448,7 @@ module wigeon_tb;
   longint reset_cycle = 0;                   // last clk cycle of the core reset
   int     reset_edges = 3;                   // clk edges since rst_n rose, up to 3
   int     sclk_bad = 0;
+  int     sclk_rises = 0;                    // rising edges of adc_sclk since time 0
   bit     sclk_watch = 1'b0;                 // off in test modes, whose reset may restart the divider
 
   function automatic bit core_in_reset();
@@ -478,6 +479,7 @@ module wigeon_tb;
   always @(posedge adc_sclk) begin
     sclk_check(sclk_fall_cycle, "low");
     sclk_rise_cycle = cycle;
+    sclk_rises++;
   end
 
   always @(negedge adc_sclk) begin
@@ -1915,6 +1917,7 @@ module wigeon_tb;
     logic [7:0] status;
     realtime busy_start;
     realtime busy_end;
+    int rises_before;
     $display("tap_bist: IDCODE, BYPASS, IR capture, SCAN_MODE, MBIST, no stale host request after a test mode");
     power_up();
 
@@ -1962,7 +1965,12 @@ module wigeon_tb;
     wait_cycles(4);
     check(drv_en === 1'b0, "drv_en low in SCAN_MODE");
     check((pwm & 24'hAAAAAA) === 24'd0 && (pwm & 24'h410410) === 24'd0, "non-scan PWM outputs low in SCAN_MODE");
+    // The core runs in SCAN_MODE while scan_en is low, and adc_sclk, clk / 8,
+    // runs except in reset: about 40 periods in the 320 cycles of this frame.
+    rises_before = sclk_rises;
     spi_write_blind(HA_MBIN, 32'h5CA7_0001);
+    check(sclk_rises - rises_before >= 30,
+          $sformatf("adc_sclk runs in SCAN_MODE with scan_en low: %0d periods in one host frame", sclk_rises - rises_before));
     scan_en = 1'b1;
     for (int i = 0; i < 40; i++) begin
       enc_a = 4'($urandom);
