@@ -9,10 +9,11 @@ run --only lock,design,bench,coverage,mutants`` on a copy of the working
 tree that equals that commit) caught 26 of the 30 drawn over all modules and
 19 of the 20 in control logic. The bench alone caught 25 of 30 (83.3%,
 under the 85% bar that binds at a release) and 19 of 20: mutant 17, the reset
-bypass of SCAN_MODE stuck at 0, is caught only by the chip bench's
-scan_exit run, because the bench, whose text is locked, does not watch
-adc_sclk while SCAN_MODE holds with scan_en low. This is listed as a miss of
-the release bar. Five survive both benches, 8, 20, 26 and 30 of all modules
+bypass of SCAN_MODE stuck at 0, was caught only by the chip bench's
+scan_exit run, because that bench did not watch adc_sclk while SCAN_MODE
+holds with scan_en low. The locked bench copied in at ``e0ee091`` checks in
+tap_bist that adc_sclk runs there; the count at a release with it is not yet
+measured. Five survive both benches, 8, 20, 26 and 30 of all modules
 and 103 in control logic. No input sequence was found that changes a pin or
 a value that the host can read for any of them, and each is argued below.
 Two (8 and 30) are argued equivalent. The other three change macro pins

@@ -80,6 +80,9 @@ freeze"; in short:
   synchronizer, one after the PWM hold;
 - HALTED in the status byte is sampled at the frame's first SCK edge;
 - MBIST raises done one clk cycle before busy falls;
+- a detected MBIST start is held until the sequencer takes it, and DRAIN
+  lasts one cycle longer, so the fail bits are final a clk cycle before
+  done (`459ebd8`);
 - the hand-off SDC sources only the delivered common file, by a path from
   its own folder, and the hand-off reads it back from outside the project;
 - the flow's decap target is 250 pF, from the corrected derivation in the
@@ -90,19 +93,34 @@ freeze"; in short:
 - the ECO takes the always-running clock buffers (the trunk to the
   root-level gates and the free-running gate's tree) down a size at a time while
   every load stays within 0.18 ns at slow on the routed extraction (r51 read
-  idle at 15.08% of full load; r53 14.64%), and gives a far clock pin the
-  kit's largest buffer as its driver rather than a buffer of its own (r51's
-  register skew, 0.927 ns).
+  idle at 15.08% of full load; r53 14.64%), and undoes a step where a
+  register below the buffer becomes later than the latest register arrival
+  measured before it (`a23b5d0`; r53, which had no such rule, read register
+  skew 0.842 ns); and it gives a far clock pin the kit's largest buffer as
+  its driver rather than a buffer of its own (r51's register skew,
+  0.927 ns).
 
-The locked testbench is unchanged. The chip bench (`tests/chip`) adds six
-chip-level runs, one for each fault at the pins, to a copy of it
+The locked testbench changed after release 1.1, and `e0ee091` copies it in:
+tap_bist now checks that adc_sclk runs, at least 30 periods in one host
+frame, while SCAN_MODE holds with scan_en low. The chip bench (`tests/chip`)
+adds eight chip-level runs, one for each fault at the pins, to a copy of it
 (`tests/chip/chip_runs.patch`, written to `build/chip/chip_tb.sv` by `make
 chip-bench`); sign-off runs it as its extra bench in coverage and mutants.
-Each of the six runs, the MBIST unit bench's new check and `make
-check-sdc-outside` failed on release 1.1's sources and pass on `22847db`
-(see the run record "r43 to r48: release 1.2 work"). CI passed at
-`1d97b69` from a fresh clone with an empty HOME (18 min), and before at
-`7348c01` and `22847db`.
+Which run failed before which mend:
+
+- frame_reset, host_starve, status_halted, mbist_rst, bist_cut and
+  scan_exit failed on release 1.1's sources (`bf0bdb7`) and pass from
+  `22847db` on (see the run record "r43 to r48: release 1.2 work"), as do
+  the MBIST unit bench's done-before-busy check and `make
+  check-sdc-outside`;
+- scan_trst failed 34 of 2,894 checks on `c1d5d2f` and passes from
+  `0e079be` on;
+- mbist_scan failed 13 of 6,752 checks on `283f9f3` and passes from
+  `459ebd8` on, as does the MBIST unit bench's last-read check, which
+  failed at NUM_BANKS 2, 4 and 8 on `283f9f3`.
+
+CI passed at `a23b5d0` (1,330 s), and before at `1d97b69`, `7348c01` and
+`22847db`.
 
 The layout is not closed. The latest run, r53 (`make signoff` at
 `3608190` from an empty build folder in a fresh clone), ended in
@@ -113,15 +131,23 @@ and the rest passed. Against release 1.1 it reads setup +0.255 ns at slow
 (14.85%) and one axis 20.99%, and every project check passed but one: the
 register skew at slow is 0.842 ns against the 0.7 ns limit (release 1.1:
 0.507 ns), so its `make` ended with status 2 and release 1.2 is not made.
-The sinks at either end of that span were not read. The mutant bar at a
+The span ran from the free-running gate's flops (2.505 ns,
+pwm_function[23]) to the pipeline gate's (3.348 ns, f2_pc, host_bank), and
+the trunk stages that the ECO took down a size sit above the latest
+registers. The mutant bar at a
 release (26 of 30 by the locked bench alone) is also missed: 25 of 30 (see
 below). See the run record "r49 to r54: release 1.2 work, continued";
 `runs/signoff.csv` holds r53's figures. `make handoff` on r53's build wrote every view and read each back
 (161 s; 27 output arcs within 0.02 ns of the netlist at each corner). `runs/r53_layout.png` is
 r53's routed layout. CI passed at `2dac556`, `805abd7` and `48c9fc8` from fresh
-clones with an empty HOME (1,122, 1,021 and 1,131 s). The commits after `3608190` change documents, records and
-the pending list, and `c7e3c83` moves one flow procedure into the shared backend
-file with no change of behaviour; no layout run was made at them. The earlier layouts of this work
+clones with an empty HOME (1,122, 1,021 and 1,131 s). After `3608190`, `c7e3c83` moves one flow procedure into the
+shared backend file with no change of behaviour, `459ebd8` changes the RTL
+(the MBIST pending start, and DRAIN one cycle longer), `a23b5d0` changes the
+ECO's always-running clock buffer step (a step is undone where a register
+below the buffer becomes later than the latest register arrival) and
+`e0ee091` copies in the locked testbench; the other commits change
+documents, records, tests and the pending list. No layout was made at
+`459ebd8` or at any later commit. The earlier layouts of this work
 each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
 buffers 36 to 47 um from their entry point; r46 (`22847db`) on sign-off's
 gate-level tap_bist (both switches of four half-bridges high where
@@ -135,16 +161,23 @@ change script exists that a new layout would no longer need.
 Also open in this work:
 
 - Register skew: 0.842 ns at slow on r53 against 0.7 ns (the project's
-  clock tree report); not yet analysed.
+  clock tree report). The span ran from the free-running gate's flops
+  (2.505 ns) to the pipeline gate's (3.348 ns); the trunk stages that the
+  ECO's always-running step took down a size sit above the latest
+  registers, and every gated subtree moved 0.25 to 0.35 ns later than on
+  r51's route while the free tree moved 0.19 ns. `a23b5d0` bounds the step
+  by the latest register arrival; no layout has tried that change.
 - Decap: r53's route stage placed 6,194 cells, 149.6 pF, against the
   250 pF that the specification now derives (Decoupling); placing more
   decap was not part of this work.
-- Mutants at a release: sign-off counts the locked bench alone there, which
-  catches 25 of the 30 mutants drawn over all modules (83.3%, bar 85%), 26
-  with the chip bench. Mutant 17, the SCAN_MODE reset bypass stuck at 0, is
-  caught only by the chip bench's scan_exit run, because the locked bench
-  does not watch adc_sclk while SCAN_MODE holds with scan_en low (see the
-  mutant note). Release 1.1 met the bar with the bench alone, on another
+- Mutants at a release: on r53 sign-off counted the locked bench alone
+  there, which caught 25 of the 30 mutants drawn over all modules (83.3%,
+  bar 85%), 26 with the chip bench. Mutant 17, the SCAN_MODE reset bypass
+  stuck at 0, was caught only by the chip bench's scan_exit run, because
+  that bench did not watch adc_sclk while SCAN_MODE holds with scan_en low
+  (see the mutant note). The locked bench copied in at `e0ee091` checks
+  that adc_sclk runs there; the count at a release with it has not been
+  measured yet. Release 1.1 met the bar with the bench alone, on another
   draw.
 - A frame that begins while a core reset is under way is judged by its
   status byte alone, as the locked bench's "write starting as rst_n ends"
@@ -373,7 +406,16 @@ yet:
   the TAP and changes no pin between clk edges (the chip bench's scan_trst
   run failed 34 of 2,894 checks on the RTL of `c1d5d2f`);
 - HALTED is sampled at the frame's first SCK edge (it was one frame old);
-- MBIST raises done a cycle before busy falls (a poll could read both low).
+- MBIST raises done a cycle before busy falls (a poll could read both low);
+- a detected MBIST start is held in a pending-start flop, cleared by
+  trst_n, until the sequencer shows active or MBIST stops being current
+  (MBIST loaded by the Update-IR that ends SCAN_MODE started no run: the
+  start came while the end of the mode held the system reset that clears
+  the sequencer; the chip bench's mbist_scan run failed 13 of 6,752 checks
+  on `283f9f3`);
+- MBIST's DRAIN lasts one cycle longer, so the fail bits are final a clk
+  cycle before done (done rose on the edge of the last compare; the MBIST
+  unit bench's last-read check failed on `283f9f3`).
 
 ## Required tools
 
