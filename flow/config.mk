@@ -98,11 +98,14 @@ export RESET_LEAF_SPAN     := 150
 export SPARE_REACH         := 100
 export SPARE_KIND_REACH    := 120
 export SPARE_BAND_ROWS     := 6
-# Free rows kept this far each way from the entry point of these pads, which
-# they share, until the ECO puts their entry buffers there (five
-# sg13g2_buf_8, 31 um of row).
+# Free rows kept this far each way from the entry point of each of these
+# pads, the input pads whose nets the ECO gives an entry buffer, until the
+# ECO puts their buffers there (up to five sg13g2_buf_8, 31 um of row, where
+# pads share a point).
 export ENTRY_ROOM          := 15
-export ENTRY_ROOM_PADS     := u_pad_enc1_b u_pad_enc2_a u_pad_enc2_b u_pad_enc3_a u_pad_enc3_b
+export ENTRY_ROOM_PADS     := u_pad_adc_sdo_0 u_pad_adc_sdo_1 u_pad_adc_sdo_2 u_pad_adc_sdo_3 u_pad_adc_sdo_4 \
+                              u_pad_enc0_a u_pad_enc0_b u_pad_enc1_a u_pad_enc1_b u_pad_enc2_a u_pad_enc2_b \
+                              u_pad_enc3_a u_pad_enc3_b u_pad_tdi u_pad_tms
 export SETUP_UNCERTAINTY := 0.25
 export HOLD_UNCERTAINTY  := 0.05
 export OCV_DERATE        := 0.05

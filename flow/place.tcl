@@ -399,13 +399,16 @@ dict for {name value} $fixed_size {
 }
 
 # ENTRY ROOM
-# The pads of ENTRY_ROOM_PADS, the five encoder pads in front of the first
-# data bank, share one entry point, the corner of the bank's halo at the
-# core's edge. A placement blockage reaching ENTRY_ROOM um each way from it,
-# on whole sites and rows, keeps those rows free of every cell until the ECO
+# Each pad of ENTRY_ROOM_PADS, the input pads whose nets the ECO gives an
+# entry buffer, has an entry point at the core's edge; the five encoder pads
+# in front of the first data bank share one, the corner of the bank's halo.
+# A placement blockage reaching ENTRY_ROOM um each way from each point, on
+# whole sites and rows, keeps those rows free of every cell until the ECO
 # removes it and puts the pads' entry buffers there. Without it the bank's
-# clock tree took the corner, and the ECO's legalizer put three of the five
-# buffers 36 to 47 um from the point.
+# clock tree took the shared corner, and the ECO's legalizer put three of the
+# five buffers 36 to 47 um from the point; enc1_a's point, with no room of
+# its own, had its buffer legalized 31.9 um away, against ENTRY_BUFFER_REACH
+# of 30 um.
 set first_row [lindex [$block getRows] 0]
 set site_width [[$first_row getSite] getWidth]
 set site_height [[$first_row getSite] getHeight]
