@@ -74,11 +74,19 @@ proc place_decap {} {
   }
 
   # FREE RUNS
+  # Placement blockages (the entry rooms that placement keeps free for the
+  # ECO's entry buffers) count as occupied, as cells do.
   set occupied {}
+  set boxes {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isPad] || [string match *Corner* [$master getName]] || [$master getType] eq "COVER"} continue
-    set box [$inst getBBox]
+    lappend boxes [$inst getBBox]
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  foreach box $boxes {
     set first [expr {int(floor(([microns [$box yMin]] - $y0) / $row_height + 1e-6))}]
     set last [expr {int(ceil(([microns [$box yMax]] - $y0) / $row_height - 1e-6)) - 1}]
     for {set level $first} {$level <= $last} {incr level} {

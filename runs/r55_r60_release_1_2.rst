@@ -1,0 +1,33 @@
+r55 to r60: release 1.2
+=======================
+
+These runs lay out the RTL of ``459ebd8`` (the MBIST pending start, DRAIN one
+cycle longer) with the ECO of ``a23b5d0`` (the always-running clock buffer
+step bounded by the latest register arrival).
+
+- r55: the ECO of ``a23b5d0`` on a copy of r53's build folder up to its route
+  stage, with ``make touchup``. Its first pass took 9 of r53's 16 size steps
+  and refused 7 trunk stages by the arrival bound; setup +0.310 ns at slow
+  and hold -0.004 ns at fast after it, so a touch-up pass followed. The run
+  was lost with the machine before the touch-up pass, the clock tree report
+  and the power ratios; its skew and idle figures were not read.
+- r56: ``make route`` at ``459ebd8`` in a fresh clone, routed with no router
+  violation; lost with the machine before its ``make signoff`` at
+  ``a23b5d0`` read anything.
+- r57: ``make signoff`` at ``e0ee091`` (the locked bench copied in) from an
+  empty build folder in a fresh clone, 06:33 to 08:33 UTC. Synthesis 51,155
+  cells (11,392 of them buffers); placement WNS +0.045 ns at slow; the tree
+  step's repair left -0.037 ns at slow and hold +0.027 ns at fast; global
+  route no overflow; the route stage placed 6,347 decap cells, 156.0 pF
+  (tree 117.0, macro edges 13.3, datapath 25.6), and routed with no router
+  violation and no antenna net. The clock tree report on its routed
+  database, before the ECO, read register skew 0.475 ns at slow (insertion
+  2.688 ns). The ECO's always-running step took 7 size steps and refused 8
+  trunk stages by the arrival bound (latest register 2.874 ns). The ECO then
+  stopped: enc1_a's entry buffer was legalized 31.9 um from its entry point,
+  against the 30 um reach (the other 14 within 9.2 um). enc1_a's point is
+  its own, and placement kept a room only at the point that the five encoder
+  pads in front of the first bank share. ``52bebf4`` keeps a room at the
+  entry point of every input pad that gets an entry buffer.
+- r58: the same commit as r57 in a second clone, started 07:41 and stopped
+  in placement once r57 had failed, since it would repeat it.
