@@ -1,4 +1,4 @@
-r55 to r60: release 1.2
+r55 to r62: release 1.2
 =======================
 
 These runs lay out the RTL of ``459ebd8`` (the MBIST pending start, DRAIN one
@@ -30,4 +30,17 @@ step bounded by the latest register arrival).
   pads in front of the first bank share. ``52bebf4`` keeps a room at the
   entry point of every input pad that gets an entry buffer.
 - r58: the same commit as r57 in a second clone, started 07:41 and stopped
-  in placement once r57 had failed, since it would repeat it.
+  in its ECO once r57 had failed there, since it would repeat it.
+- r59: ``make signoff`` at ``52bebf4`` from an empty build folder in a fresh
+  clone, 08:37 to 09:04 UTC. Placement kept eleven entry rooms (the five
+  encoder pads in front of the first bank share one) and met setup (WNS
+  +0.003 ns at slow); the tree step's repair left -0.017 ns of setup and
+  -0.058 ns of hold at slow. The route stage stopped in its placement check
+  after the decap step (DPL-0033): six decap cells stood in the west edge's
+  new rooms. The decap step read free runs from the cells alone; a run that
+  starts inside a room and reaches beyond the edge band, which the step
+  keeps clear, got decap from its left end. The one room before lay inside
+  the band. ``57f7a8d`` counts placement blockages as occupied: on r59's
+  tree database the decap step then placed 164.9 pF and passed the check,
+  where without it it placed 165.1 pF and failed.
+- r60: r59's twin in a second clone, stopped once r59 had failed.
