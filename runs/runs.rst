@@ -61,6 +61,12 @@ r51    ffcf7eb    routed      +0.113       -         +0.033    0           0    
 r52    ffcf7eb    routing     -            -         -         -           -             -          r51's twin, stopped for the machine
 r53    3608190    routed      +0.255       -         +0.042    0           0             799,480    sign-off OPEN; register skew 0.842 ns
 r54    3608190    routed (u)  +0.251 (u)   -         +0.047    0           0 (router)    -          r53's ECO ahead of it, on r51's route
+r55    (v)        routing     +0.310 (v)   -         -0.004    -           -             -          lost with the machine
+r56    459ebd8    routing     -            -         -         0           0 (router)    -          lost with the machine
+r57    e0ee091    routing     -            -         -         0           0 (router)    -          ECO stopped: enc1_a at 31.9 um
+r58    e0ee091    routing     -            -         -         -           -             -          r57's twin, stopped
+r59    52bebf4    routing     -            -         -         -           -             -          decap in entry rooms (DPL-0033)
+r60    52bebf4    routing     -            -         -         -           -             -          r59's twin, stopped
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -93,9 +99,12 @@ entry-buffer step; sign-off's figures after a touch-up pass. (s) r45's
 ECO, finished by hand in its folder after its ``make`` was stopped; the
 ECO's own extraction. (t) The ECO's own extraction after its third pass.
 (u) The ECO of ``3608190`` on a copy of r51's build folder to its route
-stage; the ECO's own extraction after its first pass. r43 to r48 are
+stage; the ECO's own extraction after its first pass. (v) The ECO of
+``a23b5d0`` on a copy of r53's build folder to its route stage; the ECO's
+own extraction after its first pass, hold at fast. r43 to r48 are
 recorded together in "r43 to r48: release 1.2 work", r49 to r54 in "r49 to
-r54: release 1.2 work, continued". From r21 on, sign-off reads the same Liberty as the flow, which reads setup
+r54: release 1.2 work, continued", and r55 on in "r55 to r62: release
+1.2". From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.
 

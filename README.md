@@ -87,9 +87,16 @@ freeze"; in short:
   its own folder, and the hand-off reads it back from outside the project;
 - the flow's decap target is 250 pF, from the corrected derivation in the
   specification (Decoupling);
-- a placement blockage keeps the rows at the encoder pads' shared entry
-  point free until the ECO puts their entry buffers there (r43 and r44, at
-  `ae4c3e3`, stopped in the ECO on three buffers 36 to 47 um away).
+- placement keeps a room, a placement blockage, at the entry point of each
+  of the fifteen input pads that get an entry buffer (eleven rooms: the
+  five encoder pads in front of the first bank share one point), free until
+  the ECO puts the buffers there (`52bebf4`; r43 and r44 at `ae4c3e3`
+  stopped in the ECO on three buffers 36 to 47 um away, and r57 at
+  `e0ee091`, with one shared room only, on enc1_a's buffer 31.9 um away);
+- the route stage's decap step counts placement blockages as occupied, so
+  no decap cell goes into an entry room (`57f7a8d`; r59 at `52bebf4`
+  stopped in the route stage's placement check on six decap cells in the
+  west edge's rooms);
 - the ECO takes the always-running clock buffers (the trunk to the
   root-level gates and the free-running gate's tree) down a size at a time while
   every load stays within 0.18 ns at slow on the routed extraction (r51 read
@@ -122,8 +129,8 @@ Which run failed before which mend:
 CI passed at `a23b5d0` (1,330 s), and before at `1d97b69`, `7348c01` and
 `22847db`.
 
-The layout is not closed. The latest run, r53 (`make signoff` at
-`3608190` from an empty build folder in a fresh clone), ended in
+The layout is not closed. The last finished layout is r53 (`make signoff`
+at `3608190` from an empty build folder in a fresh clone), which ended in
 `SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing`, the
 'tool:' row alone: gatesim, crossings, clocks, electrical, slack, mutants
 and the rest passed. Against release 1.1 it reads setup +0.255 ns at slow
@@ -145,9 +152,18 @@ shared backend file with no change of behaviour, `459ebd8` changes the RTL
 (the MBIST pending start, and DRAIN one cycle longer), `a23b5d0` changes the
 ECO's always-running clock buffer step (a step is undone where a register
 below the buffer becomes later than the latest register arrival) and
-`e0ee091` copies in the locked testbench; the other commits change
-documents, records, tests and the pending list. No layout was made at
-`459ebd8` or at any later commit. The earlier layouts of this work
+`e0ee091` copies in the locked testbench, `52bebf4` keeps a placement room
+at the entry point of each of the fifteen input pads that get an entry
+buffer, and `57f7a8d` makes the decap step count placement blockages as
+occupied; the other commits change documents, records, tests and the
+pending list. No run after r53 has finished: r55 (the ECO of `a23b5d0` on a
+copy of r53's build) and r56 (`make route` at `459ebd8`) were lost with the
+machine before any skew was read; r57 (`make signoff` at `e0ee091`) routed,
+read register skew 0.475 ns at slow before its ECO, and stopped in the ECO
+with enc1_a's entry buffer 31.9 um from its entry point against the 30 um
+reach; r59 (`make signoff` at `52bebf4`) stopped in the route stage's
+placement check on decap cells in the new entry rooms (see the run record
+"r55 to r62: release 1.2"). The earlier layouts of this work
 each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
 buffers 36 to 47 um from their entry point; r46 (`22847db`) on sign-off's
 gate-level tap_bist (both switches of four half-bridges high where
@@ -166,7 +182,9 @@ Also open in this work:
   ECO's always-running step took down a size sit above the latest
   registers, and every gated subtree moved 0.25 to 0.35 ns later than on
   r51's route while the free tree moved 0.19 ns. `a23b5d0` bounds the step
-  by the latest register arrival; no layout has tried that change.
+  by the latest register arrival. r57's ECO ran the bounded step (7 size
+  steps taken, 8 trunk stages refused) and stopped before the clock tree
+  report read the skew after it.
 - Decap: r53's route stage placed 6,194 cells, 149.6 pF, against the
   250 pF that the specification now derives (Decoupling); placing more
   decap was not part of this work.
