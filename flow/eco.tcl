@@ -756,6 +756,13 @@ foreach item [macro_clock_offsets] {
   lappend summary [format "macro clock %-34s %+.3f ns from its %d flops" $name $offset $flops]
 }
 
+# Delay cells count as buffers to the resizer, and repair_design took them
+# for fanout buffers. In r61 such a sg13g2_dlygate4sd2_1 on a CPU operand net
+# drove 0.219 pF once the touch-up pass routed the net again (1.397 ns), and
+# setup fell from +0.226 to +0.022 ns. They are left to hold repair alone.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+set_dont_use $delay_cells
+
 file delete $report_dir/${::eco_name}_macro_slew.rpt
 set mode_registers [mode_registers]
 unset_case_analysis $mode_registers
@@ -803,6 +810,7 @@ set pad_nets [pad_input_nets]
 lappend protected {*}$pad_nets
 set_dont_touch $protected
 set hold_before [snapshot]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin -repair_tns $::env(TNS_END_PERCENT)
 unset_dont_touch $protected
 set branch_cells [delay_endpoints $hold_margin 1]
@@ -837,6 +845,7 @@ if {[llength $misplaced]} {
   error "hold cells still on setup-critical or port-path nets: $misplaced"
 }
 incr macro_buffers [buffer_macro_inputs]
+set_dont_use $delay_cells
 log_step "hold repair"
 
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $setup_margin
