@@ -67,6 +67,8 @@ r57    e0ee091    routing     -            -         -         0           0 (ro
 r58    e0ee091    routing     -            -         -         -           -             -          r57's twin, stopped
 r59    52bebf4    routing     -            -         -         -           -             -          decap in entry rooms (DPL-0033)
 r60    52bebf4    routing     -            -         -         -           -             -          r59's twin, stopped
+r61    c75502b    routed      +0.022       -         +0.021    0           0 (router)    -          setup room +0.022 ns; skew 0.413 ns
+r62    c75502b    routed      +0.022 (w)   -         +0.021    0           0 (router)    -          r61's twin, same databases
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -101,9 +103,10 @@ ECO's own extraction. (t) The ECO's own extraction after its third pass.
 (u) The ECO of ``3608190`` on a copy of r51's build folder to its route
 stage; the ECO's own extraction after its first pass. (v) The ECO of
 ``a23b5d0`` on a copy of r53's build folder to its route stage; the ECO's
-own extraction after its first pass, hold at fast. r43 to r48 are
+own extraction after its first pass, hold at fast. (w) The ECO's own
+extraction; stopped before sign-off. r43 to r48 are
 recorded together in "r43 to r48: release 1.2 work", r49 to r54 in "r49 to
-r54: release 1.2 work, continued", and r55 on in "r55 to r62: release
+r54: release 1.2 work, continued", and r55 on in "r55 to r63: release
 1.2". From r21 on, sign-off reads the same Liberty as the flow, which reads setup
 about 0.19 ns and hold about 0.04 ns worse than the copy that it read
 before.

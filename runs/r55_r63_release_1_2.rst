@@ -1,4 +1,4 @@
-r55 to r62: release 1.2
+r55 to r63: release 1.2
 =======================
 
 These runs lay out the RTL of ``459ebd8`` (the MBIST pending start, DRAIN one
@@ -44,3 +44,44 @@ step bounded by the latest register arrival).
   tree database the decap step then placed 164.9 pF and passed the check,
   where without it it placed 165.1 pF and failed.
 - r60: r59's twin in a second clone, stopped once r59 had failed.
+- r61: ``make signoff`` at ``c75502b`` (``57f7a8d`` with this record) from
+  an empty build folder in a fresh clone, started 15:23 UTC. Placement met
+  setup (WNS +0.003 ns), the tree step's repair left -0.017 ns of setup and
+  -0.058 ns of hold at slow, as on r59. Global route had no overflow
+  (-0.201 ns of setup after its repair). The decap step placed 6,590 cells,
+  164.3 pF (tree 117.2, macro edges 16.1, datapath 31.0), and the placement
+  check passed; detailed route left no router violation and, after three
+  antenna rounds, no antenna net. The ECO's first pass took 11 size steps
+  of the always-running buffers and kept 6 trunk stages by the arrival
+  bound (latest register 2.814 ns), upsized 4 clock drivers and put the 16
+  entry buffers within 12.7 um of their points. It ended at +0.226 ns of
+  setup at slow and +0.020 ns of hold at fast, with one capacitance miss
+  (fanout23583, 0.32 pF against 0.30), so the touch-up pass ran. That pass
+  changed 23 cells, routed 1,103 nets again, and its final extraction read
+  setup +0.022 ns at slow, hold +0.021 ns at fast, no electrical miss.
+  The clock tree report on the final database read insertion 2.650 ns and
+  register skew 0.413 ns at slow, macros within 0.081 ns of their flops.
+- r62: r61's twin in a second clone at nice 10. Its databases equalled
+  r61's at every stage, from ``3_place.odb`` to ``6_final.odb`` (same
+  digests); it was stopped in its project checks at 20:13 UTC to free the
+  machine for r63, before its sign-off.
+
+The setup lost in r61's touch-up pass sits on one cell. The worst path runs
+from ``bist_q[29]`` to ``e_c_reg[22]`` of the execute stage, and
+fanout23568, a sg13g2_dlygate4sd2_1 that the ECO's repair_design inserted
+as a fanout buffer, drives 0.219 pF there once the touch-up pass has
+routed its net again::
+
+     6    0.219    1.378    1.397    7.019 ^ fanout23568/X (sg13g2_dlygate4sd2_1)
+                                     0.022   slack (MET)
+
+The next path has +0.236 ns. The capacitance miss that called the touch-up
+pass was on another delay cell used as a fanout buffer (fanout23583,
+sg13g2_dlygate4sd3_1). The final database holds 22 such cells named
+``fanout``. The resizer counts delay cells as buffers; the ECO now marks
+them dont_use for repair_design and setup repair, and frees them for hold
+repair alone.
+
+- r63: the ECO of ``f3ff76c`` on a copy of r61's build folder up to its
+  route stage (``make touchup``), started 20:15 UTC; in its first pass's
+  antenna rounds when this was written.

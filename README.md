@@ -97,6 +97,10 @@ freeze"; in short:
   no decap cell goes into an entry room (`57f7a8d`; r59 at `52bebf4`
   stopped in the route stage's placement check on six decap cells in the
   west edge's rooms);
+- the ECO marks the kit's delay cells dont_use for repair_design and setup
+  repair and frees them for hold repair alone (`f3ff76c`; in r61 a delay cell
+  inserted as a fanout buffer took setup from +0.226 to +0.022 ns once its
+  net was routed again);
 - the ECO takes the always-running clock buffers (the trunk to the
   root-level gates and the free-running gate's tree) down a size at a time while
   every load stays within 0.18 ns at slow on the routed extraction (r51 read
@@ -129,74 +133,86 @@ Which run failed before which mend:
 CI passed at `a23b5d0` (1,330 s), and before at `1d97b69`, `7348c01` and
 `22847db`.
 
-The layout is not closed. The last finished layout is r53 (`make signoff`
-at `3608190` from an empty build folder in a fresh clone), which ended in
-`SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing`, the
-'tool:' row alone: gatesim, crossings, clocks, electrical, slack, mutants
-and the rest passed. Against release 1.1 it reads setup +0.255 ns at slow
-(+0.170), hold +0.042 ns at fast (+0.035), idle 14.64% of full load
-(14.85%) and one axis 20.99%, and every project check passed but one: the
-register skew at slow is 0.842 ns against the 0.7 ns limit (release 1.1:
-0.507 ns), so its `make` ended with status 2 and release 1.2 is not made.
-The span ran from the free-running gate's flops (2.505 ns,
-pwm_function[23]) to the pipeline gate's (3.348 ns, f2_pc, host_bank), and
-the trunk stages that the ECO took down a size sit above the latest
-registers. The mutant bar at a
-release (26 of 30 by the locked bench alone) is also missed: 25 of 30 (see
-below). See the run record "r49 to r54: release 1.2 work, continued";
-`runs/signoff.csv` holds r53's figures. `make handoff` on r53's build wrote every view and read each back
-(161 s; 27 output arcs within 0.02 ns of the netlist at each corner). `runs/r53_layout.png` is
-r53's routed layout. CI passed at `2dac556`, `805abd7` and `48c9fc8` from fresh
-clones with an empty HOME (1,122, 1,021 and 1,131 s). After `3608190`, `c7e3c83` moves one flow procedure into the
-shared backend file with no change of behaviour, `459ebd8` changes the RTL
-(the MBIST pending start, and DRAIN one cycle longer), `a23b5d0` changes the
+The layout is not closed. The last finished layout is r61 (`make signoff`
+at `c75502b`, which holds the RTL of `459ebd8` and the flow of `57f7a8d`,
+from an empty build folder in a fresh clone). Its sign-off had
+passed every item but the routing 'tool:' row when this was written, with
+mutants and DRC still running, as were the project's power and enable
+checks of its `make`. Against release 1.1 it reads
+register skew 0.413 ns at slow (0.507 ns; limit 0.7 ns), insertion
+2.650 ns, every entry buffer within 12.7 um of its entry point and 164.3 pF
+of decap (141.8 pF), but setup only +0.022 ns at slow in func and bist
+(+0.170 ns), below the +0.100 ns that the release keeps for a metal-only
+fix, so release 1.2 is not made. Hold at fast is +0.021 ns (+0.035 ns).
+The ECO's first pass had met +0.226 ns, with one capacitance miss. The
+touch-up pass that it called routed 1,103 nets again, and one of them now
+loads fanout23568, a sg13g2_dlygate4sd2_1 that the ECO's repair_design had
+inserted as a fanout buffer, with 0.219 pF (1.397 ns of delay) on the worst
+path, from `bist_q[29]` to the execute stage's `e_c_reg[22]`. The
+capacitance miss was on another delay cell used as a fanout buffer.
+`f3ff76c` keeps delay cells out of the ECO's repair_design and setup repair,
+for hold repair alone; r63, the ECO of `f3ff76c` on a copy of r61's build
+folder up to its route stage, was in its first pass's routing. The head has had no `make signoff`.
+r62, r61's twin in a second clone, gave the same databases at every stage
+to `6_final.odb` and was stopped before its sign-off. See the run record
+"r55 to r63: release 1.2"; `runs/signoff.csv` holds r61's figures and
+`runs/r61_layout.png` is its routed layout.
+
+After `3608190`, `c7e3c83` moves one flow procedure into the shared
+backend file with no change of behaviour, `459ebd8` changes the RTL (the
+MBIST pending start, and DRAIN one cycle longer), `a23b5d0` changes the
 ECO's always-running clock buffer step (a step is undone where a register
-below the buffer becomes later than the latest register arrival) and
+below the buffer becomes later than the latest register arrival),
 `e0ee091` copies in the locked testbench, `52bebf4` keeps a placement room
 at the entry point of each of the fifteen input pads that get an entry
-buffer, and `57f7a8d` makes the decap step count placement blockages as
-occupied; the other commits change documents, records, tests and the
-pending list. No run after r53 has finished: r55 (the ECO of `a23b5d0` on a
-copy of r53's build) and r56 (`make route` at `459ebd8`) were lost with the
-machine before any skew was read; r57 (`make signoff` at `e0ee091`) routed,
-read register skew 0.475 ns at slow before its ECO, and stopped in the ECO
-with enc1_a's entry buffer 31.9 um from its entry point against the 30 um
+buffer, `57f7a8d` makes the decap step count placement blockages as
+occupied, and `f3ff76c` keeps delay cells for hold repair in the ECO; the
+other commits change documents, records, tests and the pending list.
+Before r61, r53 (`make signoff` at `3608190`) finished with sign-off open
+on the routing row alone, but with register skew 0.842 ns at slow, so its
+`make` ended with status 2. r55 (the ECO of `a23b5d0` on a copy of r53's
+build) and r56 (`make route` at `459ebd8`) were lost with the machine
+before any skew was read; r57 (`make signoff` at `e0ee091`) routed, read
+register skew 0.475 ns at slow before its ECO, and stopped in the ECO with
+enc1_a's entry buffer 31.9 um from its entry point against the 30 um
 reach; r59 (`make signoff` at `52bebf4`) stopped in the route stage's
-placement check on decap cells in the new entry rooms (see the run record
-"r55 to r62: release 1.2"). The earlier layouts of this work
-each stopped on faults mended since: r43 and r44 (`ae4c3e3`) on entry
-buffers 36 to 47 um from their entry point; r46 (`22847db`) on sign-off's
-gate-level tap_bist (both switches of four half-bridges high where
-SCAN_MODE began) and on the spare grid at the entry room; r48 (`7348c01`)
-on the scan_request inverter's slew, one clock pin at 153.65 ps at typical
-and a pulse on pwm0_uh at gate level; r51 (`ffcf7eb`) on the register skew
-that an ECO buffer caused (0.927 ns), idle at 15.08% and the name of a
-synchronizer stage in the crossings configuration. No earlier ECO or metal
-change script exists that a new layout would no longer need.
+placement check on decap cells in the new entry rooms. The earlier layouts
+of this work each stopped on faults mended since: r43 and r44 (`ae4c3e3`)
+on entry buffers 36 to 47 um from their entry point; r46 (`22847db`) on
+sign-off's gate-level tap_bist (both switches of four half-bridges high
+where SCAN_MODE began) and on the spare grid at the entry room; r48
+(`7348c01`) on the scan_request inverter's slew, one clock pin at
+153.65 ps at typical and a pulse on pwm0_uh at gate level; r51
+(`ffcf7eb`) on the register skew that an ECO buffer caused (0.927 ns),
+idle at 15.08% and the name of a synchronizer stage in the crossings
+configuration. No earlier ECO or metal change script exists that a new
+layout would no longer need. CI passed at `613454b` from a fresh clone with
+an empty HOME (2,228 s, with two layout runs on the machine).
 
 Also open in this work:
 
-- Register skew: 0.842 ns at slow on r53 against 0.7 ns (the project's
-  clock tree report). The span ran from the free-running gate's flops
-  (2.505 ns) to the pipeline gate's (3.348 ns); the trunk stages that the
-  ECO's always-running step took down a size sit above the latest
-  registers, and every gated subtree moved 0.25 to 0.35 ns later than on
-  r51's route while the free tree moved 0.19 ns. `a23b5d0` bounds the step
-  by the latest register arrival. r57's ECO ran the bounded step (7 size
-  steps taken, 8 trunk stages refused) and stopped before the clock tree
-  report read the skew after it.
-- Decap: r53's route stage placed 6,194 cells, 149.6 pF, against the
-  250 pF that the specification now derives (Decoupling); placing more
-  decap was not part of this work.
-- Mutants at a release: on r53 sign-off counted the locked bench alone
-  there, which caught 25 of the 30 mutants drawn over all modules (83.3%,
-  bar 85%), 26 with the chip bench. Mutant 17, the SCAN_MODE reset bypass
-  stuck at 0, was caught only by the chip bench's scan_exit run, because
-  that bench did not watch adc_sclk while SCAN_MODE holds with scan_en low
-  (see the mutant note). The locked bench copied in at `e0ee091` checks
-  that adc_sclk runs there; the count at a release with it has not been
-  measured yet. Release 1.1 met the bar with the bench alone, on another
-  draw.
+- Setup room for a metal-only fix: +0.022 ns at slow on r61 against
+  +0.100 ns (see above).
+- Decap: r61's route stage placed 6,590 cells, 164.3 pF (tree 117.2, macro
+  edges 16.1, datapath 31.0), against the 250 pF that the specification now
+  derives (Decoupling); placing more decap was not part of this work.
+- Mutants at a release: the locked bench alone caught 26 of the 30 drawn
+  (86.7%, bar 85%) in a sign-off trial of the RTL at `62bfccc`, mutant 17
+  among them; r61's count was still running.
+- The locked bench's resets run passes or fails by the seed. In its even
+  count, the branch that pulls rst_n waits for the 56th SCK edge of the
+  HOST_CTRL write, but the edge counter still holds 56 from the write frame
+  before it, so rst_n falls before that frame begins. The frame then starts
+  while the core is in reset and is judged by its status byte alone, as the
+  interface note says; where READY is back by the status byte, the word is
+  written and HALT reads 0 where the run expects 1. With the locked bench
+  in Verilator and the kit cells' models, seeds 4, 14, 70, 75 and 82 of 1
+  to 100 fail this way, and sign-off's seed passes. The chip bench, whose
+  frames keep the 35 ns spi_cs_n gap, fails it on seeds 1 to 40, and passes
+  on all of them once the wait also requires spi_cs_n low. The RTL writes
+  or drops the word as the status byte says in every case. The wait is in
+  the locked file and stays as it is; the gate-level runs were not tried on
+  other seeds.
 - A frame that begins while a core reset is under way is judged by its
   status byte alone, as the locked bench's "write starting as rst_n ends"
   check requires; the interface note says so.
