@@ -12,8 +12,11 @@ under the 85% bar that binds at a release) and 19 of 20: mutant 17, the reset
 bypass of SCAN_MODE stuck at 0, was caught only by the chip bench's
 scan_exit run, because that bench did not watch adc_sclk while SCAN_MODE
 holds with scan_en low. The locked bench copied in at ``e0ee091`` checks in
-tap_bist that adc_sclk runs there; the count at a release with it is not yet
-measured. Five survive both benches, 8, 20, 26 and 30 of all modules
+tap_bist that adc_sclk runs there, and with it the bench alone caught 26 of
+30 (86.7%) and 19 of 20 in r61's sign-off, at ``c75502b``, where sign-off set
+mutant 31 aside by its rule and redrew it; the survivors were 20, 26, 30, 32 and,
+in control logic, 103. In the draw of ``22847db`` five survive both
+benches, 8, 20, 26 and 30 of all modules
 and 103 in control logic. No input sequence was found that changes a pin or
 a value that the host can read for any of them, and each is argued below.
 Two (8 and 30) are argued equivalent. The other three change macro pins

@@ -61,10 +61,39 @@ step bounded by the latest register arrival).
   setup +0.022 ns at slow, hold +0.021 ns at fast, no electrical miss.
   The clock tree report on the final database read insertion 2.650 ns and
   register skew 0.413 ns at slow, macros within 0.081 ns of their flops.
+  Sign-off ended in ``SIGNOFF OPEN wigeon (not signed off): 27 passed;
+  open: routing; not applicable: lock, frozen, rebuilt, levels, faults,
+  record``, with the mutant bar of a release met by the locked bench alone
+  ("all: 86.7% by the design's own bench alone"). Its setup at slow is the
+  ECO's figure, +0.022 ns, under the +0.100 ns that the release keeps for a
+  metal-only fix, so release 1.2 is not made from r61.
 - r62: r61's twin in a second clone at nice 10. Its databases equalled
   r61's at every stage, from ``3_place.odb`` to ``6_final.odb`` (same
   digests); it was stopped in its project checks at 20:13 UTC to free the
   machine for r63, before its sign-off.
+
+r61 against release 1.1 (r39) and the last finished run before it (r53):
+
+====================================  ==========  ==========  ==========
+figure                                r39         r53         r61
+====================================  ==========  ==========  ==========
+setup at slow, func and bist (ns)     +0.170      +0.255      +0.022
+hold at fast (ns)                     +0.035      +0.042      +0.021
+register skew at slow (ns)            0.507       0.842       0.413
+insertion at slow (ns)                2.807       3.348       2.650
+decap (pF)                            141.8       149.6       164.3
+entry buffers, farthest (um)          28.1        -           12.7
+PWM matching, worst axis (ns)         0.983       -           0.987
+clock-gated flops                     93.25%      -           93.10%
+SRAM idle duty, worst                 0.104%      -           0.104%
+spare modules                         78          -           76
+mutants, locked bench alone           26 of 30    25 of 30    26 of 30
+====================================  ==========  ==========  ==========
+
+A dash is a figure that r53's record does not give. r61 places 76 spare
+modules, where r39 placed 78, and the cause was not read; every logic cell
+is still within 120 um (worst 116.4 um) and every channel capture register
+within 310 um (worst 301.0 um) of each kind.
 
 The setup lost in r61's touch-up pass sits on one cell. The worst path runs
 from ``bist_q[29]`` to ``e_c_reg[22]`` of the execute stage, and
@@ -83,5 +112,25 @@ them dont_use for repair_design and setup repair, and frees them for hold
 repair alone.
 
 - r63: the ECO of ``f3ff76c`` on a copy of r61's build folder up to its
-  route stage (``make touchup``), started 20:15 UTC; in its first pass's
-  antenna rounds when this was written.
+  route stage (``make touchup``, then ``make clock-report``), 20:15 to
+  21:39 UTC. The first pass ran as r61's did up to setup repair (the same
+  11 size steps, 6 kept, 16 entry buffers within 30 um), and ended at
+  setup +0.199 ns at slow and hold +0.016 ns at fast on its own
+  extraction, with no slew or capacitance miss, so its database is the
+  final one and no touch-up pass ran. The final database holds no delay
+  cell named ``fanout`` (r61: 22). The clock tree report read insertion
+  2.635 ns and register skew 0.397 ns at slow. Sign-off was not run on it.
+
+============================  ==========  ==========
+ECO, own extraction           r61         r63
+============================  ==========  ==========
+first pass, setup at slow     +0.226 ns   +0.199 ns
+first pass, misses            1 (cap)     none
+touch-up pass                 ran         not needed
+final setup at slow           +0.022 ns   +0.199 ns
+final hold at fast            +0.021 ns   +0.016 ns
+register skew at slow         0.413 ns    0.397 ns
+============================  ==========  ==========
+
+The next step is ``make signoff`` at ``f3ff76c`` or later from an empty
+build folder in a fresh clone.

@@ -67,8 +67,9 @@ r57    e0ee091    routing     -            -         -         0           0 (ro
 r58    e0ee091    routing     -            -         -         -           -             -          r57's twin, stopped
 r59    52bebf4    routing     -            -         -         -           -             -          decap in entry rooms (DPL-0033)
 r60    52bebf4    routing     -            -         -         -           -             -          r59's twin, stopped
-r61    c75502b    routed      +0.022       -         +0.021    0           0 (router)    -          setup room +0.022 ns; skew 0.413 ns
+r61    c75502b    routed      +0.022       -         +0.021    0           0             794,896    setup room +0.022 ns; skew 0.413 ns
 r62    c75502b    routed      +0.022 (w)   -         +0.021    0           0 (router)    -          r61's twin, same databases
+r63    (x)        routed (w)  +0.199 (w)   -         +0.016    0           0 (router)    -          delay cells left to hold repair
 =====  =========  ==========  ===========  ========  ========  ==========  ============  =========  ================================
 
 (a) The RTL as it stood before the pipeline was committed, with four data
@@ -104,7 +105,8 @@ ECO's own extraction. (t) The ECO's own extraction after its third pass.
 stage; the ECO's own extraction after its first pass. (v) The ECO of
 ``a23b5d0`` on a copy of r53's build folder to its route stage; the ECO's
 own extraction after its first pass, hold at fast. (w) The ECO's own
-extraction; stopped before sign-off. r43 to r48 are
+extraction; no sign-off. (x) The ECO of ``f3ff76c`` on a copy of r61's build
+folder to its route stage. r43 to r48 are
 recorded together in "r43 to r48: release 1.2 work", r49 to r54 in "r49 to
 r54: release 1.2 work, continued", and r55 on in "r55 to r63: release
 1.2". From r21 on, sign-off reads the same Liberty as the flow, which reads setup

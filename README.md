@@ -135,10 +135,14 @@ CI passed at `a23b5d0` (1,330 s), and before at `1d97b69`, `7348c01` and
 
 The layout is not closed. The last finished layout is r61 (`make signoff`
 at `c75502b`, which holds the RTL of `459ebd8` and the flow of `57f7a8d`,
-from an empty build folder in a fresh clone). Its sign-off had
-passed every item but the routing 'tool:' row when this was written, with
-mutants and DRC still running, as were the project's power and enable
-checks of its `make`. Against release 1.1 it reads
+from an empty build folder in a fresh clone). Its sign-off ended
+in `SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing`, the
+'tool:' row alone, with the mutant bar of a release met by the locked bench
+alone (26 of 30, 86.7%; control 95.0%). Every project check that had ended
+when this was written passed (the clock tree report, PWM matching at most
+0.987 ns, scan shift, reset X check, clock-gated flops 93.10%, SRAM
+enables and idle duty, TopMetal2 spacing, spares, entry buffers); the
+power ratios and the workload IR were still running. Against release 1.1 it reads
 register skew 0.413 ns at slow (0.507 ns; limit 0.7 ns), insertion
 2.650 ns, every entry buffer within 12.7 um of its entry point and 164.3 pF
 of decap (141.8 pF), but setup only +0.022 ns at slow in func and bist
@@ -152,7 +156,12 @@ path, from `bist_q[29]` to the execute stage's `e_c_reg[22]`. The
 capacitance miss was on another delay cell used as a fanout buffer.
 `f3ff76c` keeps delay cells out of the ECO's repair_design and setup repair,
 for hold repair alone; r63, the ECO of `f3ff76c` on a copy of r61's build
-folder up to its route stage, was in its first pass's routing. The head has had no `make signoff`.
+folder up to its route stage, met setup +0.199 ns at slow and hold
++0.016 ns at fast in its first pass on the ECO's own extraction, with no
+electrical miss, so no touch-up pass ran; no delay cell serves as a fanout
+buffer there, and its clock tree report read register skew 0.397 ns. r63
+is a replay in a copy of a build folder, with no sign-off, and not a
+release run. The head has had no `make signoff`.
 r62, r61's twin in a second clone, gave the same databases at every stage
 to `6_final.odb` and was stopped before its sign-off. See the run record
 "r55 to r63: release 1.2"; `runs/signoff.csv` holds r61's figures and
@@ -196,9 +205,6 @@ Also open in this work:
 - Decap: r61's route stage placed 6,590 cells, 164.3 pF (tree 117.2, macro
   edges 16.1, datapath 31.0), against the 250 pF that the specification now
   derives (Decoupling); placing more decap was not part of this work.
-- Mutants at a release: the locked bench alone caught 26 of the 30 drawn
-  (86.7%, bar 85%) in a sign-off trial of the RTL at `62bfccc`, mutant 17
-  among them; r61's count was still running.
 - The locked bench's resets run passes or fails by the seed. In its even
   count, the branch that pulls rst_n waits for the 56th SCK edge of the
   HOST_CTRL write, but the edge counter still holds 56 from the write frame
