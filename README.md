@@ -215,7 +215,10 @@ Also open in this work:
   in Verilator and the kit cells' models, seeds 4, 14, 70, 75 and 82 of 1
   to 100 fail this way, and sign-off's seed passes. The chip bench, whose
   frames keep the 35 ns spi_cs_n gap, fails it on seeds 1 to 40, and passes
-  on all of them once the wait also requires spi_cs_n low. The RTL writes
+  on all of them once the wait also requires spi_cs_n low. The locked
+  bench itself does not keep the 35 ns gap where a frame directly follows
+  another, since the time that spi_cs_n went high is read before it is set;
+  the chip bench's patch sets it. The RTL writes
   or drops the word as the status byte says in every case. The wait is in
   the locked file and stays as it is; the gate-level runs were not tried on
   other seeds.
