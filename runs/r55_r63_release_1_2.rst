@@ -66,7 +66,8 @@ step bounded by the latest register arrival).
   record``, with the mutant bar of a release met by the locked bench alone
   ("all: 86.7% by the design's own bench alone"). Its setup at slow is the
   ECO's figure, +0.022 ns, under the +0.100 ns that the release keeps for a
-  metal-only fix, so release 1.2 is not made from r61.
+  metal-only fix, so release 1.2 is not made from r61. Every project check
+  passed, and ``make`` ended with status 0 at 22:08 UTC.
 - r62: r61's twin in a second clone at nice 10. Its databases equalled
   r61's at every stage, from ``3_place.odb`` to ``6_final.odb`` (same
   digests); it was stopped in its project checks at 20:13 UTC to free the
@@ -87,6 +88,9 @@ PWM matching, worst axis (ns)         0.983       -           0.987
 clock-gated flops                     93.25%      -           93.10%
 SRAM idle duty, worst                 0.104%      -           0.104%
 spare modules                         78          -           76
+idle, % of full load                  14.85%      14.64%      14.46%
+one axis, % of full load              21.18%      20.99%      20.83%
+IR drop at 1.25 x full load, VDD      0.588%      -           0.583%
 mutants, locked bench alone           26 of 30    25 of 30    26 of 30
 ====================================  ==========  ==========  ==========
 

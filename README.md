@@ -138,11 +138,12 @@ at `c75502b`, which holds the RTL of `459ebd8` and the flow of `57f7a8d`,
 from an empty build folder in a fresh clone). Its sign-off ended
 in `SIGNOFF OPEN wigeon (not signed off): 27 passed; open: routing`, the
 'tool:' row alone, with the mutant bar of a release met by the locked bench
-alone (26 of 30, 86.7%; control 95.0%). Every project check that had ended
-when this was written passed (the clock tree report, PWM matching at most
-0.987 ns, scan shift, reset X check, clock-gated flops 93.10%, SRAM
-enables and idle duty, TopMetal2 spacing, spares, entry buffers); the
-power ratios and the workload IR were still running. Against release 1.1 it reads
+alone (26 of 30, 86.7%; control 95.0%). Every project check passed (the
+clock tree report, PWM matching at most 0.987 ns, scan shift, reset X
+check, clock-gated flops 93.10%, SRAM enables and idle duty, TopMetal2
+spacing, spares, entry buffers, idle 14.46% and one axis 20.83% of
+17.597 mW, IR drop 0.583% on VDD at 1.25 times full load), and its `make`
+ended with status 0 at 22:08 UTC. Against release 1.1 it reads
 register skew 0.413 ns at slow (0.507 ns; limit 0.7 ns), insertion
 2.650 ns, every entry buffer within 12.7 um of its entry point and 164.3 pF
 of decap (141.8 pF), but setup only +0.022 ns at slow in func and bist
@@ -195,8 +196,9 @@ where SCAN_MODE began) and on the spare grid at the entry room; r48
 (`ffcf7eb`) on the register skew that an ECO buffer caused (0.927 ns),
 idle at 15.08% and the name of a synchronizer stage in the crossings
 configuration. No earlier ECO or metal change script exists that a new
-layout would no longer need. CI passed at `613454b` from a fresh clone with
-an empty HOME (2,228 s, with two layout runs on the machine).
+layout would no longer need. CI passed at `613454b` and `7da663b` from fresh
+clones with an empty HOME (2,228 and 2,436 s, with layout runs on the
+machine).
 
 Also open in this work:
 
