@@ -149,20 +149,13 @@ register skew 0.413 ns at slow (0.507 ns; limit 0.7 ns), insertion
 of decap (141.8 pF), but setup only +0.022 ns at slow in func and bist
 (+0.170 ns), below the +0.100 ns that the release keeps for a metal-only
 fix, so release 1.2 is not made. Hold at fast is +0.021 ns (+0.035 ns).
-The ECO's first pass had met +0.226 ns, with one capacitance miss. The
-touch-up pass that it called routed 1,103 nets again, and one of them now
-loads fanout23568, a sg13g2_dlygate4sd2_1 that the ECO's repair_design had
-inserted as a fanout buffer, with 0.219 pF (1.397 ns of delay) on the worst
-path, from `bist_q[29]` to the execute stage's `e_c_reg[22]`. The
-capacitance miss was on another delay cell used as a fanout buffer.
-`f3ff76c` keeps delay cells out of the ECO's repair_design and setup repair,
-for hold repair alone; r63, the ECO of `f3ff76c` on a copy of r61's build
-folder up to its route stage, met setup +0.199 ns at slow and hold
-+0.016 ns at fast in its first pass on the ECO's own extraction, with no
-electrical miss, so no touch-up pass ran; no delay cell serves as a fanout
-buffer there, and its clock tree report read register skew 0.397 ns. r63
-is a replay in a copy of a build folder, with no sign-off, and not a
-release run. The head has had no `make signoff`.
+The worst path runs through a delay cell
+that the ECO's repair_design had inserted as a fanout buffer, which `f3ff76c`
+no longer allows (see the list above). r63, the ECO of `f3ff76c` on a copy
+of r61's build folder up to its route stage, met setup +0.199 ns at slow
+and hold +0.016 ns at fast on its own extraction with no touch-up pass, and
+register skew 0.397 ns; it is a replay with no sign-off, not a release
+run. The head has had no `make signoff`.
 r62, r61's twin in a second clone, gave the same databases at every stage
 to `6_final.odb` and was stopped before its sign-off. See the run record
 "r55 to r63: release 1.2"; `runs/signoff.csv` holds r61's figures and
