@@ -189,9 +189,10 @@ where SCAN_MODE began) and on the spare grid at the entry room; r48
 (`ffcf7eb`) on the register skew that an ECO buffer caused (0.927 ns),
 idle at 15.08% and the name of a synchronizer stage in the crossings
 configuration. No earlier ECO or metal change script exists that a new
-layout would no longer need. CI passed at `613454b` and `7da663b` from fresh
-clones with an empty HOME (2,228 and 2,436 s, with layout runs on the
-machine).
+layout would no longer need. CI passed at `613454b`, `7da663b` and `514a817` from
+fresh clones with an empty HOME (2,228 and 2,436 s with layout runs on the
+machine, 2,110 s with none), over the 20 minutes that CI aims at; earlier
+machines took 1,021 to 1,330 s, and the cause was not read.
 
 Also open in this work:
 
